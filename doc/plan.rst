@@ -536,9 +536,10 @@ workload, latency, basic, clusters, overflow, core_reset, ring_reset, ring,
 slots, config, link and close_edge.
 
 Project scripts cover what sign-off does not measure: scan shift through
-every chain, a four-state run in which no control output is unknown after
-reset, flat timing, partition utilization and channel widths, the keep-out,
-the summed IR drop and the serializer slack.
+every chain with each register in its stitched place, a four-state run in
+which no control output is unknown after reset, flat timing, partition
+utilization and channel widths, the keep-out, the summed IR drop and the
+serializer slack.
 
 Hazards
 -------

@@ -69,6 +69,15 @@ endef
 
 $(foreach level,tsp_quadrant groundsel_tsp,$(foreach stage,$(CHECK_STAGES),$(eval $(call check_views,$(level),$(stage)))))
 
+# The register order of each chain is read from the database in which the chains were stitched, so that a
+# later stage that reorders a chain fails the scan shift check there. At that stage itself the order is the
+# netlist's own, so only a shift fault can fail.
+SCAN_ORDER_STAGE := 2_place
+
+$(CHECKS_DIR)/%/stitched.order: $(BUILD)/%/$(SCAN_ORDER_STAGE).odb scripts/scan_order.tcl $(CHECK_SCRIPTS) | tools-defined
+	@mkdir -p $(@D)
+	DATABASE=$< OUTPUT=$@ $(PNR_RUN) scripts/scan_order.tcl > $@.log 2>&1
+
 PARTITION_AT := $(CHECKS_DIR)/tsp_quadrant/$(CHECK_STAGE)
 TOP_AT := $(CHECKS_DIR)/groundsel_tsp/$(CHECK_STAGE)
 LOGS_AT := $(CHECKS_DIR)/logs/$(CHECK_STAGE)
@@ -184,10 +193,15 @@ SCAN_NETLISTS_groundsel_tsp := $(PARTITION_AT).v $(TOP_AT).v
 
 scan-shift: $(LOGS_AT)/scan_shift_tsp_quadrant.log $(LOGS_AT)/scan_shift_groundsel_tsp.log
 
+SCAN_ORDERS_tsp_quadrant := --order $(CHECKS_DIR)/tsp_quadrant/stitched.order
+SCAN_ORDERS_groundsel_tsp := --order $(CHECKS_DIR)/groundsel_tsp/stitched.order \
+	--partition-order $(CHECKS_DIR)/tsp_quadrant/stitched.order
+
 define scan_rules
-$(SCAN_DIR)/$(1)/scan_shift_tb.sv: $(CHECKS_DIR)/$(1)/$(CHECK_STAGE).chains scripts/scan_testbench.py
+$(SCAN_DIR)/$(1)/scan_shift_tb.sv: $(CHECKS_DIR)/$(1)/$(CHECK_STAGE).chains $(filter %.order,$(SCAN_ORDERS_$(1))) \
+		scripts/scan_testbench.py
 	@mkdir -p $$(@D)
-	python3 scripts/scan_testbench.py --chains $$< --top $(1) --output $$@
+	python3 scripts/scan_testbench.py --chains $$< $(SCAN_ORDERS_$(1)) --top $(1) --output $$@
 
 $(LOGS_AT)/scan_shift_$(1).log: $(SCAN_DIR)/$(1)/scan_shift_tb.sv $(SCAN_NETLISTS_$(1)) | tools-defined
 	$$(call check_run,$$(call scan_simulation,$(SCAN_DIR)/$(1),$(SCAN_NETLISTS_$(1)),$$<),$$@,scan shift of $(1))

@@ -28,7 +28,7 @@ foreach {chain clock} $own_chains {
     if {![llength $scan]} {
         fail_now "no scan registers on $clock in $level"
     }
-    lappend table [list $chain $clock [llength $scan] $level]
+    lappend table [list $chain $clock [llength $scan] $level $chain]
 }
 
 if {$level eq "groundsel_tsp"} {
@@ -38,7 +38,7 @@ if {$level eq "groundsel_tsp"} {
     for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
         foreach row $partition {
             lassign $row chain clock length
-            lappend table [list [expr {2 + 2 * $quadrant + $chain}] $clock $length u_quadrant$quadrant]
+            lappend table [list [expr {2 + 2 * $quadrant + $chain}] $clock $length u_quadrant$quadrant $chain]
         }
     }
 }
