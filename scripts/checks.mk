@@ -209,16 +209,27 @@ endef
 
 $(foreach level,tsp_quadrant groundsel_tsp,$(eval $(call scan_rules,$(level))))
 
-# The partition copy has one scan input tied low, and the top copy has the outputs of two chains exchanged.
+# The partition copies have one scan input tied low, or two registers of chain 0 in each other's place. The
+# top copies have the outputs of two chains exchanged, or two registers of its chain 0 in each other's place.
+# An exchange keeps the chain's length, so only the order check can see it.
 scan-shift-faults: $(SCAN_DIR)/tsp_quadrant/scan_shift_tb.sv $(SCAN_DIR)/groundsel_tsp/scan_shift_tb.sv \
-		$(SCAN_NETLISTS_groundsel_tsp) scripts/plant_netlist_fault.py | tools-defined
+		$(SCAN_NETLISTS_groundsel_tsp) $(foreach level,tsp_quadrant groundsel_tsp,$(CHECKS_DIR)/$(level)/stitched.order) \
+		scripts/plant_netlist_fault.py | tools-defined
 	@mkdir -p $(FAULTS_DIR)/scan
 	python3 scripts/plant_netlist_fault.py $(PARTITION_AT).v $(FAULTS_DIR)/scan/tsp_quadrant.v --tie-scan-input 1000
 	@echo "FAIL: scan chain 0" > $(FAULTS_DIR)/scan/tsp_quadrant.expected
 	$(call expect_failure,$(call scan_simulation,$(FAULTS_DIR)/scan,$(FAULTS_DIR)/scan/tsp_quadrant.v,$<),$(FAULTS_DIR)/scan/tsp_quadrant.log,scan shift of tsp_quadrant,$(FAULTS_DIR)/scan/tsp_quadrant.expected)
+	python3 scripts/plant_netlist_fault.py $(PARTITION_AT).v $(FAULTS_DIR)/scan/tsp_quadrant_order.v \
+		--swap-scan-registers $(CHECKS_DIR)/tsp_quadrant/stitched.order 0 700 1500
+	@printf 'FAIL: scan chain 0 position 700 (\nFAIL: scan chain 0 position 1500 (\n' > $(FAULTS_DIR)/scan/tsp_quadrant_order.expected
+	$(call expect_failure,$(call scan_simulation,$(FAULTS_DIR)/scan,$(FAULTS_DIR)/scan/tsp_quadrant_order.v,$<),$(FAULTS_DIR)/scan/tsp_quadrant_order.log,scan order of tsp_quadrant,$(FAULTS_DIR)/scan/tsp_quadrant_order.expected)
 	python3 scripts/plant_netlist_fault.py $(TOP_AT).v $(FAULTS_DIR)/scan/groundsel_tsp.v --swap-drivers 'scan_out[2]' 'scan_out[4]'
 	@printf 'FAIL: scan chain 2\nFAIL: scan chain 4\n' > $(FAULTS_DIR)/scan/groundsel_tsp.expected
 	$(call expect_failure,$(call scan_simulation,$(FAULTS_DIR)/scan,$(PARTITION_AT).v $(FAULTS_DIR)/scan/groundsel_tsp.v,$(word 2,$^)),$(FAULTS_DIR)/scan/groundsel_tsp.log,scan shift of groundsel_tsp,$(FAULTS_DIR)/scan/groundsel_tsp.expected)
+	python3 scripts/plant_netlist_fault.py $(TOP_AT).v $(FAULTS_DIR)/scan/groundsel_tsp_order.v \
+		--swap-scan-registers $(CHECKS_DIR)/groundsel_tsp/stitched.order 0 1000 3000
+	@printf 'FAIL: scan chain 0 position 1000 (\nFAIL: scan chain 0 position 3000 (\n' > $(FAULTS_DIR)/scan/groundsel_tsp_order.expected
+	$(call expect_failure,$(call scan_simulation,$(FAULTS_DIR)/scan,$(PARTITION_AT).v $(FAULTS_DIR)/scan/groundsel_tsp_order.v,$(word 2,$^)),$(FAULTS_DIR)/scan/groundsel_tsp_order.log,scan order of groundsel_tsp,$(FAULTS_DIR)/scan/groundsel_tsp_order.expected)
 
 # CLOCK SKEW AND INSERTION
 CLOCK_DIR := $(CHECKS_DIR)/clock/$(CHECK_STAGE)

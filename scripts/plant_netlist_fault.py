@@ -33,12 +33,50 @@ def tie_scan_input(text, index):
     return text[:match.start()] + ".SCD(1'b0)" + text[match.end():]
 
 
+def scan_input_span(text, name):
+    """Where the scan input connection of one register lies in the netlist text."""
+    instance = re.search(rf"\s\\?{re.escape(name)}\s+\(", text)
+    if instance is None:
+        sys.exit(f"FAIL: no register {name} in the netlist")
+    end = text.index(");", instance.end())
+    connection = re.compile(r"\.SCD\(([^()]*)\)").search(text, instance.end(), end)
+    if connection is None:
+        sys.exit(f"FAIL: register {name} has no scan input")
+    return connection.start(1), connection.end(1)
+
+
+def swap_scan_registers(text, order_path, chain, first, second):
+    """Exchange the places of two registers of one chain, which keeps its length and shifts the same bits."""
+    names = []
+    with open(order_path) as order:
+        for line in order:
+            words = line.split()
+            if words and int(words[0]) == chain:
+                names.append(words[2].replace("\\", ""))
+    if not first + 2 <= second < len(names) - 1:
+        sys.exit(f"FAIL: positions {first} and {second} cannot be exchanged in chain {chain} of {len(names)}")
+
+    # Each register takes the other's scan input, and the registers after them take each other's.
+    pairs = [(names[first], names[second]), (names[first + 1], names[second + 1])]
+    edits = []
+    for one, other in pairs:
+        one_span = scan_input_span(text, one)
+        other_span = scan_input_span(text, other)
+        edits.append((one_span, text[other_span[0]:other_span[1]]))
+        edits.append((other_span, text[one_span[0]:one_span[1]]))
+    for (start, end), net in sorted(edits, reverse=True):
+        text = text[:start] + net + text[end:]
+    print(f"planted: {names[first]} and {names[second]} exchanged at positions {first} and {second} of chain {chain}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plants one fault in a copy of a netlist.")
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--swap-drivers", nargs=2, metavar="NET")
     parser.add_argument("--tie-scan-input", type=int, metavar="INDEX")
+    parser.add_argument("--swap-scan-registers", nargs=4, metavar=("ORDER", "CHAIN", "FIRST", "SECOND"))
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -47,6 +85,9 @@ def main():
         text = swap_drivers(text, *arguments.swap_drivers)
     if arguments.tie_scan_input is not None:
         text = tie_scan_input(text, arguments.tie_scan_input)
+    if arguments.swap_scan_registers:
+        order_path, *positions = arguments.swap_scan_registers
+        text = swap_scan_registers(text, order_path, *(int(value) for value in positions))
     with open(arguments.output, "w") as output:
         output.write(text)
 
