@@ -31,6 +31,7 @@ set pins [get_pins -quiet {u_serializer/data[*] u_serializer/enable}]
 if {[llength $pins] != 33} {
     fail_now "[llength $pins] data and enable pins on u_serializer, not 33"
 }
+set analyses {setup max ss setup max ff hold min ss hold min ff}
 set report [open $report_file w]
 puts $report "parasitics $origin"
 puts $report [format "%-22s %9s %9s %9s %9s" pin setup_ss setup_ff hold_ss hold_ff]
@@ -38,7 +39,7 @@ set worst [dict create]
 foreach pin $pins {
     set name [get_full_name $pin]
     set row [list $name]
-    foreach {check delay scene} {setup max ss setup max ff hold min ss hold min ff} {
+    foreach {check delay scene} $analyses {
         set paths [find_timing_paths -to $pin -path_delay $delay -scenes $scene -group_path_count 1]
         if {![llength $paths]} {
             check 0 "no timed $check path ends at $name at $scene"
@@ -46,28 +47,48 @@ foreach pin $pins {
             continue
         }
         set slack [get_property [lindex $paths 0] slack]
+        set start [get_full_name [get_property [lindex $paths 0] startpoint]]
         lappend row [format %.3f $slack]
-        check {$slack >= 0} [format "%s slack %.3f ns at %s at %s, from %s" $check $slack $name $scene \
-            [get_full_name [get_property [lindex $paths 0] startpoint]]]
+        check {$slack >= 0} [format "%s slack %.3f ns at %s at %s, from %s" $check $slack $name $scene $start]
         set key "$check $scene"
         if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
-            dict set worst $key [list $slack $name]
+            dict set worst $key [list $slack $name $start]
         }
     }
     puts $report [format "%-22s %9s %9s %9s %9s" {*}$row]
 }
 
-foreach key {{setup ss} {setup ff} {hold ss} {hold ff}} {
-    if {![dict exists $worst $key]} continue
-    lassign [dict get $worst $key] slack name
-    puts [format "serializer: worst %-5s at %s %7.3f ns at %s" {*}$key $slack $name]
+# WORST OF EACH CHECK AND CORNER
+# Each of the four is held to zero on its own, and a check or corner without a timed path fails.
+puts $report ""
+foreach {check delay scene} $analyses {
+    set key "$check $scene"
+    if {![dict exists $worst $key]} {
+        check 0 "no worst $check slack at $scene"
+        puts "serializer: worst $check at $scene: no timed path"
+        continue
+    }
+    lassign [dict get $worst $key] slack name start
+    check {$slack >= 0} [format "worst %s slack at %s is %.3f ns at %s, from %s" $check $scene $slack $name $start]
+    set line [format "worst %-5s at %s %7.3f ns at %-21s from %s" $check $scene $slack $name $start]
+    puts "serializer: $line"
+    puts $report $line
 }
 
-foreach {delay scene} {max ss min ff} {
+# FULL PATHS
+# The clock paths are expanded because the hold window hangs on the insertion to both ends.
+foreach {check delay scene} $analyses {
     with_output_to_variable text {
-        report_checks -to $pins -path_delay $delay -scenes $scene -group_path_count 1 -fields {slew capacitance} -digits 3
+        report_checks -to $pins -path_delay $delay -scenes $scene -group_path_count 1 -format full_clock_expanded \
+            -fields {slew capacitance} -digits 3
     }
-    puts $report "\n$text"
+    set key "$check $scene"
+    if {![regexp {(-?[0-9.]+) +slack \((MET|VIOLATED)\)} $text -> reported]} {
+        check 0 "the report of the worst $check path at $scene holds no slack"
+    } elseif {[dict exists $worst $key] && abs($reported - [lindex [dict get $worst $key] 0]) > 0.0015} {
+        check 0 "the worst $check path at $scene is reported at $reported ns, and [lindex [dict get $worst $key] 0] ns at the pins"
+    }
+    puts $report "\n[string toupper "worst $check at $scene"]\n$text"
 }
 close $report
 
