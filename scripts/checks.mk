@@ -161,7 +161,7 @@ $(LOGS_AT)/serializer_slack.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb $(TOP
 	$(call check_run,DATABASE=$< PARASITICS=$(TOP_AT) REPORT=$(LOGS_AT)/serializer_slack.rpt \
 		$(STA_RUN) scripts/serializer_slack.tcl,$@,serializer slack)
 
-# The copy has the hold delay cells of one serializer data pin bypassed.
+# The copy has the hold delay cells of one serializer data pin bypassed, and twelve delay cells before another.
 serializer-slack-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | tools-defined
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=serializer DATABASE=$< OUTPUT=$(FAULTS_DIR)/serializer.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/serializer_plant.log 2>&1

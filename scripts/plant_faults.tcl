@@ -44,6 +44,21 @@ proc route_segment {net layer x1 y1 x2 y2} {
     $encoder end
 }
 
+# Delay cells in series from one net to another, placed on one spot.
+proc delay_chain {from to count prefix x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+    set previous $from
+    for {set index 1} {$index <= $count} {incr index} {
+        set cell [odb::dbInst_create $block $master ${prefix}_cell_$index]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $previous
+        set previous [expr {$index < $count ? [odb::dbNet_create $block ${prefix}_$index] : $to}]
+        [$cell findITerm X] connect $previous
+    }
+}
+
 switch $fault {
     timing {
         # DELAY CHAIN ON A PARTITION OUTPUT
@@ -53,17 +68,9 @@ switch $fault {
         set driver [driver_of $port_net]
         lassign [[$driver getInst] getLocation] x y
         $driver disconnect
-        set master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
-        set previous [odb::dbNet_create $block planted_delay_0]
-        $driver connect $previous
-        for {set index 1} {$index <= 12} {incr index} {
-            set cell [odb::dbInst_create $block $master planted_delay_cell_$index]
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            [$cell findITerm A] connect $previous
-            set previous [expr {$index < 12 ? [odb::dbNet_create $block planted_delay_$index] : $port_net}]
-            [$cell findITerm X] connect $previous
-        }
+        set start [odb::dbNet_create $block planted_delay_0]
+        $driver connect $start
+        delay_chain $start $port_net 12 planted_delay $x $y
         global_connect
         lappend expected "setup at ss across u_quadrant"
     }
@@ -201,6 +208,21 @@ switch $fault {
         $pin connect $net
         lappend expected "hold slack"
         lappend expected "at u_serializer/$pin_name at ff"
+        lappend expected "worst hold slack at ff"
+
+        # DELAY CHAIN ON ANOTHER DATA PIN
+        # Twelve delay cells before one pin make it miss setup at ss, while it still meets setup at ff.
+        set pin [[$block findInst u_serializer] findITerm {data[3]}]
+        set net [$pin getNet]
+        lassign [[[driver_of $net] getInst] getLocation] x y
+        set end [odb::dbNet_create $block planted_serializer_delay_end]
+        $pin disconnect
+        $pin connect $end
+        delay_chain $net $end 12 planted_serializer_delay $x $y
+        global_connect
+        lappend expected "setup slack"
+        lappend expected "at u_serializer/data\[3\] at ss"
+        lappend expected "worst setup slack at ss"
     }
     default {
         fail_now "unknown fault $fault"
