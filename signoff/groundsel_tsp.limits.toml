@@ -79,3 +79,7 @@ min = 1.0
 [[goal]]
 figure = "bench_max_uncontended_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 6585200                          # 4442.22 x 1482.40 um, the south row's width at 3:1

@@ -29,3 +29,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0                       # scan shift at 20 MHz
 uncertainty_ns = [0.05, 0.35]
+
+[[goal]]
+figure = "die_area_um2"
+max = 314500                           # 1070.42 x 293.76 um, the outline for 50% utilization
