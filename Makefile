@@ -25,8 +25,11 @@ views_of = $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BU
 QUADRANT_VIEWS := $(call views_of,tsp_quadrant)
 
 # The partition's views come from its routed database once it exists, or once a goal needs the top's clock
-# tree, which is built against the partition's measured insertion. Before that they come from its placement.
-ROUTED_VIEW_GOALS := all handoff views-tsp_quadrant \
+# tree, which is built against the partition's measured insertion, or the hand-off. Before that they come from
+# its placement.
+ROUTED_VIEW_GOALS := all handoff views-tsp_quadrant $(addprefix handoff-,$(LEVELS)) \
+	signoff signoff-tsp_quadrant signoff-groundsel_tsp checks project-checks checks-faults \
+	check-views check-views-faults \
 	$(foreach stage,cts route final gds views check-routed,$(stage)-groundsel_tsp)
 ifneq ($(or $(wildcard $(BUILD)/tsp_quadrant/final.odb),$(filter $(ROUTED_VIEW_GOALS),$(or $(MAKECMDGOALS),all))),)
 VIEW_LAYOUT_tsp_quadrant := $(BUILD)/tsp_quadrant/final.odb
@@ -144,22 +147,9 @@ $(BUILD)/$(1)/final.gds: $(call content,$(BUILD)/$(1)/final.odb flow/gds.py $(GD
 		--gds $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(GDS_INPUTS_$(1)) \
 		--output $$@ 2>&1 | tee $$(@D)/logs/6_gds.log
 
-# Each timing view is written in a session with only its own corner loaded, because with several corners
-# loaded every view takes the slow corner's clock-to-output.
-$(BUILD)/$(1)/abstract/$(1).lef: $(call content,$(VIEW_LAYOUT_$(1)) flow/abstract_lef.tcl flow/$(1)/settings.tcl) | tools-defined
+$(BUILD)/$(1)/abstract/$(1).lef: $(call content,$(VIEW_LAYOUT_$(1)) flow/abstract_lef.tcl flow/common.tcl flow/$(1)/settings.tcl) | tools-defined
 	@mkdir -p $$(@D)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) DATABASE=$(VIEW_LAYOUT_$(1)) $$(PNR_RUN) flow/abstract_lef.tcl 2>&1 | tee $$(@D)/lef.log
-
-
-handoff-$(1): $(BUILD)/$(1)/final.gds $(call views_of,$(1))
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(call views_of,$(1)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
-	for corner in $(VIEW_CORNERS); do \
-		cp $(BUILD)/$(1)/final_$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; \
-	done
 
 $(BUILD)/$(1)/logs/check.log: $(BUILD)/$(1)/2_place.odb flow/check_floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) | tools-defined
 	LEVEL=$(1) BUILD_DIR=$(BUILD) DATABASE=$$< $$(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $$@.part
@@ -191,9 +181,17 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # One rule for each timing view, not a pattern: make uses a pattern rule only once in a chain, and the
-# content digests are a pattern rule on both sides of a view.
+# content digests are a pattern rule on both sides of a view. Each view is written in a session with only its
+# own corner loaded, because with several corners loaded every view takes the slow corner's clock-to-output,
+# and the fast view then hides hold misses at the level above. The top's views time the partitions, SRAMs and
+# serializer through their own views at the same corner.
+corner_name = $(filter $(1)_%,$(CORNERS))
+TIMING_INPUTS_tsp_quadrant :=
+TIMING_INPUTS_groundsel_tsp = $(filter %.lib,$(SRAM_VIEWS)) views/link_serializer_$(call corner_name,$(1)).lib \
+	$(BUILD)/tsp_quadrant/abstract/tsp_quadrant_$(1).lib
+
 define view_rule
-$(BUILD)/$(1)/abstract/$(1)_$(2).lib: $(call content,$(VIEW_LAYOUT_$(1)) flow/abstract_timing.tcl $(SDC_$(1))) | tools-defined
+$(BUILD)/$(1)/abstract/$(1)_$(2).lib: $(call content,$(VIEW_LAYOUT_$(1)) flow/abstract_timing.tcl flow/common.tcl $(SDC_$(1)) $(call TIMING_INPUTS_$(1),$(2))) | tools-defined
 	@mkdir -p $$(@D)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) DATABASE=$(VIEW_LAYOUT_$(1)) FUNC_SDC=$(SDC_$(1)) CORNER=$(2) \
 	$$(PNR_RUN) flow/abstract_timing.tcl 2>&1 | tee $$(@D)/$(2).log
@@ -202,12 +200,61 @@ endef
 $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(level),$(corner)))))
 
 # HAND-OFF
-# GDS, abstract, timing views, netlist, parasitics and constraints of both levels, and the serializer's views.
-handoff: $(addprefix handoff-,$(LEVELS))
-	rm -rf $(HANDOFF)/link_serializer
-	mkdir -p $(HANDOFF)/link_serializer
-	cp views/link_serializer.lef $(SERIALIZER_LIBS) views/link_serializer_model.sv $(HANDOFF)/link_serializer/
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+# The views of both levels and of the serializer are copied into a folder each. MANIFEST lists every file with
+# its size, checksum and what it was built from, and a file that is no longer built is removed.
+HANDOFF_FILES :=
+GDS_FROM_tsp_quadrant := the kit cells
+GDS_FROM_groundsel_tsp := the kit cells and SRAMs and build/tsp_quadrant/final.gds
+MACRO_VIEWS_tsp_quadrant :=
+MACRO_VIEWS_groundsel_tsp = and tsp_quadrant_$(1).lib
+routed_from = $(if $(filter %/final.odb,$(VIEW_LAYOUT_$(1))),and final_$(2).spef,with estimated wires)
+
+# hand-off file, file copied, target that writes it, what it was built from
+define handoff_file
+HANDOFF_FILES += $(HANDOFF)/$(1)
+HANDOFF_FROM_$(1) := $(strip $(4))
+$(HANDOFF)/$(1): $(3)
+	@mkdir -p $$(@D)
+	cp $(2) $$@
+endef
+
+define handoff_level
+$(eval $(call handoff_file,$(1)/$(1).gds,$(BUILD)/$(1)/final.gds,$(BUILD)/$(1)/final.gds,\
+	$(BUILD)/$(1)/final.def merged with $(GDS_FROM_$(1)) by flow/gds.py))
+$(eval $(call handoff_file,$(1)/$(1).lef,$(BUILD)/$(1)/abstract/$(1).lef,$(BUILD)/$(1)/abstract/$(1).lef,\
+	$(VIEW_LAYOUT_$(1)) by flow/abstract_lef.tcl))
+$(eval $(call handoff_file,$(1)/$(1).v,$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/final.odb,\
+	$(BUILD)/$(1)/final.odb by flow/final.tcl))
+$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call handoff_file,$(1)/$(1)_$(corner).lib,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib,\
+		$(BUILD)/$(1)/abstract/$(1)_$(corner).lib,$(VIEW_LAYOUT_$(1)) $(call routed_from,$(1),$(corner)) \
+		$(call MACRO_VIEWS_$(1),$(corner)) at $(corner) alone from $(SDC_$(1)) less set_driving_cell \
+		by flow/abstract_timing.tcl)) \
+	$(eval $(call handoff_file,$(1)/$(1)_$(corner).spef,$(BUILD)/$(1)/final_$(corner).spef,$(BUILD)/$(1)/final.odb,\
+		$(BUILD)/$(1)/final.odb extracted at $(corner) by flow/final.tcl)))
+$(foreach mode,func shift,\
+	$(eval $(call handoff_file,$(1)/$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc,\
+		constraints/$(1)_$(mode).sdc)))
+handoff-$(1): $(filter $(HANDOFF)/$(1)/%,$(HANDOFF_FILES))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+SERIALIZER_VIEWS := views/link_serializer.lef $(SERIALIZER_LIBS) views/link_serializer_model.sv views/link_serializer_pkg.sv
+$(foreach view,$(SERIALIZER_VIEWS),\
+	$(eval $(call handoff_file,link_serializer/$(notdir $(view)),$(view),$(view),$(view))))
+
+handoff: $(HANDOFF)/MANIFEST
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
+	@for file in $$(find $(HANDOFF) -type f ! -path $@); do \
+		case " $(HANDOFF_FILES) " in *" $$file "*) ;; *) rm -v $$file ;; esac; \
+	done
+	{ echo "Hand-off views of groundsel_tsp and tsp_quadrant from commit $$(git describe --always --dirty)"; \
+	printf '%-48s %10s %-64s %s\n' file bytes sha256 "built from"; \
+	$(foreach file,$(HANDOFF_FILES),printf '%-48s %10s %-64s %s\n' $(file:$(HANDOFF)/%=%) $$(stat -c %s $(file)) \
+		$$(sha256sum < $(file) | cut -d ' ' -f 1) '$(HANDOFF_FROM_$(file:$(HANDOFF)/%=%))';) } > $@.part
+	mv $@.part $@
 
 # Figures of every layout stage of both levels, as a table
 metrics:
