@@ -9,16 +9,16 @@ FAULTS_DIR := $(CHECKS_DIR)/faults
 export CHECK_SRAM_VIEWS := $(or $(BUILD),build)/views
 
 .PHONY: checks project-checks checks-faults equivalence equivalence-tsp_quadrant equivalence-groundsel_tsp flat-timing \
-	keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree
+	keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views
 .PHONY: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
-	partition-fit-faults scan-shift-faults clock-tree-faults
+	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults
 
-checks: equivalence flat-timing keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree
+checks: equivalence flat-timing keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views
 
 project-checks: checks
 
 checks-faults: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
-	partition-fit-faults scan-shift-faults clock-tree-faults
+	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults
 
 include tools/checks.mk
 
@@ -229,3 +229,33 @@ clock-tree-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(PARTITION_AT)_ss.s
 	FAULT=clock DATABASE=$< OUTPUT=$(FAULTS_DIR)/clock.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/clock_plant.log 2>&1
 	$(call expect_failure,DATABASE=$(FAULTS_DIR)/clock.odb PARASITICS=$(PARTITION_AT) CORNER=ss OUTPUT=$(FAULTS_DIR)/clock_ss.result \
 		$(STA_RUN) scripts/clock_tree.tcl,$(FAULTS_DIR)/clock.log,clock tree,$(FAULTS_DIR)/clock.odb.expected)
+
+# HAND-OFF VIEWS
+VIEWS_LOGS := $(CHECKS_DIR)/logs/handoff
+
+check-views: $(VIEWS_LOGS)/views_tsp_quadrant.log $(VIEWS_LOGS)/views_groundsel_tsp.log
+
+$(VIEWS_LOGS)/views_%.log: $(HANDOFF)/MANIFEST scripts/check_views.tcl $(CHECK_SCRIPTS) | tools-defined
+	$(call check_run,LEVEL=$* VIEWS=$(HANDOFF) $(STA_RUN) scripts/check_views.tcl,$@,hand-off views of $*)
+
+# The copy of the partition's views has one LEF pin renamed and one bit of a bus dropped from the LEF, one pin
+# dropped from the typical Liberty and no fast parasitics, with the manifest of the original.
+VIEWS_FAULTS := $(FAULTS_DIR)/views
+
+check-views-faults: $(HANDOFF)/MANIFEST scripts/check_views.tcl $(CHECK_SCRIPTS) | tools-defined
+	rm -rf $(VIEWS_FAULTS)
+	mkdir -p $(VIEWS_FAULTS)
+	cp -r $(HANDOFF)/MANIFEST $(HANDOFF)/tsp_quadrant $(VIEWS_FAULTS)/
+	sed -i -e 's/^  PIN hit_valid$$/  PIN hit_valid_q/' -e 's/^  END hit_valid$$/  END hit_valid_q/' \
+		-e '/^  PIN scan_out\[1\]$$/,/^  END scan_out\[1\]$$/d' $(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant.lef
+	sed -i '/^    pin("ring_out_frame") {$$/,/^    }$$/d' $(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant_tt.lib
+	rm $(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant_ff.spef
+	@printf '%s\n' \
+		"tsp_quadrant.lef: no pin for port hit_valid (output) of the netlist tsp_quadrant.v" \
+		"tsp_quadrant.lef: pin hit_valid_q is no port of the netlist tsp_quadrant.v" \
+		"tsp_quadrant.lef: bus scan_out is [0:0], [1:0] in the netlist tsp_quadrant.v" \
+		"tsp_quadrant_tt.lib: no pin for port ring_out_frame (output) of the netlist tsp_quadrant.v" \
+		"missing view $(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant_ff.spef" \
+		"$(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant.lef differs from its entry in $(VIEWS_FAULTS)/MANIFEST" \
+		> $(VIEWS_FAULTS).expected
+	$(call expect_failure,LEVEL=tsp_quadrant VIEWS=$(VIEWS_FAULTS) $(STA_RUN) scripts/check_views.tcl,$(VIEWS_FAULTS).log,hand-off views,$(VIEWS_FAULTS).expected)
