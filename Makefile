@@ -16,7 +16,8 @@ PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/common.tcl flow/die.tcl flow/scan.tcl views/link_serializer.lef
+NPC_PADDING := $(BUILD)/npc_padding.tcl
+FLOW_COMMON := flow/common.tcl flow/die.tcl flow/scan.tcl views/link_serializer.lef $(NPC_PADDING)
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lef $(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
 SERIALIZER_LIBS := $(foreach corner,$(CORNERS),views/link_serializer_$(corner).lib)
 VIEW_CORNERS := ss tt ff
@@ -59,6 +60,12 @@ $(BUILD)/views/%.lef: $(SRAM_KIT)/lef/%.lef
 $(BUILD)/views/%.lib: $(SRAM_KIT)/lib/%.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# PADDED MASTERS
+# The masters padded against npc.2 are found in the kit's cell layouts.
+$(NPC_PADDING): flow/npc_padding.py $(CELL_KIT)/gds/sky130_fd_sc_hd.gds
+	@mkdir -p $(@D)
+	$(PYTHON) $^ $@
 
 # CONTENT STAMPS
 # A stage depends on the digests of its inputs, and a digest file is rewritten only when the content changes,

@@ -69,6 +69,6 @@ set scan_chains {clk 0 ring_clk 1}
 set scan_stripe 21.76
 
 # DETAILED PLACEMENT
-# Masters padded before every legalization, because conb_1, o21ai_0 and and2_0 break the kit's npc.2 rule
-# beside some cells.
-set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
+# Masters padded by a site before every legalization, because they break the kit's npc.2 rule beside some
+# cells. The set is found in the kit's cell layouts.
+source $build_dir/npc_padding.tcl

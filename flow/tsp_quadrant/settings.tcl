@@ -62,6 +62,6 @@ set scan_chains {clk 0 ring_clk 1}
 set scan_stripe 21.76                ;# eight rows
 
 # DETAILED PLACEMENT
-# Masters padded before every legalization, because conb_1 and o21ai_0 break the kit's npc.2 rule beside some
-# cells. Padding and2_0 here as well left a gcell edge of the filter one track over capacity.
-set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
+# Masters padded by a site before every legalization, because they break the kit's npc.2 rule beside some
+# cells. The set is found in the kit's cell layouts.
+source $build_dir/npc_padding.tcl
