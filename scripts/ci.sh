@@ -4,52 +4,98 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -f build/ci/*.result
+began=$SECONDS
 
+STEPS="model cases function-tsp_quadrant function-groundsel_tsp place-tsp_quadrant place-groundsel_tsp
+    equivalence-tsp_quadrant floorplan-tsp_quadrant floorplan-groundsel_tsp early-tsp_quadrant early-groundsel_tsp"
+
+# Steps run side by side, so each one prints its lines in one piece under a lock, and leaves its verdict in a
+# file that the summary counts.
 step() {
     local name=$1
     shift
     local log=build/ci/$name.log
     local start=$SECONDS
-    if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/    /'
-    fi
+    local verdict=PASS
+    "$@" >"$log" 2>&1 || verdict=FAIL
+    local seconds=$((SECONDS - start))
+    echo "$verdict $seconds" >"build/ci/$name.result"
+    {
+        flock 9
+        if [ "$verdict" = PASS ]; then
+            echo "PASS $name ($seconds s)"
+        else
+            echo "FAIL $name ($seconds s), last lines of $log:"
+            tail -n 25 "$log" | sed 's/^/    /'
+        fi
+    } 9>>build/ci/output.lock
+    [ "$verdict" = PASS ]
 }
 
 # A signoff run passes on SIGNOFF PASS, OPEN or PARTIAL; its exit code says so.
 signoff_run() {
-    local config=$1
+    local cores=$1
     shift
-    signoff run "$config" -j 8 "$@"
+    signoff run "$@" -j "$cores"
 }
 
-# FUNCTION
-step model python3 model/test_model.py
-step cases python3 model/make_cases.py --check
-step function-tsp_quadrant signoff_run signoff/tsp_quadrant.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff_tsp_quadrant
-step function-groundsel_tsp signoff_run signoff/groundsel_tsp.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff_groundsel_tsp
+make_run() {
+    local threads=$1
+    shift
+    make THREADS="$threads" PNR_THREADS="$threads" SIM_THREADS="$threads" EQUIVALENCE_THREADS="$threads" "$@"
+}
 
-# FLOW THROUGH PLACEMENT
-step place-tsp_quadrant make place-tsp_quadrant
-step equivalence-tsp_quadrant make equivalence-tsp_quadrant
-step place-groundsel_tsp make place-groundsel_tsp
-step floorplan-tsp_quadrant make check-tsp_quadrant check-faults-tsp_quadrant
-step floorplan-groundsel_tsp make check-groundsel_tsp check-faults-groundsel_tsp
+# THREE LANES ON 15 CORES
+# The function runs take 6 and 5 cores and the layout lane 4. The top's function run is the longest step, and
+# for most of it only one or two of its jobs run, so more cores would not shorten it.
+step function-groundsel_tsp signoff_run 6 signoff/groundsel_tsp.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_groundsel_tsp &
 
-# EARLY SIGN-OFF
-step early-tsp_quadrant signoff_run signoff/tsp_quadrant.toml --early build/tsp_quadrant/2_place.def
-step early-groundsel_tsp signoff_run signoff/groundsel_tsp.toml --early build/groundsel_tsp/2_place.def
+step function-tsp_quadrant signoff_run 5 signoff/tsp_quadrant.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_tsp_quadrant &
 
+# LAYOUT LANE
+# Make steps of one checkout rewrite the same content digests, so they never overlap. The top's placement
+# redoes the partition's placement once, with the same result, so nothing reads the partition's database
+# until the top is placed.
+layout_lane() {
+    step model python3 model/test_model.py
+    step cases python3 model/make_cases.py --check
+
+    step place-tsp_quadrant make_run 4 place-tsp_quadrant
+    step place-groundsel_tsp make_run 4 place-groundsel_tsp
+
+    step early-tsp_quadrant signoff_run 1 signoff/tsp_quadrant.toml --early build/tsp_quadrant/2_place.def \
+        --out build/ci/early_tsp_quadrant &
+    step early-groundsel_tsp signoff_run 2 signoff/groundsel_tsp.toml --early build/groundsel_tsp/2_place.def \
+        --out build/ci/early_groundsel_tsp &
+
+    step equivalence-tsp_quadrant make_run 1 equivalence-tsp_quadrant
+    step floorplan-tsp_quadrant make_run 1 check-tsp_quadrant check-faults-tsp_quadrant
+    step floorplan-groundsel_tsp make_run 1 check-groundsel_tsp check-faults-groundsel_tsp
+    wait
+}
+layout_lane &
+
+wait
+
+# SUMMARY
+# A step that left no verdict counts as failed.
+passed=0
+failed=0
+failures=""
+for name in $STEPS; do
+    if grep -qs '^PASS' "build/ci/$name.result"; then
+        passed=$((passed + 1))
+    else
+        [ -e "build/ci/$name.result" ] || echo "FAIL $name (left no verdict)"
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+done
+
+echo "all steps: $((SECONDS - began)) s"
 if [ "$failed" -gt 0 ]; then
     echo "failed:$failures"
 fi
