@@ -30,7 +30,7 @@ library (link_serializer_tt_025C_1v80) {
 
     voltage_map (vccd1, 1.80);
     voltage_map (vssd1, 0);
-    voltage_map (vdda, 1.80);
+    voltage_map (vdda, 1.80);           /* the analog supply is 1.8 V at every corner */
     voltage_map (vssa, 0);
 
     type (word32) {
@@ -130,7 +130,6 @@ library (link_serializer_tt_025C_1v80) {
             }
         }
 
-        /* Asynchronous to every clock: no arc. */
         /* The lock detector runs on the reference clock, so locked changes just after a rising clk edge.
            The arc lets timing bound the path into the core's synchronizer, which stays in place because
            the link team gives no output delay for it. */
