@@ -184,6 +184,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro
 swap_scan_flops
 
 # POWER GRID
+# Left and right of the met4 stub over a serializer supply pin, centred on the pin.
+proc stub_span {box} {
+    set middle [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+    set half [expr {max([dbu [expr {$::serializer_stub_width / 2}]], ([lindex $box 2] - [lindex $box 0]) / 2)}]
+    return [list [expr {$middle - $half}] [expr {$middle + $half}]]
+}
+
 # The grid is built under full blockages over the keep-out, and over the two stub corridors north of it on
 # met4, so that no strap enters them. Those blockages are taken out again afterwards.
 global_connections
@@ -195,7 +202,7 @@ set core [$block getCoreArea]
 set keepout_top [microns [lindex $keepout_box 3]]
 set first_strap [expr {$keepout_top + $stub_clearance}]
 set upper_strap_offset [expr {fmod($first_strap - [microns [$core yMin]], $upper_strap_pitch)}]
-set stub_top [expr {$first_strap + 2 * $upper_strap_width + $upper_strap_spacing}]
+set stub_top [expr {$first_strap + 2 * $upper_strap_width + $upper_strap_spacing + ($serializer_feed_straps - 1) * $upper_strap_pitch}]
 
 set met4 [$tech findLayer met4]
 set met5 [$tech findLayer met5]
@@ -206,9 +213,10 @@ foreach layer [list $met4 $met5] {
 foreach pin $serializer_pins {
     lassign $pin name layer side box
     if {$name in {vccd1 vssd1}} {
+        lassign [stub_span $box] stub_left stub_right
         lappend temporary [odb::dbObstruction_create $block $met4 \
-            [expr {[lindex $box 0] - [dbu $strap_width]}] [lindex $keepout_box 3] \
-            [expr {[lindex $box 2] + [dbu $strap_width]}] [dbu [expr {$stub_top + $strap_width}]]]
+            [expr {$stub_left - [dbu $strap_width]}] [lindex $keepout_box 3] \
+            [expr {$stub_right + [dbu $strap_width]}] [dbu [expr {$stub_top + $strap_width}]]]
     }
 }
 
@@ -216,8 +224,15 @@ set_voltage_domain -name CORE -power vccd1 -ground vssd1
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+# Wider met5 above the south row, where few signals route on it. Over the row the straps stay narrow, clear
+# of the ways into the SRAMs' south pins. Both keep one pitch and one centre line.
+set south_straps [expr {int(ceil(($south_row_top - [microns [$core yMin]] - $upper_strap_offset) / $upper_strap_pitch))}]
+set middle_strap_offset [expr {$upper_strap_offset + $south_straps * $upper_strap_pitch \
+                                   - ($middle_strap_width - $upper_strap_width) / 2}]
 add_pdn_stripe -grid core -layer met5 -width $upper_strap_width -pitch $upper_strap_pitch \
-    -spacing $upper_strap_spacing -offset $upper_strap_offset -extend_to_boundary
+    -spacing $upper_strap_spacing -offset $upper_strap_offset -number_of_straps $south_straps -extend_to_boundary
+add_pdn_stripe -grid core -layer met5 -width $middle_strap_width -pitch $upper_strap_pitch \
+    -spacing $middle_strap_spacing -offset $middle_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 define_pdn_grid -name srams -macro -cells {sky130_sram_.*} -grid_over_boundary
@@ -231,19 +246,18 @@ foreach obstruction $temporary {
 }
 
 # SERIALIZER SUPPLIES
-# vccd1 and vssd1 reach the serializer by met4 stubs from its north pins to the first met5 strap of their
-# net above the keep-out. vdda and vssa run from its south pins straight to pins on the south edge.
-proc strap_above {net y} {
-    set best ""
+# vccd1 and vssd1 reach the serializer by wide met4 stubs from its north pins through the first met5 straps of
+# their net above the keep-out, which share its digital current. vdda and vssa run from its south pins
+# straight to pins on the south edge.
+proc straps_above {net y count} {
+    set straps {}
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
-            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met5"} continue
-            if {[$sbox yMin] >= $y && ($best eq "" || [$sbox yMin] < [$best yMin])} {
-                set best $sbox
-            }
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met5" || [$sbox yMin] < $y} continue
+            lappend straps [list [$sbox yMin] $sbox]
         }
     }
-    return $best
+    return [lmap entry [lrange [lsort -integer -index 0 $straps] 0 [expr {$count - 1}]] { lindex $entry 1 }]
 }
 
 set via [$tech findVia M4M5_PR]
@@ -252,18 +266,24 @@ foreach pin $serializer_pins {
     lassign $box left bottom right top
     set net [$block findNet $name]
     if {$name in {vccd1 vssd1}} {
-        set strap [strap_above $net [lindex $keepout_box 3]]
-        if {$strap eq ""} {
-            fail "no met5 strap of $name above the keep-out"
+        set straps [straps_above $net [lindex $keepout_box 3] $serializer_feed_straps]
+        if {[llength $straps] != $serializer_feed_straps} {
+            fail "[llength $straps] met5 straps of $name above the keep-out, not $serializer_feed_straps"
         }
+        lassign [stub_span $box] stub_left stub_right
+        # The stub widens a micron above the body, clear of the serializer's met4 obstruction along its edge.
+        set widening [expr {$top + [dbu 1.0]}]
         set wire [odb::dbSWire_create $net ROUTED]
-        odb::dbSBox_create $wire $met4 $left $bottom $right [$strap yMax] STRIPE
-        # via4 cuts of 0.8 um at their least pitch of 1.6 um over the whole crossing
+        odb::dbSBox_create $wire $met4 $left $bottom $right $widening STRIPE
+        odb::dbSBox_create $wire $met4 $stub_left $widening $stub_right [[lindex $straps end] yMax] STRIPE
+        # via4 cuts of 0.8 um at their least pitch of 1.6 um over each crossing
         set half_cut [dbu 0.8]
         set cut_pitch [dbu 1.6]
-        for {set x [expr {$left + $half_cut}]} {$x + $half_cut <= $right} {incr x $cut_pitch} {
-            for {set y [expr {[$strap yMin] + $half_cut}]} {$y + $half_cut <= [$strap yMax]} {incr y $cut_pitch} {
-                odb::dbSBox_create $wire $via $x $y STRIPE
+        foreach strap $straps {
+            for {set x [expr {$stub_left + $half_cut}]} {$x + $half_cut <= $stub_right} {incr x $cut_pitch} {
+                for {set y [expr {[$strap yMin] + $half_cut}]} {$y + $half_cut <= [$strap yMax]} {incr y $cut_pitch} {
+                    odb::dbSBox_create $wire $via $x $y STRIPE
+                }
             }
         }
     } elseif {$name in {vdda vssa}} {

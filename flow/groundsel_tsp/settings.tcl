@@ -21,9 +21,13 @@ set rail_width 0.48
 set strap_width 1.6                  ;# met4, over the top's own rows
 set strap_pitch 40.48
 set strap_offset 20.24
-set upper_strap_width 5.0            ;# met5, across the die
+set upper_strap_width 5.0            ;# met5 over the south row
 set upper_strap_pitch 50.32
 set upper_strap_spacing 20.16        ;# vccd1 to vssd1, edge to edge
+set middle_strap_width 10.0          ;# met5 above the south row
+set middle_strap_spacing 15.16
+set serializer_stub_width 16.0       ;# met4 stubs to the serializer's supply pins
+set serializer_feed_straps 3         ;# met5 straps of each net that a stub reaches
 set stub_clearance 7.5               ;# keep-out edge to the centre of the first met5 strap above it
 set supply_pin_length 10.0           ;# top supply pins at the met5 strap ends
 
