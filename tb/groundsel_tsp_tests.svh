@@ -829,6 +829,33 @@
       ring_write(0, TOP_COEF_STAGE + 3, 16'h2222);
       expect_register(0, TOP_COEF_STAGE + 3, 16'h2222);
 
+      // A posted write waits in the buffer for as long as the core clock stands. The second time the clock runs
+      // again one ring cycle later, so that the wait spans an odd number of ring edges once and an even number once.
+      for (int extra = 0; extra < 2; extra++) begin
+        @(negedge clk);
+        clk_held = 1'b1;
+        packets = {};
+        for (int hop = 0; hop <= 4; hop++)
+          packets.push_back(ring_packet(hop, 1'b1, hop == 0 ? TOP_COEF_STAGE + 10'd1 : QUAD_PEDESTAL + 10'd1,
+                                        16'h0040 + 16'(8 * hop + extra)));
+        ring_transfer(packets, returned);
+        foreach (returned[i]) begin
+          bit done;
+          logic [15:0] data;
+          ring_check(packets[i], returned[i], done, data);
+          if (!done)
+            fail($sformatf("ring write %h with the core clock stopped and the node idle was not taken", packets[i]));
+          else
+            apply_write(int'(packets[i][31:29]), packets[i][27:18], packets[i][17:2]);
+        end
+        wait_ring_cycles(1 + extra);
+        clk_held = 1'b0;
+        wait_cycles(20);
+        expect_register(0, TOP_COEF_STAGE + 1, coef_stage[1]);
+        for (int q = 0; q < 4; q++)
+          expect_register(q + 1, QUAD_PEDESTAL + 10'd1, {8'h00, pedestal[q][1]});
+      end
+
       check_top_counters(1'b0);
       check_partition_counters();
       check_coef_writes();
