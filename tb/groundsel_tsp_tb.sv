@@ -17,6 +17,7 @@ module groundsel_tsp_tb;
   logic   ring_clk = 1'b0;
   logic   rst_n = 1'b1;
   logic   ring_rst_n = 1'b1;
+  logic   test_mode = 1'b0;
   bit     clk_held = 1'b0;
   longint cycle = 0;                  // rising edges of clk so far
   longint ring_cycle = 0;
@@ -83,7 +84,7 @@ module groundsel_tsp_tb;
     .ring_out_data    (ring_out_data),
     .ring_out_frame   (ring_out_frame),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          (10'b0),
     .scan_out         (scan_out),
     .lane0_p          (lane0_p),

@@ -468,6 +468,17 @@
       end
     endtask
 
+    // A ring reset that begins and ends between two ring edges
+    task short_ring_reset();
+      @(posedge ring_clk);
+      #20;
+      ring_rst_n = 1'b0;
+      #20;
+      ring_rst_n = 1'b1;
+      ring_reset_cycle = ring_cycle;
+      ring_release_cycle = ring_cycle + 1;
+    endtask
+
     task ring_reset_pulse(int length);
       assert_ring_reset();
       wait_ring_cycles(length);
@@ -607,6 +618,40 @@
                          ring_returned.size() - base - 1));
         coef_stage[2] = value;
       end
+
+      // With test_mode high the synchronizers are bypassed, so a node leaves reset as ring_rst_n rises instead of two
+      // ring edges later. A reset between two ring edges, with the ring idle, must start no packet. A packet whose
+      // first bit meets the third ring edge after such a reset, which a synchronized node would lose, is taken.
+      ring_write(1, QUAD_PEDESTAL + 10'd1, 16'h0055);
+      @(negedge ring_clk);
+      test_mode = 1'b1;
+      wait_ring_cycles(4);
+      base = ring_returned.size();
+      short_ring_reset();
+      wait_ring_cycles(80);
+      if (ring_returned.size() != base)
+        fail($sformatf("%0d packets came back after a ring reset in test mode with the ring idle",
+                       ring_returned.size() - base));
+      begin
+        logic [31:0] returned[$];
+        bit done;
+        logic [15:0] data;
+        packets = {};
+        packets.push_back(ring_packet(1, 1'b1, QUAD_PEDESTAL + 10'd1, 16'h0071));
+        short_ring_reset();
+        wait_ring_cycles(2);
+        ring_transfer(packets, returned);
+        if (returned.size() == 1) begin
+          ring_check(packets[0], returned[0], done, data);
+          if (!done)
+            fail("a packet whose first bit met the third ring edge after a reset in test mode was not taken");
+          else
+            apply_write(1, QUAD_PEDESTAL + 10'd1, packets[0][17:2]);
+        end
+      end
+      expect_register(1, QUAD_PEDESTAL + 10'd1, {8'h00, pedestal[0][1]});
+      @(negedge ring_clk);
+      test_mode = 1'b0;
 
       traffic_running = 1'b0;
       wait_cycles(80);
