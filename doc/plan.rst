@@ -535,6 +535,13 @@ for bit. The self-checking testbench has twelve runs, selected by ``+test=``:
 workload, latency, basic, clusters, overflow, core_reset, ring_reset, ring,
 slots, config, link and close_edge.
 
+The top takes a hit every cycle and never lowers ``hit_ready`` after its
+reset, so the partition's hit buffer and the fall of ``sample_ready`` cannot
+be reached from the top's ports. A second bench, ``tsp_quadrant_tb``, drives
+the partition alone and runs in the partition's sign-off. It holds
+``hit_ready`` low and toggles it while hits arrive at the full rate, and
+checks the hit bus rules, the order of the hits and that none is lost.
+
 Project scripts cover what sign-off does not measure: scan shift through
 every chain, a four-state run in which no control output is unknown after
 reset, flat timing, partition utilization and channel widths, the keep-out,

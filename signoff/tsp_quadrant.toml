@@ -23,6 +23,15 @@ name = "link_serializer"
 lef = "views/link_serializer.lef"
 model = ["views/link_serializer_model.sv"]
 
+# PARTITION BENCH
+# The top never lowers hit_ready after its reset, so the partition's hit buffer and sample bus flow control are
+# tested on the partition alone.
+[[extra_bench]]
+top = "tsp_quadrant_tb"
+files = ["tb/tsp_bench_pkg.sv", "tb/tsp_quadrant_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=backpressure"]
+
 # MODES
 [[mode]]
 name = "func"
