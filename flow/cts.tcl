@@ -9,7 +9,9 @@ set block [ord::get_db_block]
 # MACRO CLOCK PINS
 # The tree builder clocks a macro early by the insertion that its view states. The serializer's hold must not
 # rest on such an advance, so its clock pin leaves the net while the tree is built and joins the register
-# leaf nearest to it afterwards. The SRAMs state no insertion and stay in the tree as ordinary sinks.
+# leaf nearest to it afterwards. The SRAMs do the same at the top, because as sinks at both ends of the die
+# they spread the tree over its whole width and came out up to 0.5 ns after the registers. The partitions
+# stay in the tree, early by their own insertion.
 set detached {}
 foreach pattern $leaf_clocked_macros {
     foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ $pattern"] -filter is_clock] {
@@ -35,16 +37,21 @@ foreach {iterm net} $detached {
 }
 
 # A leaf buffer that had to stand far from a macro clock pin gives it a slow edge, so such a pin gets a buffer
-# of its own beside it.
+# of its own beside it. That buffer is fed from the leaf buffer's own input, so the pin is clocked at the
+# leaf level rather than a stage later.
 foreach pattern $buffered_clock_macros {
     foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ $pattern"] -filter is_clock] {
         set iterm [sta::sta_to_db_pin $pin]
         set driver [net_driver [$iterm getNet]]
         if {$driver eq "NULL" || [microns [distance $iterm $driver]] <= $macro_clock_reach} continue
         set box [$iterm getBBox]
-        insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
+        set feed [[$driver findITerm A] getNet]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
             -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
-            -buffer_name clkbuf_macro -net_name clknet_macro
+            -buffer_name clkbuf_macro -net_name clknet_macro]]
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $feed
         puts "clock tree: [get_full_name $pin] gets a buffer of its own"
     }
 }

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock.tcl
 source flow/$level/settings.tcl
 
 set started [clock milliseconds]
@@ -8,24 +9,25 @@ set reports $level_dir/reports
 # KEEP-OUT OPENINGS
 # The openings in a keep-out are one pin wide. The global router counts the two openings that can share a
 # gcell as one track, so edges inside a keep-out that carry only the macro's own pin nets are left to the
-# detailed router and the routed keep-out check.
+# detailed router and the routed keep-out check. The pin nets are read at each check, since hold repair puts
+# new nets on the macro's pins.
 set keepout_regions {}
 foreach {name margin} $keepout_macros {
     set macro [[ord::get_db_block] findInst $name]
     set box [$macro getBBox]
     set region [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
     set region [lmap value $region offset [list -$margin -$margin $margin $margin] { expr {$value + $offset} }]
-    set pin_nets [lmap iterm [$macro getITerms] {
-        expr {[$iterm getNet] ne "NULL" ? [string map {\\ {}} [[$iterm getNet] getName]] : [continue]}
-    }]
-    lappend keepout_regions $region $pin_nets
+    lappend keepout_regions $region $macro
 }
 
 proc in_keepout_opening {box nets} {
     lassign $box left bottom right top
-    foreach {region pin_nets} $::keepout_regions {
+    foreach {region macro} $::keepout_regions {
         lassign $region region_left region_bottom region_right region_top
         if {$left < $region_left || $bottom < $region_bottom || $right > $region_right || $top > $region_top} continue
+        set pin_nets [lmap iterm [$macro getITerms] {
+            expr {[$iterm getNet] ne "NULL" ? [string map {\\ {}} [[$iterm getNet] getName]] : [continue]}
+        }]
         foreach net $nets {
             if {$net ni $pin_nets} {
                 return 0
@@ -71,9 +73,61 @@ file delete $reports/4_congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/4_congestion.rpt
 stop_on_overflow $reports/4_congestion.rpt
 
-# TIMING REPAIR ON GLOBAL ROUTES
+# CLOCK BUFFER SIZES
+# The tree was sized on placement estimates. A clock buffer whose edge at ss is slower than the tree's aim on
+# the global routes is taken to the largest size before timing repair. Each pass can slow the stage above.
 estimate_parasitics -global_routing
+set strongest [lindex $clock_buffers end]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set slow {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $clock_buffers || $master eq $strongest} continue
+        set cell [sta::db_inst_to_sta $inst]
+        if {[get_property [get_pins -of_objects $cell -filter "direction == output"] slew_max] > $clock_max_slew} {
+            lappend slow $cell
+        }
+    }
+    if {![llength $slow]} break
+    foreach cell $slow {
+        replace_cell $cell $strongest
+    }
+    estimate_parasitics -global_routing
+    puts "clock tree: [llength $slow] clock buffers with a slow edge taken to $strongest"
+}
+
+# A tree repair of the router's own, where one is set, evens out the tree on the global routes.
+if {[info exists ::env(CLOCK_REPAIR_HOOK)]} {
+    source $::env(CLOCK_REPAIR_HOOK)
+}
+
+# PARTITION CLOCK PINS
+# The tree builder clocks each partition early by the insertion that its view states, yet on the global
+# routes a partition's registers can come out well ahead of the top's. A partition clock pin that leads by
+# more than the set margin gets a clock buffer of its own in front of it.
 global_route -start_incremental
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == tsp_quadrant"] -filter is_clock] {
+    set arrival ""
+    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+        set arrival [pin_clock_arrival $pin $clock func_ss]
+        if {$arrival ne ""} break
+    }
+    if {$arrival eq ""} {
+        fail "no clock reaches [get_full_name $pin] at func_ss"
+    }
+    set insertion [block_insertion $quadrant_abstract/tsp_quadrant_ss.lib [get_property $pin lib_pin_name]]
+    set lead [expr {[mean_clock_arrival $clock func_ss] - $arrival - $insertion}]
+    if {$lead <= $partition_clock_lead} continue
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
+        -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+        -buffer_name clkbuf_partition -net_name clknet_partition
+    puts [format "clock tree: %s led the top's registers by %.3f ns and gets a buffer of its own" \
+        [get_full_name $pin] $lead]
+}
+estimate_parasitics -global_routing
+
+# TIMING REPAIR ON GLOBAL ROUTES
 repair_design_rules
 repair_timing -setup -hold -setup_margin $routed_setup_margin -hold_margin $hold_margin
 detailed_placement

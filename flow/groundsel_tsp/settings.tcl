@@ -36,7 +36,9 @@ set min_routing_layer met1
 set max_routing_layer met5
 set place_density 0.55
 set routing_demand_target 0.9        ;# share of the global router's capacity that placement aims for
-set layer_adjustments {met1 0.2 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
+# At 0.35 on met2 the channel between u_coef_lo and the serializer's keep-out, which carries the SRAM's
+# south-pin wires up to its read registers, came out a track over capacity on two gcell edges.
+set layer_adjustments {met1 0.2 met2 0.3 met3 0.1 met4 0.1 met5 0.1}
 set timing_corner ss_100C_1v60
 set output_port_buffer sky130_fd_sc_hd__buf_2
 
@@ -50,17 +52,21 @@ set routed_setup_margin 0.1          ;# extracted setup came out 0.1 ns under th
 set test_inputs {scan_en test_mode}  ;# held by case analysis in both modes
 
 # CLOCK TREE
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Strong clock buffers only. Each clkbuf_4 stage of the first tree took about 0.1 ns longer than these.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.15
 set clock_max_slew 0.25              ;# at ss
 set clock_sink_slew 0.23             ;# at ss, for under 0.15 ns at tt on extracted wires
 set clock_rule half
-set min_clock_layer met3
+# The tree spans the die, so its wires are kept to met4 and met5, whose resistance per micron at the tree's
+# widths is far below met3's. This took the registers' mean insertion from 4.68 to 4.11 ns at placement.
+set min_clock_layer met4
 set buffered_clock_macros {sky130_sram_* link_serializer}
 set macro_clock_reach 100.0          ;# longest wire from a leaf buffer to a macro clock pin
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_8
-set leaf_clocked_macros {link_serializer}
+set leaf_clocked_macros {link_serializer sky130_sram_*} ;# kept off the tree, hung on register leaves
+set partition_clock_lead 0.10        ;# at ss, a clock buffer's delay is about twice this
 
 # ROUTING
 set keepout_macros {u_serializer 25.0} ;# instance and keep-out width
