@@ -210,6 +210,17 @@ proc cell_area {} {
     return $area
 }
 
+# Standard cells without fill and taps, as sign-off counts placed cells.
+proc placed_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        incr count
+    }
+    return $count
+}
+
 proc global_connections {} {
     add_global_connection -net vccd1 -pin_pattern {^(VPWR|VPB|vccd1)$} -power
     add_global_connection -net vssd1 -pin_pattern {^(VGND|VNB|vssd1)$} -ground
@@ -229,6 +240,7 @@ proc write_metrics {stage started {extra {}}} {
         puts $metrics [format "hold_wns_${scene}_ns %.3f" [sta::worst_slack -min -scene $scene]]
     }
     puts $metrics [format "cell_area_um2 %.0f" [cell_area]]
+    puts $metrics "placed_cells [placed_cells]"
     puts $metrics [format "utilization_pct %.1f" [expr {100 * [cell_area] / $core_area}]]
     dict for {name value} $extra {
         puts $metrics "$name $value"

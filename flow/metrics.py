@@ -12,6 +12,7 @@ COLUMNS = [
     ("DRC", "router_violations"),
     ("antenna", "antenna_violations"),
     ("cell area", "cell_area_um2"),
+    ("placed cells", "placed_cells"),
     ("util %", "utilization_pct"),
     ("clock slew tt", "clock_slew_tt_ns"),
     ("time s", "runtime_s"),
