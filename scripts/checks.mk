@@ -134,24 +134,33 @@ keepout-check-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_fa
 
 # SUMMED IR DROP
 IR_DIR := $(CHECKS_DIR)/ir/$(CHECK_STAGE)
+# Each level's workload power per instance comes from its own sign-off run.
+SIGNOFF_DIR ?= $(or $(BUILD),build)/signoff
+WORKLOAD_POWER_tsp_quadrant := $(SIGNOFF_DIR)/tsp_quadrant/power/instances.tsv
+WORKLOAD_POWER_groundsel_tsp := $(SIGNOFF_DIR)/groundsel_tsp/power/instances.tsv
 
 ir-drop: $(LOGS_AT)/ir_drop.log
 
-$(IR_DIR)/tsp_quadrant.result: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb scripts/ir_drop.tcl $(CHECK_SCRIPTS) | tools-defined
+$(IR_DIR)/tsp_quadrant.result: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(WORKLOAD_POWER_tsp_quadrant) scripts/ir_drop.tcl \
+		$(CHECK_SCRIPTS) | tools-defined
 	@mkdir -p $(@D)
-	DATABASE=$< OUTPUT=$(IR_DIR)/tsp_quadrant $(PNR_RUN) scripts/ir_drop.tcl > $(IR_DIR)/tsp_quadrant.log 2>&1
+	DATABASE=$< POWER=$(WORKLOAD_POWER_tsp_quadrant) OUTPUT=$(IR_DIR)/tsp_quadrant \
+		$(PNR_RUN) scripts/ir_drop.tcl > $(IR_DIR)/tsp_quadrant.log 2>&1
 
-$(LOGS_AT)/ir_drop.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb $(IR_DIR)/tsp_quadrant.result | tools-defined
-	$(call check_run,DATABASE=$< PARTITION_RESULT=$(IR_DIR)/tsp_quadrant.result OUTPUT=$(IR_DIR)/groundsel_tsp \
-		$(PNR_RUN) scripts/ir_drop.tcl,$@,summed IR drop)
+$(LOGS_AT)/ir_drop.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb $(WORKLOAD_POWER_groundsel_tsp) \
+		$(IR_DIR)/tsp_quadrant.result | tools-defined
+	$(call check_run,DATABASE=$< POWER=$(WORKLOAD_POWER_groundsel_tsp) PARTITION_RESULT=$(IR_DIR)/tsp_quadrant.result \
+		OUTPUT=$(IR_DIR)/groundsel_tsp $(PNR_RUN) scripts/ir_drop.tcl,$@,summed IR drop)
 
 # The copy of the partition keeps one met4 strap of vccd1.
 ir-drop-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | tools-defined
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=ir DATABASE=$< OUTPUT=$(FAULTS_DIR)/ir.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/ir_plant.log 2>&1
-	DATABASE=$(FAULTS_DIR)/ir.odb OUTPUT=$(FAULTS_DIR)/ir_tsp_quadrant $(PNR_RUN) scripts/ir_drop.tcl > $(FAULTS_DIR)/ir_partition.log 2>&1
-	$(call expect_failure,DATABASE=$(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb PARTITION_RESULT=$(FAULTS_DIR)/ir_tsp_quadrant.result \
-		OUTPUT=$(FAULTS_DIR)/ir_groundsel_tsp $(PNR_RUN) scripts/ir_drop.tcl,$(FAULTS_DIR)/ir.log,summed IR drop,$(FAULTS_DIR)/ir.odb.expected)
+	DATABASE=$(FAULTS_DIR)/ir.odb POWER=$(WORKLOAD_POWER_tsp_quadrant) OUTPUT=$(FAULTS_DIR)/ir_tsp_quadrant \
+		$(PNR_RUN) scripts/ir_drop.tcl > $(FAULTS_DIR)/ir_partition.log 2>&1
+	$(call expect_failure,DATABASE=$(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb POWER=$(WORKLOAD_POWER_groundsel_tsp) \
+		PARTITION_RESULT=$(FAULTS_DIR)/ir_tsp_quadrant.result OUTPUT=$(FAULTS_DIR)/ir_groundsel_tsp \
+		$(PNR_RUN) scripts/ir_drop.tcl,$(FAULTS_DIR)/ir.log,summed IR drop,$(FAULTS_DIR)/ir.odb.expected)
 
 # SERIALIZER SLACK
 serializer-slack: $(LOGS_AT)/serializer_slack.log

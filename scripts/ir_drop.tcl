@@ -13,7 +13,8 @@ set macro_watts {
 }
 
 # VIEWS AND POWER
-# Power is taken at tt with the timer's default activity, not the workload's, so it is an estimate.
+# The limit is judged at the power of the sustained workload, per instance from the level's sign-off run.
+# The timer's default activity at tt gives a second figure, for sensitivity only.
 read_db [required_file $::env(DATABASE)]
 read_corner_libraries tt
 set block [ord::get_db_block]
@@ -30,6 +31,62 @@ if {[has_signal_routing $block]} {
 }
 foreach net $nets {
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "vccd1" ? $supply : 0.0}]
+}
+
+# Power of each instance in watts from a sign-off power table, keyed by the name without escapes.
+proc read_workload_power {file} {
+    set channel [open [required_file $file]]
+    set header [split [gets $channel] \t]
+    set name_column [lsearch -exact $header instance]
+    set total_column [lsearch -exact $header total_w]
+    if {$name_column < 0 || $total_column < 0} {
+        fail_now "$file has no instance and total_w columns"
+    }
+    set power [dict create]
+    set line_number 1
+    while {[gets $channel line] >= 0} {
+        incr line_number
+        set fields [split $line \t]
+        set watts [lindex $fields $total_column]
+        if {[llength $fields] != [llength $header] || ![string is double -strict $watts]} {
+            fail_now "$file line $line_number cannot be read: $line"
+        }
+        dict set power [lindex $fields $name_column] $watts
+    }
+    close $channel
+    if {![dict size $power]} {
+        fail_now "$file lists no instance"
+    }
+    return $power
+}
+
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+# Gives every standard cell its workload power. An instance that the table lacks, or a table entry that the
+# layout lacks, means the table is from another layout.
+proc apply_workload_power {block power} {
+    set missing {}
+    set seen 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [plain_name $inst]
+        if {![dict exists $power $name]} {
+            lappend missing $name
+            continue
+        }
+        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $power $name]
+        incr seen
+    }
+    if {[llength $missing]} {
+        fail_now "[llength $missing] instances have no workload power, such as [lrange $missing 0 4]"
+    }
+    set blocks [llength [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
+    if {$seen + $blocks != [dict size $power]} {
+        fail_now "the workload table lists [dict size $power] instances, the layout $seen cells and $blocks macros"
+    }
+    return $seen
 }
 
 # Worst drop or rise on a net from the solver's voltage file, over the rows of the named instances or all
@@ -65,18 +122,29 @@ proc analyze_net {net file} {
 
 set out $::env(OUTPUT)
 file mkdir [file dirname $out]
+set workload [read_workload_power $::env(POWER)]
+puts "ir: $::env(DATABASE), wires $wires, workload power from $::env(POWER)"
 
 if {$level eq "tsp_quadrant"} {
     # PARTITION
     # The solver feeds the partition over its whole met4 supply pins. The drop up to those pins is the top's.
-    set power [sta::design_power [sta::cmd_scene]]
-    set watts [lindex $power 3]
-    set result [dict create database $::env(DATABASE) watts $watts wires $wires]
-    foreach net $nets {
-        analyze_net $net ${out}_$net.csv
-        lassign [worst_drop $net ${out}_$net.csv] drop instance
-        dict set result $net [list $drop $instance]
-        puts [format "ir: partition %s worst %.2f mV at %s, %.1f mW" $net [expr {1e3 * $drop}] $instance [expr {1e3 * $watts}]]
+    set default_watts [lindex [sta::design_power [sta::cmd_scene]] 3]
+    set result [dict create database $::env(DATABASE) wires $wires]
+    foreach activity {default workload} {
+        if {$activity eq "workload"} {
+            apply_workload_power $block $workload
+            set watts [tcl::mathop::+ {*}[dict values $workload]]
+        } else {
+            set watts $default_watts
+        }
+        dict set result $activity watts $watts
+        foreach net $nets {
+            analyze_net $net ${out}_${activity}_$net.csv
+            lassign [worst_drop $net ${out}_${activity}_$net.csv] drop instance
+            dict set result $activity $net [list $drop $instance]
+            puts [format "ir: partition %-8s %s worst %.3f mV at %s, %.2f mW" $activity $net [expr {1e3 * $drop}] \
+                $instance [expr {1e3 * $watts}]]
+        }
     }
     set channel [open $out.result w]
     puts $channel $result
@@ -92,12 +160,8 @@ set partition [read $channel]
 close $channel
 set quadrants {}
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq "tsp_quadrant"} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $partition watts]
+    if {[[$inst getMaster] getName] eq "tsp_quadrant"} {
         lappend quadrants [$inst getName]
-    } elseif {[dict exists $macro_watts $master]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_watts $master]
     }
 }
 if {[llength $quadrants] != 4} {
@@ -105,22 +169,36 @@ if {[llength $quadrants] != 4} {
 }
 
 set limit [expr {$limit_share * $supply}]
-puts [format "ir: power at tt with default activity, limit %.0f mV (2%% of %.1f V) on the sum of both levels" \
+puts [format "ir: limit %.0f mV (2%% of %.1f V) on the sum of both levels, judged at the workload's power" \
     [expr {1e3 * $limit}] $supply]
-puts "ir: top $::env(DATABASE), wires $wires"
 puts "ir: partition [dict get $partition database], wires [dict get $partition wires]"
-puts [format "ir: %-6s %9s %9s %9s %9s  %s" net partition top sum top_worst "worst partition copy"]
-foreach net $nets {
-    analyze_net $net ${out}_$net.csv
-    lassign [worst_drop $net ${out}_$net.csv $quadrants] top_drop quadrant
-    lassign [worst_drop $net ${out}_$net.csv] top_worst top_worst_instance
-    set partition_drop [lindex [dict get $partition $net] 0]
-    set sum [expr {$partition_drop + $top_drop}]
-    puts [format "ir: %-6s %6.2f mV %6.2f mV %6.2f mV %6.2f mV  %s (top worst at %s)" $net \
-        [expr {1e3 * $partition_drop}] [expr {1e3 * $top_drop}] [expr {1e3 * $sum}] [expr {1e3 * $top_worst}] \
-        $quadrant $top_worst_instance]
-    check {$sum <= $limit} [format "%s: %.2f mV in the partition and %.2f mV at the pins of %s give %.2f mV, over %.0f mV" \
-        $net [expr {1e3 * $partition_drop}] [expr {1e3 * $top_drop}] $quadrant [expr {1e3 * $sum}] [expr {1e3 * $limit}]]
+puts [format "ir: %-8s %-6s %9s %9s %9s %9s  %s" activity net partition top sum top_worst "worst partition copy"]
+foreach activity {default workload} {
+    if {$activity eq "workload"} {
+        apply_workload_power $block $workload
+    }
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq "tsp_quadrant"} {
+            set_pdnsim_inst_power -inst [$inst getName] -power [dict get $partition $activity watts]
+        } elseif {[dict exists $macro_watts $master]} {
+            set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_watts $master]
+        }
+    }
+    foreach net $nets {
+        analyze_net $net ${out}_${activity}_$net.csv
+        lassign [worst_drop $net ${out}_${activity}_$net.csv $quadrants] top_drop quadrant
+        lassign [worst_drop $net ${out}_${activity}_$net.csv] top_worst top_worst_instance
+        set partition_drop [lindex [dict get $partition $activity $net] 0]
+        set sum [expr {$partition_drop + $top_drop}]
+        puts [format "ir: %-8s %-6s %6.2f mV %6.2f mV %6.2f mV %6.2f mV  %s (top worst at %s)" $activity $net \
+            [expr {1e3 * $partition_drop}] [expr {1e3 * $top_drop}] [expr {1e3 * $sum}] [expr {1e3 * $top_worst}] \
+            $quadrant $top_worst_instance]
+        if {$activity eq "workload"} {
+            check {$sum <= $limit} [format "%s: %.2f mV in the partition and %.2f mV at the pins of %s give %.2f mV, over %.0f mV" \
+                $net [expr {1e3 * $partition_drop}] [expr {1e3 * $top_drop}] $quadrant [expr {1e3 * $sum}] [expr {1e3 * $limit}]]
+        }
+    }
 }
 
-finish "summed static IR drop of both levels"
+finish "summed static IR drop of both levels at the workload's power"
