@@ -130,6 +130,8 @@ estimate_parasitics -global_routing
 # TIMING REPAIR ON GLOBAL ROUTES
 repair_design_rules
 repair_timing -setup -hold -setup_margin $routed_setup_margin -hold_margin $hold_margin
+# Timing repair can remap logic into cells that break a slew limit, so design rules are repaired again.
+repair_design_rules
 detailed_placement
 global_route -end_incremental
 
