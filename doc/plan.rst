@@ -264,6 +264,28 @@ at ff. The top's tree reaches each partition's clock pin earlier by that
 partition's measured insertion delay. The port registers on both sides of a
 boundary are then clocked together.
 
+The top's tree is built as follows.
+
+* It starts at the west pin and uses ``clkbuf_8`` and ``clkbuf_16`` only, on
+  met4 and met5, because it spans the die and met3 is several times more
+  resistive per micron.
+* The SRAMs and the serializer are kept off the tree while it is built and
+  then join the register leaf nearest to them. A pin far from its leaf gets
+  a buffer of its own, fed from the leaf buffer's input, so it is clocked at
+  the leaf level. As sinks at both ends of the die they would spread the
+  tree over its whole width.
+* On the global routes, clock buffers with an edge slower than 0.25 ns at ss
+  are upsized, the tree is evened out, and a partition clock pin that leads
+  the top's registers by more than 0.10 ns, after its insertion, gets a clock
+  buffer in front of it.
+
+Every register is held to 0.30 ns about its level's mean arrival, because the
+boundary budgets assume both sides are clocked at the mean. SRAM and
+serializer clock pins are held to 0.50 ns. The 5% derates on unshared clock
+branches cost up to a tenth of the insertion, so the top's insertion is held
+to 5.0 ns at ss, which keeps that loss under 0.5 ns. A project script checks
+these bounds at ss and ff.
+
 Each crossing has a synchronizer and a maximum delay of one core period
 (12.475 ns).
 
@@ -443,6 +465,11 @@ The digital supply is ``vccd1`` and ``vssd1`` at 1.8 V.
 * The top's own rows get vertical met4 straps between the met1 rails and
   met5, off the macros and the keep-out, because the rails and the met5
   straps both run horizontally.
+* The met5 straps are 10 um wide above the SRAM row and 5 um wide over it,
+  clear of the ways into the SRAMs' south pins, on one 50.32 um pitch.
+* The serializer's digital supply pins on its north edge reach the first
+  three met5 straps of their net above the keep-out by 16 um met4 stubs, so
+  that its current enters three straps.
 * The top's supply pins are the met5 strap ends on the west and east edges.
 * ``vdda`` and ``vssa`` run only from the serializer's south pins to
   south-edge pins, and stay separate nets in LVS.
@@ -460,7 +487,10 @@ sum            2.0%          36 mV
 ============== ============= ===============
 
 The macros are taken at fixed currents. The power of the logic comes from the
-workload run.
+workload run. Sign-off books 9.0 mW for each SRAM and 32.4 mW for the
+serializer and puts each figure on every supply net of the macro, so its IR
+figures carry 18 mA of serializer current on ``vccd1`` and ``vssd1``. The
+project's summed check takes the split below.
 
 =============================== ========== ==========
 load                            net        current
