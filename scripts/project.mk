@@ -14,7 +14,8 @@ cases-check:
 # A whole sign-off run of each level from this checkout, partition first, then the project's own checks.
 signoff: signoff-groundsel_tsp project-checks
 
-signoff-tsp_quadrant: handoff-tsp_quadrant
+# The partition is tested in the top's testbench, so its run reads the SRAM views too.
+signoff-tsp_quadrant: handoff-tsp_quadrant views
 	signoff run signoff/tsp_quadrant.toml -j $(THREADS)
 
 signoff-groundsel_tsp: signoff-tsp_quadrant handoff-groundsel_tsp
