@@ -267,8 +267,8 @@ boundary are then clocked together.
 The top's tree is built as follows.
 
 * It starts at the west pin and uses ``clkbuf_8`` and ``clkbuf_16`` only, on
-  met4 and met5, because it spans the die and met3 is several times more
-  resistive per micron.
+  met4 and met5. Its long horizontal runs then go on met5, whose resistance
+  per micron at its least width is about a ninth of met3's.
 * The SRAMs and the serializer are kept off the tree while it is built and
   then join the register leaf nearest to them. A pin far from its leaf gets
   a buffer of its own, fed from the leaf buffer's input, so it is clocked at
@@ -306,7 +306,12 @@ Top port budgets
 ~~~~~~~~~~~~~~~~
 
 The budgets are external delays in ``func``. In ``shift`` all ports have 40%
-of the 50 ns period on each side.
+of the 50 ns period on each side. Every budget is counted from the clock's mean
+arrival at the level's registers, not from the clock port, as sign-off's port
+check does, so the tree's insertion is part of neither side's budget. The chip
+is expected to clock its own port registers at that arrival. Flat timing of
+both levels with their extracted parasitics checks the boundary paths without
+budgets.
 
 ============================================== ====== ===================================
 port group                                     edge   budget
@@ -432,8 +437,9 @@ core height, 104 rows                                282.88 um
 outline                                              1,070.42 x 293.76 um
 ==================================================== ===============
 
-The channels between partitions are 39.56 um after the width is put on the
-site grid, within the specification's 40 um. Only the height follows the
+The channels between partitions are set to 86 sites (39.56 um), within the
+specification's 40 um, and the row is centred, so it starts 20.93 um from the
+west and east edges. Only the height follows the
 netlist, because the die sets the width, and the middle band takes what the
 partitions leave. The utilization is measured on the routed partition:
 48.9% of the core with cells, taps and repair (sign-off's run at commit
@@ -492,13 +498,13 @@ serializer and puts each figure on every supply net of the macro, so its IR
 figures carry 18 mA of serializer current on ``vccd1`` and ``vssd1``. The
 project's summed check takes the split below.
 
-=============================== ========== ==========
-load                            net        current
-=============================== ========== ==========
-six SRAMs, 5 mA each            ``vccd1``  30 mA
-serializer, digital part        ``vccd1``  3 mA
-serializer, analog part         ``vdda``   15 mA
-=============================== ========== ==========
+=============================== ====================== ==========
+load                            nets                   current
+=============================== ====================== ==========
+six SRAMs, 5 mA each            ``vccd1``, ``vssd1``   30 mA
+serializer, digital part        ``vccd1``, ``vssd1``   3 mA
+serializer, analog part         ``vdda``, ``vssa``     15 mA
+=============================== ====================== ==========
 
 Serializer
 ----------
@@ -510,8 +516,10 @@ every captured word in a package queue that the testbench reads.
 
 We read the figures at the pins. ``data[31:0]`` and ``enable`` latch on
 ``clk`` with 1.5 ns setup and 0.5 ns hold at all corners. The 0.8 ns
-internal insertion is given on the clock pin to the tree builder only and
-does not move those checks. ``locked`` is asynchronous to both clocks.
+internal insertion is stated on the clock pin of the view and does not move
+those checks. The serializer is kept off the tree while it is built, so the
+insertion does not advance its clock pin either. ``locked`` is asynchronous
+to both clocks.
 
 Setup has ample margin at ss. The path from the launch bank has
 12.475 - 0.35 - 1.5 = 10.6 ns, and about 8 ns remain after the delay stage
@@ -522,8 +530,11 @@ tree delay set at ss shrinks to about 40% at ff, while the 0.5 ns hold does
 not. An advance of 0.8 ns at ss is about 0.3 ns at ff, and with a 0.19 ns
 clock-to-output and 0.01 ns of route that gives 0.30 + 0.19 + 0.01 - 0.55 =
 -0.05 ns before OCV. The data path therefore carries a fixed delay stage, sized
-at ff, between the launch bank and the pins. A project script reports the setup
-and hold slack at the serializer at both corners.
+at ff, between the launch bank and the pins. The register windows would allow
+the launch bank and the serializer pin to sit up to 0.8 ns apart, which no
+fixed stage covers, so the stage is sized by hold repair on the real skew of
+the layout, and a project script reports the setup and hold slack at the
+serializer at both corners and holds each to zero.
 
 Size
 ----

@@ -59,8 +59,9 @@ set clock_max_skew 0.15
 set clock_max_slew 0.25              ;# at ss
 set clock_sink_slew 0.23             ;# at ss, for under 0.15 ns at tt on extracted wires
 set clock_rule half
-# The tree spans the die, so its wires are kept to met4 and met5, whose resistance per micron at the tree's
-# widths is far below met3's. This took the registers' mean insertion from 4.68 to 4.11 ns at placement.
+# The tree spans the die, so its wires are kept to met4 and met5. Its long horizontal runs then go on met5,
+# about a ninth of met3's resistance per micron. This took the registers' mean insertion from 4.68 to 4.11 ns
+# at placement.
 set min_clock_layer met4
 set buffered_clock_macros {sky130_sram_* link_serializer}
 set macro_clock_reach 100.0          ;# longest wire from a leaf buffer to a macro clock pin
