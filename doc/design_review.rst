@@ -6,7 +6,8 @@ it and read only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show with a failing case.
 Findings R1 to R17 come from that review, and the plan was fixed for each.
 A second review of the revised plan found S1 to S4, which *Groundsel-TSP
-interface* settles.
+interface* settles. The clocking and power sections were changed during
+closure and reviewed again in the same way, which found T1 to T8.
 
 Bench runs are given by their ``+test=`` argument. The Murphi models
 ``slots`` and ``cluster_table`` run with ``make model``. Sign-off checks are
@@ -203,3 +204,60 @@ named as the sign-off command reports them.
      - A write to ``COMMIT`` makes the whole shadow set active from the next
        hit's beat 0.
      - ``+test=config``
+   * - T1
+     - The partition budgets seem counted from the partition clock pin, which
+       the top reaches at its insertion less the partition's, so a chip pin
+       such as ``sample_ready`` would miss by several ns.
+     - high
+     - The plan now states that every budget is counted from the clock's mean
+       arrival at the level's registers, as sign-off's port check does, so the
+       insertion belongs to neither side. The case does not arise.
+     - sign-off ``sdc`` and ``slack`` at both levels, flat timing
+   * - T2
+     - The register windows allow the serializer's launch bank at -0.30 ns
+       and its clock pin at +0.50 ns, 0.8 ns apart at ff, which a fixed delay
+       stage does not cover.
+     - medium
+     - The stage is sized by hold repair on the layout's real skew, and the
+       serializer check holds setup and hold at ss and ff to zero.
+     - serializer slack check
+   * - T3
+     - The 0.8 ns insertion of the serializer was said to reach the tree
+       builder, while the serializer is kept off the tree.
+     - medium
+     - Corrected in the plan. The hold of 0.5 ns is read at the pin, as the
+       link team's figures give it.
+     - serializer slack check
+   * - T4
+     - 18 mA of serializer current into 5 um straps, 2.2 mm from the supply
+       pins, could drop 38 mV.
+     - medium
+     - None. The stubs feed three straps, and the met4 straps and the SRAMs'
+       rings spread the current over the mesh. Sign-off's map of the routed
+       top shows 17.5 mV at the serializer's pin, the worst on the die.
+     - sign-off ``ir``, ``runs/06_power_grid.rst``
+   * - T5
+     - The keep-out check would pass supply rails left across the keep-out,
+       since ``vccd1`` and ``vssd1`` are pin nets of the serializer.
+     - medium
+     - None. The rows are cut at the keep-out before the taps and the grid,
+       and the check fails on a supply shape in the keep-out other than the
+       two stubs.
+     - keep-out check, its planted fault on ``vccd1``
+   * - T6
+     - The current table listed ``vccd1`` and ``vdda`` only.
+     - low
+     - Both nets of each supply are listed.
+     - summed IR check
+   * - T7
+     - The channels derived from 20 um margins come out at 40.18 um.
+     - low
+     - The channels are set to 86 sites (39.56 um) and the row is centred,
+       20.93 um from each edge.
+     - channel check
+   * - T8
+     - met3 and met4 have the same resistance per micron, so the stated reason
+       for keeping the tree on met4 and met5 was wrong.
+     - low
+     - The reason is now that the long horizontal runs go on met5.
+     - ``runs/05_clock_tree.rst``

@@ -474,8 +474,9 @@ The digital supply is ``vccd1`` and ``vssd1`` at 1.8 V.
 * The met5 straps are 10 um wide above the SRAM row and 5 um wide over it,
   clear of the ways into the SRAMs' south pins, on one 50.32 um pitch.
 * The serializer's digital supply pins on its north edge reach the first
-  three met5 straps of their net above the keep-out by 16 um met4 stubs, so
-  that its current enters three straps.
+  three met5 straps of their net above the keep-out by met4 stubs, as wide
+  as the pin inside the keep-out and 16 um wide above it, so that its current
+  enters three straps.
 * The top's supply pins are the met5 strap ends on the west and east edges.
 * ``vdda`` and ``vssa`` run only from the serializer's south pins to
   south-edge pins, and stay separate nets in LVS.

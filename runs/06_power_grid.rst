@@ -27,7 +27,8 @@ from the nearest supply pins at the west and east edges. Of the 26 mV, about
 Fix
 ---
 
-- The serializer's stubs are 16 um wide from a micron above its body and run
+- The serializer's stubs keep to their pins' columns through the keep-out,
+  as the keep-out check demands, and are 16 um wide above it. They run
   through the first three met5 straps of their net above the keep-out, with
   via4 arrays at each crossing, so its current enters three straps.
 - The met5 straps above the south row are 10 um wide instead of 5, on the

@@ -271,8 +271,8 @@ foreach pin $serializer_pins {
             fail "[llength $straps] met5 straps of $name above the keep-out, not $serializer_feed_straps"
         }
         lassign [stub_span $box] stub_left stub_right
-        # The stub widens a micron above the body, clear of the serializer's met4 obstruction along its edge.
-        set widening [expr {$top + [dbu 1.0]}]
+        # Inside the keep-out the stub keeps to its pin's column, and it widens from the keep-out's edge.
+        set widening [lindex $keepout_box 3]
         set wire [odb::dbSWire_create $net ROUTED]
         odb::dbSBox_create $wire $met4 $left $bottom $right $widening STRIPE
         odb::dbSBox_create $wire $met4 $stub_left $widening $stub_right [[lindex $straps end] yMax] STRIPE

@@ -26,7 +26,7 @@ set upper_strap_pitch 50.32
 set upper_strap_spacing 20.16        ;# vccd1 to vssd1, edge to edge
 set middle_strap_width 10.0          ;# met5 above the south row
 set middle_strap_spacing 15.16
-set serializer_stub_width 16.0       ;# met4 stubs to the serializer's supply pins
+set serializer_stub_width 16.0       ;# met4 stubs to the serializer's supply pins, above the keep-out
 set serializer_feed_straps 3         ;# met5 straps of each net that a stub reaches
 set stub_clearance 7.5               ;# keep-out edge to the centre of the first met5 strap above it
 set supply_pin_length 10.0           ;# top supply pins at the met5 strap ends
