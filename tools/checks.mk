@@ -57,6 +57,19 @@ define scan_simulation
 	$(abspath $(2) $(3)) --top scan_shift_tb )
 endef
 
+# GATE-LEVEL TESTBENCH WITH POPPY
+# A testbench runs in four states from X with a netlist among its files, on the kit's functional cell models
+# without timing. A bench that prints its own verdict and ends with $finish leaves Poppy's exit at 0 even when
+# it fails, so only a crash or a compile error shows in the exit. A hung run is stopped after GATE_BENCH_SECONDS.
+GATE_BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+GATE_BENCH_SECONDS ?= 300
+
+define gate_bench
+( mkdir -p $(1) && cd $(1) && timeout --kill-after=30 $(GATE_BENCH_SECONDS) $(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= \
+	-nospecify -v $(GATE_BENCH_CELLS)/primitives.v -v $(GATE_BENCH_CELLS)/sky130_fd_sc_hd.v \
+	$(addprefix -I,$(abspath $(3))) $(abspath $(2)) --top $(4) $(5) )
+endef
+
 # LOG FILTER
 # Lines of the tools' own logs that the checks' console output leaves out: laypnr's notes and file records,
 # Poppy's warnings and the SRAM models' access messages.
