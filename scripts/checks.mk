@@ -9,16 +9,17 @@ FAULTS_DIR := $(CHECKS_DIR)/faults
 export CHECK_SRAM_VIEWS := $(or $(BUILD),build)/views
 
 .PHONY: checks project-checks checks-faults equivalence equivalence-tsp_quadrant equivalence-groundsel_tsp flat-timing \
-	keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views
+	keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views gate-ring-reset
 .PHONY: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
-	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults
+	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults
 
-checks: equivalence flat-timing keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views
+checks: equivalence flat-timing keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views \
+	gate-ring-reset
 
 project-checks: checks
 
 checks-faults: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
-	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults
+	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults
 
 include tools/checks.mk
 
@@ -293,3 +294,48 @@ check-views-faults: $(HANDOFF)/MANIFEST scripts/check_views.tcl $(CHECK_SCRIPTS)
 		"$(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant.lef differs from its entry in $(VIEWS_FAULTS)/MANIFEST" \
 		> $(VIEWS_FAULTS).expected
 	$(call expect_failure,LEVEL=tsp_quadrant VIEWS=$(VIEWS_FAULTS) $(STA_RUN) scripts/check_views.tcl,$(VIEWS_FAULTS).log,hand-off views,$(VIEWS_FAULTS).expected)
+
+# GATE-LEVEL RING RESET
+# The top's testbench runs its ring reset test with the partition's synthesized or routed netlist in place of
+# the partition's RTL in all four instances. It stands in for sign-off's gate-level run of this test, which its
+# simulator miscompiles. A run passes only on the bench's own BENCH PASS line, with no BENCH ERROR before it.
+GATE_DIR := $(CHECKS_DIR)/gate
+GATE_LOGS := $(CHECKS_DIR)/logs/gate
+GATE_BENCH_PACKAGES := views/link_serializer_pkg.sv tb/models/sram_model_pkg.sv tb/tsp_bench_pkg.sv
+GATE_BENCH_MODELS := views/link_serializer_model.sv $(wildcard tb/models/sky130_sram_*.sv)
+GATE_BENCH_RTL := $(filter-out rtl/tsp_quadrant.sv,$(RTL))
+GATE_BENCH_TOP := tb/groundsel_tsp_tb.sv
+GATE_BENCH_INPUTS := $(GATE_BENCH_PACKAGES) $(GATE_BENCH_MODELS) $(GATE_BENCH_RTL) $(GATE_BENCH_TOP) tb/groundsel_tsp_tests.svh
+
+define gate_ring_reset
+( test -s $(2) || { echo "FAIL: no partition netlist $(2)"; exit 1; }; \
+mkdir -p $(1); \
+$(call gate_bench,$(1),$(GATE_BENCH_PACKAGES) $(GATE_BENCH_MODELS) $(GATE_BENCH_RTL) $(2) $(GATE_BENCH_TOP),tb,groundsel_tsp_tb,+test=ring_reset) \
+	> $(1)/bench.log 2>&1; \
+status=$$?; \
+grep -E '^(NOTE|FIGURE|BENCH)' $(1)/bench.log; \
+if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(1)/bench.log && ! grep -q '^BENCH ERROR' $(1)/bench.log; then \
+	echo "PASS: ring_reset with the partition netlist $(2)"; \
+else \
+	echo "FAIL: ring_reset with the partition netlist $(2) (simulator exit $$status), see $(1)/bench.log"; \
+	exit 1; \
+fi )
+endef
+
+gate-ring-reset: $(GATE_LOGS)/ring_reset_synth.log $(GATE_LOGS)/ring_reset_final.log
+
+$(GATE_LOGS)/ring_reset_synth.log: $(BUILD)/tsp_quadrant/synth/tsp_quadrant.v $(GATE_BENCH_INPUTS) | tools-defined
+	$(call check_run,$(call gate_ring_reset,$(GATE_DIR)/synth,$<),$@,gate-level ring reset of the synthesized partition)
+
+# The routed netlist is written together with the final database.
+$(GATE_LOGS)/ring_reset_final.log: $(BUILD)/tsp_quadrant/final.odb $(GATE_BENCH_INPUTS) | tools-defined
+	$(call check_run,$(call gate_ring_reset,$(GATE_DIR)/final,$(BUILD)/tsp_quadrant/final.v),$@,gate-level ring reset of the routed partition)
+
+# The copy of the synthesized partition has the data inputs of u_core_reset's test-mode multiplexer exchanged, so
+# in functional mode the core reset ends with rst_n instead of two clock edges later.
+gate-ring-reset-faults: $(BUILD)/tsp_quadrant/synth/tsp_quadrant.v $(GATE_BENCH_INPUTS) scripts/plant_netlist_fault.py \
+		| tools-defined
+	@mkdir -p $(FAULTS_DIR)/gate
+	python3 scripts/plant_netlist_fault.py $< $(FAULTS_DIR)/gate/tsp_quadrant.v --swap-mux-inputs test_mode 'u_core_reset.stages[1]'
+	@printf '%s\n' 'sample ready rose before the reset synchronizer released it' 'BENCH FAIL' > $(FAULTS_DIR)/gate/ring_reset.expected
+	$(call expect_failure,$(call gate_ring_reset,$(FAULTS_DIR)/gate/run,$(FAULTS_DIR)/gate/tsp_quadrant.v),$(FAULTS_DIR)/gate/ring_reset.log,gate-level ring reset,$(FAULTS_DIR)/gate/ring_reset.expected)

@@ -33,6 +33,22 @@ def tie_scan_input(text, index):
     return text[:match.start()] + ".SCD(1'b0)" + text[match.end():]
 
 
+def swap_mux_inputs(text, select, data):
+    """Exchange the data inputs of the one two-input multiplexer that a net selects and another net feeds."""
+    cell = re.compile(r"sky130_fd_sc_hd__mux2i?_\d+\s+(\S+)\s*\(\s*\.A0\(([^()]*)\)\s*,\s*\.A1\(([^()]*)\)\s*,"
+                      rf"\s*\.S\(\s*\\?{re.escape(select)}\s*\)")
+    matches = [match for match in cell.finditer(text)
+               if data in (match.group(2).strip().lstrip("\\"), match.group(3).strip().lstrip("\\"))]
+    if len(matches) != 1:
+        sys.exit(f"FAIL: expected one multiplexer selected by {select} and fed by {data}, found {len(matches)}")
+    match = matches[0]
+    (first_start, first_end), (second_start, second_end) = match.span(2), match.span(3)
+    text = (text[:first_start] + match.group(3) + text[first_end:second_start] + match.group(2)
+            + text[second_end:])
+    print(f"planted: {match.group(1)} takes {match.group(3).strip()} on A0 and {match.group(2).strip()} on A1")
+    return text
+
+
 def scan_input_span(text, name):
     """Where the scan input connection of one register lies in the netlist text."""
     instance = re.search(rf"\s\\?{re.escape(name)}\s+\(", text)
@@ -77,6 +93,7 @@ def main():
     parser.add_argument("--swap-drivers", nargs=2, metavar="NET")
     parser.add_argument("--tie-scan-input", type=int, metavar="INDEX")
     parser.add_argument("--swap-scan-registers", nargs=4, metavar=("ORDER", "CHAIN", "FIRST", "SECOND"))
+    parser.add_argument("--swap-mux-inputs", nargs=2, metavar=("SELECT", "DATA"))
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -85,6 +102,8 @@ def main():
         text = swap_drivers(text, *arguments.swap_drivers)
     if arguments.tie_scan_input is not None:
         text = tie_scan_input(text, arguments.tie_scan_input)
+    if arguments.swap_mux_inputs:
+        text = swap_mux_inputs(text, *arguments.swap_mux_inputs)
     if arguments.swap_scan_registers:
         order_path, *positions = arguments.swap_scan_registers
         text = swap_scan_registers(text, order_path, *(int(value) for value in positions))
