@@ -12,14 +12,17 @@ cases-check:
 	python3 model/make_cases.py --check
 
 # A whole sign-off run of each level from this checkout, partition first, then the project's own checks.
+# RECORD=1 writes each run's figures to runs/signoff.csv, for a layout whose figures have moved.
+SIGNOFF_FLAGS = -j $(THREADS) $(if $(RECORD),--record)
+
 signoff: signoff-groundsel_tsp project-checks
 
 # The partition is tested in the top's testbench, so its run reads the SRAM views too.
 signoff-tsp_quadrant: handoff-tsp_quadrant views
-	signoff run signoff/tsp_quadrant.toml -j $(THREADS)
+	signoff run signoff/tsp_quadrant.toml $(SIGNOFF_FLAGS)
 
 signoff-groundsel_tsp: signoff-tsp_quadrant handoff-groundsel_tsp
-	signoff run signoff/groundsel_tsp.toml -j $(THREADS)
+	signoff run signoff/groundsel_tsp.toml $(SIGNOFF_FLAGS)
 
 # Layout pictures of the final databases, drawn by OpenROAD's viewer without a display
 picture-%: $(BUILD)/%/final.odb flow/picture.tcl
