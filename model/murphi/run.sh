@@ -4,7 +4,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/murphi
 limit=300
-threads=4
+threads=2
 
 for tool in rumur cc timeout; do
   if ! command -v $tool > /dev/null; then

@@ -1,11 +1,12 @@
 const
-  SLOTS: 4;
-  TAGS: 4;                 -- 2-bit bunch counter, wider than the open window
+  POINTER_BITS: 2;
+  SLOTS: 1 << POINTER_BITS;
+  TAGS: SLOTS;             -- bunch counter wider than the open window
   RECORDS: 2;              -- the third record of a slot overflows
   SHORT_DELAY: 1;          -- CLOSE_DELAY takes one of these two values
-  LONG_DELAY: 3;
+  LONG_DELAY: SLOTS - 1;   -- largest CLOSE_DELAY, as 63 is with 64 slots
   SETTLE_EDGES: 3;         -- from close to release or queue
-  SEQS: 8;                 -- twice SLOTS, so that open order survives the wrap
+  SEQS: 2 * SLOTS;         -- so that open order survives the wrap
   NONE: SLOTS;
 
 type
@@ -16,7 +17,6 @@ type
   RecordId: 0..RECORDS-1;
   RecordCount: 0..RECORDS;
   Delay: SHORT_DELAY..LONG_DELAY;
-  DelayWrite: enum { Keep, WriteShort, WriteLong };
   Age: 0..LONG_DELAY;
   Stage: 0..SETTLE_EDGES-1;
   SlotState: enum { Free, Open, Closed, Waiting, Queued, Sending };
@@ -43,7 +43,7 @@ type
     busy: boolean;
     slot: SlotId;
     count: RecordCount;
-    next: RecordCount;       -- next record to read
+    word: RecordCount;       -- last word sent, 0 for the header
   end;
 
   Queue: record              -- next frame, fetched while the current one is sent
@@ -85,19 +85,54 @@ begin
   return (d.next_open + SEQS - d.slot[s].seq) % SEQS;
 end;
 
-function Target(bunch: Tag): SlotRef;
+function Matches(s: SlotId; bunch: Tag): boolean;
+begin
+  if d.slot[s].state != Open then
+    return false;
+  end;
+  return d.slot[s].tag = bunch;
+end;
+
+-- Slot s of the model is slot (s + base) % SLOTS of the design, where base
+-- is the design's close pointer. The lookup takes the highest matching slot
+-- below the open pointer, and failing that the highest matching slot.
+function Lookup(bunch: Tag; base: SlotId): SlotRef;
 var
+  pointer: SlotId;
   s: SlotId;
 begin
-  for k: 1..SLOTS do
-    s := (d.open_ptr + SLOTS - k) % SLOTS;
-    if d.slot[s].state = Open then
-      if d.slot[s].tag = bunch then
-        return s;
-      end;
+  pointer := (d.open_ptr + base) % SLOTS;
+  for number := SLOTS-1 to 0 by -1 do
+    s := (number + SLOTS - base) % SLOTS;
+    if Matches(s, bunch) & number < pointer then
+      return s;
+    end;
+  end;
+  for number := SLOTS-1 to 0 by -1 do
+    s := (number + SLOTS - base) % SLOTS;
+    if Matches(s, bunch) then
+      return s;
     end;
   end;
   return NONE;
+end;
+
+function Holders(bunch: Tag): 0..SLOTS;
+var
+  holders: 0..SLOTS;
+begin
+  holders := 0;
+  for s: SlotId do
+    if Matches(s, bunch) then
+      holders := holders + 1;
+    end;
+  end;
+  return holders;
+end;
+
+function Target(bunch: Tag): SlotRef;
+begin
+  return Lookup(bunch, 0);
 end;
 
 function Due(s: SlotId; new_bunch: boolean): boolean;
@@ -128,18 +163,20 @@ begin
   error "every tag is held by an open slot";
 end;
 
-function CanJoin(bunch: Tag; index: RecordId): boolean;
-var
-  t: SlotRef;
+-- Open, and the most recently opened slot of its tag
+function Newest(s: SlotId): boolean;
 begin
-  if !d.synced then
+  if d.slot[s].state != Open then
     return false;
   end;
-  t := Target(bunch);
-  if t = NONE then
-    return false;
+  for other: SlotId do
+    if other != s & Matches(other, d.slot[s].tag) then
+      if Recency(other) < Recency(s) then
+        return false;
+      end;
+    end;
   end;
-  return index < d.slot[t].count;
+  return true;
 end;
 
 function HasFrame(s: SlotId): boolean;
@@ -147,21 +184,40 @@ begin
   return d.slot[s].count > 0 | d.slot[s].overflow;
 end;
 
--- The slot table offers the first waiting slot at or after the close
--- pointer, and the order checks confirm that this is the oldest.
-function OldestWaiting(): SlotRef;
+-- The frame queue takes the lowest waiting slot at or above the close
+-- pointer, and failing that the lowest waiting slot.
+function Scan(base: SlotId): SlotRef;
 var
-  base: SlotId;
+  pointer: SlotId;
   s: SlotId;
 begin
-  base := d.close_ptr;
-  for k: 0..SLOTS-1 do
-    s := (base + k) % SLOTS;
+  pointer := (d.close_ptr + base) % SLOTS;
+  for number: SlotId do
+    s := (number + SLOTS - base) % SLOTS;
+    if d.slot[s].state = Waiting & number >= pointer then
+      return s;
+    end;
+  end;
+  for number: SlotId do
+    s := (number + SLOTS - base) % SLOTS;
     if d.slot[s].state = Waiting then
       return s;
     end;
   end;
   return NONE;
+end;
+
+function Waiters(): 0..SLOTS;
+var
+  waiters: 0..SLOTS;
+begin
+  waiters := 0;
+  for s: SlotId do
+    if d.slot[s].state = Waiting then
+      waiters := waiters + 1;
+    end;
+  end;
+  return waiters;
 end;
 
 procedure FreeSlot(s: SlotId; fresh: boolean);
@@ -178,45 +234,50 @@ begin
 end;
 
 -- Slot numbers are rotated after every edge so that the close pointer is
--- slot 0. The design treats every slot alike, so this only merges states
--- that differ by a rotation.
+-- slot 0. Only the lookup and the frame queue compare slot numbers, and they
+-- are tried at every position of the close pointer, so this merges only
+-- states that the design handles alike.
 procedure Normalize();
 var
-  shift: SlotId;
-  old: array [SlotId] of Slot;
+  first: Slot;
 begin
-  if d.close_ptr = 0 & d.next_close = 0 then
+  if d.close_ptr = 0 then
     return;
   end;
-  shift := d.close_ptr;
-  old := d.slot;
+
+  -- At most one slot closes at an edge, so the rotation is by one slot.
+  first := d.slot[0];
+  for s := 0 to SLOTS-2 do
+    d.slot[s] := d.slot[s+1];
+  end;
+  d.slot[SLOTS-1] := first;
   for s: SlotId do
-    d.slot[s] := old[(s + shift) % SLOTS];
     if d.slot[s].state != Free then
-      d.slot[s].seq := (d.slot[s].seq + SEQS - d.next_close) % SEQS;
+      d.slot[s].seq := (d.slot[s].seq + SEQS - 1) % SEQS;
     end;
   end;
-  d.open_ptr := (d.open_ptr + SLOTS - shift) % SLOTS;
+  d.next_open := (d.next_open + SEQS - 1) % SEQS;
+  d.next_close := 0;
+
+  d.open_ptr := (d.open_ptr + SLOTS - 1) % SLOTS;
   d.close_ptr := 0;
   for k: Stage do
     if d.settle[k] != NONE then
-      d.settle[k] := (d.settle[k] + SLOTS - shift) % SLOTS;
+      d.settle[k] := (d.settle[k] + SLOTS - 1) % SLOTS;
     end;
   end;
   if d.stage1.valid then
-    d.stage1.slot := (d.stage1.slot + SLOTS - shift) % SLOTS;
+    d.stage1.slot := (d.stage1.slot + SLOTS - 1) % SLOTS;
   end;
   if d.stage2.valid then
-    d.stage2.slot := (d.stage2.slot + SLOTS - shift) % SLOTS;
+    d.stage2.slot := (d.stage2.slot + SLOTS - 1) % SLOTS;
   end;
   if d.builder.busy then
-    d.builder.slot := (d.builder.slot + SLOTS - shift) % SLOTS;
+    d.builder.slot := (d.builder.slot + SLOTS - 1) % SLOTS;
   end;
   if d.queued.valid then
-    d.queued.slot := (d.queued.slot + SLOTS - shift) % SLOTS;
+    d.queued.slot := (d.queued.slot + SLOTS - 1) % SLOTS;
   end;
-  d.next_open := (d.next_open + SEQS - d.next_close) % SEQS;
-  d.next_close := 0;
 end;
 
 -- MESSAGE HANDLERS
@@ -339,16 +400,21 @@ begin
   end;
 end;
 
-procedure TakeSlot(s: SlotId);
+procedure CheckOldest(s: SlotId);
 begin
-  if d.slot[s].state != Waiting then
-    error "frame builder took a slot that is not waiting";
-  end;
   for other: SlotId do
     if other != s & d.slot[other].state = Waiting then
       assert Recency(other) < Recency(s) "slots taken out of close order";
     end;
   end;
+end;
+
+procedure TakeSlot(s: SlotId);
+begin
+  if d.slot[s].state != Waiting then
+    error "frame builder took a slot that is not waiting";
+  end;
+  CheckOldest(s);
   d.slot[s].state := Queued;
   undefine d.slot[s].overflow;
   d.queued.valid := true;
@@ -356,6 +422,8 @@ begin
   d.queued.count := d.slot[s].count;
 end;
 
+-- A frame sends one word per edge (header, records, trailer), and each
+-- record is read at the edge before its word, so record 0 with the header.
 procedure StartFrame(s: SlotId);
 begin
   if d.slot[s].state != Queued then
@@ -365,7 +433,7 @@ begin
   d.builder.busy := true;
   d.builder.slot := s;
   d.builder.count := d.queued.count;
-  d.builder.next := 1;
+  d.builder.word := 0;
   undefine d.queued;
   d.queued.valid := false;
   ReadRecord(s, 0);
@@ -386,10 +454,11 @@ end;
 
 -- Every decision of the edge is taken from the state before it, and the
 -- handlers then run in an order in which none of them sees another's result.
-procedure Edge(with_hit: boolean; hit: Hit; reset: boolean; write: DelayWrite);
+procedure Edge(hit: Hit; reset: boolean; write: boolean);
 var
   land: Write;
   target: SlotRef;
+  choice: SlotRef;
   count: RecordCount;
   reading: boolean;
   trailer: boolean;
@@ -409,9 +478,19 @@ begin
   -- decisions
   land := d.stage2;
   target := NONE;
-  if with_hit & d.synced then
+  if d.synced then
     target := Target(hit.bunch);
     CheckOwner(hit.bunch, target);
+
+    -- With one candidate or none every pointer position gives the same slot.
+    if Holders(hit.bunch) > 1 then
+      for base := 1 to SLOTS-1 do
+        choice := Lookup(hit.bunch, base);
+        if choice != target then
+          CheckOwner(hit.bunch, choice);
+        end;
+      end;
+    end;
     if target != NONE then
       count := d.slot[target].count;
     end;
@@ -419,14 +498,27 @@ begin
   reading := false;
   trailer := false;
   if d.builder.busy then
-    reading := d.builder.next < d.builder.count;
-    trailer := !reading;
+    reading := d.builder.word + 1 < d.builder.count;
+    trailer := d.builder.word = d.builder.count;
   end;
-  starting := d.queued.valid & (!d.builder.busy | trailer);
+  starting := d.queued.valid & !d.builder.busy;
   settled := d.settle[SETTLE_EDGES-1];
   offer := NONE;
   if !d.queued.valid | starting then
-    offer := OldestWaiting();
+    offer := Scan(0);
+    if offer != NONE then
+      CheckOldest(offer);
+      if Waiters() > 1 then
+        for base := 1 to SLOTS-1 do
+          choice := Scan(base);
+          if choice = NONE then
+            error "waiting slot not offered to the frame builder";
+          elsif choice != offer then
+            CheckOldest(choice);
+          end;
+        end;
+      end;
+    end;
     if offer = NONE & settled != NONE then
       if HasFrame(settled) then
         offer := settled;
@@ -456,12 +548,14 @@ begin
 
   -- frame builder
   read := NONE;
-  if reading then
-    read := d.builder.slot;
-    ReadRecord(d.builder.slot, d.builder.next);
-    d.builder.next := d.builder.next + 1;
-  elsif trailer then
+  if trailer then
     SendTrailer(d.builder.slot);
+  elsif d.builder.busy then
+    if reading then
+      read := d.builder.slot;
+      ReadRecord(d.builder.slot, d.builder.word + 1);
+    end;
+    d.builder.word := d.builder.word + 1;
   end;
   if starting then
     read := d.queued.slot;
@@ -509,12 +603,8 @@ begin
   end;
 
   -- register write
-  switch write
-  case WriteShort:
-    d.delay := SHORT_DELAY;
-  case WriteLong:
-    d.delay := LONG_DELAY;
-  else
+  if write then
+    d.delay := d.delay = SHORT_DELAY ? LONG_DELAY : SHORT_DELAY;
   end;
 
   if written != NONE & written = read then
@@ -551,68 +641,45 @@ end;
 
 -- INPUTS OF ONE CYCLE
 
-function Changes(write: DelayWrite): boolean;
-begin
-  switch write
-  case WriteShort:
-    return d.delay != SHORT_DELAY;
-  case WriteLong:
-    return d.delay != LONG_DELAY;
-  else
-    return true;
-  end;
-end;
-
-ruleset reset: boolean; write: DelayWrite do
-  rule "no hit"
-    Changes(write)
-  ==>
-  var
-    hit: Hit;
-  begin
-    undefine hit;
-    Edge(false, hit, reset, write);
-  end;
-
+-- A write of CLOSE_DELAY gives it the other value.
+ruleset reset: boolean; write: boolean do
   -- A hit whose tag no open slot holds is dropped as late whatever its tag, so
-  -- one such tag stands for all of them.
-  rule "late hit"
-    Changes(write)
-  ==>
+  -- one such tag stands for all of them. It leaves the state as an edge
+  -- without a hit does, so it stands for that too.
+  rule "no hit or a late hit"
   var
     hit: Hit;
   begin
     hit.bunch := Unheld();
     hit.join := false;
     undefine hit.index;
-    Edge(true, hit, reset, write);
+    Edge(hit, reset, write);
   end;
 
-  ruleset bunch: Tag do
+  -- A hit of a held tag is named by the most recent slot of that tag.
+  ruleset s: SlotId do
     rule "hit opens a record"
-      Held(bunch) & Changes(write)
+      d.synced & d.slot[s].state = Open & Newest(s)
     ==>
     var
       hit: Hit;
     begin
-      hit.bunch := bunch;
+      hit.bunch := d.slot[s].tag;
       hit.join := false;
       undefine hit.index;
-      Edge(true, hit, reset, write);
+      Edge(hit, reset, write);
     end;
 
-    ruleset index: RecordId do
-      rule "hit joins a record"
-        CanJoin(bunch, index) & Changes(write)
-      ==>
-      var
-        hit: Hit;
-      begin
-        hit.bunch := bunch;
-        hit.join := true;
-        hit.index := index;
-        Edge(true, hit, reset, write);
-      end;
+    rule "hit joins the newest record"
+      d.synced & d.slot[s].state = Open & d.slot[s].count > 0 & Newest(s)
+    ==>
+    var
+      hit: Hit;
+    begin
+      hit.bunch := d.slot[s].tag;
+      hit.join := true;
+      hit.index := d.slot[s].count - 1;
+      Edge(hit, reset, write);
     end;
   end;
 end;
@@ -654,6 +721,45 @@ begin
   return stages = closed;
 end;
 
+function OverflowFull(s: SlotId): boolean;
+begin
+  switch d.slot[s].state
+  case Open, Closed, Waiting:
+    return !d.slot[s].overflow | d.slot[s].count = RECORDS;
+  else
+    return true;
+  end;
+end;
+
+function BuilderHoldsItsSlots(): boolean;
+var
+  sending: 0..SLOTS;
+  queued: 0..SLOTS;
+begin
+  sending := 0;
+  queued := 0;
+  for s: SlotId do
+    switch d.slot[s].state
+    case Sending:
+      sending := sending + 1;
+    case Queued:
+      queued := queued + 1;
+    else
+    end;
+  end;
+  if d.builder.busy then
+    if sending != 1 | d.slot[d.builder.slot].state != Sending then
+      return false;
+    end;
+  elsif sending != 0 then
+    return false;
+  end;
+  if d.queued.valid then
+    return queued = 1 & d.slot[d.queued.slot].state = Queued;
+  end;
+  return queued = 0;
+end;
+
 function WaitingInCloseOrder(): boolean;
 var
   base: SlotId;
@@ -680,8 +786,7 @@ end;
 
 invariant "overflow only in a full slot"
   forall s: SlotId do
-    (d.slot[s].state = Open | d.slot[s].state = Closed | d.slot[s].state = Waiting)
-      -> (d.slot[s].overflow -> d.slot[s].count = RECORDS)
+    OverflowFull(s)
   end;
 
 invariant "close pipeline holds exactly the closed slots"
@@ -699,10 +804,7 @@ invariant "oldest waiting slot is the next for the frame builder"
   WaitingInCloseOrder();
 
 invariant "frame builder holds exactly the slots being sent or queued"
-  forall s: SlotId do
-    (d.slot[s].state = Sending) = (d.builder.busy & d.builder.slot = s)
-    & (d.slot[s].state = Queued) = (d.queued.valid & d.queued.slot = s)
-  end;
+  BuilderHoldsItsSlots();
 
 -- REACHED CASES
 
@@ -720,8 +822,8 @@ cover "record overflow"
 cover "write in flight to a closed slot"
   d.stage2.valid & d.settle[1] = d.stage2.slot;
 
-cover "frame starts at the trailer of the one before"
-  d.builder.busy & d.builder.next = d.builder.count & d.queued.valid;
+cover "next frame waits for the trailer of the one before"
+  d.builder.busy & d.builder.word = d.builder.count & d.queued.valid;
 
 cover "empty slot released behind a backlog"
   d.settle[SETTLE_EDGES-1] != NONE & d.builder.busy & d.queued.valid
@@ -736,4 +838,10 @@ cover "two open slots past a lowered CLOSE_DELAY"
   exists s: SlotId do exists t: SlotId do
     s != t & d.slot[s].state = Open & d.slot[t].state = Open
     & d.slot[s].age >= d.delay & d.slot[t].age >= d.delay
+  end end;
+
+cover "frame builder takes one of two waiting slots"
+  (!d.queued.valid | !d.builder.busy)
+  & exists s: SlotId do exists t: SlotId do
+    s != t & d.slot[s].state = Waiting & d.slot[t].state = Waiting
   end end;
