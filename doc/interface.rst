@@ -245,7 +245,9 @@ lies in ``u_event[s % 4]`` at addresses ``32 * (s / 4)`` to
   count 0, if it is free, and the pointer advances. If it is not free, bunch
   ``c`` is lost, ``LOST_COUNT`` counts it, and the pointer stays.
 * Accept: a hit of bunch ``b`` looks for the most recently opened slot that is
-  open with tag ``b``. If there is none at the cluster compare, the hit is
+  open with tag ``b``. Most recently opened means last in open order, not the
+  highest slot number, so after the pointer wraps slot 0 is more recent than
+  slot 63. If there is none at the cluster compare, the hit is
   dropped and counted in ``LATE_COUNT``. While the synchronized flag is clear,
   every hit is dropped and counted in ``UNSYNCED_COUNT`` instead.
 * Overflow: a hit that would open a 33rd record of its slot is dropped,
@@ -258,7 +260,11 @@ lies in ``u_event[s % 4]`` at addresses ``32 * (s / 4)`` to
   ``CLOSE_DELAY`` is lowered several slots close on consecutive cycles.
 * Send: the frame builder starts on a closed slot three cycles after it
   closed, takes its record count then, and frees the slot when the slot's
-  trailer enters the launch register. A slot with no records and no overflow
+  trailer enters the launch register. Slots with records or overflow wait
+  for the frame builder, which takes them in the order they closed, also
+  across the wrap from slot 63 to slot 0. A slot that becomes ready while
+  others wait is sent after them, and the next frame's header follows the
+  trailer in the next cycle. A slot with no records and no overflow
   sends nothing and is freed three cycles after it closes, also while another
   frame is being sent.
 
@@ -476,6 +482,8 @@ ring access while the core domain is in reset      not taken, ``done`` low
                                                    newer slot has the same tag (a reset at a count
                                                    below ``CLOSE_DELAY``), which then takes them
 ``CLOSE_DELAY`` write with slots open              each open slot closes by the new value, oldest first
+several closed slots wait for the frame builder    sent in close order, also across slot 63 to slot 0
+two open slots with one tag, either side of wrap   the one opened later takes the hit, whatever the slot numbers
 commit of taps during a hit                        takes effect from the next hit's beat 0
 core reset mid-frame                               the frame ends without trailer, idle words follow
 ``locked`` falls                                   sending goes on, ``status_link_lost`` set
