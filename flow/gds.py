@@ -63,6 +63,28 @@ def copy_pins_to_drawing(layout, cell):
     return copied
 
 
+# Smallest hole in each metal, in um2, from the kit's rules m1.7 to m5.7
+HOLE_AREAS = {"met1": 0.14, "met2": 0.14, "met3": 0.2, "met4": 0.2, "met5": 0.14}
+
+
+# The router can close a loop of one net around a hole smaller than the kit allows, as where a patch joins two
+# parallel wires next to a via. A hole in the merged metal of the whole layout is bounded by one net, so it is
+# filled with that metal in the top cell. The layout is merged hierarchically, as the kit's deck does.
+def fill_small_holes(layout, cell):
+    store = db.DeepShapeStore()
+    filled = 0
+    for name, area in HOLE_AREAS.items():
+        layer = layout.find_layer(METAL_LAYERS[name], DRAWING_DATATYPE)
+        if layer is None:
+            continue
+        limit = area / (layout.dbu * layout.dbu)
+        metal = db.Region(cell.begin_shapes_rec(layer), store)
+        for polygon in metal.merged().holes().with_area(0, limit, False).each():
+            cell.shapes(layer).insert(polygon)
+            filled += 1
+    return filled
+
+
 def main():
     parser = argparse.ArgumentParser(description="Streams a routed DEF to GDS with the layout of every cell.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -93,6 +115,8 @@ def main():
         black_boxes.append(cell)
     for cell in [top] + black_boxes:
         print(f"gds: {cell.name}: {copy_pins_to_drawing(layout, cell)} pin shapes copied to drawn metal")
+
+    print(f"gds: {top.name}: {fill_small_holes(layout, top)} holes under the kit's least area filled")
 
     renamed = [layout.cell(index).name for index in top.called_cells() if "$" in layout.cell(index).name]
     if renamed:

@@ -10,7 +10,10 @@ set tap_distance 14.0
 set vertical_pin_layer met2
 set horizontal_pin_layer met3
 set vertical_pin_size {0.28 1.0}
-set horizontal_pin_size {0.3 1.0}
+# The ring pins are 0.4 um tall, wider than a wire, so that a route meeting a pin a few nm off its centre line
+# stays inside it. At 0.3 um the top's wire and the partition's own met the ring output pins 10 and 15 nm
+# below the pin's edge, and left a 0.145 um notch there (m3.2).
+set horizontal_pin_size {0.4 1.0}
 set north_pin_pitch 9.2
 set south_pin_pitch 9.2
 set ring_pin_pitch 10.88
