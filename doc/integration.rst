@@ -14,39 +14,31 @@ edges.
 What the ports carry and how they behave is specified in *Groundsel-TSP
 interface*, and the floorplan, clocking, budgets and power plan are derived in
 *Groundsel-TSP plan*, sections "Floorplan", "Clocking" and "Power". These
-notes give what the chip team needs to place, feed, time and test the block,
-with the figures measured so far.
+notes give what the chip team needs to place, feed, time and test the block.
 
-The partition is signed off. The top is not signed off yet, and its open
-items are listed under `Open items`_.
+The release candidate is not signed off. The partition's sign-off run ends
+in SIGNOFF OPEN: 27 checks pass and ``gatesim`` is open on one row of the
+pending list, a fault of the sign-off simulator. The top's run ends in
+SIGNOFF FAIL: 28 checks pass, ``drc`` fails on five markers and ``levels``
+is open because the partition's run is open. Both are listed under
+`Open items`_. The hand-off views are those of this build.
 
-Sources of the figures
-----------------------
+Sources
+-------
 
-Each table of figures names its source, by one of the names below, in the
-table or in the line above it. Closure work in progress will change the power
-grid feed, the clock tree and some figures, so each such table is also marked
-"changes with the grid feed" or "changes with the clock tree", and we will
-refresh it from the next whole run. Build 62d37de holds the layout of
-62d37de, not the padded layout of c62149b.
+Every figure in these notes comes from the release candidate, commit
+b6f31a7, built from a clean checkout by ``make signoff RECORD=1``:
 
-==================== ===============================================================
-source               what was run
-==================== ===============================================================
-sign-off 62d37de     whole ``signoff run`` of ``tsp_quadrant`` at commit 62d37de,
-                     SIGNOFF PASS (27 checks)
-sign-off 05bf7e3     whole ``signoff run`` of ``groundsel_tsp`` at commit 05bf7e3,
-                     on the same RTL and layout as 62d37de, SIGNOFF FAIL on
-                     ``crossings``, ``drc`` and ``levels``
-build 62d37de        the databases, hand-off views and project checks
-                     (``make checks``) of that same layout, built by the flow of
-                     62d37de, which is unchanged up to commit 105e570
-port timing 62d37de  the timer on the top database of build 62d37de, with the
-                     partition timing views, the extracted parasitics of the build
-                     and the SDC of each mode, worst slack over each port group
-flow c62149b         the reports of the flow for the top with ``and2_0`` padded,
-                     which has not been through sign-off
-==================== ===============================================================
+* the whole sign-off run of each level (``signoff run``), named below as
+  sign-off and its check, for example sign-off ``ir``
+* the project's checks (``make checks``) on the same databases, named by
+  their log (for example ``clock_tree_ss.log``)
+* the hand-off views of that build in ``build/handoff/``, which
+  ``build/handoff/MANIFEST`` lists, and the routed DEF of each level
+
+The run stopped at the top's sign-off failure, before the project's checks
+and the ``MANIFEST``. Every figure that only those give is marked "not yet
+run".
 
 Slack is in ns, setup at ss (1.60 V, 100 C) and hold at ss and ff (1.95 V,
 -40 C), with 5% OCV and parasitics extracted from the routed layout.
@@ -64,9 +56,8 @@ level             outline (um)              routing layers            abstract o
 Each abstract LEF blocks all layers that its level routes on over the whole
 outline, with openings only where a signal pin meets the edge. No chip wire
 may therefore cross the block, and all connections are made at its edge pins.
-The top routes its clocks on met3 to met5, the partition on met3 and met4.
 
-The macros are placed as follows (build 62d37de, origin at the lower left
+The macros are placed as follows (routed DEF, origin at the lower left
 corner of the die).
 
 ========================== ===================================== ======================= ===========
@@ -85,19 +76,19 @@ instance                   master                                origin (um)    
 ``u_event[3]``             ``sky130_sram_2kbyte_1rw1r_32x512_8`` 3,718.86, 53.46         MY
 ========================== ===================================== ======================= ===========
 
-The partitions follow the column groups of the matrix, quadrant 0 at the west,
-with channels of 39.56 um between them (build 62d37de, channel check). The
-SRAMs are 683.1 by 416.54 um (512x32) and 479.78 by 397.5 um (256x32), and
-the serializer is 300 by 250 um. In the netlist and the DEF the SRAM
-instances are ``u_event[N].u_wrapper.u_sram``, ``u_coef_lo.u_sram`` and
-``u_coef_hi.u_sram``.
+The partitions follow the column groups of the matrix, quadrant 0 at the
+west, with channels of 39.56 um between them (routed DEF). The SRAMs are
+683.1 by 416.54 um (512x32) and 479.78 by 397.5 um (256x32), and the
+serializer is 300 by 250 um. In the netlist and the DEF the SRAM instances
+are ``u_event[N].u_wrapper.u_sram``, ``u_coef_lo.u_sram`` and
+``u_coef_hi.u_sram``. Sign-off places 11,802 cells in a partition, 49.1% of
+its core, and 27,678 at the top.
 
 Pins
 ----
 
-The pin figures below are read from the top DEF and the partition abstract
-LEF of build 62d37de. The pin plan did not change in the padded
-layout of c62149b, which moved only cells.
+The pin figures below are read from the routed DEF of the top and the
+abstract LEF of the partition.
 
 Top pins by edge
 ~~~~~~~~~~~~~~~~
@@ -108,25 +99,26 @@ edge   interface                                       pins   layer      pin siz
 north  ``sample0_*`` to ``sample3_*``                  212    met2       0.28 x 1.0     y 1,481.9, pitch 9.2
 west   scan, reset, clocks, ring, bunch reset, status  35     met3       1.0 x 0.3      x 0.5, y 627.98 to 997.90,
                                                                                         pitch 10.88
-west   ``vccd1``, ``vssd1``                            59     met5       10.0 x 5.0     x 0 to 10, see `Supplies`_
-east   ``vccd1``, ``vssd1``                            59     met5       10.0 x 5.0     x 4,432.22 to 4,442.22
+west   ``vccd1``, ``vssd1``                            59     met5       10.0 x 5.0 or  x 0 to 10, see `Supplies`_
+                                                                         10.0 x 10.0
+east   ``vccd1``, ``vssd1``                            59     met5       as west        x 4,432.22 to 4,442.22
 south  ``lane0_p``, ``lane0_n``, ``lane1_p``,          4      met4       1.0 x 2.0      x 2,200.92 to 2,240.92
        ``lane1_n``
 south  ``vdda``, ``vssa``                              2      met4       10.0 x 2.0     x 2,160.92 and 2,280.92
 ====== =============================================== ====== ========== ============== ==========================
 
-Positions are pin centres. The top has 255 pins, of which ``vccd1`` and
-``vssd1`` carry one shape at each end of each met5 strap.
+Positions are pin centres. The top has 255 pins. ``vccd1`` and ``vssd1`` are
+one pin each, with a shape at each end of every met5 strap of their net.
 
 North edge
 ~~~~~~~~~~
 
 Each sample bus enters straight above the sample pins of its partition, in
 the column-group order of the matrix, and the top port buffers sit in the
-strip between the partitions and the edge. Within a bus the pins run west to east
-as ``data[0]`` to ``data[31]``, ``pixel[0]`` to ``pixel[5]``, ``bunch[0]`` to
-``bunch[11]``, then ``last``, ``valid`` and ``ready``, 53 pins at a pitch of
-9.2 um.
+strip between the partitions and the edge. Within a bus the pins run west to
+east as ``data[0]`` to ``data[31]``, ``pixel[0]`` to ``pixel[5]``,
+``bunch[0]`` to ``bunch[11]``, then ``last``, ``valid`` and ``ready``, 53
+pins at a pitch of 9.2 um.
 
 ============= =============== ===================== ======================
 bus           partition       ``sampleQ_data[0]``   ``sampleQ_ready``
@@ -140,7 +132,8 @@ bus           partition       ``sampleQ_data[0]``   ``sampleQ_ready``
 West edge
 ~~~~~~~~~
 
-The west pins are centred on the middle band, south to north in this order.
+The west pins are centred on the middle band, south to north in this order,
+at a pitch of 10.88 um.
 
 ============================================================ ========= ===========
 pins, south to north                                         count     first y (um)
@@ -198,81 +191,104 @@ Supplies
 --------
 
 The digital supply is ``vccd1`` and ``vssd1`` at 1.8 V. The partitions
-carry met4 straps, which are their supply pins. The met5 straps of the top run
-east to west across the whole die, except over the serializer and its
-keep-out, and join the partition straps, the met4 supply pins of the six
-SRAMs and the met4 straps over the top-level rows. The supply pins of the
-block are the ends of the met5 straps on the west and east edges.
+carry met4 straps, which are their supply pins. The met5 straps of the top
+run east to west across the whole die and join the partition straps, the met4
+supply pins of the six SRAMs and the met4 straps over the top-level rows.
+They are 5 um wide from the south edge up to y 486.12 um, over the SRAM row
+(which ends at y 470.00 um) and clear of the ways into the SRAMs' south pins,
+and 10 um wide above. The straps south of the top of the keep-out
+(y 300.00 um) are cut by it, so each of their halves reaches one edge only.
 
-Digital supply connection points
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The supply pins of the block are the ends of the met5 straps on the west and
+east edges, each 10 um long and as high as its strap. The pitch is 50.32 um,
+and 47.82 um where the width changes.
 
-Changes with the grid feed. This table gives the feed of build 62d37de. The
-feed is being redesigned, and the table will then be replaced by the new
-connection points.
+========== ====== ====== ======= ============================= =============================
+net        edge   layer  pins    5 um high, y of centres (um)  10 um high, y of centres (um)
+========== ====== ====== ======= ============================= =============================
+``vccd1``  west   met5   30      10 pins, 5.58 to 458.46       20 pins, 506.28 to 1,462.36
+``vccd1``  east   met5   30      as west                       as west
+``vssd1``  west   met5   29      10 pins, 30.74 to 483.62      19 pins, 531.44 to 1,437.20
+``vssd1``  east   met5   29      as west                       as west
+========== ====== ====== ======= ============================= =============================
 
-========== ====== ====== ============= ====== ====================== =========
-net        edge   layer  size (um)     pins   y of centres (um)      pitch (um)
-========== ====== ====== ============= ====== ====================== =========
-``vccd1``  west   met5   10.0 x 5.0    30     5.58 to 1,464.86       50.32
-``vccd1``  east   met5   10.0 x 5.0    30     5.58 to 1,464.86       50.32
-``vssd1``  west   met5   10.0 x 5.0    29     30.74 to 1,439.70      50.32
-``vssd1``  east   met5   10.0 x 5.0    29     30.74 to 1,439.70      50.32
-========== ====== ====== ============= ====== ====================== =========
+The west pins lie at x 0 to 10 um and the east pins at x 4,432.22 to
+4,442.22 um. The chip must connect every ``vccd1`` and ``vssd1`` pin at both
+edges. Sign-off feeds each net over all of its pins, so the IR figures below
+hold only when every pin is connected. The halves of the six cut straps of
+each net are fed only through the pins of their own edge.
 
-The straps below the top of the keep-out (y 300.00) are cut by it, so each of
-their halves is fed from one edge only. Sign-off feeds a net over all of its
-block pins, so the IR figures below hold only when the chip connects all the
-pins in this table.
+The serializer's digital supply pins sit on its north edge. A met4 stub
+rises from each through the keep-out, 8 um wide inside it (the pin's own
+column) and 16 um wide above it, to the first three met5 straps of its net
+above the keep-out, with via4 arrays at each crossing.
+
+========== ============= =========================== ===================================
+net        stub x (um)   y (um)                      met5 straps reached, y of centres
+========== ============= =========================== ===================================
+``vccd1``  2,094.92      271.00 to 410.64            307.50, 357.82, 408.14
+``vssd1``  2,346.92      271.00 to 435.80            332.66, 382.98, 433.30
+========== ============= =========================== ===================================
 
 Analog supply
 ~~~~~~~~~~~~~
 
 ``vdda`` and ``vssa`` (1.8 V) feed the serializer alone. Each runs on met4
 from a south pin of the serializer straight to a south-edge pin (see
-`South edge`_), and touches no other net. The chip must keep them separate
-from ``vccd1`` and ``vssd1`` up to those pins. LVS of the top in sign-off
-05bf7e3 passed 13 of 13 items with the analog supply as separate nets.
+`South edge`_), 10 um wide, and touches no other net. The chip must keep
+them separate from ``vccd1`` and ``vssd1`` up to those pins. Sign-off's LVS
+of the top passed 13 of 13 items, comparing 255 ports with ``vdda`` and
+``vssa`` as nets of their own, and its grid check found both fed and
+connected.
 
 Currents and IR drop
 ~~~~~~~~~~~~~~~~~~~~
 
-The macros are taken at the specification's fixed currents, which are
-estimates.
+The macros are taken at fixed currents, which are estimates. The logic of
+each level is taken at the power of the testbench's workload run in that
+level's sign-off run. Sign-off gives 162.8 mW for the top, of which 141.7 mW
+in the macros and partitions, and 7.83 mW for one partition, both at tt.
 
-============================= ========= =========== ======================= ==========================
-load                          net       current     booked by sign-off      booked by the project check
-============================= ========= =========== ======================= ==========================
-each of the six SRAMs         ``vccd1`` 5 mA        9.0 mW                  9 mW
-serializer, digital part      ``vccd1`` 3 mA        32.4 mW for both parts  5.4 mW
-serializer, analog part       ``vdda``  15 mA                               not booked
-============================= ========= =========== ======================= ==========================
+============================= ===================== ============== ============================ ============================
+load                          nets                  specification  booked by sign-off           booked by the summed check
+============================= ===================== ============== ============================ ============================
+each of the six SRAMs         ``vccd1``, ``vssd1``  5 mA           9.0 mW (5 mA)                5 mA
+serializer, digital part      ``vccd1``, ``vssd1``  3 mA           32.4 mW (18 mA) on every     3 mA
+                                                                   supply net of the macro
+serializer, analog part       ``vdda``, ``vssa``    15 mA                                       not booked
+============================= ===================== ============== ============================ ============================
+
+Sign-off puts the serializer's whole 32.4 mW on each of its supply nets, so
+its ``vccd1`` and ``vssd1`` figures carry 18 mA at the serializer where the
+specification gives 3 mA. Its top figure is therefore conservative, and the
+drop near the serializer is the larger for it.
 
 The specification's 2% static drop is divided between the levels, because
-their drops add. Sign-off takes the power of the workload run. The summed
-check of the project (``make checks``) takes it at tt with the timer's default
-activity, which gives 49.8 mW for a partition against 8.0 mW on the
-workload.
+their drops add. The project's summed check adds the top's drop at the
+supply pins of each partition to the drop inside it, with each level's
+workload power per instance from that level's sign-off run. It also prints
+the sum at the timer's default activity as a sensitivity figure, which is
+not judged.
 
-Changes with the grid feed.
+=========== ====== ======= ================================ =================================
+level       share  limit   sign-off ``ir``, workload        summed check (``ir_drop.log``)
+=========== ====== ======= ================================ =================================
+partition   0.5%   9 mV    0.151 mV ``vccd1``,              not yet run
+                           0.146 mV ``vssd1``
+top         1.5%   27 mV   16.3 mV (0.90%) ``vccd1`` and    not yet run
+                           19.1 mV (1.06%) ``vssd1``, both
+                           at the serializer's pins,
+                           1.88 mV on ``vdda`` and ``vssa``
+sum         2.0%   36 mV   19.3 mV (1.07%) ``vssd1``, the   not yet run, at the workload and
+                           worst of both levels added       at default activity
+=========== ====== ======= ================================ =================================
 
-=========== ========= ========== ========================= ================================
-level       share     limit      sign-off, workload        summed check, default activity
-                                                           (build 62d37de)
-=========== ========= ========== ========================= ================================
-partition   0.5%      9 mV       0.124 mV                  0.49 mV ``vccd1``,
-                                 (sign-off 62d37de)        0.53 mV ``vssd1``
-top         1.5%      27 mV      22.1 mV (1.23%)           35.65 mV ``vccd1`` at
-                                 ``vccd1``, 26.0 mV        ``u_quadrant2``'s pins,
-                                 (1.45%) ``vssd1``         36.30 mV ``vssd1`` at
-                                 (sign-off 05bf7e3)        ``u_quadrant1``'s pins
-sum         2.0%      36 mV      26.1 mV (1.45%)           36.14 mV ``vccd1``,
-                                                           36.83 mV ``vssd1`` (2.05%),
-                                                           fails
-=========== ========= ========== ========================= ================================
-
-The sign-off power figure is 132.3 mW for the top (sign-off 05bf7e3) and
-8.0 mW for one partition (sign-off 62d37de), both on the workload.
+The worst drop of the top is at the serializer's own supply pins
+(x 2,094.92 and 2,346.92 um, y 273 um), where sign-off's 18 mA enters the
+stubs. At the partitions sign-off's voltage map of the top gives at most
+2.18 mV on ``vssd1`` (``u_quadrant2``) and 1.85 mV on ``vccd1``
+(``u_quadrant1``), so the sum in the table overstates the drop that a
+partition sees.
 
 Serializer and its keep-out
 ---------------------------
@@ -286,16 +302,16 @@ routing except the 43 pin nets of the serializer:
 * ``data[31:0]``, ``enable``, ``clk`` and ``locked`` on met2, leaving north
 * ``lane0_p``, ``lane0_n``, ``lane1_p``, ``lane1_n``, ``vdda`` and ``vssa``
   on met4, leaving south to the edge pins
-* two met4 stubs from its north ``vccd1`` and ``vssd1`` pins to the first
-  met5 strap of each net above the keep-out
+* the two met4 supply stubs from its north ``vccd1`` and ``vssd1`` pins,
+  each within its pin's column
 
 Routing blockages cover the keep-out on met1 to met4 with openings only in
-line with these pins. The keep-out check of the project on build 62d37de found 0
-cells, 0 supply shapes and 0 other routed or fill shapes inside, and 39
-routed shapes of serializer nets, each in line with its pin.
+line with these pins. The project's keep-out check (``keepout.log``), which
+counts cells, supply shapes and routed shapes inside the keep-out, was not
+yet run on this build.
 
-The GDS of the block holds the serializer as a black box with the geometry of its
-LEF (pins and obstructions). The chip must put the link team's layout of
+The GDS of the block holds the serializer as a black box with the geometry of
+its LEF (pins and obstructions). The chip must put the link team's layout of
 ``link_serializer`` in its place.
 
 Clocking
@@ -315,41 +331,70 @@ clock        pin (west, met3)  func                   shift        reaches
 
 The uncertainty is 0.35 ns for setup and 0.05 ns for hold on both clocks in
 both modes. There is no generated or divided clock, and the bunch rate is an
-enable on ``clk``. Each clock enters at its west pin and drives one tree
-through the top. The tree reaches the clock pin of each partition earlier
-by the insertion inside the partition, so that the registers on both sides
-of a partition boundary are clocked together. Clock gates are integrated gating
-cells with a scan enable.
+enable on ``clk``. Clock gates are integrated gating cells with a scan
+enable.
+
+Tree structure
+~~~~~~~~~~~~~~
+
+Each clock enters at its west pin and drives one tree through the top.
+
+* The top's trees are built from the west pin with ``clkbuf_8`` and
+  ``clkbuf_16`` only, routed on met4 and met5.
+* The six SRAMs and the serializer are kept off the tree while it is built
+  and then hung on the register leaf nearest to each clock pin. An SRAM pin
+  far from its leaf gets a ``clkbuf_8`` of its own, fed from the leaf
+  buffer's input, so it is clocked at the leaf level.
+* The partitions stay in the tree as sinks, early by their own insertion, so
+  that the registers on both sides of a partition boundary are clocked
+  together. On the global routes, clock buffers with a slow edge are
+  upsized, the router's tree repair evens out the registers with the
+  partition pins held aside, and each partition clock pin that leads the
+  top's mean register arrival by more than 0.10 ns gets a ``clkbuf_8`` in
+  front of it.
+
+In this build 8 of the 12 SRAM clock pins got a buffer of their own, 9 clock
+buffers were upsized on the global routes, and all eight partition clock pins
+got a buffer, having led by 0.158 to 0.274 ns (layout logs of the clock tree
+and route stages).
+
+The project's clock-tree check holds every register of each level to
+0.30 ns about the top's mean arrival, the SRAM and serializer clock pins to
+0.50 ns, and the top's ``clk`` insertion to 5.0 ns at ss.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-Changes with the clock tree. Arrival of the clock at register clock pins,
-from the clock pin of the level, the mean of early and late arrival, with
-extracted parasitics (build 62d37de, project clock-tree check).
+Arrival of the clock at the register clock pins, from the clock pin of each
+level, in ``func`` with extracted parasitics (sign-off ``slack`` timing
+tables).
 
-=============================== ======== ================= ======= ======= ================= ======= =======
-sinks                           count    ss range (ns)     mean    skew    ff range (ns)     mean    skew
-=============================== ======== ================= ======= ======= ================= ======= =======
-top registers on ``clk``        4,386    5.422 to 5.903    5.729   0.480   1.990 to 2.146    2.098   0.156
-partition ``clk`` pins          4        3.351 to 3.465                    1.241 to 1.277
-partition registers on ``clk``  4 x      5.387 to 5.669                    1.997 to 2.083
-through the top                 2,030
-top registers on ``ring_clk``   93       4.016 to 4.046    4.024   0.030   1.450 to 1.465    1.454   0.016
-partition ``ring_clk`` pins     4        2.654 to 2.688                    0.994 to 1.006
-partition registers on          4 x 91   3.781 to 3.828                    1.421 to 1.439
-``ring_clk`` through the top
-=============================== ======== ================= ======= ======= ================= ======= =======
+================================ ======== ================= ======= ================= =======
+sinks                            count    ss range (ns)     ss mean ff range (ns)     ff mean
+================================ ======== ================= ======= ================= =======
+top registers on ``clk``         4,386    4.211 to 4.604    4.368   1.580 to 1.718    1.625
+top registers on ``ring_clk``    93       3.626 to 3.642    3.633   1.339 to 1.345    1.342
+partition registers on ``clk``,  2,030    1.971 to 2.123    2.058   0.745 to 0.804    0.774
+from the partition's pin
+partition registers on           91       1.130 to 1.136    1.134   0.436 to 0.440    0.438
+``ring_clk``, from its pin
+partition registers through the  4 x      not yet run
+top, SRAM and serializer clock   2,121
+pins
+================================ ======== ================= ======= ================= =======
 
-Inside the partition, from its clock pins, ``clk`` reaches 2,030
-registers at 2.036 to 2.204 ns at ss (skew 0.168 ns) and 0.756 to 0.806 ns
-at ff (skew 0.051 ns), and ``ring_clk`` reaches 91 registers at 1.127 to
-1.140 ns at ss and 0.427 to 0.434 ns at ff (build 62d37de).
+The project's clock-tree check (``clock_tree_ss.log``,
+``clock_tree_ff.log``), which measures the partitions' registers through the
+top's tree and the SRAM and serializer clock pins against the top's mean, was
+not yet run on this build.
 
-The SRAM clock pins arrive between -0.230 and +0.081 ns of the top
-registers' mean at ss and between -0.085 and +0.027 ns at ff (build
-62d37de). At ss the ``clk`` insertion and spread of the top miss the
-bounds of the project check (see `Open items`_).
+At ss the top's ``clk`` registers lie from 0.157 ns before to 0.236 ns
+after their mean, within the 0.30 ns window, and the latest at 4.604 ns, under
+the 5.0 ns bound. Sign-off's ``clocks`` check holds the port registers of the
+top within 0.235 ns of the mean at ss and 0.093 ns at ff (its bar is 0.5 ns
+with macros), and those of the partition within 0.084 ns and 0.024 ns (bar
+0.3 ns). The clock-pin slew at tt is at most 132.8 ps at the top and 113.7 ps
+in the partition, against 150 ps.
 
 The hand-off timing views state these clock-tree paths at zero input
 transition:
@@ -357,12 +402,12 @@ transition:
 ======================== ================= ================= ====================== ======================
 view                     ``clk`` min (ns)  ``clk`` max (ns)  ``ring_clk`` min (ns)  ``ring_clk`` max (ns)
 ======================== ================= ================= ====================== ======================
-``groundsel_tsp_ss.lib`` 5.210             6.444             3.619                  3.929
-``groundsel_tsp_tt.lib`` 2.887             3.910             2.021                  2.152
-``groundsel_tsp_ff.lib`` 1.930             2.869             1.356                  1.423
-``tsp_quadrant_ss.lib``  1.932             2.100             1.029                  1.042
-``tsp_quadrant_tt.lib``  1.072             1.151             0.578                  0.587
-``tsp_quadrant_ff.lib``  0.718             0.769             0.391                  0.398
+``groundsel_tsp_ss.lib`` 3.661             4.854             3.263                  3.539
+``groundsel_tsp_tt.lib`` 2.050             3.037             1.797                  1.942
+``groundsel_tsp_ff.lib`` 1.388             2.290             1.207                  1.294
+``tsp_quadrant_ss.lib``  1.744             1.958             1.025                  1.039
+``tsp_quadrant_tt.lib``  0.975             1.083             0.575                  0.586
+``tsp_quadrant_ff.lib``  0.659             0.726             0.391                  0.398
 ======================== ================= ================= ====================== ======================
 
 Serializer clock
@@ -370,20 +415,24 @@ Serializer clock
 
 The serializer latches ``data[31:0]`` and ``enable`` on its ``clk`` pin with
 1.5 ns setup and 0.5 ns hold at the pin at all corners. Its view states a
-0.8 ns internal insertion for the tree builder only. So that its hold does
-not rest on an early clock, its clock pin is kept off the tree while the tree
-is built and then joined to the nearest register leaf. It arrives +0.024 ns
-from the top registers' mean at ss and +0.011 ns at ff. The data path from
-the launch bank of the frame builder carries a delay stage sized at ff.
+0.8 ns internal insertion, which does not move those checks, and its clock
+pin is kept off the tree while it is built, so the insertion does not
+advance the pin either. Its arrival against the registers' mean is measured
+by the project's clock-tree check, which was not yet run on this build. Hold
+repair on the routed skew sizes a delay stage between the launch bank of the
+frame builder and the data pins.
 
-=================== ============ ============= ====================================
+=================== ============ ============= ==============================================
 check               slack (ns)   at pin        source
-=================== ============ ============= ====================================
-setup at ss         +6.860       ``data[30]``  build 62d37de, serializer slack check
-setup at ff         +9.375       ``data[30]``  build 62d37de, serializer slack check
-hold at ss          +1.562       ``data[5]``   build 62d37de, serializer slack check
-hold at ff          +0.149       ``data[24]``  build 62d37de, serializer slack check
-=================== ============ ============= ====================================
+=================== ============ ============= ==============================================
+setup at ss         +7.050       ``data[10]``  sign-off ``slack``, timing table of ``func``
+setup at ff         +9.515       ``data[9]``   as above
+hold at ss          +1.492       ``data[12]``  as above
+hold at ff          +0.123       ``data[25]``  as above
+=================== ============ ============= ==============================================
+
+The project's serializer slack check (``serializer_slack.log``), which holds
+these four slacks to zero, was not yet run on this build.
 
 Scan shift clocks
 ~~~~~~~~~~~~~~~~~
@@ -444,31 +493,43 @@ scan ports keep 40% of the period of their clock.
 Measured slack
 ~~~~~~~~~~~~~~
 
-Worst slack over each port group (port timing 62d37de). Hold is the same in
-both modes except on the resets, which have no hold check in ``func``. These
-are estimates, because the top times the partitions by their timing views
-and the SRAMs by their typical view.
+Sign-off's ``sdc`` check passed all 23 items at both levels. The periods,
+uncertainty, derates (5%, and 10% on the SRAMs), input and output delays,
+drivers and loads are no easier than the specification's in both modes at
+ss, tt and ff.
 
-=============================== ============ ============= ============ ============
-ports                           setup func   setup shift   hold ss      hold ff
-=============================== ============ ============= ============ ============
-sample bus inputs               +3.426       +26.551       +0.641       +0.176
-``sampleQ_ready``               +4.001       +26.526       +1.284       +0.412
-``bunch_reset``                 +0.680       +24.405       +1.033       +0.345
-``status_*``                    +3.332       +25.857       +1.895       +0.594
-``ring_in_*``                   +56.346      +26.346       +1.108       +0.365
-``ring_out_*``                  +56.985      +26.985       +2.100       +0.672
-``scan_in``, ``scan_en``,       +2.395       +24.910       +1.184       +0.346
-``test_mode``
-``scan_out``                    +1.958       +24.473       +1.596       +0.513
-``rst_n``, ``ring_rst_n``       +6.825       +17.115       +1.464       +0.536
-                                                           (shift)      (shift)
-=============================== ============ ============= ============ ============
+Worst slack over each level (sign-off ``slack`` items):
 
-The worst setup slack of the whole top is +0.731 ns and the worst hold slack
-+0.119 ns at ff (sign-off 05bf7e3). The padded layout gives +0.538 ns and
-+0.131 ns (flow c62149b). In the partition they are +0.586 ns and +0.117 ns
-(sign-off 62d37de).
+=========== ========= ========== =============== ========= ========= ==============
+level       mode      setup ss   output setup ss hold ss   hold ff   output hold ff
+=========== ========= ========== =============== ========= ========= ==============
+top         ``func``  +0.701     +2.501          +0.551    +0.120    +0.440
+top         ``shift`` +5.157     +25.016         +0.551    +0.120    +0.440
+partition   ``func``  +0.861     +2.362          +0.521    +0.110    +0.253
+partition   ``shift`` +2.788     +27.766         +0.521    +0.110    +0.253
+=========== ========= ========== =============== ========= ========= ==============
+
+The worst setup path of the top is a port path, from ``bunch_reset`` to the
+gate of a slot clock gate (``u_slots.u_slot[10].u_gate``). The worst output
+setup runs from ``u_quadrant3``'s ``scan_out[0]`` to ``scan_out[8]``, and the
+worst output hold is at ``sample2_ready``. In the partition the worst hold at
+ff is at the ``sample_pixel[4]`` input.
+
+The outputs of the top by group, in ``func`` (sign-off ``slack`` timing
+tables):
+
+======================= =========== ========= =========
+ports                   setup ss    hold ss   hold ff
+======================= =========== ========= =========
+``sampleQ_ready``       +4.905      +1.371    +0.440
+``status_*``            +3.470      +2.521    +0.836
+``ring_out_*``          +56.914     +2.210    +0.721
+even ``scan_out``       +2.501      +2.424    +0.728
+odd ``scan_out``        +55.194     +2.061    +0.656
+======================= =========== ========= =========
+
+These figures are estimates, because the SRAMs are timed by their typical
+view and the top times the partitions by their timing views.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -494,16 +555,15 @@ partition port                   outside   inside    derivation
 ``scan_in[1]``, ``scan_out[1]``  40 ns               40% of the ``ring_clk`` period
 ================================ ========= ========= ==================================================
 
-The budgets are checked by flat timing of both levels with their extracted
-parasitics (build 62d37de, ``make checks``). The SRAMs are still timed by
-their typical view, so these are estimates.
+The paths across the boundary are checked without budgets by flat timing of
+both levels with their extracted parasitics (``flat_timing_func.log``,
+``flat_timing_shift.log``), which was not yet run on this build.
 
 ========= =========== ========== ========== ==========================================
-mode      setup ss    hold ss    hold ff    worst at a partition boundary (setup ss)
+mode      setup ss    hold ss    hold ff    worst at a partition boundary
 ========= =========== ========== ========== ==========================================
-``func``  +0.414      +0.465     +0.124     +1.787, an output register of
-                                            ``u_quadrant3`` to ``scan_out[8]``
-``shift`` +2.294      +0.469     +0.124     +19.675, ``rst_n`` into ``u_quadrant3``
+``func``  not yet run
+``shift`` not yet run
 ========= =========== ========== ========== ==========================================
 
 Resets and test
@@ -565,33 +625,35 @@ Scan chains
 
 Full scan with clock gating, ten chains, each from ``scan_in[N]`` to
 ``scan_out[N]``. No chain mixes the two clocks, so there is no lockup latch.
-The scan shift simulation of build 62d37de shifted 64 bits through each
-chain and passed.
 
-======= ============ ========== ====================
-chain   clock        registers  passes through
-======= ============ ========== ====================
-0       ``clk``      4,386      top
-1       ``ring_clk`` 93         top
-2       ``clk``      2,030      ``u_quadrant0``
-3       ``ring_clk`` 91         ``u_quadrant0``
-4       ``clk``      2,030      ``u_quadrant1``
-5       ``ring_clk`` 91         ``u_quadrant1``
-6       ``clk``      2,030      ``u_quadrant2``
-7       ``ring_clk`` 91         ``u_quadrant2``
-8       ``clk``      2,030      ``u_quadrant3``
-9       ``ring_clk`` 91         ``u_quadrant3``
-======= ============ ========== ====================
+======= ============ ====================
+chain   clock        passes through
+======= ============ ====================
+0       ``clk``      top
+1       ``ring_clk`` top
+2       ``clk``      ``u_quadrant0``
+3       ``ring_clk`` ``u_quadrant0``
+4       ``clk``      ``u_quadrant1``
+5       ``ring_clk`` ``u_quadrant1``
+6       ``clk``      ``u_quadrant2``
+7       ``ring_clk`` ``u_quadrant2``
+8       ``clk``      ``u_quadrant3``
+9       ``ring_clk`` ``u_quadrant3``
+======= ============ ====================
 
-Register counts are from build 62d37de and change with any layout rebuild.
+The top holds 4,479 registers and each partition 2,121 (sign-off ``size``).
+The scan shift simulation of both levels (``scan_shift_groundsel_tsp.log``,
+``scan_shift_tsp_quadrant.log``), which shifts through every chain and checks
+each register's place, was not yet run on this build.
 
 Hand-off files
 --------------
 
 ``make handoff`` builds both levels to GDS and writes the views below into
 ``build/handoff/LEVEL/`` (``LEVEL`` is ``groundsel_tsp`` or ``tsp_quadrant``)
-and ``build/handoff/link_serializer/``, with a ``MANIFEST`` of their SHA-256
-sums. The chip needs the top files and the serializer views. The partition
+and ``build/handoff/link_serializer/``. ``build/handoff/MANIFEST`` gives the
+commit and, for every file, its size, SHA-256 sum and what it was built
+from. The chip needs the top files and the serializer views. The partition
 files serve flat timing, which reads the netlists and parasitics of both
 levels.
 
@@ -605,29 +667,39 @@ file                             built from
                                  described under `Outline and floorplan`_
 ``LEVEL_ss.lib``, ``_tt.lib``,   timing model of the routed database in ``func``, one corner per
 ``_ff.lib``                      run, with that corner's extracted parasitics and propagated
-                                 clocks. The top view rests on the partition views.
-``LEVEL.v``                      netlist of the final stage, without fill and tap cells and
-                                 without supply pins. The top instantiates ``tsp_quadrant``.
-``LEVEL_ss.spef``, ``_tt.spef``, parasitics extracted from the routed database with the kit's
-``_ff.spef``                     maximum, nominal and minimum rules. The top file stops at the
-                                 partition and macro pins.
+                                 clocks, from the ``func`` SDC less its driving cells. The top
+                                 view rests on the partition views.
+``LEVEL.v``                      netlist of the routed database, without fill and tap cells.
+                                 The top instantiates ``tsp_quadrant``.
+``LEVEL_ss.spef``, ``_tt.spef``, parasitics extracted from the routed database at each corner.
+``_ff.spef``                     The top file stops at the partition and macro pins.
 ``LEVEL_func.sdc``,              copies of the committed constraints of each mode
 ``LEVEL_shift.sdc``
-``link_serializer.lef``,         LEF, Liberty at ss, tt and ff and behavioural
-``link_serializer_*.lib``,       model, written by the project from the link team's figures
-``link_serializer_model.sv``
+``link_serializer.lef``,         LEF, Liberty at ss, tt and ff, behavioural model and its
+``link_serializer_*.lib``,       package, written by the project from the link team's figures
+``link_serializer_model.sv``,
+``link_serializer_pkg.sv``
 ================================ ================================================================
 
 Points to note when reading them:
 
 * The SDCs take their port budgets from ``at_mean_arrival``, a procedure
-  that the sign-off command provides (``source /opt/signoff/sdc.tcl``).
-  Where it is not installed, each budget must be referred to the mean
-  register arrival given under `Insertion and skew`_.
+  that the sign-off command installs and each SDC reads with
+  ``source /opt/signoff/sdc.tcl``. A chip flow needs that file, or must
+  replace those lines by the external delays of the budget table counted
+  from the mean register arrival given under `Insertion and skew`_.
+* The netlists carry no supply pins. The top's LEF and Liberty views carry
+  ``vccd1``, ``vssd1``, ``vdda`` and ``vssa``, and the partition's carry
+  ``vccd1`` and ``vssd1``.
 * The timing views model ``func`` only. ``shift`` is timed from the
   netlists, parasitics and the ``shift`` SDC.
-* The behavioural model reads and writes the package ``link_serializer_pkg``
-  (``views/link_serializer_pkg.sv``), which ``make handoff`` does not copy.
+* The behavioural model of the serializer reads and writes the package
+  ``link_serializer_pkg``, which is handed off beside it.
+
+The release run built the views of both levels but stopped before writing
+the ``MANIFEST`` and before ``make check-views``, which reads the views back,
+matches their pins to the netlists and compares each file with its
+``MANIFEST`` entry. Neither has been run on this build.
 
 Estimates
 ~~~~~~~~~
@@ -643,49 +715,51 @@ estimates until that view is replaced:
 * The serializer slack, its pin timing and all files under
   ``link_serializer/`` rest on the views that the project wrote from the
   link team's figures.
-* The IR figures rest on the fixed SRAM and serializer currents. The summed
-  check also rests on the timer's default activity.
+* The IR figures rest on the fixed SRAM and serializer currents.
 
 Open items
 ----------
 
-Each open item stands in the pending list of the project with its figure.
-
-========================================= ===========================================================
-item                                      figure and cause
-========================================= ===========================================================
-``ir_sum``                                summed static drop 36.83 mV on ``vssd1`` (2.05%) against
-                                          36 mV, at the default activity (build 62d37de). Sign-off's
-                                          workload figures give 26.1 mV (1.45%). Changes with the grid
-                                          feed.
-``clock_tree``                            the ``clk`` insertion of the top is 5.90 ns at ss against
-                                          the 5.0 ns bound of the project check. Its registers
-                                          spread from 5.42 to 5.90 ns about a 5.73 ns mean, 0.01 ns
-                                          beyond the 0.30 ns window, and the partition registers
-                                          sit up to 0.34 ns ahead of that mean (build 62d37de). The
-                                          clocks check of sign-off and flat timing pass. Changes
-                                          with the clock tree.
-``groundsel_tsp:drc:rule/npc.2``          2 markers where ``and2_0`` abuts ``buf_1`` and
-                                          ``clkbuf_1`` (sign-off 05bf7e3). The padded layout is clean
-                                          in the router (flow c62149b) but has not been through
-                                          sign-off's DRC.
-``groundsel_tsp:levels``                  the top run began before the passing partition run and
-                                          found no partition run that had judged its GDS
-                                          (sign-off 05bf7e3)
-========================================= ===========================================================
+================================== ===========================================================
+item                               figure and cause
+================================== ===========================================================
+``tsp_quadrant:gatesim``,          sign-off's gate-level run of ``ring_reset`` fails on the
+``ring_reset`` (pending list)      synthesized and routed partition netlists from every seed
+                                   (3,358 errors, ``sample_ready`` falls at cycle 59,982). Its
+                                   simulator computes the partition's test-mode reset
+                                   multiplexer only at time zero, so raising ``test_mode``
+                                   holds every partition in reset. The same netlists pass with
+                                   that optimization off. The project's gate-level check
+                                   (``make gate-ring-reset``) runs ``ring_reset`` on both
+                                   netlists in the four-state simulator and stands in for it.
+                                   It was not yet run on this build.
+``groundsel_tsp:drc``              five markers. Four break ``m3.2`` (0.3 um met3 spacing) at
+                                   the ``ring_out_data`` pin on the east edge of each
+                                   partition (x 1,090.6, 2,200.7, 3,310.6 and 4,420.6 um,
+                                   y 1,196.98 um), and one breaks ``m4.7`` (met4 hole under
+                                   0.2 um2) at x 2,330.4, y 896.7 um. They are not in the
+                                   pending list, so the top's run fails.
+``groundsel_tsp:levels``           open, because the partition's run is open on the row above
+the project's checks               not yet run on this build (``make signoff`` stopped at the
+                                   top's failure): flat timing, keep-out, summed IR drop,
+                                   serializer slack, partition utilization and channels, scan
+                                   shift, clock tree, hand-off views and gate-level ring reset
+================================== ===========================================================
 
 Not checked
 ~~~~~~~~~~~
 
-* The padded top layout (flow c62149b) has not been through sign-off, and
-  these notes hold no project check of it. Its pins, outline and supply pins
-  are those of build 62d37de, and its clock tree and slack differ.
-* The SRAMs were not timed at ss or ff with views of their own.
+* The project's checks listed above were not run on the release build, so
+  these notes hold no flat timing, summed IR, keep-out, scan shift or
+  clock-tree figure of it.
+* Sign-off's DRC and LVS of the top take the partitions and the SRAMs as
+  black boxes. The partition passed both in its own run, and the SRAMs are
+  the kit's. Density was not checked.
 * The real layout of the serializer was not merged, so DRC and LVS with it are
   left to the chip. Its lanes are not timed or simulated as analog signals.
-* The summed IR check of the project covers ``vccd1`` and ``vssd1`` only. Dynamic
-  drop and current density in the straps and at the supply pins were not
-  checked.
+* Equivalence was proved with ``scan_en`` at 0 only, and the ``scan_out``
+  ports were not compared. The scan path rests on the scan shift simulation.
+* The SRAMs were not timed at ss or ff with views of their own.
+* Dynamic drop and current density in the straps and at the supply pins were
+  not checked.
 * The hand-off views have not been read back into a chip-level flow.
-* Setup and hold were judged at ss and ff only. The tt timing views were
-  written but not used for slack.
