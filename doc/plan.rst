@@ -472,7 +472,9 @@ The digital supply is ``vccd1`` and ``vssd1`` at 1.8 V.
   met5, off the macros and the keep-out, because the rails and the met5
   straps both run horizontally.
 * The met5 straps are 10 um wide above the SRAM row and 5 um wide over it,
-  clear of the ways into the SRAMs' south pins, on one 50.32 um pitch.
+  clear of the ways into the SRAMs' south pins, on one 50.32 um pitch. The
+  first wide strap lies 2.5 um further south, 47.82 um above the last narrow
+  strap of its net.
 * The serializer's digital supply pins on its north edge reach the first
   three met5 straps of their net above the keep-out by met4 stubs, as wide
   as the pin inside the keep-out and 16 um wide above it, so that its current

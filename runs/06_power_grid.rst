@@ -32,7 +32,7 @@ Fix
   through the first three met5 straps of their net above the keep-out, with
   via4 arrays at each crossing, so its current enters three straps.
 - The met5 straps above the south row are 10 um wide instead of 5, on the
-  same pitch and centre lines. Over the SRAM row they stay 5 um, clear of
+  same pitch, with the first wide strap 2.5 um further south. Over the SRAM row they stay 5 um, clear of
   the ways into the SRAMs' south pins, where wider straps had left router
   and antenna violations in an earlier attempt.
 - Supply pins stay at both ends of every met5 strap. Supply pins on the

@@ -225,7 +225,7 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 # Wider met5 above the south row, where few signals route on it. Over the row the straps stay narrow, clear
-# of the ways into the SRAMs' south pins. Both keep one pitch and one centre line.
+# of the ways into the SRAMs' south pins. Both keep one pitch, and the wider straps sit 2.5 um further south.
 set south_straps [expr {int(ceil(($south_row_top - [microns [$core yMin]] - $upper_strap_offset) / $upper_strap_pitch))}]
 set middle_strap_offset [expr {$upper_strap_offset + $south_straps * $upper_strap_pitch \
                                    - ($middle_strap_width - $upper_strap_width) / 2}]
