@@ -85,3 +85,63 @@ mutants, all / control      96.7% / 95%        100% / 85%
 
 The top's power and drop include the partitions at their own run's power
 (7.83 mW each) and sign-off's macro loads.
+
+Second run, commit eedbf6c
+--------------------------
+
+==================== ======== ==================================================
+level                verdict  failed or open
+==================== ======== ==================================================
+``tsp_quadrant``     OPEN     27 passed; ``gatesim`` open as before
+``groundsel_tsp``    FAIL     28 passed; ``electrical`` failed; ``levels`` open
+==================== ======== ==================================================
+
+The top's DRC is clean (3 of 3 items). The partition's own figures did not
+move. The top's run found clock slews over the limit::
+
+    FAIL  electrical   15 of 19 items passed
+          fail slew/func/ss_100C_1v60: 33 pins over; worst clkbuf_macro14215/A 0.9085 ns (at most 0.5),
+               clkbuf_macro14213/A 0.9082 ns (at most 0.5)
+          fail slew/func/tt_025C_1v80: 11 pins over; worst clkbuf_macro14215/A 0.5634 ns (at most 0.5)
+
+The flow's own final report had counted the same 33 pins
+(``design_rule_violations 33``). ``clkbuf_8_8__f_clk``, a ``clkbuf_16`` one
+level above the leaves, drove its five leaf buffers and five of the SRAM
+pins' own buffers, which stood at their far SRAM pins, so the long wires to
+them were its load. Its edge came out at 0.82 ns once routed. The same structure passed
+``electrical`` in the first run; the top's placement moved with the
+partition's new pins. The
+registers behind that branch also came 0.386 ns after the top's mean at ss,
+which fails the project's clock-tree window (0.30 ns).
+
+The next change stands each SRAM pin's buffer beside the buffer that feeds
+it, as a ``clkbuf_16`` that drives the long wire itself. It is not yet
+through sign-off, so both misses stand in ``signoff/pending``.
+
+Project checks of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` stops at the top's failure, so the checks were run with
+``make -k checks`` on the same build.
+
+================================== ==============================================
+check                              result
+================================== ==============================================
+equivalence, both levels           proved
+flat timing, func                  setup +0.657 ns, hold +0.502 ns (ss),
+                                   +0.110 ns (ff)
+flat timing, shift                 setup +2.422 ns, hold +0.110 ns (ff)
+keep-out                           clean
+summed IR drop, workload           4.17 mV on ``vssd1`` (22.89 mV at default
+                                   activity, not judged)
+serializer setup, ss and ff        +7.503 ns, +9.653 ns
+serializer hold, ss and ff         +1.479 ns, +0.124 ns
+partition utilization              49.1%
+channels                           39.56 um
+scan shift and order               2 partition chains, 10 top chains
+clock tree, ss                     fail: top registers 4.254 to 4.799 ns about
+                                   4.413 ns; insertion 4.80 ns
+clock tree, ff                     pass
+gate-level ring reset              pass on both partition netlists
+hand-off views                     pass at both levels
+================================== ==============================================

@@ -4,21 +4,35 @@ Runs
 One row per run that decided something. Slack is in ns at ss, 1.60 V, 100 C
 with 5% OCV (hold also at ff, -40 C, 1.95 V). Placement figures use
 estimated parasitics and ideal clocks; routed figures use parasitics
-extracted with the kit's rules. Area is standard-cell area in um2.
+extracted with the kit's rules. Area is standard-cell area in um2, and
+placed cells are the standard cells without fill and taps. Runs 6 to 8 are
+scratch builds of the flow at that commit.
 
-=== ======= ============= ============ ========= ========= ======= ========= ========= ======= ==================
-run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC count area    record
-=== ======= ============= ============ ========= ========= ======= ========= ========= ======= ==================
-1   1d292f7 tsp_quadrant  placement    +0.383    0.000     \-      \-        \-        137020  `first placement`_
-1   1d292f7 groundsel_tsp placement    +0.556    0.000     \-      \-        \-        349081  `first placement`_
-2   5f9798e groundsel_tsp global route \-        \-        \-      180 edges \-        \-      `first routing`_
-3   03fa03c tsp_quadrant  final        +0.568    0.000     +0.121  0         0         147449  `first routing`_
-3   03fa03c groundsel_tsp final        +0.345    0.000     +0.141  0         0         373751  `first routing`_
-4   62d37de tsp_quadrant  sign-off     +0.586    0.000     +0.117  0         0         141760  `first sign-off`_
-4   05bf7e3 groundsel_tsp sign-off     +0.731    0.000     +0.119  0         2         370503  `first sign-off`_
-5   c62149b groundsel_tsp final        +0.538    0.000     +0.131  0         0         373322  `first sign-off`_
-=== ======= ============= ============ ========= ========= ======= ========= ========= ======= ==================
+=== ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== ==================
+run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC count area    placed record
+=== ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== ==================
+1   1d292f7 tsp_quadrant  placement    +0.383    0.000     \-      \-        \-        137020  \-     `first placement`_
+1   1d292f7 groundsel_tsp placement    +0.556    0.000     \-      \-        \-        349081  \-     `first placement`_
+2   5f9798e groundsel_tsp global route \-        \-        \-      180 edges \-        \-      \-     `first routing`_
+3   03fa03c tsp_quadrant  final        +0.568    0.000     +0.121  0         0         147449  \-     `first routing`_
+3   03fa03c groundsel_tsp final        +0.345    0.000     +0.141  0         0         373751  \-     `first routing`_
+4   62d37de tsp_quadrant  sign-off     +0.586    0.000     +0.117  0         0         141760  11897  `first sign-off`_
+4   05bf7e3 groundsel_tsp sign-off     +0.731    0.000     +0.119  0         2         370503  28117  `first sign-off`_
+5   c62149b groundsel_tsp final        +0.538    0.000     +0.131  0         0         373322  \-     `first sign-off`_
+6   b1aaf94 tsp_quadrant  final        +0.560    0.000     +0.115  0         0         147196  \-     `npc padding`_
+7   1d7fdce groundsel_tsp final        +0.475    0.000     +0.124  0         0         \-      \-     `clock tree`_
+8   03a4b36 tsp_quadrant  final        +0.657    0.000     +0.113  0         0         147394  11802  `power grid`_
+8   03a4b36 groundsel_tsp final        +0.488    0.000     +0.122  0         0         367825  27678  `power grid`_
+9   b6f31a7 tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `closure sign-off`_
+9   b6f31a7 groundsel_tsp sign-off     +0.701    0.000     +0.120  0         5         308373  27678  `closure sign-off`_
+10  eedbf6c tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `closure sign-off`_
+10  eedbf6c groundsel_tsp sign-off     +0.630    0.000     +0.093  0         0         310314  27710  `closure sign-off`_
+=== ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== ==================
 
 .. _first placement: 01_first_placement.rst
 .. _first routing: 02_first_routing.rst
 .. _first sign-off: 03_first_signoff.rst
+.. _npc padding: 04_npc_padding.rst
+.. _clock tree: 05_clock_tree.rst
+.. _power grid: 06_power_grid.rst
+.. _closure sign-off: 07_closure_signoff.rst
