@@ -19,15 +19,17 @@ notes give what the chip team needs to place, feed, time and test the block.
 The release candidate is not signed off. The partition's sign-off run ends
 in SIGNOFF OPEN: 27 checks pass and ``gatesim`` is open on one row of the
 pending list, a fault of the sign-off simulator. The top's run ends in
-SIGNOFF FAIL: 28 checks pass, ``drc`` fails on five markers and ``levels``
-is open because the partition's run is open. Both are listed under
+SIGNOFF FAIL: 28 checks pass, ``electrical`` fails on 33 clock pins over
+the slew limit at ss and ``levels`` is open because the partition's run is
+open. The project's checks all pass but the top's clock tree at ss, which
+fails because of the same slow clock branch. These are listed under
 `Open items`_. The hand-off views are those of this build.
 
 Sources
 -------
 
 Every figure in these notes comes from the release candidate, commit
-b6f31a7, built from a clean checkout by ``make signoff RECORD=1``:
+eedbf6c, built from a clean checkout by ``make signoff RECORD=1``:
 
 * the whole sign-off run of each level (``signoff run``), named below as
   sign-off and its check, for example sign-off ``ir``
@@ -36,9 +38,11 @@ b6f31a7, built from a clean checkout by ``make signoff RECORD=1``:
 * the hand-off views of that build in ``build/handoff/``, which
   ``build/handoff/MANIFEST`` lists, and the routed DEF of each level
 
-The run stopped at the top's sign-off failure, before the project's checks
-and the ``MANIFEST``. Every figure that only those give is marked "not yet
-run".
+The project's checks ran after the top's sign-off failure, on the same
+build. The ``MANIFEST`` names the commit as ``eedbf6c-dirty``, because the
+recording run had already rewritten ``runs/signoff.csv`` and
+``doc/groundsel_tsp.png`` when the views were built. No other file differed
+from the commit.
 
 Slack is in ns, setup at ss (1.60 V, 100 C) and hold at ss and ff (1.95 V,
 -40 C), with 5% OCV and parasitics extracted from the routed layout.
@@ -82,7 +86,9 @@ west, with channels of 39.56 um between them (routed DEF). The SRAMs are
 serializer is 300 by 250 um. In the netlist and the DEF the SRAM instances
 are ``u_event[N].u_wrapper.u_sram``, ``u_coef_lo.u_sram`` and
 ``u_coef_hi.u_sram``. Sign-off places 11,802 cells in a partition, 49.1% of
-its core, and 27,678 at the top.
+its core, and 27,710 at the top. The project's checks give the same 49.1%
+for the partition (``utilization.log``) and 39.56 um for each of the three
+channels (``channels.log``).
 
 Pins
 ----
@@ -187,6 +193,10 @@ inside ``vccd1``, ``vssd1`` straps                      52     met4   1.6 um wid
                                                                       y 5.2 to 288.56
 ====== ================================================ ====== ====== ================================
 
+The ring pins are 1.0 by 0.4 um, taller than the 0.3 um met3 width. The
+wires of both levels that end on a ring pin then stay inside it and leave no
+notch under the met3 spacing.
+
 Supplies
 --------
 
@@ -246,7 +256,7 @@ Currents and IR drop
 
 The macros are taken at fixed currents, which are estimates. The logic of
 each level is taken at the power of the testbench's workload run in that
-level's sign-off run. Sign-off gives 162.8 mW for the top, of which 141.7 mW
+level's sign-off run. Sign-off gives 162.4 mW for the top, of which 141.7 mW
 in the macros and partitions, and 7.83 mW for one partition, both at tt.
 
 ============================= ===================== ============== ============================ ============================
@@ -273,15 +283,20 @@ not judged.
 =========== ====== ======= ================================ =================================
 level       share  limit   sign-off ``ir``, workload        summed check (``ir_drop.log``)
 =========== ====== ======= ================================ =================================
-partition   0.5%   9 mV    0.151 mV ``vccd1``,              not yet run
+partition   0.5%   9 mV    0.151 mV ``vccd1``,              0.14 mV on each net
                            0.146 mV ``vssd1``
-top         1.5%   27 mV   16.3 mV (0.90%) ``vccd1`` and    not yet run
-                           19.1 mV (1.06%) ``vssd1``, both
-                           at the serializer's pins,
-                           1.88 mV on ``vdda`` and ``vssa``
-sum         2.0%   36 mV   19.3 mV (1.07%) ``vssd1``, the   not yet run, at the workload and
-                           worst of both levels added       at default activity
+top         1.5%   27 mV   16.2 mV (0.90%) ``vccd1`` and    3.76 mV ``vccd1`` and 4.04 mV
+                           19.1 mV (1.06%) ``vssd1``, both  ``vssd1`` at the partitions'
+                           at the serializer's pins,        pins (``u_quadrant1``), at most
+                           1.88 mV on ``vdda`` and ``vssa`` 10.23 mV anywhere (at an SRAM)
+sum         2.0%   36 mV   19.3 mV (1.07%) ``vssd1``, the   3.90 mV ``vccd1``, 4.17 mV
+                           worst of both levels added       (0.23%) ``vssd1``, and 20.95 mV
+                                                            and 22.89 mV (1.27%) at default
+                                                            activity
 =========== ====== ======= ================================ =================================
+
+The summed check passes. It books the serializer at the specification's
+3 mA, so its top drop is lower than sign-off's.
 
 The worst drop of the top is at the serializer's own supply pins
 (x 2,094.92 and 2,346.92 um, y 273 um), where sign-off's 18 mA enters the
@@ -306,9 +321,10 @@ routing except the 43 pin nets of the serializer:
   each within its pin's column
 
 Routing blockages cover the keep-out on met1 to met4 with openings only in
-line with these pins. The project's keep-out check (``keepout.log``), which
-counts cells, supply shapes and routed shapes inside the keep-out, was not
-yet run on this build.
+line with these pins. The project's keep-out check (``keepout.log``) passes.
+It finds no cell, supply shape, routed shape or fill shape inside the
+keep-out, and 39 routed shapes of the serializer's nets, each within its own
+pin's column.
 
 The GDS of the block holds the serializer as a black box with the geometry of
 its LEF (pins and obstructions). The chip must put the link team's layout of
@@ -353,10 +369,13 @@ Each clock enters at its west pin and drives one tree through the top.
   top's mean register arrival by more than 0.10 ns gets a ``clkbuf_8`` in
   front of it.
 
-In this build 8 of the 12 SRAM clock pins got a buffer of their own, 9 clock
-buffers were upsized on the global routes, and all eight partition clock pins
-got a buffer, having led by 0.158 to 0.274 ns (layout logs of the clock tree
-and route stages).
+In this build 9 of the 12 SRAM clock pins got a buffer of their own, 12
+clock buffers were upsized to ``clkbuf_16`` on the global routes, and six of
+the eight partition clock pins got a buffer, having led by 0.151 to
+0.415 ns (layout logs of the clock tree and route stages). One leaf-parent
+buffer (``clkbuf_8_8__f_clk``) ends up driving five SRAM-pin buffers, placed
+at their far SRAM pins, besides its own five leaves. Its routed edge is too
+slow, as described under `Open items`_.
 
 The project's clock-tree check holds every register of each level to
 0.30 ns about the top's mean arrival, the SRAM and serializer clock pins to
@@ -372,29 +391,47 @@ tables).
 ================================ ======== ================= ======= ================= =======
 sinks                            count    ss range (ns)     ss mean ff range (ns)     ff mean
 ================================ ======== ================= ======= ================= =======
-top registers on ``clk``         4,386    4.211 to 4.604    4.368   1.580 to 1.718    1.625
-top registers on ``ring_clk``    93       3.626 to 3.642    3.633   1.339 to 1.345    1.342
+top registers on ``clk``         4,386    4.295 to 4.924    4.452   1.600 to 1.823    1.654
+top registers on ``ring_clk``    93       3.552 to 3.635    3.608   1.316 to 1.344    1.333
 partition registers on ``clk``,  2,030    1.971 to 2.123    2.058   0.745 to 0.804    0.774
 from the partition's pin
 partition registers on           91       1.130 to 1.136    1.134   0.436 to 0.440    0.438
 ``ring_clk``, from its pin
-partition registers through the  4 x      not yet run
-top, SRAM and serializer clock   2,121
-pins
 ================================ ======== ================= ======= ================= =======
 
-The project's clock-tree check (``clock_tree_ss.log``,
-``clock_tree_ff.log``), which measures the partitions' registers through the
-top's tree and the SRAM and serializer clock pins against the top's mean, was
-not yet run on this build.
+In these tables the top's ``clk`` registers lie from 0.157 ns before to
+0.472 ns after their mean at ss, and the latest at 4.924 ns. Sign-off's
+``clocks`` check holds the port registers of the top within 0.467 ns of the
+mean at ss and 0.167 ns at ff (its bar is 0.5 ns with macros), and those of
+the partition within 0.084 ns and 0.024 ns (bar 0.3 ns). The clock-pin slew
+at tt is at most 120.4 ps at the top and 113.7 ps in the partition, against
+150 ps.
 
-At ss the top's ``clk`` registers lie from 0.157 ns before to 0.236 ns
-after their mean, within the 0.30 ns window, and the latest at 4.604 ns, under
-the 5.0 ns bound. Sign-off's ``clocks`` check holds the port registers of the
-top within 0.235 ns of the mean at ss and 0.093 ns at ff (its bar is 0.5 ns
-with macros), and those of the partition within 0.084 ns and 0.024 ns (bar
-0.3 ns). The clock-pin slew at tt is at most 132.8 ps at the top and 113.7 ps
-in the partition, against 150 ps.
+The project's clock-tree check measures the whole tree of the top, with the
+partitions' registers reached through the top's tree and the SRAM and
+serializer clock pins (``clock_tree_ss.log``, ``clock_tree_ff.log``).
+Offsets are from the mean of the top's registers on the same clock.
+
+================================ ============================= ============================= ==========
+sinks                            ss                            ff                            limit (ns)
+================================ ============================= ============================= ==========
+top registers on ``clk``         4.254 to 4.799 ns,            1.569 to 1.749 ns,            0.30
+                                 mean 4.413 ns                 mean 1.617 ns
+top registers on ``ring_clk``    3.538 to 3.609 ns,            1.297 to 1.320 ns,            0.30
+                                 mean 3.589 ns                 mean 1.312 ns
+partition registers on ``clk``   4.186 to 4.507 ns, means      1.564 to 1.670 ns, means      0.30
+                                 -0.139 to +0.025              -0.028 to +0.029
+partition registers on           3.404 to 3.604 ns, means      1.283 to 1.351 ns, means      0.30
+``ring_clk``                     -0.180 to +0.011              -0.027 to +0.037
+SRAM clock pins (12)             +0.002 to +0.363              +0.000 to +0.120              0.50
+serializer ``clk``               -0.141                        -0.031                        0.50
+================================ ============================= ============================= ==========
+
+The check passes at ff and fails at ss. The latest ``clk`` register of the
+top is 0.386 ns after the mean, 0.086 ns beyond the window, while the
+insertion (4.80 ns against 5.0 ns), the partitions and the macro pins pass.
+The late registers all hang below the slow leaf-parent buffer named under
+`Tree structure`_. Each partition on its own passes at both corners.
 
 The hand-off timing views state these clock-tree paths at zero input
 transition:
@@ -402,9 +439,9 @@ transition:
 ======================== ================= ================= ====================== ======================
 view                     ``clk`` min (ns)  ``clk`` max (ns)  ``ring_clk`` min (ns)  ``ring_clk`` max (ns)
 ======================== ================= ================= ====================== ======================
-``groundsel_tsp_ss.lib`` 3.661             4.854             3.263                  3.539
-``groundsel_tsp_tt.lib`` 2.050             3.037             1.797                  1.942
-``groundsel_tsp_ff.lib`` 1.388             2.290             1.207                  1.294
+``groundsel_tsp_ss.lib`` 3.836             4.938             2.998                  3.380
+``groundsel_tsp_tt.lib`` 2.148             3.095             1.690                  1.859
+``groundsel_tsp_ff.lib`` 1.456             2.339             1.149                  1.244
 ``tsp_quadrant_ss.lib``  1.744             1.958             1.025                  1.039
 ``tsp_quadrant_tt.lib``  0.975             1.083             0.575                  0.586
 ``tsp_quadrant_ff.lib``  0.659             0.726             0.391                  0.398
@@ -417,22 +454,23 @@ The serializer latches ``data[31:0]`` and ``enable`` on its ``clk`` pin with
 1.5 ns setup and 0.5 ns hold at the pin at all corners. Its view states a
 0.8 ns internal insertion, which does not move those checks, and its clock
 pin is kept off the tree while it is built, so the insertion does not
-advance the pin either. Its arrival against the registers' mean is measured
-by the project's clock-tree check, which was not yet run on this build. Hold
+advance the pin either. The project's clock-tree check puts it 0.141 ns
+before the registers' mean at ss and 0.031 ns before at ff. Hold
 repair on the routed skew sizes a delay stage between the launch bank of the
 frame builder and the data pins.
 
-=================== ============ ============= ==============================================
-check               slack (ns)   at pin        source
-=================== ============ ============= ==============================================
-setup at ss         +7.050       ``data[10]``  sign-off ``slack``, timing table of ``func``
-setup at ff         +9.515       ``data[9]``   as above
-hold at ss          +1.492       ``data[12]``  as above
-hold at ff          +0.123       ``data[25]``  as above
-=================== ============ ============= ==============================================
+=================== ======================== ============= =========================
+check               ``serializer_slack.log`` at pin        sign-off ``slack`` tables
+=================== ======================== ============= =========================
+setup at ss         +7.503                   ``data[22]``  +7.539
+setup at ff         +9.653                   ``data[22]``  +9.662
+hold at ss          +1.479                   ``data[8]``   +1.444
+hold at ff          +0.124                   ``data[8]``   +0.113
+=================== ======================== ============= =========================
 
-The project's serializer slack check (``serializer_slack.log``), which holds
-these four slacks to zero, was not yet run on this build.
+Slack is in ns. The project's serializer slack check holds these four
+slacks to zero and passes. Sign-off's timing tables of ``func`` find the
+same pins within 0.04 ns.
 
 Scan shift clocks
 ~~~~~~~~~~~~~~~~~
@@ -503,14 +541,14 @@ Worst slack over each level (sign-off ``slack`` items):
 =========== ========= ========== =============== ========= ========= ==============
 level       mode      setup ss   output setup ss hold ss   hold ff   output hold ff
 =========== ========= ========== =============== ========= ========= ==============
-top         ``func``  +0.701     +2.501          +0.551    +0.120    +0.440
-top         ``shift`` +5.157     +25.016         +0.551    +0.120    +0.440
+top         ``func``  +0.630     +2.658          +0.447    +0.093    +0.494
+top         ``shift`` +5.223     +25.173         +0.447    +0.093    +0.494
 partition   ``func``  +0.861     +2.362          +0.521    +0.110    +0.253
 partition   ``shift`` +2.788     +27.766         +0.521    +0.110    +0.253
 =========== ========= ========== =============== ========= ========= ==============
 
 The worst setup path of the top is a port path, from ``bunch_reset`` to the
-gate of a slot clock gate (``u_slots.u_slot[10].u_gate``). The worst output
+gate of a slot clock gate (``u_slots.u_slot[61].u_gate``). The worst output
 setup runs from ``u_quadrant3``'s ``scan_out[0]`` to ``scan_out[8]``, and the
 worst output hold is at ``sample2_ready``. In the partition the worst hold at
 ff is at the ``sample_pixel[4]`` input.
@@ -521,11 +559,11 @@ tables):
 ======================= =========== ========= =========
 ports                   setup ss    hold ss   hold ff
 ======================= =========== ========= =========
-``sampleQ_ready``       +4.905      +1.371    +0.440
-``status_*``            +3.470      +2.521    +0.836
-``ring_out_*``          +56.914     +2.210    +0.721
-even ``scan_out``       +2.501      +2.424    +0.728
-odd ``scan_out``        +55.194     +2.061    +0.656
+``sampleQ_ready``       +4.856      +1.513    +0.494
+``status_*``            +3.482      +2.265    +0.790
+``ring_out_*``          +57.083     +2.020    +0.658
+even ``scan_out``       +2.658      +2.397    +0.729
+odd ``scan_out``        +55.218     +1.940    +0.617
 ======================= =========== ========= =========
 
 These figures are estimates, because the SRAMs are timed by their typical
@@ -557,14 +595,18 @@ partition port                   outside   inside    derivation
 
 The paths across the boundary are checked without budgets by flat timing of
 both levels with their extracted parasitics (``flat_timing_func.log``,
-``flat_timing_shift.log``), which was not yet run on this build.
+``flat_timing_shift.log``). Both modes pass.
 
-========= =========== ========== ========== ==========================================
+========= =========== ========== ========== ==============================================
 mode      setup ss    hold ss    hold ff    worst at a partition boundary
-========= =========== ========== ========== ==========================================
-``func``  not yet run
-``shift`` not yet run
-========= =========== ========== ========== ==========================================
+========= =========== ========== ========== ==============================================
+``func``  +0.657      +0.502     +0.110     setup +2.238 from ``u_quadrant3``'s
+                                            ``hit_data[9]`` to ``scan_out[8]``, hold at
+                                            ff +0.110 at ``sample0_pixel[4]`` into
+                                            ``u_quadrant0``
+``shift`` +2.422      +0.502     +0.110     setup +20.305 from ``rst_n`` into
+                                            ``u_quadrant3``, hold as in ``func``
+========= =========== ========== ========== ==============================================
 
 Resets and test
 ---------------
@@ -643,8 +685,9 @@ chain   clock        passes through
 
 The top holds 4,479 registers and each partition 2,121 (sign-off ``size``).
 The scan shift simulation of both levels (``scan_shift_groundsel_tsp.log``,
-``scan_shift_tsp_quadrant.log``), which shifts through every chain and checks
-each register's place, was not yet run on this build.
+``scan_shift_tsp_quadrant.log``) shifts 64 bits through every chain and
+checks each register's place. It passes on all ten chains of the top and
+both chains of the partition.
 
 Hand-off files
 --------------
@@ -662,7 +705,9 @@ file                             built from
 ================================ ================================================================
 ``LEVEL.gds``                    the routed DEF merged with the kit's cell layouts and, at the
                                  top, the SRAM layouts and the partition GDS. The serializer
-                                 stays a black box with its LEF geometry.
+                                 stays a black box with its LEF geometry. A hole in the
+                                 merged metal under the kit's least area is filled with the
+                                 metal of its net (none in this build).
 ``LEVEL.lef``                    abstract of the routed database, with the obstructions
                                  described under `Outline and floorplan`_
 ``LEVEL_ss.lib``, ``_tt.lib``,   timing model of the routed database in ``func``, one corner per
@@ -696,10 +741,9 @@ Points to note when reading them:
 * The behavioural model of the serializer reads and writes the package
   ``link_serializer_pkg``, which is handed off beside it.
 
-The release run built the views of both levels but stopped before writing
-the ``MANIFEST`` and before ``make check-views``, which reads the views back,
-matches their pins to the netlists and compares each file with its
-``MANIFEST`` entry. Neither has been run on this build.
+``make check-views`` reads the views back, matches their pins to the
+netlists and compares each file with its ``MANIFEST`` entry. It passes on
+both levels of this build.
 
 Estimates
 ~~~~~~~~~
@@ -732,33 +776,36 @@ item                               figure and cause
                                    that optimization off. The project's gate-level check
                                    (``make gate-ring-reset``) runs ``ring_reset`` on both
                                    netlists in the four-state simulator and stands in for it.
-                                   It was not yet run on this build.
-``groundsel_tsp:drc``              five markers. Four break ``m3.2`` (0.3 um met3 spacing) at
-                                   the ``ring_out_data`` pin on the east edge of each
-                                   partition (x 1,090.6, 2,200.7, 3,310.6 and 4,420.6 um,
-                                   y 1,196.98 um), and one breaks ``m4.7`` (met4 hole under
-                                   0.2 um2) at x 2,330.4, y 896.7 um. They are not in the
-                                   pending list, so the top's run fails.
-``groundsel_tsp:levels``           open, because the partition's run is open on the row above
-the project's checks               not yet run on this build (``make signoff`` stopped at the
-                                   top's failure): flat timing, keep-out, summed IR drop,
-                                   serializer slack, partition utilization and channels, scan
-                                   shift, clock tree, hand-off views and gate-level ring reset
+                                   It passes on both netlists of this build.
+``groundsel_tsp:electrical``,      33 clock pins over the 0.5 ns slew limit at ss (worst
+slew                               0.909 ns at ``clkbuf_macro14215/A``), 11 at tt and none
+                                   at ff. The leaf-parent buffer ``clkbuf_8_8__f_clk`` feeds
+                                   five SRAM-pin buffers, placed at their far SRAM pins,
+                                   besides its own five leaves, and its edge is 0.82 ns once
+                                   routed. The fix places each SRAM-pin buffer beside the
+                                   buffer that feeds it, as a ``clkbuf_16`` that drives the
+                                   long wire itself, and has not yet been through sign-off.
+                                   The row was not in the pending list at this run, so the
+                                   top's run fails.
+``groundsel_tsp:levels``           open, because the partition's run is open on the first row
+clock tree at ss                   the top's ``clk`` registers reach from 4.254 to 4.799 ns
+(``clock_tree_ss.log``, pending    about a 4.413 ns mean, 0.086 ns beyond the 0.30 ns window,
+list)                              all of them below the slow branch of the electrical row.
+                                   The insertion, the partitions, the SRAM and serializer
+                                   pins and the ff corner pass.
 ================================== ===========================================================
 
 Not checked
 ~~~~~~~~~~~
 
-* The project's checks listed above were not run on the release build, so
-  these notes hold no flat timing, summed IR, keep-out, scan shift or
-  clock-tree figure of it.
 * Sign-off's DRC and LVS of the top take the partitions and the SRAMs as
   black boxes. The partition passed both in its own run, and the SRAMs are
   the kit's. Density was not checked.
 * The real layout of the serializer was not merged, so DRC and LVS with it are
   left to the chip. Its lanes are not timed or simulated as analog signals.
-* Equivalence was proved with ``scan_en`` at 0 only, and the ``scan_out``
-  ports were not compared. The scan path rests on the scan shift simulation.
+* Equivalence was proved with ``scan_en`` at 0 only, both by sign-off and by
+  the project's check of the placed netlists (both levels EQUIVALENT), and
+  the ``scan_out`` ports were not compared. The scan path rests on the scan shift simulation.
 * The SRAMs were not timed at ss or ff with views of their own.
 * Dynamic drop and current density in the straps and at the supply pins were
   not checked.
