@@ -37,15 +37,20 @@ foreach {iterm net} $detached {
 }
 
 # A leaf buffer that had to stand far from a macro clock pin gives it a slow edge, so such a pin gets a buffer
-# of its own beside it. That buffer is fed from the leaf buffer's own input, so the pin is clocked at the
-# leaf level rather than a stage later.
+# of its own. That buffer is fed from the leaf buffer's own input, so the pin is clocked at the leaf level
+# rather than a stage later, and stands beside that input's driver, so the long wire is its own and not a
+# load on the tree.
 foreach pattern $buffered_clock_macros {
     foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ $pattern"] -filter is_clock] {
         set iterm [sta::sta_to_db_pin $pin]
         set driver [net_driver [$iterm getNet]]
         if {$driver eq "NULL" || [microns [distance $iterm $driver]] <= $macro_clock_reach} continue
-        set box [$iterm getBBox]
         set feed [[$driver findITerm A] getNet]
+        set feeder [net_driver $feed]
+        if {$feeder eq "NULL"} {
+            fail "no driver on [$feed getName], the input of [$driver getName]"
+        }
+        set box [$feeder getBBox]
         set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
             -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
             -buffer_name clkbuf_macro -net_name clknet_macro]]

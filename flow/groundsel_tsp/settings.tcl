@@ -65,7 +65,7 @@ set clock_rule half
 set min_clock_layer met4
 set buffered_clock_macros {sky130_sram_* link_serializer}
 set macro_clock_reach 100.0          ;# longest wire from a leaf buffer to a macro clock pin
-set macro_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set macro_clock_buffer sky130_fd_sc_hd__clkbuf_16  ;# drives the whole way to the macro pin
 set leaf_clocked_macros {link_serializer sky130_sram_*} ;# kept off the tree, hung on register leaves
 set partition_clock_lead 0.10        ;# at ss, a clock buffer's delay is about twice this
 
