@@ -75,7 +75,8 @@ stop_on_overflow $reports/4_congestion.rpt
 
 # CLOCK BUFFER SIZES
 # The tree was sized on placement estimates. A clock buffer whose edge at ss is slower than the tree's aim on
-# the global routes is taken to the largest size before timing repair. Each pass can slow the stage above.
+# the global routes is taken to the largest size before timing repair, or twinned if it has that size. Each
+# pass can slow the stage above.
 estimate_parasitics -global_routing
 set strongest [lindex $clock_buffers end]
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -88,9 +89,43 @@ for {set pass 0} {$pass < 3} {incr pass} {
             lappend slow $cell
         }
     }
-    if {![llength $slow]} break
+    set overloaded {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $strongest || [string match clkbuf_twin* [$inst getName]]} continue
+        set cell [sta::db_inst_to_sta $inst]
+        if {[get_property [get_pins -of_objects $cell -filter "direction == output"] slew_max] > $clock_twin_slew} {
+            lappend overloaded $inst
+        }
+    }
+    if {![llength $slow] && ![llength $overloaded]} break
     foreach cell $slow {
         replace_cell $cell $strongest
+    }
+    # A clock buffer of the largest size whose edge comes near the slew limit gets a twin beside it, fed
+    # from the same net, which takes the half of its loads farthest east or north, so no stage is added.
+    foreach inst $overloaded {
+        set output [[$inst findITerm X] getNet]
+        set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] < 2} continue
+        set keyed [lmap iterm $loads { list [expr {[[$iterm getBBox] xCenter] + [[$iterm getBBox] yCenter]}] $iterm }]
+        set moved [lmap entry [lrange [lsort -integer -index 0 $keyed] [expr {[llength $keyed] / 2}] end] { lindex $entry 1 }]
+        set twin [odb::dbInst_create [ord::get_db_block] [$inst getMaster] clkbuf_twin_[$inst getName]]
+        lassign [$inst getLocation] x y
+        $twin setLocation $x $y
+        $twin setPlacementStatus PLACED
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        set twin_net [odb::dbNet_create [ord::get_db_block] clknet_twin_[$inst getName]]
+        $twin_net setSigType CLOCK
+        [$twin findITerm X] connect $twin_net
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        puts "clock tree: [$inst getName] shares [llength $moved] of its [llength $loads] loads with a twin"
+    }
+    if {[llength $overloaded]} {
+        global_connections
+        detailed_placement
     }
     estimate_parasitics -global_routing
     puts "clock tree: [llength $slow] clock buffers with a slow edge taken to $strongest"

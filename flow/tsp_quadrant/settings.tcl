@@ -49,6 +49,7 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.15
 set clock_max_slew 0.25              ;# at ss
 set clock_sink_slew 0.23             ;# at ss, for under 0.15 ns at tt on extracted wires
+set clock_twin_slew 0.40             ;# at ss on the global routes, against the 0.5 ns limit
 set clock_rule half
 set min_clock_layer met3
 set buffered_clock_macros {}
