@@ -145,3 +145,32 @@ clock tree, ff                     pass
 gate-level ring reset              pass on both partition netlists
 hand-off views                     pass at both levels
 ================================== ==============================================
+
+After the release
+-----------------
+
+Two changes follow from the second run and have been built in a scratch build
+only, not through sign-off:
+
+- Each far SRAM pin's own buffer stands beside the buffer that feeds it, as a
+  ``clkbuf_16`` that drives the long wire to the pin itself.
+- On the global routes, a ``clkbuf_16`` whose edge at ss exceeds 0.40 ns gets
+  a twin beside it, fed from the same net, which takes half of its loads, so
+  no stage is added. Two buffers of the top were twinned, none in the
+  partition.
+
+============================== ==================== ====================
+scratch build                  second run (eedbf6c) after the release
+============================== ==================== ====================
+flow's slew violations, top    33 pins              3 pins (one buffer,
+                                                    0.54 ns)
+clock-tree check at ss         fail, +0.386 ns      pass, +0.278 ns /
+                                                    -0.178 ns
+top insertion at ss            4.80 ns              4.62 ns
+setup / hold ff, flow report   +0.555 / +0.120 ns   +0.609 / +0.105 ns
+============================== ==================== ====================
+
+The remaining buffer, ``clkbuf_7_0_0_clk``, drives two buffers over a long
+wire; on the global routes its edge looked faster than the 0.25 ns aim, so
+it was neither upsized nor twinned. The next step is to judge the upsizing
+on load-pin slews after the final route, as an ECO on the routed database.
