@@ -160,7 +160,8 @@ only, not through sign-off:
   partition.
 
 ============================== ==================== ====================
-scratch build                  second run (eedbf6c) after the release
+figure                         second run (eedbf6c) after the release,
+                                                    scratch build
 ============================== ==================== ====================
 flow's slew violations, top    33 pins              3 pins (one buffer,
                                                     0.54 ns)
