@@ -105,13 +105,14 @@ GDS_INPUTS_groundsel_tsp := $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1)
 .PHONY: handoff-$(1) check-$(1) check-faults-$(1) check-routed-$(1) check-faults-routed-$(1)
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 place-$(1): $(BUILD)/$(1)/2_place.odb
 cts-$(1): $(BUILD)/$(1)/3_cts.odb
 route-$(1): $(BUILD)/$(1)/4_route.odb
+eco-$(1): $(BUILD)/$(1)/4_eco.odb
 final-$(1): $(BUILD)/$(1)/final.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
 views-$(1): $(call views_of,$(1))
@@ -145,7 +146,12 @@ $(BUILD)/$(1)/4_route.odb: $(call content,$(BUILD)/$(1)/3_cts.odb flow/route.tcl
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/route.tcl 2>&1 | tee $$(@D)/logs/4_route.log
 
-$(BUILD)/$(1)/final.odb: $(call content,$(BUILD)/$(1)/4_route.odb flow/final.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON)) | tools-defined
+# Clock slews are judged on the extracted routes, and the few buffers that miss are mended in place.
+$(BUILD)/$(1)/4_eco.odb: $(call content,$(BUILD)/$(1)/4_route.odb flow/eco.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON)) | tools-defined
+	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
+	$$(PNR_RUN) flow/eco.tcl 2>&1 | tee $$(@D)/logs/4_eco.log
+
+$(BUILD)/$(1)/final.odb: $(call content,$(BUILD)/$(1)/4_eco.odb flow/final.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON)) | tools-defined
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/final.tcl 2>&1 | tee $$(@D)/logs/5_final.log
 

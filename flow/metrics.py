@@ -1,7 +1,7 @@
 import argparse
 import os
 
-STAGES = ["2_place", "3_cts", "4_route", "5_final"]
+STAGES = ["2_place", "3_cts", "4_route", "4_eco", "5_final"]
 COLUMNS = [
     ("setup WNS", "setup_wns_ns"),
     ("setup TNS", "setup_tns_ns"),

@@ -3,7 +3,7 @@
 CHECKS_DIR := $(or $(BUILD),build)/checks
 CHECK_STAGE ?= final
 EQUIVALENCE_STAGE ?= 2_place
-CHECK_STAGES := 2_place 3_cts 4_route final
+CHECK_STAGES := 2_place 3_cts 4_route 4_eco final
 CHECK_SCRIPTS := scripts/checks.tcl
 FAULTS_DIR := $(CHECKS_DIR)/faults
 export CHECK_SRAM_VIEWS := $(or $(BUILD),build)/views

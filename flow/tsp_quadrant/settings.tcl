@@ -50,6 +50,8 @@ set clock_max_skew 0.15
 set clock_max_slew 0.25              ;# at ss
 set clock_sink_slew 0.23             ;# at ss, for under 0.15 ns at tt on extracted wires
 set clock_twin_slew 0.40             ;# at ss on the global routes, against the 0.5 ns limit
+set clock_eco_slew 0.42              ;# at ss on extracted routes, against the 0.5 ns limit
+set clock_eco_reach 300.0            ;# loads farther off than this draw a slow buffer towards them
 set clock_rule half
 set min_clock_layer met3
 set buffered_clock_macros {}
