@@ -15,7 +15,10 @@ cases-check:
 # RECORD=1 writes each run's figures to runs/signoff.csv, for a layout whose figures have moved.
 SIGNOFF_FLAGS = -j $(THREADS) $(if $(RECORD),--record)
 
-signoff: signoff-groundsel_tsp project-checks
+# The project's checks read the sign-off runs' power tables, so they start only once both runs have ended,
+# also under make -j.
+signoff: signoff-groundsel_tsp
+	$(MAKE) project-checks
 
 # The partition is tested in the top's testbench, so its run reads the SRAM views too.
 signoff-tsp_quadrant: handoff-tsp_quadrant views
