@@ -22,6 +22,7 @@ FLOW_COMMON := flow/common.tcl flow/die.tcl flow/scan.tcl views/link_serializer.
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lef $(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
 SERIALIZER_LIBS := $(foreach corner,$(CORNERS),views/link_serializer_$(corner).lib)
 VIEW_CORNERS := ss tt ff
+MODES := func shift
 HANDOFF := $(BUILD)/handoff
 views_of = $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
 QUADRANT_VIEWS := $(call views_of,tsp_quadrant)
@@ -246,11 +247,39 @@ $(foreach corner,$(VIEW_CORNERS),\
 		by flow/abstract_timing.tcl)) \
 	$(eval $(call handoff_file,$(1)/$(1)_$(corner).spef,$(BUILD)/$(1)/final_$(corner).spef,$(BUILD)/$(1)/final.odb,\
 		$(BUILD)/$(1)/final.odb extracted at $(corner) by flow/final.tcl)))
-$(foreach mode,func shift,\
-	$(eval $(call handoff_file,$(1)/$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc,\
-		constraints/$(1)_$(mode).sdc)))
+$(eval $(call handoff_file,$(1)/$(1)_power.v,$(BUILD)/$(1)/final_power.v,$(BUILD)/$(1)/final_power.v,\
+	$(BUILD)/$(1)/final.odb with supplies by scripts/power_netlist.tcl))
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),\
+	$(eval $(call handoff_file,$(1)/$(1)_$(mode)_$(corner).sdc,$(call resolved_sdc,$(1),$(mode),$(corner)),\
+		$(call resolved_sdc,$(1),$(mode),$(corner)),$(call mode_sdc,$(1),$(mode)) resolved on $(BUILD)/$(1)/final.odb \
+		and final_$(corner).spef at $(corner) alone by scripts/handoff_sdc.tcl))))
 handoff-$(1): $(filter $(HANDOFF)/$(1)/%,$(HANDOFF_FILES))
 endef
+
+# NETLIST WITH SUPPLIES AND RESOLVED CONSTRAINTS
+# The project's SDC takes its port budgets from the built tree through the sign-off helper. The hand-off SDC
+# holds them resolved, one file for each mode and corner, because the register nearest the mean clock arrival
+# is not the same at every corner.
+mode_sdc = $(if $(filter shift,$(2)),$(SHIFT_SDC_$(1)),$(SDC_$(1)))
+resolved_sdc = $(BUILD)/$(1)/sdc/$(1)_$(2)_$(3).sdc
+
+define resolved_sdc_rule
+$(call resolved_sdc,$(1),$(2),$(3)): $(call content,$(BUILD)/$(1)/final.odb scripts/handoff_sdc.tcl flow/common.tcl \
+		$(call mode_sdc,$(1),$(2)) $(call TIMING_INPUTS_$(1),$(3))) | tools-defined
+	@mkdir -p $$(@D)
+	LEVEL=$(1) BUILD_DIR=$(BUILD) DATABASE=$(BUILD)/$(1)/final.odb SDC=$(call mode_sdc,$(1),$(2)) CORNER=$(3) OUTPUT=$$@ \
+	$$(PNR_RUN) scripts/handoff_sdc.tcl 2>&1 | tee $$(@D)/$(1)_$(2)_$(3).log
+endef
+
+define power_netlist_rule
+$(BUILD)/$(1)/final_power.v: $(call content,$(BUILD)/$(1)/final.odb scripts/power_netlist.tcl flow/common.tcl flow/$(1)/settings.tcl) | tools-defined
+	LEVEL=$(1) BUILD_DIR=$(BUILD) DATABASE=$(BUILD)/$(1)/final.odb OUTPUT=$$@ \
+	$$(PNR_RUN) scripts/power_netlist.tcl 2>&1 | tee $(BUILD)/$(1)/logs/power_netlist.log
+endef
+
+$(foreach level,$(LEVELS),\
+	$(eval $(call power_netlist_rule,$(level))) \
+	$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call resolved_sdc_rule,$(level),$(mode),$(corner))))))
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 

@@ -266,25 +266,54 @@ clock-tree-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(PARTITION_AT)_ss.s
 		$(STA_RUN) scripts/clock_tree.tcl,$(FAULTS_DIR)/clock.log,clock tree,$(FAULTS_DIR)/clock.odb.expected)
 
 # HAND-OFF VIEWS
+# Each hand-off SDC and the project's SDC of its mode are timed in sessions of their own on the hand-off netlist
+# and parasitics of one corner, and the check compares their slacks.
 VIEWS_LOGS := $(CHECKS_DIR)/logs/handoff
+VIEWS_SLACK := $(CHECKS_DIR)/handoff_slack
+views_slack = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_SLACK)/$(1)_$(mode)_$(corner).$(2)))
 
 check-views: $(VIEWS_LOGS)/views_tsp_quadrant.log $(VIEWS_LOGS)/views_groundsel_tsp.log
 
-$(VIEWS_LOGS)/views_%.log: $(HANDOFF)/MANIFEST scripts/check_views.tcl $(CHECK_SCRIPTS) | tools-defined
-	$(call check_run,LEVEL=$* VIEWS=$(HANDOFF) $(STA_RUN) scripts/check_views.tcl,$@,hand-off views of $*)
+define views_slack_rule
+$(VIEWS_SLACK)/$(1)_$(2)_$(3).project: $(HANDOFF)/MANIFEST $(call mode_sdc,$(1),$(2)) scripts/handoff_slack.tcl $(CHECK_SCRIPTS) \
+		| tools-defined
+	$$(call check_run,LEVEL=$(1) VIEWS=$(HANDOFF) CORNER=$(3) KIND=project SDC=$(call mode_sdc,$(1),$(2)) OUTPUT=$$@ \
+		$$(STA_RUN) scripts/handoff_slack.tcl,$$@.log,slack of $(call mode_sdc,$(1),$(2)) at $(3))
+
+$(VIEWS_SLACK)/$(1)_$(2)_$(3).handoff: $(HANDOFF)/MANIFEST scripts/handoff_slack.tcl $(CHECK_SCRIPTS) | tools-defined
+	$$(call check_run,LEVEL=$(1) VIEWS=$(HANDOFF) CORNER=$(3) KIND=handoff SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
+		OUTPUT=$$@ $$(STA_RUN) scripts/handoff_slack.tcl,$$@.log,slack of $(1)_$(2)_$(3).sdc)
+endef
+
+define views_rule
+$(VIEWS_LOGS)/views_$(1).log: $(HANDOFF)/MANIFEST scripts/check_views.tcl $(CHECK_SCRIPTS) \
+		$(call views_slack,$(1),project) $(call views_slack,$(1),handoff) | tools-defined
+	$$(call check_run,LEVEL=$(1) VIEWS=$(HANDOFF) SLACK_PROJECT=$(VIEWS_SLACK) SLACK_HANDOFF=$(VIEWS_SLACK) \
+		$$(STA_RUN) scripts/check_views.tcl,$$@,hand-off views of $(1))
+endef
+
+$(foreach level,$(LEVELS),\
+	$(eval $(call views_rule,$(level))) \
+	$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call views_slack_rule,$(level),$(mode),$(corner))))))
 
 # The copy of the partition's views has one LEF pin renamed and one bit of a bus dropped from the LEF, one pin
-# dropped from the typical Liberty and no fast parasitics, with the manifest of the original.
+# dropped from the typical Liberty, no fast parasitics, the ground pin of one cell left open in the netlist with
+# supplies, the slow functional SDC with its budgets counted from the clock port as before the tree, and the
+# typical shift SDC with the sign-off helper sourced again, with the manifest of the original.
 VIEWS_FAULTS := $(FAULTS_DIR)/views
 
-check-views-faults: $(HANDOFF)/MANIFEST scripts/check_views.tcl $(CHECK_SCRIPTS) | tools-defined
+check-views-faults: $(HANDOFF)/MANIFEST scripts/check_views.tcl scripts/handoff_slack.tcl $(CHECK_SCRIPTS) \
+		$(call views_slack,tsp_quadrant,project) | tools-defined
 	rm -rf $(VIEWS_FAULTS)
-	mkdir -p $(VIEWS_FAULTS)
+	mkdir -p $(VIEWS_FAULTS)/slack
 	cp -r $(HANDOFF)/MANIFEST $(HANDOFF)/tsp_quadrant $(VIEWS_FAULTS)/
 	sed -i -e 's/^  PIN hit_valid$$/  PIN hit_valid_q/' -e 's/^  END hit_valid$$/  END hit_valid_q/' \
 		-e '/^  PIN scan_out\[1\]$$/,/^  END scan_out\[1\]$$/d' $(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant.lef
 	sed -i '/^    pin("ring_out_frame") {$$/,/^    }$$/d' $(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant_tt.lib
 	rm $(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant_ff.spef
+	sed -i '0,/\.VGND(vssd1),/s//.VGND(),/' $(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant_power.v
+	sed -i 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant_func_ss.sdc
+	echo 'source /opt/signoff/sdc.tcl' >> $(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant_shift_tt.sdc
 	@printf '%s\n' \
 		"tsp_quadrant.lef: no pin for port hit_valid (output) of the netlist tsp_quadrant.v" \
 		"tsp_quadrant.lef: pin hit_valid_q is no port of the netlist tsp_quadrant.v" \
@@ -292,8 +321,19 @@ check-views-faults: $(HANDOFF)/MANIFEST scripts/check_views.tcl $(CHECK_SCRIPTS)
 		"tsp_quadrant_tt.lib: no pin for port ring_out_frame (output) of the netlist tsp_quadrant.v" \
 		"missing view $(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant_ff.spef" \
 		"$(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant.lef differs from its entry in $(VIEWS_FAULTS)/MANIFEST" \
+		"tsp_quadrant_power.v: 1 supply pins not on a supply port of their kind" \
+		"tsp_quadrant_func_ss.sdc: worst hold slack is" \
+		'tsp_quadrant_shift_tt.sdc: invalid command name "source"' \
 		> $(VIEWS_FAULTS).expected
-	$(call expect_failure,LEVEL=tsp_quadrant VIEWS=$(VIEWS_FAULTS) $(STA_RUN) scripts/check_views.tcl,$(VIEWS_FAULTS).log,hand-off views,$(VIEWS_FAULTS).expected)
+	@# A session that cannot run, as at ff without parasitics, leaves no result, and the check reports it.
+	for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+		LEVEL=tsp_quadrant VIEWS=$(VIEWS_FAULTS) CORNER=$$corner KIND=handoff \
+			SDC=$(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant_$${mode}_$$corner.sdc \
+			OUTPUT=$(VIEWS_FAULTS)/slack/tsp_quadrant_$${mode}_$$corner.handoff \
+			$(STA_RUN) scripts/handoff_slack.tcl > $(VIEWS_FAULTS)/slack/tsp_quadrant_$${mode}_$$corner.handoff.log 2>&1 || true; \
+	done; done
+	$(call expect_failure,LEVEL=tsp_quadrant VIEWS=$(VIEWS_FAULTS) SLACK_PROJECT=$(VIEWS_SLACK) \
+		SLACK_HANDOFF=$(VIEWS_FAULTS)/slack $(STA_RUN) scripts/check_views.tcl,$(VIEWS_FAULTS).log,hand-off views,$(VIEWS_FAULTS).expected)
 
 # GATE-LEVEL RING RESET
 # The top's testbench runs its ring reset test with the partition's synthesized or routed netlist in place of
