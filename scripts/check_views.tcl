@@ -278,8 +278,11 @@ if {$level eq "groundsel_tsp" && [file isfile $model]} {
 }
 
 # NETLIST WITH SUPPLIES
-# The netlist with supplies must hold the same instances and signal connections as the one without, have a port
-# for every supply pin of the level's LEF, and tie every supply pin of every instance to a port of its kind.
+# The netlist with supplies must hold the same instances and signal connections as the one without, and have a
+# port for every supply pin of the level's LEF. A supply pin of an instance that is named as one of those ports
+# (vdda of the serializer, vccd1 of an SRAM) must sit on that port, and every other one (VPWR of a cell) on the
+# digital supply of its kind.
+set digital_supplies {POWER vccd1 GROUND vssd1}
 proc verilog_module {path} {
     set channel [open $path]
     set text [read $channel]
@@ -361,8 +364,9 @@ if {[file isfile $power_netlist] && [file isfile $netlist]} {
         dict for {pin kind} $supplies {
             incr pin_count
             set net [expr {[dict exists $connections $pin] ? [dict get $connections $pin] : ""}]
-            if {![dict exists $port_kinds $net] || [dict get $port_kinds $net] ne $kind} {
-                lappend loose "$pin of $name on '$net'"
+            set port [expr {[dict exists $port_kinds $pin] ? $pin : [dict get $digital_supplies $kind]}]
+            if {$net ne $port || ![dict exists $port_kinds $net] || [dict get $port_kinds $net] ne $kind} {
+                lappend loose "$pin of $name on '$net', not $port"
             }
             dict unset connections $pin
         }
@@ -380,7 +384,7 @@ if {[file isfile $power_netlist] && [file isfile $netlist]} {
             first [lrange $unknown 0 4]"
     }
     if {[llength $loose]} {
-        lappend failures "$power_name: [llength $loose] supply pins not on a supply port of their kind,\
+        lappend failures "$power_name: [llength $loose] supply pins off their supply port,\
             first [join [lrange $loose 0 4] {, }]"
     }
     if {[llength $unmatched]} {

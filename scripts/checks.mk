@@ -321,7 +321,7 @@ check-views-faults: $(HANDOFF)/MANIFEST scripts/check_views.tcl scripts/handoff_
 		"tsp_quadrant_tt.lib: no pin for port ring_out_frame (output) of the netlist tsp_quadrant.v" \
 		"missing view $(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant_ff.spef" \
 		"$(VIEWS_FAULTS)/tsp_quadrant/tsp_quadrant.lef differs from its entry in $(VIEWS_FAULTS)/MANIFEST" \
-		"tsp_quadrant_power.v: 1 supply pins not on a supply port of their kind" \
+		"tsp_quadrant_power.v: 1 supply pins off their supply port" \
 		"tsp_quadrant_func_ss.sdc: worst hold slack is" \
 		'tsp_quadrant_shift_tt.sdc: invalid command name "source"' \
 		> $(VIEWS_FAULTS).expected
