@@ -44,6 +44,9 @@ recording run had already rewritten ``runs/signoff.csv`` and
 ``doc/groundsel_tsp.png`` when the views were built. No other file differed
 from the commit.
 
+The SDCs and the netlists with supplies in the hand-off table came later.
+They were written from the same databases, as described under that table.
+
 Slack is in ns, setup at ss (1.60 V, 100 C) and hold at ss and ff (1.95 V,
 -40 C), with 5% OCV and parasitics extracted from the routed layout.
 
@@ -716,10 +719,14 @@ file                             built from
                                  view rests on the partition views.
 ``LEVEL.v``                      netlist of the routed database, without fill and tap cells.
                                  The top instantiates ``tsp_quadrant``.
+``LEVEL_power.v``                the same netlist with supply ports and the supply pins of every
+                                 instance connected
 ``LEVEL_ss.spef``, ``_tt.spef``, parasitics extracted from the routed database at each corner.
 ``_ff.spef``                     The top file stops at the partition and macro pins.
-``LEVEL_func.sdc``,              copies of the committed constraints of each mode
-``LEVEL_shift.sdc``
+``LEVEL_MODE_CORNER.sdc``        the committed constraints of ``MODE`` (``func`` or ``shift``)
+                                 as the timer reads them on the routed database at ``CORNER``
+                                 (``ss``, ``tt`` or ``ff``) alone, with that corner's extracted
+                                 parasitics and the clock tree built, and writes them out
 ``link_serializer.lef``,         LEF, Liberty at ss, tt and ff, behavioural model and its
 ``link_serializer_*.lib``,       package, written by the project from the link team's figures
 ``link_serializer_model.sv``,
@@ -728,22 +735,82 @@ file                             built from
 
 Points to note when reading them:
 
-* The SDCs take their port budgets from ``at_mean_arrival``, a procedure
-  that the sign-off command installs and each SDC reads with
-  ``source /opt/signoff/sdc.tcl``. A chip flow needs that file, or must
-  replace those lines by the external delays of the budget table counted
-  from the mean register arrival given under `Insertion and skew`_.
-* The netlists carry no supply pins. The top's LEF and Liberty views carry
-  ``vccd1``, ``vssd1``, ``vdda`` and ``vssa``, and the partition's carry
-  ``vccd1`` and ``vssd1``.
+* The hand-off SDCs hold plain SDC commands only. The committed
+  constraints count each port budget from the mean clock arrival at the
+  registers through a procedure of the sign-off command. In the hand-off
+  files every budget is a number with its clock and, as
+  ``-reference_pin``, the clock pin of the register nearest that mean.
+  The SDCs name instances as ``LEVEL.v`` does, so they are read with the
+  hand-off netlist and its parasitics, with clocks propagated.
+* Use the SDC of the corner being timed. The register nearest the mean is
+  chosen at each corner and is a different one at each corner. Timed at
+  ss, the partition's ``func`` SDC of ff moves the worst slack by 20 ps and
+  the slack at a port by up to 57 ps. At the top the difference is at
+  most 2.2 ps.
+* ``LEVEL.v`` carries no supply pins, and ``LEVEL_power.v`` carries them.
+  Its ports are ``vccd1`` and ``vssd1``, and at the top also ``vdda`` and
+  ``vssa``, as in the LEF. Every cell has ``VPWR`` and ``VPB`` on ``vccd1``
+  and ``VGND`` and ``VNB`` on ``vssd1``, the SRAMs and the partitions have
+  their ``vccd1`` and ``vssd1`` pins on those ports, and the serializer
+  also has ``vdda`` and ``vssa`` on the analog ports.
 * The timing views model ``func`` only. ``shift`` is timed from the
   netlists, parasitics and the ``shift`` SDC.
 * The behavioural model of the serializer reads and writes the package
   ``link_serializer_pkg``, which is handed off beside it.
 
 ``make check-views`` reads the views back, matches their pins to the
-netlists and compares each file with its ``MANIFEST`` entry. It passes on
-both levels of this build.
+netlists and compares each file with its ``MANIFEST`` entry. It also checks
+the following:
+
+* Each SDC is run in an interpreter that knows only SDC commands, so a
+  ``source``, a leftover procedure or a variable fails.
+* Each SDC and the committed constraints of its mode are timed in separate
+  sessions with ``LEVEL.v`` and the SPEF of the SDC's corner. The worst
+  setup and hold slack and the setup and hold slack at every data port
+  must agree within 1 ps.
+* ``LEVEL_power.v`` must hold the instances and signal connections of
+  ``LEVEL.v`` and a port for every supply pin of ``LEVEL.lef``. A supply
+  pin of an instance that is named as one of those ports (``vdda`` of the
+  serializer, ``vccd1`` of an SRAM or a partition) must sit on that port,
+  and every other one (``VPWR`` of a cell) on ``vccd1`` or ``vssd1`` by its
+  kind.
+
+It passes on both levels. The SDCs and netlists with supplies were written
+by the scripts of commit df3d5d4 on the databases of the release candidate.
+Both the hand-off SDC and the committed constraints give the worst slack
+below (ns), and they agree in setup and hold at each of the 111 ports of the
+partition and the 249 of the top that are not clocks.
+
+================= ========= ====== ============ ===========
+level             mode      corner worst setup  worst hold
+================= ========= ====== ============ ===========
+``tsp_quadrant``  ``func``  ss     +0.6566      +0.5275
+``tsp_quadrant``  ``func``  tt     +3.1797      +0.2306
+``tsp_quadrant``  ``func``  ff     +3.5146      +0.1122
+``tsp_quadrant``  ``shift`` ss     +2.4222      +0.5084
+``tsp_quadrant``  ``shift`` tt     +7.6156      +0.2306
+``tsp_quadrant``  ``shift`` ff     +9.5457      +0.1122
+``groundsel_tsp`` ``func``  ss     +0.5560      +0.5017
+``groundsel_tsp`` ``func``  tt     +3.0692      +0.2289
+``groundsel_tsp`` ``func``  ff     +4.0616      +0.1196
+``groundsel_tsp`` ``shift`` ss     +5.1112      +0.5017
+``groundsel_tsp`` ``shift`` tt     +8.9899      +0.2289
+``groundsel_tsp`` ``shift`` ff     +10.4646     +0.1196
+================= ========= ====== ============ ===========
+
+These are the project's timer on the hand-off SPEF, not sign-off, which
+extracts its own parasitics (see `Measured slack`_). ``make
+check-views-faults`` plants faults in a copy of the partition's views, and
+the check finds each of them. Three concern these files:
+
+* One ``VGND`` pin left open in ``tsp_quadrant_power.v`` is reported as one
+  supply pin off its supply port.
+* ``tsp_quadrant_func_ss.sdc`` with every ``-reference_pin`` removed, so that
+  budgets count from the clock port as before the tree, gives a worst hold
+  slack of -1.422 ns against +0.527 ns, and 214 of the setup and hold
+  figures at its ports differ.
+* ``tsp_quadrant_shift_tt.sdc`` with ``source /opt/signoff/sdc.tcl`` added
+  fails as an unknown command.
 
 Estimates
 ~~~~~~~~~
@@ -809,4 +876,5 @@ Not checked
 * The SRAMs were not timed at ss or ff with views of their own.
 * Dynamic drop and current density in the straps and at the supply pins were
   not checked.
-* The hand-off views have not been read back into a chip-level flow.
+* The hand-off views have been read back only by the project's own timer,
+  not into a chip-level flow.
