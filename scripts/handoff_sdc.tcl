@@ -12,8 +12,8 @@ if {$corner eq ""} {
 }
 
 # ONE CORNER
-# The budgets are resolved with this corner's views and parasitics alone, because with several corners loaded
-# the register nearest the mean arrival is chosen against all of them at once and fits none.
+# The budgets are resolved with this corner's views and parasitics alone, as sign-off reads the SDC, because with
+# several corners loaded one register is chosen for all of them and sits off the mean at each.
 read_timing_views $corner
 read_db $::env(DATABASE)
 read_spef $level_dir/final_$short_corner.spef
