@@ -271,13 +271,19 @@ The top's tree is built as follows.
   per micron at its least width is about a ninth of met3's.
 * The SRAMs and the serializer are kept off the tree while it is built and
   then join the register leaf nearest to them. A pin far from its leaf gets
-  a buffer of its own, fed from the leaf buffer's input, so it is clocked at
-  the leaf level. As sinks at both ends of the die they would spread the
+  a ``clkbuf_16`` of its own beside the leaf's parent buffer, fed from the
+  leaf buffer's input, so it is clocked at the leaf level and drives the
+  long wire itself. As sinks at both ends of the die they would spread the
   tree over its whole width.
 * On the global routes, clock buffers with an edge slower than 0.25 ns at ss
-  are upsized, the tree is evened out, and a partition clock pin that leads
-  the top's registers by more than 0.10 ns, after its insertion, gets a clock
-  buffer in front of it.
+  are upsized, a ``clkbuf_16`` slower than 0.40 ns gets a twin that takes
+  half its loads, the tree is evened out, and a partition clock pin that
+  leads the top's registers by more than 0.10 ns, after its insertion, gets
+  a clock buffer in front of it.
+* After detailed routing, the clock buffers are judged again on extracted
+  wires. One whose net has a pin slower than 0.42 ns at ss is upsized, moved
+  towards loads that lie far off, or twinned, and only its nets are routed
+  again. None of these edits adds a stage.
 
 Every register is held to 0.30 ns about its level's mean arrival, because the
 boundary budgets assume both sides are clocked at the mean. SRAM and
