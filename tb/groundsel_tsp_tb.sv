@@ -1353,6 +1353,7 @@ module groundsel_tsp_tb;
       "config":     bench.test_config();
       "link":       bench.test_link();
       "close_edge": bench.test_close_edge();
+      "wrap":       bench.test_wrap();
       default:      fail($sformatf("no test named %s", test_name));
     endcase
     bench.finish_bench();

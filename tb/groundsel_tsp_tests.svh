@@ -1036,6 +1036,8 @@
       wait_buses_idle();
       wait_cycles(60);
 
+      wrap_turns();
+
       // Slots run out: 48 open, and a backlog that grows until bunches are lost.
       ring_write(0, TOP_CLOSE_DELAY, 16'd48);
       delay_changes.push_back('{cycle - 700, cycle, 48});
@@ -1081,6 +1083,143 @@
       note($sformatf("%0d slots closed when CLOSE_DELAY was lowered", early_closed));
       if (early_closed < 2)
         fail("lowering CLOSE_DELAY closed no open slot early");
+      check_wrap_order();
+    endtask
+
+    // POINTER WRAP
+    // Slot of an event-buffer write: slot s lies in bank s % 4, 32 records a slot.
+    function int written_slot(memory_write_t write);
+      int position;
+      position = -1;
+      for (int i = 0; i + 7 <= write.instance_name.len() && position < 0; i++)
+        if (write.instance_name.substr(i, i + 6) == "u_event")
+          position = i + 7;
+      if (position < 0)
+        return -1;
+      while (position < write.instance_name.len()
+             && (write.instance_name[position] < "0" || write.instance_name[position] > "9"))
+        position++;
+      if (position >= write.instance_name.len())
+        return -1;
+      return 4 * (write.address / 32) + int'(write.instance_name[position] - "0");
+    endfunction
+
+    // Slot that took a hit alone in its cluster, from the first write of its record after its last beat.
+    function int hit_slot(hit_c hit);
+      logic [31:0] record;
+      record = hit.member(0).record_alone();
+      foreach (event_writes[w])
+        if (event_writes[w].edge_number > hit.last_edge && event_writes[w].edge_number <= hit.last_edge + 20
+            && event_writes[w].data == record && event_writes[w].mask == 4'hF)
+          return written_slot(event_writes[w]);
+      return -1;
+    endfunction
+
+    // A bunch_reset on a bunch edge of the running epoch replaces that advance and opens no extra slot.
+    task bunch_reset_at(longint edge_number);
+      wait_edge(edge_number - 2);
+      pulse_bunch_reset();
+      if (epoch_edge[epoch_now()] != edge_number)
+        fail($sformatf("bunch_reset came at cycle %0d, planned for %0d", epoch_edge[epoch_now()], edge_number));
+    endtask
+
+    hit_c   wrap_hits[$];
+    longint wrap_from_edge;
+    longint wrap_to_edge;
+
+    // Bunches 0 to 15 open three times, 16 bunches apart, in slots 32 to 47, 48 to 63 and 0 to 15. With
+    // CLOSE_DELAY at 32, each hit of the second and third turn finds the slot of the turn before still open with
+    // its tag. Most hits of the second turn reach the compare after the open pointer has wrapped, so both slots
+    // lie at or above it, and in the third turn the two lie either side of the wrap. Every slot gets one record,
+    // which is more than the link takes, so the closed slots wait across slot 63 to slot 0.
+    task wrap_turns();
+      hit_c probe;
+      int first;
+      int steps;
+      int base;
+      string starts;
+      ring_write(0, TOP_CLOSE_DELAY, 16'd32);
+      delay_changes.push_back('{cycle - 700, cycle, 32});
+
+      // Pointer position from a probe's record
+      pulse_bunch_reset();
+      probe = add_hit(0, 8, 2, 2);
+      wait_buses_idle();
+      wait_cycles(24);
+      first = hit_slot(probe);
+      if (first < 0) begin
+        fail("the probe hit's record was never written to the event buffer");
+        return;
+      end
+      steps = (32 - (first - 2) + 128) % 64;
+      while (bunch_edge(steps) < cycle + 4)
+        steps += 64;
+
+      wrap_from_edge = cycle;
+      for (int turn = 0; turn < 3; turn++) begin
+        bunch_reset_at(bunch_edge(turn == 0 ? steps : 16));
+        for (int b = 0; b < 16; b++)
+          wrap_hits.push_back(add_hit(b % 4, STANDARD_PIXELS[random_range(0, 3)], b, 2));
+      end
+      wait_buses_idle();
+      wait_cycles(24);
+
+      // The bench's bunch_reset can reach the counter one edge late, off the bunch edge, where it opens one slot
+      // more. A turn therefore starts 16 or 17 slots after the one before, and a hit taken by the turn before
+      // lands 16 or 17 slots short of its own.
+      base = 16;
+      starts = "";
+      foreach (wrap_hits[i]) begin
+        int slot;
+        int b;
+        b = i % 16;
+        slot = hit_slot(wrap_hits[i]);
+        if (slot < 0) begin
+          fail($sformatf("the record of bunch %0d in turn %0d was never written", b, i / 16));
+          continue;
+        end
+        if (b == 0) begin
+          base = slot == (base + 17) % 64 ? slot : (base + 16) % 64;
+          starts = {starts, $sformatf(" %0d", base)};
+        end
+        if (slot != (base + b) % 64)
+          fail($sformatf("bunch %0d of turn %0d was written to slot %0d, not to slot %0d, the last opened with its tag",
+                         b, i / 16, slot, (base + b) % 64));
+      end
+      note($sformatf("wrap turns start at slots%s", starts));
+      wait_cycles(2 * 32 + 3 * wrap_hits.size());
+      wrap_to_edge = cycle;
+    endtask
+
+    // The turns' records leave in open order, one to a frame.
+    function void check_wrap_order();
+      int last;
+      int sent;
+      last = -1;
+      sent = 0;
+      foreach (frames[f])
+        foreach (frames[f].records[r])
+          foreach (wrap_hits[i])
+            if (frames[f].header_edge > wrap_from_edge && frames[f].header_edge < wrap_to_edge
+                && frames[f].bunch == wrap_hits[i].bunch
+                && frames[f].records[r] == wrap_hits[i].member(0).record_alone()) begin
+              if (i <= last)
+                fail($sformatf("bunch %0d of turn %0d was sent after bunch %0d of turn %0d", wrap_hits[i].bunch,
+                               i / 16, wrap_hits[last].bunch, last / 16));
+              last = i;
+              sent++;
+            end
+      if (sent != wrap_hits.size())
+        fail($sformatf("%0d records of the %0d wrap hits were sent", sent, wrap_hits.size()));
+    endfunction
+
+    task test_wrap();
+      standard_setup();
+      wrap_turns();
+      ring_write(0, TOP_CLOSE_DELAY, 16'd16);
+      delay_changes.push_back('{cycle - 700, cycle, 16});
+      finish_predicted();
+      check_wrap_order();
     endtask
 
     // CLOSE EDGE
