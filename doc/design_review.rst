@@ -188,7 +188,8 @@ named as the sign-off command reports them.
      - high
      - Slots are taken by a circular pointer that ``bunch_reset`` does not
        move. A hit finds its slot by tag, the newest first.
-     - ``+test=slots`` (``bunch_reset`` at an arbitrary count with traffic),
+     - ``+test=slots`` (``bunch_reset`` at an arbitrary count with traffic,
+       and two open slots of each tag either side of the pointer wrap),
        Murphi ``slots``
    * - S3
      - A neighbour of a dropped 33rd record updates a record index that wraps

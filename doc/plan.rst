@@ -587,6 +587,8 @@ The reference model in ``model/`` implements the interface specification bit
 for bit. The self-checking testbench has twelve runs, selected by ``+test=``:
 workload, latency, basic, clusters, overflow, core_reset, ring_reset, ring,
 slots, config, link and close_edge.
+The slots run also drives the counterexamples of the slot lookup and the
+frame queue at the pointer wrap, and ``+test=wrap`` runs that part alone.
 
 The top takes a hit every cycle and never lowers ``hit_ready`` after its
 reset, so the partition's hit buffer and the fall of ``sample_ready`` cannot
