@@ -5,19 +5,19 @@ groundsel_tsp,bench_traffic_end_ns,303704
 groundsel_tsp,bench_traffic_start_ns,293487
 groundsel_tsp,bench_uncontended_latency_cycles,17
 groundsel_tsp,bench_word_rate,1
-groundsel_tsp,cell_area_um2,310314
+groundsel_tsp,cell_area_um2,307439
 groundsel_tsp,core_area_um2,6.52328e+06
 groundsel_tsp,die_area_um2,6.58515e+06
 groundsel_tsp,excepted_endpoints,1128
 groundsel_tsp,exceptions,18
-groundsel_tsp,hold_slack_ns,0.092834
+groundsel_tsp,hold_slack_ns,0.097967
 groundsel_tsp,max_delays_ns,12.475
 groundsel_tsp,period_ns,12.475
-groundsel_tsp,power_mw,162.397
-groundsel_tsp,setup_slack_ns,0.629998
+groundsel_tsp,power_mw,162.726
+groundsel_tsp,setup_slack_ns,0.780496
 groundsel_tsp,synth_cells,16240
 groundsel_tsp,timed_endpoints,24520
-groundsel_tsp,wire_length_um,1.96629e+06
+groundsel_tsp,wire_length_um,1.96382e+06
 tsp_quadrant,bench_cycles,30843
 tsp_quadrant,bench_hit_rate,1
 tsp_quadrant,bench_traffic_end_ns,303704
