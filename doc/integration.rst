@@ -18,34 +18,31 @@ notes give what the chip team needs to place, feed, time and test the block.
 
 The release candidate is not signed off. The partition's sign-off run ends
 in SIGNOFF OPEN: 27 checks pass and ``gatesim`` is open on one row of the
-pending list, a fault of the sign-off simulator. The top's run ends in
-SIGNOFF FAIL: 28 checks pass, ``electrical`` fails on 33 clock pins over
-the slew limit at ss and ``levels`` is open because the partition's run is
-open. The project's checks all pass but the top's clock tree at ss, which
-fails because of the same slow clock branch. These are listed under
-`Open items`_. The hand-off views are those of this build.
+pending list, a fault of the sign-off simulator. The top's run also ends in
+SIGNOFF OPEN: 29 checks pass and ``levels`` is open, only because the
+partition's run is open. The project's checks all pass, the top's clock tree
+at ss included. The open row is described under `Open items`_. The hand-off
+views are those of this build.
 
 Sources
 -------
 
 Every figure in these notes comes from the release candidate, commit
-eedbf6c, built from a clean checkout by ``make signoff RECORD=1``:
+79bc5e1, built from a clean clone by ``make -j4 signoff RECORD=1`` followed
+by ``make -k -j4 checks``:
 
 * the whole sign-off run of each level (``signoff run``), named below as
   sign-off and its check, for example sign-off ``ir``
 * the project's checks (``make checks``) on the same databases, named by
   their log (for example ``clock_tree_ss.log``)
+* the layout logs of the top's clock tree, route and clock ECO stages
 * the hand-off views of that build in ``build/handoff/``, which
   ``build/handoff/MANIFEST`` lists, and the routed DEF of each level
 
-The project's checks ran after the top's sign-off failure, on the same
-build. The ``MANIFEST`` names the commit as ``eedbf6c-dirty``, because the
-recording run had already rewritten ``runs/signoff.csv`` and
-``doc/groundsel_tsp.png`` when the views were built. No other file differed
-from the commit.
-
-The SDCs and the netlists with supplies in the hand-off table came later.
-They were written from the same databases, as described under that table.
+The project's checks ran after both sign-off runs, on the same build. The
+``MANIFEST`` names the commit as ``release-1.0-17-g79bc5e1-dirty``, because
+the recording run had already rewritten ``runs/signoff.csv`` when the views
+were listed. No other file of the clone differs from the commit.
 
 Slack is in ns, setup at ss (1.60 V, 100 C) and hold at ss and ff (1.95 V,
 -40 C), with 5% OCV and parasitics extracted from the routed layout.
@@ -89,7 +86,7 @@ west, with channels of 39.56 um between them (routed DEF). The SRAMs are
 serializer is 300 by 250 um. In the netlist and the DEF the SRAM instances
 are ``u_event[N].u_wrapper.u_sram``, ``u_coef_lo.u_sram`` and
 ``u_coef_hi.u_sram``. Sign-off places 11,802 cells in a partition, 49.1% of
-its core, and 27,710 at the top. The project's checks give the same 49.1%
+its core, and 27,362 at the top. The project's checks give the same 49.1%
 for the partition (``utilization.log``) and 39.56 um for each of the three
 channels (``channels.log``).
 
@@ -259,7 +256,7 @@ Currents and IR drop
 
 The macros are taken at fixed currents, which are estimates. The logic of
 each level is taken at the power of the testbench's workload run in that
-level's sign-off run. Sign-off gives 162.4 mW for the top, of which 141.7 mW
+level's sign-off run. Sign-off gives 162.7 mW for the top, of which 141.7 mW
 in the macros and partitions, and 7.83 mW for one partition, both at tt.
 
 ============================= ===================== ============== ============================ ============================
@@ -292,7 +289,7 @@ top         1.5%   27 mV   16.2 mV (0.90%) ``vccd1`` and    3.76 mV ``vccd1`` an
                            19.1 mV (1.06%) ``vssd1``, both  ``vssd1`` at the partitions'
                            at the serializer's pins,        pins (``u_quadrant1``), at most
                            1.88 mV on ``vdda`` and ``vssa`` 10.23 mV anywhere (at an SRAM)
-sum         2.0%   36 mV   19.3 mV (1.07%) ``vssd1``, the   3.90 mV ``vccd1``, 4.17 mV
+sum         2.0%   36 mV   19.3 mV (1.07%) ``vssd1``, the   3.91 mV ``vccd1``, 4.18 mV
                            worst of both levels added       (0.23%) ``vssd1``, and 20.95 mV
                                                             and 22.89 mV (1.27%) at default
                                                             activity
@@ -362,23 +359,44 @@ Each clock enters at its west pin and drives one tree through the top.
   ``clkbuf_16`` only, routed on met4 and met5.
 * The six SRAMs and the serializer are kept off the tree while it is built
   and then hung on the register leaf nearest to each clock pin. An SRAM pin
-  far from its leaf gets a ``clkbuf_8`` of its own, fed from the leaf
-  buffer's input, so it is clocked at the leaf level.
+  far from its leaf gets a ``clkbuf_16`` of its own, placed beside the leaf's
+  parent buffer and fed from the leaf buffer's input, so it is clocked at the
+  leaf level and drives the long wire itself.
 * The partitions stay in the tree as sinks, early by their own insertion, so
   that the registers on both sides of a partition boundary are clocked
-  together. On the global routes, clock buffers with a slow edge are
-  upsized, the router's tree repair evens out the registers with the
-  partition pins held aside, and each partition clock pin that leads the
-  top's mean register arrival by more than 0.10 ns gets a ``clkbuf_8`` in
-  front of it.
+  together. On the global routes, clock buffers with an edge slower than
+  0.25 ns at ss are upsized, and a ``clkbuf_16`` slower than 0.40 ns gets a
+  twin beside it, fed from the same net, that takes half its loads. The
+  router's tree repair then evens out the registers with the partition pins
+  held aside, and each partition clock pin that leads the top's mean register
+  arrival by more than 0.10 ns gets a ``clkbuf_16`` in front of it.
+* After detailed routing, a stage of its own judges the clock buffers again
+  on extracted wires. A buffer whose net has a pin slower than 0.42 ns at ss
+  is upsized, moved towards loads that lie far off, or twinned, and only its
+  nets are routed again. None of these edits adds a stage.
 
-In this build 9 of the 12 SRAM clock pins got a buffer of their own, 12
-clock buffers were upsized to ``clkbuf_16`` on the global routes, and six of
-the eight partition clock pins got a buffer, having led by 0.151 to
-0.415 ns (layout logs of the clock tree and route stages). One leaf-parent
-buffer (``clkbuf_8_8__f_clk``) ends up driving five SRAM-pin buffers, placed
-at their far SRAM pins, besides its own five leaves. Its routed edge is too
-slow, as described under `Open items`_.
+These are the edits in this build, from the layout logs of the clock tree,
+route and clock ECO stages (``3_cts.log``, ``4_route.log``, ``4_eco.log``).
+A slew in brackets is the slowest pin of the buffer's net at ss on extracted
+wires.
+
+=============================== ================================================================
+stage                           edit
+=============================== ================================================================
+clock tree                      9 of the 12 SRAM clock pins get a buffer of their own
+global routes                   6 clock buffers upsized to ``clkbuf_16``. ``clkbuf_3_1__f_clk``
+                                and ``clkbuf_8_8__f_clk`` twinned, their twins taking 2 of 3
+                                and 5 of 10 loads.
+global routes                   6 of the 8 partition clock pins get a buffer, having led by
+                                0.125 to 0.388 ns
+extracted routes (clock ECO)    ``clkbuf_7_0_0_clk`` (0.539 ns) and ``clkbuf_0__00634_``
+                                (0.432 ns) upsized to ``clkbuf_16``, the SRAM-pin buffer
+                                ``clkbuf_macro14215`` (0.461 ns) moved 734 um towards its
+                                loads, none twinned. The worst clock pin slew is then 0.399 ns.
+=============================== ================================================================
+
+``clkbuf_8_8__f_clk`` is the leaf-parent buffer that feeds five SRAM-pin
+buffers besides its own five leaves. Its twin takes half of these loads.
 
 The project's clock-tree check holds every register of each level to
 0.30 ns about the top's mean arrival, the SRAM and serializer clock pins to
@@ -394,20 +412,20 @@ tables).
 ================================ ======== ================= ======= ================= =======
 sinks                            count    ss range (ns)     ss mean ff range (ns)     ff mean
 ================================ ======== ================= ======= ================= =======
-top registers on ``clk``         4,386    4.295 to 4.924    4.452   1.600 to 1.823    1.654
-top registers on ``ring_clk``    93       3.552 to 3.635    3.608   1.316 to 1.344    1.333
+top registers on ``clk``         4,386    4.218 to 4.507    4.344   1.549 to 1.679    1.611
+top registers on ``ring_clk``    93       3.567 to 3.659    3.626   1.323 to 1.354    1.343
 partition registers on ``clk``,  2,030    1.971 to 2.123    2.058   0.745 to 0.804    0.774
 from the partition's pin
 partition registers on           91       1.130 to 1.136    1.134   0.436 to 0.440    0.438
 ``ring_clk``, from its pin
 ================================ ======== ================= ======= ================= =======
 
-In these tables the top's ``clk`` registers lie from 0.157 ns before to
-0.472 ns after their mean at ss, and the latest at 4.924 ns. Sign-off's
-``clocks`` check holds the port registers of the top within 0.467 ns of the
-mean at ss and 0.167 ns at ff (its bar is 0.5 ns with macros), and those of
+In these tables the top's ``clk`` registers lie from 0.126 ns before to
+0.163 ns after their mean at ss, and the latest at 4.507 ns. Sign-off's
+``clocks`` check holds the port registers of the top within 0.163 ns of the
+mean at ss and 0.067 ns at ff (its bar is 0.5 ns with macros), and those of
 the partition within 0.084 ns and 0.024 ns (bar 0.3 ns). The clock-pin slew
-at tt is at most 120.4 ps at the top and 113.7 ps in the partition, against
+at tt is at most 119.6 ps at the top and 113.7 ps in the partition, against
 150 ps.
 
 The project's clock-tree check measures the whole tree of the top, with the
@@ -418,23 +436,22 @@ Offsets are from the mean of the top's registers on the same clock.
 ================================ ============================= ============================= ==========
 sinks                            ss                            ff                            limit (ns)
 ================================ ============================= ============================= ==========
-top registers on ``clk``         4.254 to 4.799 ns,            1.569 to 1.749 ns,            0.30
-                                 mean 4.413 ns                 mean 1.617 ns
-top registers on ``ring_clk``    3.538 to 3.609 ns,            1.297 to 1.320 ns,            0.30
-                                 mean 3.589 ns                 mean 1.312 ns
-partition registers on ``clk``   4.186 to 4.507 ns, means      1.564 to 1.670 ns, means      0.30
-                                 -0.139 to +0.025              -0.028 to +0.029
-partition registers on           3.404 to 3.604 ns, means      1.283 to 1.351 ns, means      0.30
-``ring_clk``                     -0.180 to +0.011              -0.027 to +0.037
-SRAM clock pins (12)             +0.002 to +0.363              +0.000 to +0.120              0.50
-serializer ``clk``               -0.141                        -0.031                        0.50
+top registers on ``clk``         4.215 to 4.524 ns,            1.547 to 1.622 ns,            0.30
+                                 mean 4.334 ns                 mean 1.588 ns
+top registers on ``ring_clk``    3.533 to 3.612 ns,            1.294 to 1.319 ns,            0.30
+                                 mean 3.585 ns                 mean 1.310 ns
+partition registers on ``clk``   4.192 to 4.557 ns, means      1.571 to 1.683 ns, means      0.30
+                                 -0.054 to +0.155              +0.008 to +0.072
+partition registers on           3.404 to 3.606 ns, means      1.282 to 1.355 ns, means      0.30
+``ring_clk``                     -0.176 to +0.017              -0.026 to +0.042
+SRAM clock pins (12)             -0.036 to +0.114              -0.021 to +0.061              0.50
+serializer ``clk``               -0.026                        +0.014                        0.50
 ================================ ============================= ============================= ==========
 
-The check passes at ff and fails at ss. The latest ``clk`` register of the
-top is 0.386 ns after the mean, 0.086 ns beyond the window, while the
-insertion (4.80 ns against 5.0 ns), the partitions and the macro pins pass.
-The late registers all hang below the slow leaf-parent buffer named under
-`Tree structure`_. Each partition on its own passes at both corners.
+The check passes at both corners. At ss the register farthest from the
+top's mean is a ``clk`` register of ``u_quadrant3``, 0.223 ns after it, and
+the insertion is at most 4.52 ns against 5.0 ns. Each partition on its own
+passes at both corners.
 
 The hand-off timing views state these clock-tree paths at zero input
 transition:
@@ -442,9 +459,9 @@ transition:
 ======================== ================= ================= ====================== ======================
 view                     ``clk`` min (ns)  ``clk`` max (ns)  ``ring_clk`` min (ns)  ``ring_clk`` max (ns)
 ======================== ================= ================= ====================== ======================
-``groundsel_tsp_ss.lib`` 3.836             4.938             2.998                  3.380
-``groundsel_tsp_tt.lib`` 2.148             3.095             1.690                  1.859
-``groundsel_tsp_ff.lib`` 1.456             2.339             1.149                  1.244
+``groundsel_tsp_ss.lib`` 3.848             4.974             2.998                  3.383
+``groundsel_tsp_tt.lib`` 2.138             3.116             1.689                  1.859
+``groundsel_tsp_ff.lib`` 1.437             2.354             1.149                  1.247
 ``tsp_quadrant_ss.lib``  1.744             1.958             1.025                  1.039
 ``tsp_quadrant_tt.lib``  0.975             1.083             0.575                  0.586
 ``tsp_quadrant_ff.lib``  0.659             0.726             0.391                  0.398
@@ -457,23 +474,23 @@ The serializer latches ``data[31:0]`` and ``enable`` on its ``clk`` pin with
 1.5 ns setup and 0.5 ns hold at the pin at all corners. Its view states a
 0.8 ns internal insertion, which does not move those checks, and its clock
 pin is kept off the tree while it is built, so the insertion does not
-advance the pin either. The project's clock-tree check puts it 0.141 ns
-before the registers' mean at ss and 0.031 ns before at ff. Hold
+advance the pin either. The project's clock-tree check puts it 0.026 ns
+before the registers' mean at ss and 0.014 ns after it at ff. Hold
 repair on the routed skew sizes a delay stage between the launch bank of the
 frame builder and the data pins.
 
 =================== ======================== ============= =========================
 check               ``serializer_slack.log`` at pin        sign-off ``slack`` tables
 =================== ======================== ============= =========================
-setup at ss         +7.503                   ``data[22]``  +7.539
-setup at ff         +9.653                   ``data[22]``  +9.662
-hold at ss          +1.479                   ``data[8]``   +1.444
-hold at ff          +0.124                   ``data[8]``   +0.113
+setup at ss         +7.488                   ``data[18]``  +7.535
+setup at ff         +9.649                   ``data[18]``  +9.661
+hold at ss          +1.571                   ``data[5]``   +1.520
+hold at ff          +0.151                   ``data[5]``   +0.137
 =================== ======================== ============= =========================
 
 Slack is in ns. The project's serializer slack check holds these four
 slacks to zero and passes. Sign-off's timing tables of ``func`` find the
-same pins within 0.04 ns.
+same worst pins, within about 0.05 ns of the check.
 
 Scan shift clocks
 ~~~~~~~~~~~~~~~~~
@@ -544,17 +561,18 @@ Worst slack over each level (sign-off ``slack`` items):
 =========== ========= ========== =============== ========= ========= ==============
 level       mode      setup ss   output setup ss hold ss   hold ff   output hold ff
 =========== ========= ========== =============== ========= ========= ==============
-top         ``func``  +0.630     +2.658          +0.447    +0.093    +0.494
-top         ``shift`` +5.223     +25.173         +0.447    +0.093    +0.494
+top         ``func``  +0.780     +2.468          +0.494    +0.098    +0.527
+top         ``shift`` +5.301     +24.983         +0.494    +0.098    +0.527
 partition   ``func``  +0.861     +2.362          +0.521    +0.110    +0.253
 partition   ``shift`` +2.788     +27.766         +0.521    +0.110    +0.253
 =========== ========= ========== =============== ========= ========= ==============
 
-The worst setup path of the top is a port path, from ``bunch_reset`` to the
-gate of a slot clock gate (``u_slots.u_slot[61].u_gate``). The worst output
-setup runs from ``u_quadrant3``'s ``scan_out[0]`` to ``scan_out[8]``, and the
-worst output hold is at ``sample2_ready``. In the partition the worst hold at
-ff is at the ``sample_pixel[4]`` input.
+The worst setup path of the top runs from the walk correction
+(``u_walk.peak[14][0]``) to a cluster record register
+(``u_cluster.record_data[2]``). The worst output setup runs from
+``u_quadrant3``'s ``scan_out[0]`` to ``scan_out[8]``, and the worst output
+hold is at ``sample1_ready``. In the partition the worst hold at ff is at the
+``sample_pixel[4]`` input.
 
 The outputs of the top by group, in ``func`` (sign-off ``slack`` timing
 tables):
@@ -562,11 +580,11 @@ tables):
 ======================= =========== ========= =========
 ports                   setup ss    hold ss   hold ff
 ======================= =========== ========= =========
-``sampleQ_ready``       +4.856      +1.513    +0.494
-``status_*``            +3.482      +2.265    +0.790
-``ring_out_*``          +57.083     +2.020    +0.658
-even ``scan_out``       +2.658      +2.397    +0.729
-odd ``scan_out``        +55.218     +1.940    +0.617
+``sampleQ_ready``       +4.681      +1.561    +0.527
+``status_*``            +3.593      +1.830    +0.617
+``ring_out_*``          +57.107     +2.107    +0.698
+even ``scan_out``       +2.468      +2.444    +0.760
+odd ``scan_out``        +55.353     +1.914    +0.614
 ======================= =========== ========= =========
 
 These figures are estimates, because the SRAMs are timed by their typical
@@ -603,11 +621,11 @@ both levels with their extracted parasitics (``flat_timing_func.log``,
 ========= =========== ========== ========== ==============================================
 mode      setup ss    hold ss    hold ff    worst at a partition boundary
 ========= =========== ========== ========== ==============================================
-``func``  +0.657      +0.502     +0.110     setup +2.238 from ``u_quadrant3``'s
+``func``  +0.608      +0.492     +0.090     setup +1.961 from ``u_quadrant3``'s
                                             ``hit_data[9]`` to ``scan_out[8]``, hold at
-                                            ff +0.110 at ``sample0_pixel[4]`` into
-                                            ``u_quadrant0``
-``shift`` +2.422      +0.502     +0.110     setup +20.305 from ``rst_n`` into
+                                            ff +0.090 at ``sample2_pixel[4]`` into
+                                            ``u_quadrant2``
+``shift`` +2.422      +0.492     +0.090     setup +20.984 from ``rst_n`` into
                                             ``u_quadrant3``, hold as in ``func``
 ========= =========== ========== ========== ==============================================
 
@@ -743,10 +761,7 @@ Points to note when reading them:
   The SDCs name instances as ``LEVEL.v`` does, so they are read with the
   hand-off netlist and its parasitics, with clocks propagated.
 * Use the SDC of the corner being timed. The register nearest the mean is
-  chosen at each corner and is a different one at each corner. Timed at
-  ss, the partition's ``func`` SDC of ff moves the worst slack by 20 ps and
-  the slack at a port by up to 57 ps. At the top the difference is at
-  most 2.2 ps.
+  chosen at each corner, and it is not the same register at every corner.
 * ``LEVEL.v`` carries no supply pins, and ``LEVEL_power.v`` carries them.
   Its ports are ``vccd1`` and ``vssd1``, and at the top also ``vdda`` and
   ``vssa``, as in the LEF. Every cell has ``VPWR`` and ``VPB`` on ``vccd1``
@@ -775,11 +790,10 @@ the following:
   and every other one (``VPWR`` of a cell) on ``vccd1`` or ``vssd1`` by its
   kind.
 
-It passes on both levels. The SDCs and netlists with supplies were written
-by the scripts of commit df3d5d4 on the databases of the release candidate.
-Both the hand-off SDC and the committed constraints give the worst slack
-below (ns), and they agree in setup and hold at each of the 111 ports of the
-partition and the 249 of the top that are not clocks.
+It passes on both levels. Both the hand-off SDC and the committed
+constraints give the worst slack below (ns), and they agree in setup and
+hold at each of the 111 ports of the partition and the 249 of the top that
+are not clocks.
 
 ================= ========= ====== ============ ===========
 level             mode      corner worst setup  worst hold
@@ -790,27 +804,25 @@ level             mode      corner worst setup  worst hold
 ``tsp_quadrant``  ``shift`` ss     +2.4222      +0.5084
 ``tsp_quadrant``  ``shift`` tt     +7.6156      +0.2306
 ``tsp_quadrant``  ``shift`` ff     +9.5457      +0.1122
-``groundsel_tsp`` ``func``  ss     +0.5560      +0.5017
-``groundsel_tsp`` ``func``  tt     +3.0692      +0.2289
-``groundsel_tsp`` ``func``  ff     +4.0616      +0.1196
-``groundsel_tsp`` ``shift`` ss     +5.1112      +0.5017
-``groundsel_tsp`` ``shift`` tt     +8.9899      +0.2289
-``groundsel_tsp`` ``shift`` ff     +10.4646     +0.1196
+``groundsel_tsp`` ``func``  ss     +0.6079      +0.4923
+``groundsel_tsp`` ``func``  tt     +3.1512      +0.2166
+``groundsel_tsp`` ``func``  ff     +4.1007      +0.0961
+``groundsel_tsp`` ``shift`` ss     +5.2080      +0.4923
+``groundsel_tsp`` ``shift`` tt     +9.0172      +0.2166
+``groundsel_tsp`` ``shift`` ff     +10.4380     +0.0961
 ================= ========= ====== ============ ===========
 
 These are the project's timer on the hand-off SPEF, not sign-off, which
-extracts its own parasitics (see `Measured slack`_). ``make
-check-views-faults`` plants faults in a copy of the partition's views, and
-the check finds each of them. Three concern these files:
+extracts its own parasitics (see `Measured slack`_).
 
-* One ``VGND`` pin left open in ``tsp_quadrant_power.v`` is reported as one
-  supply pin off its supply port.
+``make check-views-faults`` plants faults in a copy of the partition's views,
+and the check must find each of them. It is not part of ``make checks`` and
+was not run on this build. Three of the faults concern these files:
+
+* one ``VGND`` pin left open in ``tsp_quadrant_power.v``
 * ``tsp_quadrant_func_ss.sdc`` with every ``-reference_pin`` removed, so that
-  budgets count from the clock port as before the tree, gives a worst hold
-  slack of -1.422 ns against +0.527 ns, and 214 of the setup and hold
-  figures at its ports differ.
+  budgets count from the clock port as before the tree
 * ``tsp_quadrant_shift_tt.sdc`` with ``source /opt/signoff/sdc.tcl`` added
-  fails as an unknown command.
 
 Estimates
 ~~~~~~~~~
@@ -840,26 +852,13 @@ item                               figure and cause
                                    simulator computes the partition's test-mode reset
                                    multiplexer only at time zero, so raising ``test_mode``
                                    holds every partition in reset. The same netlists pass with
-                                   that optimization off. The project's gate-level check
-                                   (``make gate-ring-reset``) runs ``ring_reset`` on both
-                                   netlists in the four-state simulator and stands in for it.
-                                   It passes on both netlists of this build.
-``groundsel_tsp:electrical``,      33 clock pins over the 0.5 ns slew limit at ss (worst
-slew                               0.909 ns at ``clkbuf_macro14215/A``), 11 at tt and none
-                                   at ff. The leaf-parent buffer ``clkbuf_8_8__f_clk`` feeds
-                                   five SRAM-pin buffers, placed at their far SRAM pins,
-                                   besides its own five leaves, and its edge is 0.82 ns once
-                                   routed. The fix places each SRAM-pin buffer beside the
-                                   buffer that feeds it, as a ``clkbuf_16`` that drives the
-                                   long wire itself, and has not yet been through sign-off.
-                                   The row was not in the pending list at this run, so the
-                                   top's run fails.
+                                   that optimization off. Tried again in this build, with
+                                   sign-off 1.6d, the run fails the same way. The project's
+                                   gate-level check (``make gate-ring-reset``) runs
+                                   ``ring_reset`` on both netlists in the four-state simulator
+                                   and stands in for it. It passes on both netlists of this
+                                   build.
 ``groundsel_tsp:levels``           open, because the partition's run is open on the first row
-clock tree at ss                   the top's ``clk`` registers reach from 4.254 to 4.799 ns
-(``clock_tree_ss.log``, pending    about a 4.413 ns mean, 0.086 ns beyond the 0.30 ns window,
-list)                              all of them below the slow branch of the electrical row.
-                                   The insertion, the partitions, the SRAM and serializer
-                                   pins and the ff corner pass.
 ================================== ===========================================================
 
 Not checked
