@@ -564,12 +564,12 @@ the partition synthesizes to 10,897 cells and the top to 16,251, 59,839 in
 all.
 
 Placed, without fill and taps, the partition has 11,802 cells and the top
-27,710, 74,918 in all (sign-off's runs at commit eedbf6c). The corrected
+27,362, 74,570 in all (sign-off's runs at commit 79bc5e1). The corrected
 planned size is therefore about 12,000 cells a partition and 28,000 at the
 top, 76,000 placed in all, at ``FILTER_TAPS`` = 8, its maximum. The partition
 synthesizes to fewer cells than the first estimate even at 8 taps (10,897).
 The top comes in over its estimate because timing repair,
-hold buffers and the clock tree across a 4.4 mm die add about 11,500 cells to
+hold buffers and the clock tree across a 4.4 mm die add about 11,100 cells to
 its 16,240 synthesized ones. Nothing is added to reach a size, and no
 function is cut.
 

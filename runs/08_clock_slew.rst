@@ -85,7 +85,7 @@ build folder, confirms the stage. Its layout is the one described above.
 =========================== ==================== ====================
 top at ss                   eedbf6c              79bc5e1
 =========================== ==================== ====================
-sign-off ``electrical``     FAIL, 33 clock pins  PASS, 20 of 20 items
+sign-off ``electrical``     FAIL, 33 clock pins  PASS, 19 of 19 items
 clock-tree check at ss      FAIL, +0.386 ns      PASS, +0.190 /
                                                  -0.119 ns
 top insertion at ss         4.25 to 4.80 ns      4.22 to 4.52 ns
@@ -94,3 +94,18 @@ hold WNS at ff (sign-off)   +0.093 ns            +0.098 ns
 =========================== ==================== ====================
 
 The paths behind the change in setup were not traced.
+
+Excerpt of the run's console (``make -j4 signoff RECORD=1``)::
+
+    SIGNOFF OPEN tsp_quadrant (not signed off): 27 passed; open: gatesim; not applicable: frozen, macros, rebuilt, levels, faults, record
+    PASS  electrical   19 of 19 items passed, 596 s
+    PASS  slack        48 of 48 items passed, 598 s
+    PASS  clocks       16 of 16 items passed, 890 s
+    PASS  gatesim      24 of 24 items passed, 1336 s
+    PASS  lvs          13 of 13 items passed, 1454 s
+    PASS  drc          3 of 3 items passed, 2222 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail tsp_quadrant: build/signoff/tsp_quadrant/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN groundsel_tsp (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+    PASS: clock tree of groundsel_tsp at ss
+    PASS: clock tree of groundsel_tsp at ff

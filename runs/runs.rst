@@ -5,8 +5,8 @@ One row per run that decided something. Slack is in ns at ss, 1.60 V, 100 C
 with 5% OCV (hold also at ff, -40 C, 1.95 V). Placement figures use
 estimated parasitics and ideal clocks; routed figures use parasitics
 extracted with the kit's rules. Area is standard-cell area in um2, and
-placed cells are the standard cells without fill and taps. Runs 6 to 8 are
-scratch builds of the flow at that commit.
+placed cells are the standard cells without fill and taps. Runs 6 to 8 and
+11 are scratch builds of the flow at that commit.
 
 === ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== ==================
 run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC count area    placed record
@@ -27,6 +27,10 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 9   b6f31a7 groundsel_tsp sign-off     +0.701    0.000     +0.120  0         5         308373  27678  `closure sign-off`_
 10  eedbf6c tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `closure sign-off`_
 10  eedbf6c groundsel_tsp sign-off     +0.630    0.000     +0.093  0         0         310314  27710  `closure sign-off`_
+11  b004c62 groundsel_tsp final        +0.609    0.000     +0.105  0         0         366868  27362  `clock slew`_
+12  79bc5e1 groundsel_tsp final        +0.608    0.000     +0.099  0         0         366891  27362  `clock slew`_
+12  79bc5e1 tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `clock slew`_
+12  79bc5e1 groundsel_tsp sign-off     +0.780    0.000     +0.098  0         0         307439  27362  `clock slew`_
 === ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== ==================
 
 .. _first placement: 01_first_placement.rst
@@ -36,3 +40,4 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 .. _clock tree: 05_clock_tree.rst
 .. _power grid: 06_power_grid.rst
 .. _closure sign-off: 07_closure_signoff.rst
+.. _clock slew: 08_clock_slew.rst
