@@ -28,8 +28,7 @@ Sources
 -------
 
 Every figure in these notes comes from the release candidate, commit
-79bc5e1, built from a clean clone by ``make -j4 signoff RECORD=1`` followed
-by ``make -k -j4 checks``:
+79bc5e1, built from a clean clone by ``make -j4 signoff RECORD=1``:
 
 * the whole sign-off run of each level (``signoff run``), named below as
   sign-off and its check, for example sign-off ``ir``
@@ -39,7 +38,8 @@ by ``make -k -j4 checks``:
 * the hand-off views of that build in ``build/handoff/``, which
   ``build/handoff/MANIFEST`` lists, and the routed DEF of each level
 
-The project's checks ran after both sign-off runs, on the same build. The
+The project's checks ran within that command after both sign-off runs, on
+the same build. The
 ``MANIFEST`` names the commit as ``release-1.0-17-g79bc5e1-dirty``, because
 the recording run had already rewritten ``runs/signoff.csv`` when the views
 were listed. No other file of the clone differs from the commit.
