@@ -208,6 +208,16 @@ module groundsel_tsp_tb;
 
   delay_change_t delay_changes[$];
 
+  // BUNCH RESET DRIVER
+  // The test procedures drive bunch_reset through this module process, not from the class. Verilator does not
+  // re-evaluate the design's combinational logic after a class method writes one of its inputs, so the counter took
+  // a pulse written in the class one edge late.
+  logic bunch_reset_level = 1'b0;
+  event bunch_reset_change;
+
+  always @(bunch_reset_change)
+    bunch_reset = bunch_reset_level;
+
   // SAMPLE BUS DRIVERS
   // Each bus is driven at the falling edge for the next rising edge. Outputs of the design are registered, so the
   // ready seen here is the one sampled at that rising edge.
@@ -303,10 +313,6 @@ module groundsel_tsp_tb;
         fail("status_synced is high before any bunch_reset");
     end
   end
-
-  always @(negedge clk)
-    if (bunch_reset === 1'b1 && rst_n === 1'b1)
-      synced_from_edge = cycle + 1;
 
   always @(negedge rst_n) begin
     synced_from_edge = -1;
@@ -651,11 +657,18 @@ module groundsel_tsp_tb;
 
     task pulse_bunch_reset();
       @(negedge clk);
-      bunch_reset = 1'b1;
+      drive_bunch_reset(1'b1);
       epoch_edge.push_back(cycle + 1);
+      if (rst_n === 1'b1)
+        synced_from_edge = cycle + 1;
       @(negedge clk);
-      bunch_reset = 1'b0;
+      drive_bunch_reset(1'b0);
     endtask
+
+    function void drive_bunch_reset(logic value);
+      bunch_reset_level = value;
+      -> bunch_reset_change;
+    endfunction
 
     function int epoch_now();
       return epoch_edge.size() - 1;

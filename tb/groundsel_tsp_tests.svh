@@ -1164,9 +1164,6 @@
       wait_buses_idle();
       wait_cycles(24);
 
-      // The bench's bunch_reset can reach the counter one edge late, off the bunch edge, where it opens one slot
-      // more. A turn therefore starts 16 or 17 slots after the one before, and a hit taken by the turn before
-      // lands 16 or 17 slots short of its own.
       base = 16;
       starts = "";
       foreach (wrap_hits[i]) begin
@@ -1179,8 +1176,8 @@
           continue;
         end
         if (b == 0) begin
-          base = slot == (base + 17) % 64 ? slot : (base + 16) % 64;
-          starts = {starts, $sformatf(" %0d", base)};
+          base = (base + 16) % 64;
+          starts = {starts, $sformatf(" %0d", slot)};
         end
         if (slot != (base + b) % 64)
           fail($sformatf("bunch %0d of turn %0d was written to slot %0d, not to slot %0d, the last opened with its tag",
