@@ -208,15 +208,31 @@ module groundsel_tsp_tb;
 
   delay_change_t delay_changes[$];
 
-  // BUNCH RESET DRIVER
-  // The test procedures drive bunch_reset through this module process, not from the class. Verilator does not
-  // re-evaluate the design's combinational logic after a class method writes one of its inputs, so the counter took
-  // a pulse written in the class one edge late.
+  // CONTROL INPUT DRIVERS
+  // The test procedures drive bunch_reset, the resets and test_mode through these module processes, not from the
+  // class. Verilator does not re-evaluate the design's combinational logic after a class method writes one of its
+  // inputs, so the counter took a pulse written in the class one edge late, and the partitions' reset multiplexers
+  // kept their functional-mode select once test_mode rose.
   logic bunch_reset_level = 1'b0;
+  logic rst_n_level = 1'b1;
+  logic ring_rst_n_level = 1'b1;
+  logic test_mode_level = 1'b0;
   event bunch_reset_change;
+  event rst_n_change;
+  event ring_rst_n_change;
+  event test_mode_change;
 
   always @(bunch_reset_change)
     bunch_reset = bunch_reset_level;
+
+  always @(rst_n_change)
+    rst_n = rst_n_level;
+
+  always @(ring_rst_n_change)
+    ring_rst_n = ring_rst_n_level;
+
+  always @(test_mode_change)
+    test_mode = test_mode_level;
 
   // SAMPLE BUS DRIVERS
   // Each bus is driven at the falling edge for the next rising edge. Outputs of the design are registered, so the
@@ -670,6 +686,21 @@ module groundsel_tsp_tb;
       -> bunch_reset_change;
     endfunction
 
+    function void drive_rst_n(logic value);
+      rst_n_level = value;
+      -> rst_n_change;
+    endfunction
+
+    function void drive_ring_rst_n(logic value);
+      ring_rst_n_level = value;
+      -> ring_rst_n_change;
+    endfunction
+
+    function void drive_test_mode(logic value);
+      test_mode_level = value;
+      -> test_mode_change;
+    endfunction
+
     function int epoch_now();
       return epoch_edge.size() - 1;
     endfunction
@@ -688,7 +719,7 @@ module groundsel_tsp_tb;
     task assert_core_reset();
       @(posedge clk);
       #2;
-      rst_n = 1'b0;
+      drive_rst_n(1'b0);
       core_reset_edges.push_back(cycle + 1);
       close_delay = 16;
       pileup_tot = 16;
@@ -697,7 +728,7 @@ module groundsel_tsp_tb;
     task release_core_reset();
       @(posedge clk);
       #3;
-      rst_n = 1'b1;
+      drive_rst_n(1'b1);
       core_release_edge = cycle + 1;
       counters_cleared_edge = cycle;
     endtask
@@ -705,7 +736,7 @@ module groundsel_tsp_tb;
     task assert_ring_reset();
       @(posedge ring_clk);
       #7;
-      ring_rst_n = 1'b0;
+      drive_ring_rst_n(1'b0);
       ring_reset_cycle = ring_cycle;
       ring_cut_allowed_until = ring_cycle + 1000000;
     endtask
@@ -713,7 +744,7 @@ module groundsel_tsp_tb;
     task release_ring_reset();
       @(posedge ring_clk);
       #7;
-      ring_rst_n = 1'b1;
+      drive_ring_rst_n(1'b1);
       ring_release_cycle = ring_cycle + 1;
     endtask
 
@@ -838,11 +869,11 @@ module groundsel_tsp_tb;
     endtask
 
     task start_bench();
-      rst_n = 1'b1;
-      ring_rst_n = 1'b1;
+      drive_rst_n(1'b1);
+      drive_ring_rst_n(1'b1);
       #1;
-      rst_n = 1'b0;
-      ring_rst_n = 1'b0;
+      drive_rst_n(1'b0);
+      drive_ring_rst_n(1'b0);
       core_reset_edges.push_back(1);
       wait_cycles(6);
       release_ring_reset();

@@ -472,9 +472,9 @@
     task short_ring_reset();
       @(posedge ring_clk);
       #20;
-      ring_rst_n = 1'b0;
+      drive_ring_rst_n(1'b0);
       #20;
-      ring_rst_n = 1'b1;
+      drive_ring_rst_n(1'b1);
       ring_reset_cycle = ring_cycle;
       ring_release_cycle = ring_cycle + 1;
     endtask
@@ -624,7 +624,7 @@
       // first bit meets the third ring edge after such a reset, which a synchronized node would lose, is taken.
       ring_write(1, QUAD_PEDESTAL + 10'd1, 16'h0055);
       @(negedge ring_clk);
-      test_mode = 1'b1;
+      drive_test_mode(1'b1);
       wait_ring_cycles(4);
       base = ring_returned.size();
       short_ring_reset();
@@ -651,7 +651,7 @@
       end
       expect_register(1, QUAD_PEDESTAL + 10'd1, {8'h00, pedestal[0][1]});
       @(negedge ring_clk);
-      test_mode = 1'b0;
+      drive_test_mode(1'b0);
 
       traffic_running = 1'b0;
       wait_cycles(80);
