@@ -16,19 +16,16 @@ interface*, and the floorplan, clocking, budgets and power plan are derived in
 *Groundsel-TSP plan*, sections "Floorplan", "Clocking" and "Power". These
 notes give what the chip team needs to place, feed, time and test the block.
 
-The release candidate is not signed off. The partition's sign-off run ends
-in SIGNOFF OPEN: 27 checks pass and ``gatesim`` is open on one row of the
-pending list, a fault of the sign-off simulator. The top's run also ends in
-SIGNOFF OPEN: 29 checks pass and ``levels`` is open, only because the
-partition's run is open. The project's checks all pass, the top's clock tree
-at ss included. The open row is described under `Open items`_. The hand-off
-views are those of this build.
+The release candidate is signed off at both levels. The partition's
+sign-off run ends in SIGNOFF PASS with 28 checks, and the top's in SIGNOFF
+PASS with 30, ``levels`` among them. The project's checks all pass. The
+hand-off views are those of this build.
 
 Sources
 -------
 
 Every figure in these notes comes from the release candidate, commit
-79bc5e1, built from a clean clone by ``make -j4 signoff RECORD=1``:
+b467761, built from a clean clone by ``make -j4 signoff RECORD=1``:
 
 * the whole sign-off run of each level (``signoff run``), named below as
   sign-off and its check, for example sign-off ``ir``
@@ -40,9 +37,9 @@ Every figure in these notes comes from the release candidate, commit
 
 The project's checks ran within that command after both sign-off runs, on
 the same build. The
-``MANIFEST`` names the commit as ``release-1.0-17-g79bc5e1-dirty``, because
-the recording run had already rewritten ``runs/signoff.csv`` when the views
-were listed. No other file of the clone differs from the commit.
+``MANIFEST`` names the commit as ``release-1.1-3-gb467761``. The recording
+run left ``runs/signoff.csv`` as committed, so the clone did not differ from
+the commit.
 
 Slack is in ns, setup at ss (1.60 V, 100 C) and hold at ss and ff (1.95 V,
 -40 C), with 5% OCV and parasitics extracted from the routed layout.
@@ -843,23 +840,12 @@ estimates until that view is replaced:
 Open items
 ----------
 
-================================== ===========================================================
-item                               figure and cause
-================================== ===========================================================
-``tsp_quadrant:gatesim``,          sign-off's gate-level run of ``ring_reset`` fails on the
-``ring_reset`` (pending list)      synthesized and routed partition netlists from every seed
-                                   (3,358 errors, ``sample_ready`` falls at cycle 59,982). Its
-                                   simulator computes the partition's test-mode reset
-                                   multiplexer only at time zero, so raising ``test_mode``
-                                   holds every partition in reset. The same netlists pass with
-                                   that optimization off. Tried again in this build, with
-                                   sign-off 1.6d, the run fails the same way. The project's
-                                   gate-level check (``make gate-ring-reset``) runs
-                                   ``ring_reset`` on both netlists in the four-state simulator
-                                   and stands in for it. It passes on both netlists of this
-                                   build.
-``groundsel_tsp:levels``           open, because the partition's run is open on the first row
-================================== ===========================================================
+Nothing is open in sign-off. The partition's gate-level run of
+``ring_reset``, open in earlier candidates, passes since the testbench
+drives ``test_mode``, the resets and ``bunch_reset`` from module processes.
+The project's gate-level check (``make gate-ring-reset``) also runs that
+test on both partition netlists in the four-state simulator, and passes on
+this build.
 
 Not checked
 ~~~~~~~~~~~

@@ -31,6 +31,8 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 12  79bc5e1 groundsel_tsp final        +0.608    0.000     +0.099  0         0         366891  27362  `clock slew`_
 12  79bc5e1 tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `clock slew`_
 12  79bc5e1 groundsel_tsp sign-off     +0.780    0.000     +0.098  0         0         307439  27362  `clock slew`_
+13  b467761 tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `bench inputs`_
+13  b467761 groundsel_tsp sign-off     +0.780    0.000     +0.098  0         0         307439  27362  `bench inputs`_
 === ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== ==================
 
 .. _first placement: 01_first_placement.rst
@@ -41,3 +43,4 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 .. _power grid: 06_power_grid.rst
 .. _closure sign-off: 07_closure_signoff.rst
 .. _clock slew: 08_clock_slew.rst
+.. _bench inputs: 09_bench_inputs.rst

@@ -337,8 +337,8 @@ check-views-faults: $(HANDOFF)/MANIFEST scripts/check_views.tcl scripts/handoff_
 
 # GATE-LEVEL RING RESET
 # The top's testbench runs its ring reset test with the partition's synthesized or routed netlist in place of
-# the partition's RTL in all four instances. It stands in for sign-off's gate-level run of this test, which its
-# simulator miscompiles. A run passes only on the bench's own BENCH PASS line, with no BENCH ERROR before it.
+# the partition's RTL in all four instances, in the four-state simulator, beside sign-off's two-state run of the
+# same test. A run passes only on the bench's own BENCH PASS line, with no BENCH ERROR before it.
 GATE_DIR := $(CHECKS_DIR)/gate
 GATE_LOGS := $(CHECKS_DIR)/logs/gate
 GATE_BENCH_PACKAGES := views/link_serializer_pkg.sv tb/models/sram_model_pkg.sv tb/tsp_bench_pkg.sv
