@@ -9,17 +9,18 @@ FAULTS_DIR := $(CHECKS_DIR)/faults
 export CHECK_SRAM_VIEWS := $(or $(BUILD),build)/views
 
 .PHONY: checks project-checks checks-faults equivalence equivalence-tsp_quadrant equivalence-groundsel_tsp flat-timing \
-	keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views gate-ring-reset
+	keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views gate-ring-reset power-groups
 .PHONY: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
-	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults
+	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults \
+	power-groups-faults
 
 checks: equivalence flat-timing keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views \
-	gate-ring-reset
+	gate-ring-reset power-groups
 
 project-checks: checks
 
 checks-faults: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
-	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults
+	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults power-groups-faults
 
 include tools/checks.mk
 
@@ -379,3 +380,28 @@ gate-ring-reset-faults: $(BUILD)/tsp_quadrant/synth/tsp_quadrant.v $(GATE_BENCH_
 	python3 scripts/plant_netlist_fault.py $< $(FAULTS_DIR)/gate/tsp_quadrant.v --swap-mux-inputs test_mode 'u_core_reset.stages[1]'
 	@printf '%s\n' 'sample ready rose before the reset synchronizer released it' 'BENCH FAIL' > $(FAULTS_DIR)/gate/ring_reset.expected
 	$(call expect_failure,$(call gate_ring_reset,$(FAULTS_DIR)/gate/run,$(FAULTS_DIR)/gate/tsp_quadrant.v),$(FAULTS_DIR)/gate/ring_reset.log,gate-level ring reset,$(FAULTS_DIR)/gate/ring_reset.expected)
+
+# WORKLOAD POWER BY GROUP
+# Both levels' sign-off power tables are summed into the top's clock tree, registers and other cells, each
+# SRAM and the four partitions. The serializer's power is the link team's and is left out of the total.
+POWER_LIMIT_MW := 65
+power_groups = python3 scripts/power_groups.py --top $(1) --top-netlist $(BUILD)/groundsel_tsp/final.v \
+	--partition $(2) --partition-netlist $(BUILD)/tsp_quadrant/final.v \
+	$(foreach sram,$(SRAMS),--sram $(sram)) --ignore link_serializer --clock clk --clock ring_clk --srams 6 \
+	--limit $(POWER_LIMIT_MW)
+
+power-groups: $(LOGS_AT)/power_groups.log
+
+$(LOGS_AT)/power_groups.log: $(WORKLOAD_POWER_tsp_quadrant) $(WORKLOAD_POWER_groundsel_tsp) scripts/power_groups.py \
+		$(BUILD)/tsp_quadrant/final.v $(BUILD)/groundsel_tsp/final.v
+	$(call check_run,$(call power_groups,$(WORKLOAD_POWER_groundsel_tsp),$(WORKLOAD_POWER_tsp_quadrant)),$@,workload power)
+
+# A top table cut short in its last line, and a partition table that is missing, must each stop the sum.
+power-groups-faults: $(WORKLOAD_POWER_tsp_quadrant) $(WORKLOAD_POWER_groundsel_tsp) scripts/power_groups.py \
+		$(BUILD)/tsp_quadrant/final.v $(BUILD)/groundsel_tsp/final.v
+	@mkdir -p $(FAULTS_DIR)/power
+	head -c -20 $(WORKLOAD_POWER_groundsel_tsp) > $(FAULTS_DIR)/power/cut.tsv
+	@printf '%s\n' 'cut short' > $(FAULTS_DIR)/power/cut.expected
+	$(call expect_failure,$(call power_groups,$(FAULTS_DIR)/power/cut.tsv,$(WORKLOAD_POWER_tsp_quadrant)),$(FAULTS_DIR)/power/cut.log,workload power,$(FAULTS_DIR)/power/cut.expected)
+	@printf '%s\n' 'cannot read the power table' > $(FAULTS_DIR)/power/missing.expected
+	$(call expect_failure,$(call power_groups,$(WORKLOAD_POWER_groundsel_tsp),$(FAULTS_DIR)/power/missing.tsv),$(FAULTS_DIR)/power/missing.log,workload power,$(FAULTS_DIR)/power/missing.expected)
