@@ -251,6 +251,29 @@ Clocking
 There are two clocks and no divided or generated clock. The bunch rate is an
 enable on the core clock.
 
+Registers that load rarely (pedestals, taps, thresholds, the active tap set,
+the slot tags and the hit's tap set) sit behind integrated clock gates
+(``sdlclkp``) whose test enable is ``scan_en``. Each SRAM port has a gate of
+its own inside its wrapper, enabled by the port's chip select, because the
+SRAM's Liberty charges the same internal power at every clock edge whether
+the port is selected or not.
+
+============== ======== ================================ ====================
+wrapper        port     enable                           accessed
+============== ======== ================================ ====================
+``event_sram`` 0, write ``write_select`` (registered)    once per record
+``event_sram`` 1, read  ``read_select`` (frame builder)  once per record sent
+``coef_sram``  0        ``port0_select`` (ring access)   ring reads and writes
+``coef_sram``  1        ``port1_select`` (merged hit)    once per hit
+============== ======== ================================ ====================
+
+The enable is the same signal that drives the port's chip select, so the
+gate's clock edge is exactly the edge at which the port is selected. Between
+accesses the port sees no edge and its read data stays as it was, which the
+wrapper never reads, because its read register loads only in the cycle after
+a read. In ``shift`` the test enable runs every port clock, as before the
+gates, with the chip selects taken from scan data.
+
 ============ ============ ========== ========== ====================
 clock        port         func       shift      tree
 ============ ============ ========== ========== ====================
@@ -269,12 +292,14 @@ The top's tree is built as follows.
 * It starts at the west pin and uses ``clkbuf_8`` and ``clkbuf_16`` only, on
   met4 and met5. Its long horizontal runs then go on met5, whose resistance
   per micron at its least width is about a ninth of met3's.
-* The SRAMs and the serializer are kept off the tree while it is built and
-  then join the register leaf nearest to them. A pin far from its leaf gets
-  a ``clkbuf_16`` of its own beside the leaf's parent buffer, fed from the
-  leaf buffer's input, so it is clocked at the leaf level and drives the
-  long wire itself. As sinks at both ends of the die they would spread the
-  tree over its whole width.
+* The serializer's clock pin and the clock inputs of the SRAM port gates
+  are kept off the tree while it is built and then join the register leaf
+  nearest to them. As sinks at both ends of the die they would spread the
+  tree over its whole width. Each SRAM port gate stands beside its SRAM's
+  clock pin, so the gate drives only a short wire, and the long wire is on
+  its input. A sink far from its leaf gets a ``clkbuf_16`` of its own beside
+  the leaf's parent buffer, fed from the leaf buffer's input, so it is
+  clocked at the leaf level and drives the long wire itself.
 * On the global routes, clock buffers with an edge slower than 0.25 ns at ss
   are upsized, a ``clkbuf_16`` slower than 0.40 ns gets a twin that takes
   half its loads, the tree is evened out, and a partition clock pin that

@@ -2,6 +2,7 @@
 module coef_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        port0_select,
   input  logic        port0_write,
   input  logic [7:0]  port0_address,
@@ -16,17 +17,36 @@ module coef_sram (
   logic [31:0] port1_dout;
   logic        port0_reading;
   logic        port1_reading;
+  logic        port0_clk;
+  logic        port1_clk;
+
+  // PORT CLOCKS
+  // Each port is clocked only in the cycles that access it, because the macro draws the same internal power
+  // at every clock edge whether it is selected or not.
+  clock_gate u_port0_gate (
+    .clk       (clk),
+    .enable    (port0_select),
+    .scan_en   (scan_en),
+    .gated_clk (port0_clk)
+  );
+
+  clock_gate u_port1_gate (
+    .clk       (clk),
+    .enable    (port1_select),
+    .scan_en   (scan_en),
+    .gated_clk (port1_clk)
+  );
 
   // MACRO
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
-    .clk0   (clk),
+    .clk0   (port0_clk),
     .csb0   (!port0_select),
     .web0   (!port0_write),
     .wmask0 (4'hF),
     .addr0  (port0_address),
     .din0   (port0_wdata),
     .dout0  (port0_dout),
-    .clk1   (clk),
+    .clk1   (port1_clk),
     .csb1   (!port1_select),
     .addr1  (port1_address),
     .dout1  (port1_dout)

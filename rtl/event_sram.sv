@@ -2,6 +2,7 @@
 module event_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_valid,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -16,6 +17,8 @@ module event_sram (
   logic [31:0] port1_dout;
   logic [31:0] unused_port0_dout;
   logic        reading;
+  logic        write_clk;
+  logic        read_clk;
 
   // WRITE REGISTER
   // This register is placed beside the macro, so the record has a whole
@@ -35,16 +38,33 @@ module event_sram (
     end
   end
 
+  // PORT CLOCKS
+  // Each port is clocked only in the cycles that access it, because the macro draws the same internal power
+  // at every clock edge whether it is selected or not.
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_select),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_select),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   // MACRO
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
-    .clk0   (clk),
+    .clk0   (write_clk),
     .csb0   (!write_select),
     .web0   (1'b0),
     .wmask0 (4'hF),
     .addr0  (address_q),
     .din0   (data_q),
     .dout0  (unused_port0_dout),
-    .clk1   (clk),
+    .clk1   (read_clk),
     .csb1   (!read_select),
     .addr1  (read_address),
     .dout1  (port1_dout)

@@ -250,6 +250,7 @@ module groundsel_tsp (
   coef_sram u_coef_lo (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .port0_select  (port0_select),
     .port0_write   (port0_write),
     .port0_address (port0_address),
@@ -263,6 +264,7 @@ module groundsel_tsp (
   coef_sram u_coef_hi (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .port0_select  (port0_select),
     .port0_write   (port0_write),
     .port0_address (port0_address),
@@ -431,6 +433,7 @@ module groundsel_tsp (
     event_sram u_wrapper (
       .clk           (clk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .write_valid   (record_valid && record_slot[1:0] == 2'(bank)),
       .write_address ({record_slot[5:2], record_index}),
       .write_data    (record_data),
