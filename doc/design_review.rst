@@ -7,7 +7,9 @@ through it and reported only faults that they could show with a failing case.
 Findings R1 to R17 come from that review, and the plan was fixed for each.
 A second review of the revised plan found S1 to S4, which *Groundsel-TSP
 interface* settles. The clocking and power sections were changed during
-closure and reviewed again in the same way, which found T1 to T8.
+closure and reviewed again in the same way, which found T1 to T8. The gating
+of the SRAM port clocks for power was reviewed in the same way before its
+layout work, which found U1 to U4.
 
 Bench runs are given by their ``+test=`` argument. The Murphi models
 ``slots`` and ``cluster_table`` run with ``make model``. Sign-off checks are
@@ -262,3 +264,42 @@ named as the sign-off command reports them.
      - low
      - The reason is now that the long horizontal runs go on met5.
      - ``runs/05_clock_tree.rst``
+   * - U1
+     - The macro registers its chip select at the rising edge and holds the
+       word line open while the clock is low. A gate enabled by the select
+       alone parks the clock low after an access, so the row stays open and
+       its bit lines are not precharged. A read of event record 0 followed by
+       128 idle cycles leaves its row open on port 1 when port 0 next writes
+       that record, and a coefficient reload with no hits writes into the
+       row that port 1 last read.
+     - high
+     - Each gate is also enabled in the cycle after an access and during the
+       core reset, so an edge with the port deselected closes the row. The
+       plan states the rule.
+     - wrapper gate check (``make sram-gates``)
+   * - U2
+     - With the gate's clock input on a register leaf, the SRAM pin is a full
+       gate delay (0.33 to 0.40 ns at ss) behind its leaf and can miss the
+       0.50 ns window for SRAM clock pins.
+     - medium
+     - The gate takes the place of a leaf buffer on that leaf's input, with a
+       ``clkbuf_16`` of its own one level up where it stands far off. At the
+       tree stage the SRAM pins came within 0.15 ns before and 0.22 ns after
+       the registers' mean at ss.
+     - clock-tree check, ``runs/10_power_area.rst``
+   * - U3
+     - An enable stuck at 1 only costs power. No bench run sees it, so such a
+       mutant survives.
+     - medium
+     - None in the design. The wrapper gate check fails on an enable that is
+       set without a select, the previous select or reset. The bench counts
+       no macro clock edges, so sign-off's mutants may list such survivors.
+     - wrapper gate check, sign-off ``mutants``
+   * - U4
+     - Port 0 of an event SRAM is written once per accepted hit, since each
+       hit rewrites its cluster's record, not once per record. Port 1 of a
+       coefficient SRAM is read on every hit and saves nothing at full rate.
+     - low
+     - The plan's table is corrected. The saving is the one measured on the
+       workload, as an estimate on the SRAMs' typical views.
+     - ``make power-groups``, ``runs/10_power_area.rst``

@@ -258,21 +258,26 @@ its own inside its wrapper, enabled by the port's chip select, because the
 SRAM's Liberty charges the same internal power at every clock edge whether
 the port is selected or not.
 
-============== ======== ================================ ====================
-wrapper        port     enable                           accessed
-============== ======== ================================ ====================
-``event_sram`` 0, write ``write_select`` (registered)    once per record
+============== ======== ================================ ======================
+wrapper        port     select                           accessed
+============== ======== ================================ ======================
+``event_sram`` 0, write ``write_select`` (registered)    once per accepted hit
 ``event_sram`` 1, read  ``read_select`` (frame builder)  once per record sent
 ``coef_sram``  0        ``port0_select`` (ring access)   ring reads and writes
 ``coef_sram``  1        ``port1_select`` (merged hit)    once per hit
-============== ======== ================================ ====================
+============== ======== ================================ ======================
 
-The enable is the same signal that drives the port's chip select, so the
-gate's clock edge is exactly the edge at which the port is selected. Between
-accesses the port sees no edge and its read data stays as it was, which the
-wrapper never reads, because its read register loads only in the cycle after
-a read. In ``shift`` the test enable runs every port clock, as before the
-gates, with the chip selects taken from scan data.
+The gate's enable is the port's select, or the select of the cycle before,
+or the core reset. The select drives the port's chip select, so the port is
+clocked at every edge that accesses it. The macro registers its chip select
+at the rising edge and keeps the word line of its last access open while the
+clock is low, until an edge finds the port deselected. The edge after each
+access, and every edge during reset, therefore closes the row. A row left
+open would hold the port's bit lines on the old data, and a write on the
+other port into that row would not be reliable. Between these edges the port
+sees no edge, and the wrapper never reads it, because its read register
+loads only in the cycle after a read. In ``shift`` the test enable runs every
+port clock, as before the gates, with the chip selects taken from scan data.
 
 ============ ============ ========== ========== ====================
 clock        port         func       shift      tree

@@ -19,20 +19,34 @@ module coef_sram (
   logic        port1_reading;
   logic        port0_clk;
   logic        port1_clk;
+  logic        port0_closing;
+  logic        port1_closing;
 
   // PORT CLOCKS
   // Each port is clocked only in the cycles that access it, because the macro draws the same internal power
-  // at every clock edge whether it is selected or not.
+  // at every clock edge whether it is selected or not. The macro keeps the row of its last access open until
+  // an edge finds the port deselected, so each port also gets the edge after its last access, and every edge
+  // while the core is in reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port0_closing <= 1'b1;
+      port1_closing <= 1'b1;
+    end else begin
+      port0_closing <= port0_select;
+      port1_closing <= port1_select;
+    end
+  end
+
   clock_gate u_port0_gate (
     .clk       (clk),
-    .enable    (port0_select),
+    .enable    (port0_select || port0_closing),
     .scan_en   (scan_en),
     .gated_clk (port0_clk)
   );
 
   clock_gate u_port1_gate (
     .clk       (clk),
-    .enable    (port1_select),
+    .enable    (port1_select || port1_closing),
     .scan_en   (scan_en),
     .gated_clk (port1_clk)
   );

@@ -19,6 +19,8 @@ module event_sram (
   logic        reading;
   logic        write_clk;
   logic        read_clk;
+  logic        write_closing;
+  logic        read_closing;
 
   // WRITE REGISTER
   // This register is placed beside the macro, so the record has a whole
@@ -40,17 +42,29 @@ module event_sram (
 
   // PORT CLOCKS
   // Each port is clocked only in the cycles that access it, because the macro draws the same internal power
-  // at every clock edge whether it is selected or not.
+  // at every clock edge whether it is selected or not. The macro keeps the row of its last access open until
+  // an edge finds the port deselected, so each port also gets the edge after its last access, and every edge
+  // while the core is in reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_closing <= 1'b1;
+      read_closing <= 1'b1;
+    end else begin
+      write_closing <= write_select;
+      read_closing <= read_select;
+    end
+  end
+
   clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (write_select),
+    .enable    (write_select || write_closing),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
 
   clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (read_select),
+    .enable    (read_select || read_closing),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
