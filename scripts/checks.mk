@@ -9,18 +9,20 @@ FAULTS_DIR := $(CHECKS_DIR)/faults
 export CHECK_SRAM_VIEWS := $(or $(BUILD),build)/views
 
 .PHONY: checks project-checks checks-faults equivalence equivalence-tsp_quadrant equivalence-groundsel_tsp flat-timing \
-	keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views gate-ring-reset power-groups
+	keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views gate-ring-reset power-groups \
+	sram-gates
 .PHONY: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
 	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults \
-	power-groups-faults
+	power-groups-faults sram-gates-faults
 
 checks: equivalence flat-timing keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views \
-	gate-ring-reset power-groups
+	gate-ring-reset power-groups sram-gates
 
 project-checks: checks
 
 checks-faults: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
-	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults power-groups-faults
+	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults power-groups-faults \
+	sram-gates-faults
 
 include tools/checks.mk
 
@@ -405,3 +407,34 @@ power-groups-faults: $(WORKLOAD_POWER_tsp_quadrant) $(WORKLOAD_POWER_groundsel_t
 	$(call expect_failure,$(call power_groups,$(FAULTS_DIR)/power/cut.tsv,$(WORKLOAD_POWER_tsp_quadrant)),$(FAULTS_DIR)/power/cut.log,workload power,$(FAULTS_DIR)/power/cut.expected)
 	@printf '%s\n' 'cannot read the power table' > $(FAULTS_DIR)/power/missing.expected
 	$(call expect_failure,$(call power_groups,$(WORKLOAD_POWER_groundsel_tsp),$(FAULTS_DIR)/power/missing.tsv),$(FAULTS_DIR)/power/missing.log,workload power,$(FAULTS_DIR)/power/missing.expected)
+
+# SRAM CLOCK GATES
+# The proof reads the wrappers' RTL with the SRAM macros and the gate cell as black boxes, and observes each
+# port's enable at its clock_gate instance.
+SRAM_GATES_RTL := rtl/clock_gate.sv rtl/event_sram.sv rtl/coef_sram.sv
+SRAM_GATES_FAULTS := $(FAULTS_DIR)/sram_gates
+sram_gates = python3 scripts/sram_gates.py --work $(1) $(2) scripts/sram_gates.sv
+
+sram-gates: $(CHECKS_DIR)/logs/sram_gates.log
+
+$(CHECKS_DIR)/logs/sram_gates.log: $(SRAM_GATES_RTL) scripts/sram_gates.sv scripts/sram_gates.py
+	$(call check_run,$(call sram_gates,$(CHECKS_DIR)/sram_gates,$(SRAM_GATES_RTL)),$@,SRAM clock gate proof)
+
+# The copies have the event write port's enable cut to its select, coef port 1 without its reset term, and
+# coef port 0 enabled in every cycle.
+sram-gates-faults: $(SRAM_GATES_RTL) scripts/sram_gates.sv scripts/sram_gates.py
+	rm -rf $(SRAM_GATES_FAULTS)
+	mkdir -p $(SRAM_GATES_FAULTS)/closing $(SRAM_GATES_FAULTS)/reset $(SRAM_GATES_FAULTS)/power
+	sed 's/(write_select || write_closing)/(write_select)/' rtl/event_sram.sv > $(SRAM_GATES_FAULTS)/closing/event_sram.sv
+	@printf '%s\n' 'FAIL: event_sram port 0 (write_select) closing_cycle' \
+		'FAIL: event_sram port 0 (write_select) reset_cycle' > $(SRAM_GATES_FAULTS)/closing.expected
+	$(call expect_failure,$(call sram_gates,$(SRAM_GATES_FAULTS)/closing,rtl/clock_gate.sv \
+		$(SRAM_GATES_FAULTS)/closing/event_sram.sv rtl/coef_sram.sv),$(SRAM_GATES_FAULTS)/closing.log,SRAM clock gate proof,$(SRAM_GATES_FAULTS)/closing.expected)
+	sed "s/port1_closing <= 1'b1;/port1_closing <= 1'b0;/" rtl/coef_sram.sv > $(SRAM_GATES_FAULTS)/reset/coef_sram.sv
+	@printf '%s\n' 'FAIL: coef_sram port 1 (port1_select) reset_cycle' > $(SRAM_GATES_FAULTS)/reset.expected
+	$(call expect_failure,$(call sram_gates,$(SRAM_GATES_FAULTS)/reset,rtl/clock_gate.sv rtl/event_sram.sv \
+		$(SRAM_GATES_FAULTS)/reset/coef_sram.sv),$(SRAM_GATES_FAULTS)/reset.log,SRAM clock gate proof,$(SRAM_GATES_FAULTS)/reset.expected)
+	sed "s/(port0_select || port0_closing)/(1'b1)/" rtl/coef_sram.sv > $(SRAM_GATES_FAULTS)/power/coef_sram.sv
+	@printf '%s\n' 'FAIL: coef_sram port 0 (port0_select) idle_cycle' > $(SRAM_GATES_FAULTS)/power.expected
+	$(call expect_failure,$(call sram_gates,$(SRAM_GATES_FAULTS)/power,rtl/clock_gate.sv rtl/event_sram.sv \
+		$(SRAM_GATES_FAULTS)/power/coef_sram.sv),$(SRAM_GATES_FAULTS)/power.log,SRAM clock gate proof,$(SRAM_GATES_FAULTS)/power.expected)
