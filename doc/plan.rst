@@ -268,7 +268,8 @@ wrapper        port     select                           accessed
 ============== ======== ================================ ======================
 
 The gate's enable is the port's select, or the select of the cycle before,
-or the core reset. The select drives the port's chip select, so the port is
+or the core reset. The register that holds the select of the cycle before
+leaves reset set, so the first cycle after reset also has a deselected edge. The select drives the port's chip select, so the port is
 clocked at every edge that accesses it. The macro registers its chip select
 at the rising edge and keeps the word line of its last access open while the
 clock is low, until an edge finds the port deselected. The edge after each

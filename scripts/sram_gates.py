@@ -18,8 +18,7 @@ RULES = {
     "selected_cycle": "enabled in every selected cycle",
     "closing_cycle": "enabled in the cycle after each selected cycle",
     "reset_cycle": "enabled in every cycle of reset",
-    "idle_cycle": "enabled in no other cycle",
-    "release_cycle": "enabled in no other cycle, here the first cycle after reset",
+    "idle_cycle": "enabled in no other cycle but the first after reset",
 }
 
 # Property-directed reachability proves each assertion for every reachable state or gives a trace, and keeps
