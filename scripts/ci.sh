@@ -7,7 +7,7 @@ mkdir -p build/ci
 rm -f build/ci/*.result
 began=$SECONDS
 
-STEPS="model cases function-tsp_quadrant function-groundsel_tsp place-tsp_quadrant place-groundsel_tsp
+STEPS="model cases sram-gates function-tsp_quadrant function-groundsel_tsp place-tsp_quadrant place-groundsel_tsp
     equivalence-tsp_quadrant floorplan-tsp_quadrant floorplan-groundsel_tsp early-tsp_quadrant early-groundsel_tsp"
 
 # Steps run side by side, so each one prints its lines in one piece under a lock, and leaves its verdict in a
@@ -62,6 +62,7 @@ step function-tsp_quadrant signoff_run 5 signoff/tsp_quadrant.toml --only lock,d
 layout_lane() {
     step model python3 model/test_model.py
     step cases python3 model/make_cases.py --check
+    step sram-gates make_run 1 sram-gates sram-gates-faults
 
     step place-tsp_quadrant make_run 4 place-tsp_quadrant
     step place-groundsel_tsp make_run 4 place-groundsel_tsp
