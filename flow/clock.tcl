@@ -2,6 +2,10 @@ proc is_clock_buffer {inst} {
     return [regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]]
 }
 
+proc is_clock_gate {inst} {
+    return [regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]]
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -143,4 +147,38 @@ proc worst_clock_slew {scene} {
         }
     }
     return $worst
+}
+
+# Clock pins of the macros that match the patterns, each replaced by the clock input of the gate that drives
+# it where one does, since that input is the macro's sink on the tree.
+proc macro_clock_sinks {patterns} {
+    set sinks {}
+    foreach pattern $patterns {
+        foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ $pattern"] -filter is_clock] {
+            set iterm [sta::sta_to_db_pin $pin]
+            set driver [net_driver [$iterm getNet]]
+            if {$driver ne "NULL" && [is_clock_gate $driver]} {
+                set iterm [$driver findITerm CLK]
+            }
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Place just outside a macro's halo, opposite the macro pin on the nearest edge of the macro.
+proc beside_macro_pin {iterm clearance} {
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    set side [lindex [lsort -integer -index 0 -stride 2 $gaps] 1]
+    set step [dbu $clearance]
+    switch $side {
+        west { set x [expr {[$box xMin] - $step}] }
+        east { set x [expr {[$box xMax] + $step}] }
+        south { set y [expr {[$box yMin] - $step}] }
+        north { set y [expr {[$box yMax] + $step}] }
+    }
+    return [list $x $y]
 }

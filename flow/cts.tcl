@@ -6,21 +6,41 @@ set started [clock milliseconds]
 open_layout $level_dir/2_place.odb 0
 set block [ord::get_db_block]
 
+# SRAM PORT CLOCK GATES
+# Each SRAM port's clock gate is moved beside the SRAM's clock pin, so that it drives a short wire to the
+# pin, and takes the strongest gate of the library. The long wire is then on the gate's input, where the
+# tree's own buffers drive it.
+set moved 0
+foreach pattern $gated_clock_macros {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ $pattern"] -filter is_clock] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set gate [net_driver [$iterm getNet]]
+        if {$gate eq "NULL" || ![is_clock_gate $gate]} {
+            fail "[get_full_name $pin] is not driven by a clock gate"
+        }
+        $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+        $gate setLocation {*}[beside_macro_pin $iterm [expr {$macro_halo + 2.0}]]
+        $gate setPlacementStatus PLACED
+        incr moved
+    }
+}
+if {$moved} {
+    detailed_placement
+    puts "clock tree: $moved SRAM port clock gates stand beside their pins"
+}
+
 # MACRO CLOCK PINS
 # The tree builder clocks a macro early by the insertion that its view states. The serializer's hold must not
 # rest on such an advance, so its clock pin leaves the net while the tree is built and joins the register
-# leaf nearest to it afterwards. The SRAMs do the same at the top, because as sinks at both ends of the die
-# they spread the tree over its whole width and came out up to 0.5 ns after the registers. The partitions
-# stay in the tree, early by their own insertion.
+# leaf nearest to it afterwards. The SRAM port clock gates do the same at the top, because as sinks at both
+# ends of the die they spread the tree over its whole width and came out up to 0.5 ns after the registers.
+# The partitions stay in the tree, early by their own insertion.
 set detached {}
-foreach pattern $leaf_clocked_macros {
-    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ $pattern"] -filter is_clock] {
-        set iterm [sta::sta_to_db_pin $pin]
-        lappend detached $iterm [$iterm getNet]
-        $iterm disconnect
-    }
+foreach iterm [macro_clock_sinks $leaf_clocked_macros] {
+    lappend detached $iterm [$iterm getNet]
+    $iterm disconnect
 }
-puts "clock tree: [expr {[llength $detached] / 2}] macro clock pins kept off the tree"
+puts "clock tree: [expr {[llength $detached] / 2}] macro clock sinks kept off the tree"
 
 # CLOCK TREES
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -36,29 +56,36 @@ foreach {iterm net} $detached {
     puts "clock tree: $pin_name joins [$leaf getName]"
 }
 
-# A leaf buffer that had to stand far from a macro clock pin gives it a slow edge, so such a pin gets a buffer
-# of its own. That buffer is fed from the leaf buffer's own input, so the pin is clocked at the leaf level
-# rather than a stage later, and stands beside that input's driver, so the long wire is its own and not a
-# load on the tree.
-foreach pattern $buffered_clock_macros {
-    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ $pattern"] -filter is_clock] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set driver [net_driver [$iterm getNet]]
-        if {$driver eq "NULL" || [microns [distance $iterm $driver]] <= $macro_clock_reach} continue
-        set feed [[$driver findITerm A] getNet]
-        set feeder [net_driver $feed]
-        if {$feeder eq "NULL"} {
-            fail "no driver on [$feed getName], the input of [$driver getName]"
-        }
-        set box [$feeder getBBox]
-        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
-            -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
-            -buffer_name clkbuf_macro -net_name clknet_macro]]
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect $feed
-        puts "clock tree: [get_full_name $pin] gets a buffer of its own"
+# An SRAM port clock gate takes the place of a leaf buffer, so it is fed from the input of the leaf that it
+# joined. Its SRAM pin is then clocked at the level of the registers and not a stage later.
+foreach iterm [macro_clock_sinks $buffered_clock_macros] {
+    if {![is_clock_gate [$iterm getInst]]} continue
+    set feed [[[net_driver [$iterm getNet]] findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $feed
+}
+
+# A clock buffer that had to stand far from a macro clock sink gives it a slow edge, so such a sink gets a
+# buffer of its own. That buffer is fed from the input of the sink's driver, so the sink is clocked at the
+# same level rather than a stage later, and stands beside that input's driver, so the long wire is its own
+# and not a load on the tree.
+foreach iterm [macro_clock_sinks $buffered_clock_macros] {
+    set pin [sta::db_to_sta_pin $iterm]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || [microns [distance $iterm $driver]] <= $macro_clock_reach} continue
+    set feed [[$driver findITerm A] getNet]
+    set feeder [net_driver $feed]
+    if {$feeder eq "NULL"} {
+        fail "no driver on [$feed getName], the input of [$driver getName]"
     }
+    set box [$feeder getBBox]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
+        -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+        -buffer_name clkbuf_macro -net_name clknet_macro]]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $feed
+    puts "clock tree: [get_full_name $pin] gets a buffer of its own"
 }
 
 # The port budgets follow the tree from here on.

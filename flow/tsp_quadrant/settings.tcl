@@ -56,6 +56,7 @@ set clock_rule half
 set min_clock_layer met3
 set buffered_clock_macros {}
 set leaf_clocked_macros {}
+set gated_clock_macros {}
 
 # ROUTING
 set keepout_macros {}
