@@ -52,7 +52,7 @@ tools-defined:
 # RUN-TIME SRAM VIEWS
 # The kit's LEFs carry no antenna gate area, so nets into them can break the antenna rule unseen, and its
 # Liberty limits address and mask slew to 0.04 ns, which no cell meets. The copies give every input pin a
-# gate area and drop that limit.
+# gate area and raise that limit to 0.5 ns, the library's default for its other pins.
 views: $(SRAM_VIEWS)
 
 $(BUILD)/views/%.lef: $(SRAM_KIT)/lef/%.lef
@@ -61,7 +61,7 @@ $(BUILD)/views/%.lef: $(SRAM_KIT)/lef/%.lef
 
 $(BUILD)/views/%.lib: $(SRAM_KIT)/lib/%.lib
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $< > $@
 
 # PADDED MASTERS
 # The masters padded against npc.2 are found in the kit's cell layouts.

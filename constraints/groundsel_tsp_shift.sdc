@@ -21,9 +21,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # DESIGN RULES
-# The SRAMs' address and mask pins carry a 0.04 ns slew limit that no cell meets. They are held to this
-# design limit instead, which is their library's default.
-set_max_transition 0.5 [current_design]
+# The design limit is the cells' own 1.5 ns. The SRAMs' address and mask pins carry a 0.04 ns slew limit that
+# no cell meets, so sign-off holds them to this limit instead. The layout holds them to 0.5 ns, their
+# library's default, through its copy of their view.
+set_max_transition 1.5 [current_design]
 
 # PORT DRIVERS AND LOADS
 # The serializer lanes are analog and left unconstrained.

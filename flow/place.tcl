@@ -43,7 +43,7 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $routing_demand_target \
-    -density $place_density
+    -density $place_density -keep_resize_below_overflow $placement_repair_overflow
 estimate_parasitics -placement
 foreach port $analog_ports {
     set_dont_touch [get_nets -of_objects [get_ports $port]]

@@ -35,6 +35,9 @@ set supply_pin_length 10.0           ;# top supply pins at the met5 strap ends
 set min_routing_layer met1
 set max_routing_layer met5
 set place_density 0.55
+# Timing-driven placement keeps none of its own buffering. At the top it buffered for slew and timing at an
+# overflow of 0.35, before the cells had spread over the 4.4 mm die, and 9,600 buffers came from it.
+set placement_repair_overflow 0.0
 set routing_demand_target 0.9        ;# share of the global router's capacity that placement aims for
 # At 0.35 on met2 the channel between u_coef_lo and the serializer's keep-out, which carries the SRAM's
 # south-pin wires up to its read registers, came out a track over capacity on two gcell edges.

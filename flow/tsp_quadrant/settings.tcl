@@ -30,6 +30,8 @@ set strap_offset 20.24
 set min_routing_layer met1
 set max_routing_layer met4
 set place_density 0.53
+# Timing-driven placement keeps the buffering of its repair passes, the placer's default.
+set placement_repair_overflow 1.0
 set routing_demand_target 0.9        ;# share of the global router's capacity that placement aims for
 set layer_adjustments {met1 0.15 met2 0.3 met3 0.1 met4 0.1}
 set timing_corner ss_100C_1v60
