@@ -166,12 +166,18 @@ proc macro_clock_sinks {patterns} {
     return $sinks
 }
 
-# Place just outside a macro's halo, opposite the macro pin on the nearest edge of the macro.
-proc beside_macro_pin {iterm clearance} {
+# Place just outside a macro's halo, opposite the macro pin on the nearest edge of the macro that is not one of
+# the sides given.
+proc beside_macro_pin {iterm clearance avoided} {
     set box [[$iterm getInst] getBBox]
     lassign [$iterm getAvgXY] found x y
-    set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
-        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    set gaps {}
+    foreach {gap side} [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north] {
+        if {$side ni $avoided} {
+            lappend gaps $gap $side
+        }
+    }
     set side [lindex [lsort -integer -index 0 -stride 2 $gaps] 1]
     set step [dbu $clearance]
     switch $side {

@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 # SRAM PORT CLOCK GATES
 # Each SRAM port's clock gate is moved beside the SRAM's clock pin, so that it drives a short wire to the
 # pin, and takes the strongest gate of the library. The long wire is then on the gate's input, where the
-# tree's own buffers drive it.
+# tree's own buffers drive it. A gate of a pin on the SRAM row's south edge goes into the channel beside the
+# SRAM instead of under it, because the strip under the row is reached only through those channels.
 set moved 0
 foreach pattern $gated_clock_macros {
     foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ $pattern"] -filter is_clock] {
@@ -19,7 +20,7 @@ foreach pattern $gated_clock_macros {
             fail "[get_full_name $pin] is not driven by a clock gate"
         }
         $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
-        $gate setLocation {*}[beside_macro_pin $iterm [expr {$macro_halo + 2.0}]]
+        $gate setLocation {*}[beside_macro_pin $iterm [expr {$macro_halo + 2.0}] $clock_gate_avoided_sides]
         $gate setPlacementStatus PLACED
         incr moved
     }

@@ -75,6 +75,7 @@ set macro_clock_buffer sky130_fd_sc_hd__clkbuf_16  ;# drives the whole way to th
 set leaf_clocked_macros {link_serializer sky130_sram_*} ;# kept off the tree, hung on register leaves
 set gated_clock_macros {sky130_sram_*} ;# each clock pin behind a gate of its own
 set macro_clock_gate sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_avoided_sides {south} ;# the strip under the SRAM row
 set partition_clock_lead 0.10        ;# at ss, a clock buffer's delay is about twice this
 
 # ROUTING
