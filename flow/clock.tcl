@@ -1,5 +1,10 @@
+# Repair also uses clkbuf cells on data nets, so a clock buffer is one that drives a clock net.
 proc is_clock_buffer {inst} {
-    return [regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]]
+    if {![regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set output [$inst findITerm X]
+    return [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
 }
 
 proc is_clock_gate {inst} {

@@ -83,7 +83,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set slow {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {$master ni $clock_buffers || $master eq $strongest} continue
+        if {$master ni $clock_buffers || $master eq $strongest || ![is_clock_buffer $inst]} continue
         set cell [sta::db_inst_to_sta $inst]
         if {[get_property [get_pins -of_objects $cell -filter "direction == output"] slew_max] > $clock_max_slew} {
             lappend slow $cell
@@ -91,7 +91,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     set overloaded {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $strongest || [string match clkbuf_twin* [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne $strongest || [string match clkbuf_twin* [$inst getName]] ||
+            ![is_clock_buffer $inst]} continue
         set cell [sta::db_inst_to_sta $inst]
         if {[get_property [get_pins -of_objects $cell -filter "direction == output"] slew_max] > $clock_twin_slew} {
             lappend overloaded $inst
