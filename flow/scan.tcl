@@ -65,6 +65,22 @@ proc reconnect {iterm net} {
     $iterm connect $net
 }
 
+# Synthesis may put a buffer between a tie cell and a port that the RTL ties low. Once the port is taken off
+# that net, the buffer drives nothing, and it goes with its net, which also frees the port's name for the net
+# that the port buffer makes later.
+proc remove_dead_buffer {net} {
+    if {[llength [$net getBTerms]]} return
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        set driver [$iterm getInst]
+    }
+    if {$driver ne "NULL" && [regexp {__(clk)?buf_[0-9]+$} [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+}
+
 # Tie cells whose outputs no longer drive anything are taken out.
 proc remove_idle_ties {} {
     set removed 0
@@ -258,8 +274,10 @@ proc stitch_scan_chains {chains stripe_height} {
             set previous [output_net $flop Q]
         }
         set scan_out [$block findBTerm "scan_out\[$index\]"]
-        if {[$scan_out getNet] ne "NULL"} {
+        set tied_net [$scan_out getNet]
+        if {$tied_net ne "NULL"} {
             $scan_out disconnect
+            remove_dead_buffer $tied_net
         }
         $scan_out connect $previous
         puts "scan: chain $index on $domain, [llength $order] registers, ends on [$end getName]"
