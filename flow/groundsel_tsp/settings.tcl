@@ -35,10 +35,13 @@ set supply_pin_length 10.0           ;# top supply pins at the met5 strap ends
 set min_routing_layer met1
 set max_routing_layer met5
 set place_density 0.55
+# Timing-driven placement keeps none of its own buffering. At the top it buffered for slew and timing at an
+# overflow of 0.35, before the cells had spread over the 4.4 mm die, and 9,600 buffers came from it.
+set placement_repair_overflow 0.0
 set routing_demand_target 0.9        ;# share of the global router's capacity that placement aims for
 # At 0.35 on met2 the channel between u_coef_lo and the serializer's keep-out, which carries the SRAM's
 # south-pin wires up to its read registers, came out a track over capacity on two gcell edges.
-set layer_adjustments {met1 0.2 met2 0.3 met3 0.1 met4 0.1 met5 0.1}
+set layer_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1 met5 0.1}
 set timing_corner ss_100C_1v60
 set output_port_buffer sky130_fd_sc_hd__buf_2
 
@@ -70,6 +73,9 @@ set buffered_clock_macros {sky130_sram_* link_serializer}
 set macro_clock_reach 100.0          ;# longest wire from a leaf buffer to a macro clock pin
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_16  ;# drives the whole way to the macro pin
 set leaf_clocked_macros {link_serializer sky130_sram_*} ;# kept off the tree, hung on register leaves
+set gated_clock_macros {sky130_sram_*} ;# each clock pin behind a gate of its own
+set macro_clock_gate sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_avoided_sides {south} ;# the strip under the SRAM row
 set partition_clock_lead 0.10        ;# at ss, a clock buffer's delay is about twice this
 
 # ROUTING
