@@ -38,18 +38,69 @@ proc slow_clock_buffers {limit} {
     return [lsort -real -decreasing -index 0 $found]
 }
 
+# Registers on the core clock that reach the level's mean arrival earlier than the limit, each with its
+# lead, where the level sets a limit. A register is listed only if its data pins keep that much hold slack at
+# every corner, and its output that much setup slack, to pay for a clock buffer in front of it.
+proc early_registers {} {
+    if {![info exists ::clock_early_limit]} {
+        return {}
+    }
+    set mean [mean_clock_arrival clk func_ss]
+    set found {}
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+        set arrival [pin_clock_arrival $pin clk func_ss]
+        if {$arrival eq "" || $mean - $arrival <= $::clock_early_limit} continue
+        set hold [lmap data [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"] {
+            get_property $data slack_min
+        }]
+        set setup [lmap output [get_pins -of_objects $cell -filter "direction == output"] {
+            get_property $output slack_max
+        }]
+        if {[tcl::mathfunc::min {*}$hold] < $::clock_delay_slack || [tcl::mathfunc::min {*}$setup] < $::clock_delay_slack} {
+            puts [format "clock eco: %s leads by %.3f ns but has too little slack for a delay" [get_full_name $pin] \
+                [expr {$mean - $arrival}]]
+            continue
+        }
+        lappend found [list [expr {$mean - $arrival}] $pin]
+    }
+    return $found
+}
+
 read_extracted
 set slow [slow_clock_buffers $clock_eco_slew]
+set early [early_registers]
 set changed_insts {}
 set changed_nets {}
 set upsized 0
 set twinned 0
 set moved_count 0
+set delayed 0
 set strongest [lindex $clock_buffers end]
 
-if {[llength $slow]} {
+if {[llength $slow] || [llength $early]} {
     remove_fillers
     global_route -start_incremental
+
+    # EARLY REGISTERS
+    # A register that the tree reaches well ahead of the others, because its leaf drives little besides it,
+    # gets a small clock buffer of its own in front of its clock pin.
+    foreach entry $early {
+        lassign $entry lead pin
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf [$iterm getNet]
+        set box [$iterm getBBox]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
+            -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+            -buffer_name clkbuf_early -net_name clknet_early]]
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        lappend changed_insts $buffer
+        lappend changed_nets $leaf [[$buffer findITerm X] getNet]
+        incr delayed
+        puts [format "clock eco: %s led the registers' mean by %.3f ns and gets %s" [get_full_name $pin] $lead \
+            [$buffer getName]]
+    }
 
     # CLOCK BUFFER EDITS
     # A buffer below the largest size is taken to it. One of the largest size whose loads lie far off is moved
@@ -171,6 +222,7 @@ write_metrics 4_eco $started [dict create \
     clock_buffers_upsized $upsized \
     clock_buffers_twinned $twinned \
     clock_buffers_moved $moved_count \
+    registers_delayed $delayed \
     clock_slew_worst_ns [format %.3f $worst] \
     clock_buffers_over_eco_slew [llength $left] \
     router_violations $violations \

@@ -76,7 +76,12 @@ set leaf_clocked_macros {link_serializer sky130_sram_*} ;# kept off the tree, hu
 set gated_clock_macros {sky130_sram_*} ;# each clock pin behind a gate of its own
 set macro_clock_gate sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_avoided_sides {south} ;# the strip under the SRAM row
-set partition_clock_lead 0.10        ;# at ss, a clock buffer's delay is about twice this
+# On extracted routes a partition's clock pin came out up to 0.19 ns further ahead of the top's registers
+# than on the global routes, so any lead there gets a clock buffer, whose delay at ss is about 0.2 ns.
+set partition_clock_lead 0.0
+set clock_early_limit 0.25           ;# at ss on extracted routes, inside the 0.30 ns window
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_delay_slack 0.3            ;# hold at ff and setup at ss that a delayed register must keep in hand
 
 # ROUTING
 set keepout_macros {u_serializer 25.0} ;# instance and keep-out width
