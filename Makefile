@@ -52,16 +52,18 @@ tools-defined:
 # RUN-TIME SRAM VIEWS
 # The kit's LEFs carry no antenna gate area, so nets into them can break the antenna rule unseen, and its
 # Liberty limits address and mask slew to 0.04 ns, which no cell meets. The copies give every input pin a
-# gate area and raise that limit to 0.5 ns, the library's default for its other pins.
+# gate area and drop that limit, so the SRAM inputs are held to the design's limit like every other pin.
 views: $(SRAM_VIEWS)
 
-$(BUILD)/views/%.lef: $(SRAM_KIT)/lef/%.lef
+# The copies are remade when the Makefile changes, since their recipes live here. Stages read their
+# content, so an unchanged copy redoes nothing.
+$(BUILD)/views/%.lef: $(SRAM_KIT)/lef/%.lef Makefile
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-$(BUILD)/views/%.lib: $(SRAM_KIT)/lib/%.lib
+$(BUILD)/views/%.lib: $(SRAM_KIT)/lib/%.lib Makefile
 	@mkdir -p $(@D)
-	sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $< > $@
+	sed '/max_transition *: *0.04 *;/d' $< > $@
 
 # PADDED MASTERS
 # The masters padded against npc.2 are found in the kit's cell layouts.

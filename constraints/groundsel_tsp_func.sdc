@@ -21,8 +21,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # DESIGN RULES
 # The design limit is the cells' own 1.5 ns. The SRAMs' address and mask pins carry a 0.04 ns slew limit that
-# no cell meets, so sign-off holds them to this limit instead. The layout holds them to 0.5 ns, their
-# library's default, through its copy of their view.
+# no cell meets, and are held to this limit instead, like the SRAMs' other inputs. A tighter limit on the
+# whole design buffered most long nets of the 4.4 mm die for slew alone.
 set_max_transition 1.5 [current_design]
 
 # PORT DRIVERS AND LOADS

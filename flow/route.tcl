@@ -93,6 +93,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $strongest || [string match clkbuf_twin* [$inst getName]] ||
             ![is_clock_buffer $inst]} continue
+        # One twin a buffer; a buffer still over the limit after its twin is left to the next stages.
+        if {[[ord::get_db_block] findInst clkbuf_twin_[$inst getName]] ne "NULL"} continue
         set cell [sta::db_inst_to_sta $inst]
         if {[get_property [get_pins -of_objects $cell -filter "direction == output"] slew_max] > $clock_twin_slew} {
             lappend overloaded $inst

@@ -46,7 +46,7 @@ reason = "the serializer's differential lanes, wired straight from its south pin
 
 [[timing.macro_pin]]
 name = ["*/addr0[*]", "*/addr1[*]", "*/wmask0[*]"]
-reason = "the SRAM views limit these pins to a 0.04 ns slew, which no cell meets, so they are held to the SDC's design limit of 1.5 ns, and the layout holds them to 0.5 ns, their library's default, through its copy of the view"
+reason = "the SRAM views limit these pins to a 0.04 ns slew, which no cell meets, so they are held to the SDC's design limit of 1.5 ns, like the SRAMs' other inputs"
 
 # CROSSINGS
 [[crossing]]

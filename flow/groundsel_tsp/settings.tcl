@@ -39,8 +39,9 @@ set place_density 0.55
 # overflow of 0.35, before the cells had spread over the 4.4 mm die, and 9,600 buffers came from it.
 set placement_repair_overflow 0.0
 set routing_demand_target 0.9        ;# share of the global router's capacity that placement aims for
-# At 0.35 on met2 the channel between u_coef_lo and the serializer's keep-out, which carries the SRAM's
-# south-pin wires up to its read registers, came out a track over capacity on two gcell edges.
+# The channels between the coefficient SRAMs and the serializer's keep-out carry those SRAMs' south-pin
+# wires. With the few repeaters of the cells' own slew limit they came out a track over capacity on 3 to 10
+# gcell edges at 0.25 and 0.3 on met2, and fit at 0.2.
 set layer_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1 met5 0.1}
 set timing_corner ss_100C_1v60
 set output_port_buffer sky130_fd_sc_hd__buf_2
