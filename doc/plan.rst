@@ -532,8 +532,13 @@ partition      0.5%          9 mV
 sum            2.0%          36 mV
 ============== ============= ===============
 
-The macros are taken at fixed currents. The power of the logic comes from the
-workload run. Sign-off books 9.0 mW for each SRAM and 32.4 mW for the
+The power that the design controls on the workload (the top's standard
+cells, the SRAMs by their Liberty and four partitions, from both levels'
+sign-off power tables) is held to 65 mW by a project script. The
+serializer's own power is the link team's and is left out.
+
+For IR the macros are taken at fixed currents. The power of the logic comes
+from the workload run. Sign-off books 9.0 mW for each SRAM and 32.4 mW for the
 serializer and puts each figure on every supply net of the macro, so its IR
 figures carry 18 mA of serializer current on ``vccd1`` and ``vssd1``. The
 project's summed check takes the split below.
@@ -595,21 +600,28 @@ the partition synthesizes to 10,897 cells and the top to 16,251, 59,839 in
 all.
 
 Placed, without fill and taps, the partition has 11,802 cells and the top
-27,362, 74,570 in all (sign-off's runs at commit 79bc5e1). The corrected
-planned size is therefore about 12,000 cells a partition and 28,000 at the
-top, 76,000 placed in all, at ``FILTER_TAPS`` = 8, its maximum. The partition
-synthesizes to fewer cells than the first estimate even at 8 taps (10,897).
-The top comes in over its estimate because timing repair,
-hold buffers and the clock tree across a 4.4 mm die add about 11,100 cells to
-its 16,240 synthesized ones. Nothing is added to reach a size, and no
-function is cut.
+27,362, 74,570 in all (sign-off's runs at commit 79bc5e1). The top then
+carried about 9,000 repeaters that its 0.5 ns design slew limit and the
+placer's early repair had put on long nets. With the design limit at the
+cells' 1.5 ns and the placer's repairs used only as guidance, the top has
+19,714 placed cells and the partition 11,798, 66,906 in all (sign-off's
+runs at commit 1ee0d42; run record *Power and area at the top*). The
+corrected planned size is therefore about 12,000 cells a partition and
+20,000 at the top, 68,000 placed in all, at ``FILTER_TAPS`` = 8, its
+maximum. The partition synthesizes to fewer cells than the first estimate
+even at 8 taps (10,897). The top's repair, hold buffers and clock tree
+across a 4.4 mm die add about 3,900 cells to its 15,821 synthesized ones.
+Nothing is added to reach a size, and no function is cut.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 9caaa5b. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and names it in its
-commit message.
+commit message. The one such change so far is the clock gate on each SRAM
+port (commit da12b48, with the closing-edge fix of design review U1 in
+6c04f9d), made for the workload power that the SRAMs drew while
+deselected.
 
 Verification
 ------------
@@ -656,4 +668,6 @@ Hazards
   only, derated by 10%. Their read data goes straight into a wrapper
   register, and slack through them is an estimate.
 * The SRAM Liberty sets a 0.04 ns transition limit on address and mask pins
-  that no cell of the library meets.
+  that no cell of the library meets, and its tables stop at 0.04 ns of input
+  slew. The SRAM inputs are held to the design's 1.5 ns like every other
+  pin, so their setup and hold are extrapolated from those tables.

@@ -6,34 +6,47 @@ with 5% OCV (hold also at ff, -40 C, 1.95 V). Placement figures use
 estimated parasitics and ideal clocks; routed figures use parasitics
 extracted with the kit's rules. Area is standard-cell area in um2, and
 placed cells are the standard cells without fill and taps. Runs 6 to 8 and
-11 are scratch builds of the flow at that commit.
+11 are scratch builds of the flow at that commit; the trials of run 15 are
+top builds from one netlist to the clock tree stage, at placement figures
+with the tree built. Workload power is the power that the design controls
+on the workload (``make power-groups``: the top's standard cells, the SRAMs
+by their Liberty and four partitions), in mW, on the top's sign-off rows
+where it was measured.
 
-=== ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== ==================
-run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC count area    placed record
-=== ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== ==================
-1   1d292f7 tsp_quadrant  placement    +0.383    0.000     \-      \-        \-        137020  \-     `first placement`_
-1   1d292f7 groundsel_tsp placement    +0.556    0.000     \-      \-        \-        349081  \-     `first placement`_
-2   5f9798e groundsel_tsp global route \-        \-        \-      180 edges \-        \-      \-     `first routing`_
-3   03fa03c tsp_quadrant  final        +0.568    0.000     +0.121  0         0         147449  \-     `first routing`_
-3   03fa03c groundsel_tsp final        +0.345    0.000     +0.141  0         0         373751  \-     `first routing`_
-4   62d37de tsp_quadrant  sign-off     +0.586    0.000     +0.117  0         0         141760  11897  `first sign-off`_
-4   05bf7e3 groundsel_tsp sign-off     +0.731    0.000     +0.119  0         2         370503  28117  `first sign-off`_
-5   c62149b groundsel_tsp final        +0.538    0.000     +0.131  0         0         373322  \-     `first sign-off`_
-6   b1aaf94 tsp_quadrant  final        +0.560    0.000     +0.115  0         0         147196  \-     `npc padding`_
-7   1d7fdce groundsel_tsp final        +0.475    0.000     +0.124  0         0         \-      \-     `clock tree`_
-8   03a4b36 tsp_quadrant  final        +0.657    0.000     +0.113  0         0         147394  11802  `power grid`_
-8   03a4b36 groundsel_tsp final        +0.488    0.000     +0.122  0         0         367825  27678  `power grid`_
-9   b6f31a7 tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `closure sign-off`_
-9   b6f31a7 groundsel_tsp sign-off     +0.701    0.000     +0.120  0         5         308373  27678  `closure sign-off`_
-10  eedbf6c tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `closure sign-off`_
-10  eedbf6c groundsel_tsp sign-off     +0.630    0.000     +0.093  0         0         310314  27710  `closure sign-off`_
-11  b004c62 groundsel_tsp final        +0.609    0.000     +0.105  0         0         366868  27362  `clock slew`_
-12  79bc5e1 groundsel_tsp final        +0.608    0.000     +0.099  0         0         366891  27362  `clock slew`_
-12  79bc5e1 tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `clock slew`_
-12  79bc5e1 groundsel_tsp sign-off     +0.780    0.000     +0.098  0         0         307439  27362  `clock slew`_
-13  b467761 tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `bench inputs`_
-13  b467761 groundsel_tsp sign-off     +0.780    0.000     +0.098  0         0         307439  27362  `bench inputs`_
-=== ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== ==================
+=== ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== =================== ========
+run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC count area    placed record              workload
+=== ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== =================== ========
+1   1d292f7 tsp_quadrant  placement    +0.383    0.000     \-      \-        \-        137020  \-     `first placement`_  \-
+1   1d292f7 groundsel_tsp placement    +0.556    0.000     \-      \-        \-        349081  \-     `first placement`_  \-
+2   5f9798e groundsel_tsp global route \-        \-        \-      180 edges \-        \-      \-     `first routing`_    \-
+3   03fa03c tsp_quadrant  final        +0.568    0.000     +0.121  0         0         147449  \-     `first routing`_    \-
+3   03fa03c groundsel_tsp final        +0.345    0.000     +0.141  0         0         373751  \-     `first routing`_    \-
+4   62d37de tsp_quadrant  sign-off     +0.586    0.000     +0.117  0         0         141760  11897  `first sign-off`_   \-
+4   05bf7e3 groundsel_tsp sign-off     +0.731    0.000     +0.119  0         2         370503  28117  `first sign-off`_   \-
+5   c62149b groundsel_tsp final        +0.538    0.000     +0.131  0         0         373322  \-     `first sign-off`_   \-
+6   b1aaf94 tsp_quadrant  final        +0.560    0.000     +0.115  0         0         147196  \-     `npc padding`_      \-
+7   1d7fdce groundsel_tsp final        +0.475    0.000     +0.124  0         0         \-      \-     `clock tree`_       \-
+8   03a4b36 tsp_quadrant  final        +0.657    0.000     +0.113  0         0         147394  11802  `power grid`_       \-
+8   03a4b36 groundsel_tsp final        +0.488    0.000     +0.122  0         0         367825  27678  `power grid`_       \-
+9   b6f31a7 tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `closure sign-off`_ \-
+9   b6f31a7 groundsel_tsp sign-off     +0.701    0.000     +0.120  0         5         308373  27678  `closure sign-off`_ \-
+10  eedbf6c tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `closure sign-off`_ \-
+10  eedbf6c groundsel_tsp sign-off     +0.630    0.000     +0.093  0         0         310314  27710  `closure sign-off`_ \-
+11  b004c62 groundsel_tsp final        +0.609    0.000     +0.105  0         0         366868  27362  `clock slew`_       \-
+12  79bc5e1 groundsel_tsp final        +0.608    0.000     +0.099  0         0         366891  27362  `clock slew`_       \-
+12  79bc5e1 tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `clock slew`_       \-
+12  79bc5e1 groundsel_tsp sign-off     +0.780    0.000     +0.098  0         0         307439  27362  `clock slew`_       \-
+13  b467761 tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `bench inputs`_     \-
+13  b467761 groundsel_tsp sign-off     +0.780    0.000     +0.098  0         0         307439  27362  `bench inputs`_     \-
+14  aaa444e tsp_quadrant  sign-off     +0.861    0.000     +0.110  0         0         142354  11802  `power and area`_   \-
+14  aaa444e groundsel_tsp sign-off     +0.780    0.000     +0.098  0         0         307439  27362  `power and area`_   76.33
+15  da12b48 groundsel_tsp CTS trial 0  +0.535    \-        +0.139  \-        \-        \-      27290  `power and area`_   \-
+15  da12b48 groundsel_tsp CTS trial 1  +0.441    \-        +0.146  \-        \-        \-      26319  `power and area`_   \-
+15  da12b48 groundsel_tsp CTS trial 2  +0.199    \-        +0.143  \-        \-        \-      20006  `power and area`_   \-
+15  da12b48 groundsel_tsp CTS trial 3  +0.241    \-        +0.141  \-        \-        \-      19180  `power and area`_   \-
+16  1ee0d42 tsp_quadrant  sign-off     +0.769    0.000     +0.116  0         0         141821  11798  `power and area`_   \-
+16  1ee0d42 groundsel_tsp sign-off     +0.660    0.000     +0.113  0         0         256779  19714  `power and area`_   53.93
+=== ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== =================== ========
 
 .. _first placement: 01_first_placement.rst
 .. _first routing: 02_first_routing.rst
@@ -44,3 +57,4 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 .. _closure sign-off: 07_closure_signoff.rst
 .. _clock slew: 08_clock_slew.rst
 .. _bench inputs: 09_bench_inputs.rst
+.. _power and area: 10_power_area.rst
