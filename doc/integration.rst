@@ -16,7 +16,7 @@ interface*, and the floorplan, clocking, budgets and power plan are derived in
 *Groundsel-TSP plan*, sections "Floorplan", "Clocking" and "Power". These
 notes give what the chip team needs to place, feed, time and test the block.
 
-The release candidate is signed off at both levels. The partition's
+Release 1.3, commit 1ee0d42, is signed off at both levels. The partition's
 sign-off run ends in SIGNOFF PASS with 28 checks, and the top's in SIGNOFF
 PASS with 30, ``levels`` among them. The project's checks all pass. The
 hand-off views are those of this build.
@@ -24,22 +24,23 @@ hand-off views are those of this build.
 Sources
 -------
 
-Every figure in these notes comes from the release candidate, commit
-b467761, built from a clean clone by ``make -j4 signoff RECORD=1``:
+Every figure in these notes comes from release 1.3, commit 1ee0d42, built
+from a clean clone by ``make -j4 signoff RECORD=1``:
 
 * the whole sign-off run of each level (``signoff run``), named below as
   sign-off and its check, for example sign-off ``ir``
-* the project's checks (``make checks``) on the same databases, named by
-  their log (for example ``clock_tree_ss.log``)
+* the project's checks (``make project-checks``) on the same databases,
+  named by their log (for example ``clock_tree_ss.log``)
 * the layout logs of the top's clock tree, route and clock ECO stages
 * the hand-off views of that build in ``build/handoff/``, which
   ``build/handoff/MANIFEST`` lists, and the routed DEF of each level
 
 The project's checks ran within that command after both sign-off runs, on
-the same build. The
-``MANIFEST`` names the commit as ``release-1.1-3-gb467761``. The recording
-run left ``runs/signoff.csv`` as committed, so the clone did not differ from
-the commit.
+the same build. ``MANIFEST`` names the commit as ``1ee0d42-dirty``: with ``-j4`` the
+top's hand-off was written after the partition's sign-off run had recorded
+its figures in ``runs/signoff.csv`` (``RECORD=1``), and that file was the
+only one that differed from the commit. ``signoff run --release`` of each
+level on the same build ended in SIGNOFF PASS (29 and 31 checks).
 
 Slack is in ns, setup at ss (1.60 V, 100 C) and hold at ss and ff (1.95 V,
 -40 C), with 5% OCV and parasitics extracted from the routed layout.
@@ -82,8 +83,8 @@ west, with channels of 39.56 um between them (routed DEF). The SRAMs are
 683.1 by 416.54 um (512x32) and 479.78 by 397.5 um (256x32), and the
 serializer is 300 by 250 um. In the netlist and the DEF the SRAM instances
 are ``u_event[N].u_wrapper.u_sram``, ``u_coef_lo.u_sram`` and
-``u_coef_hi.u_sram``. Sign-off places 11,802 cells in a partition, 49.1% of
-its core, and 27,362 at the top. The project's checks give the same 49.1%
+``u_coef_hi.u_sram``. Sign-off places 11,798 cells in a partition, 48.9% of
+its core, and 19,714 at the top. The project's checks give the same 48.9%
 for the partition (``utilization.log``) and 39.56 um for each of the three
 channels (``channels.log``).
 
@@ -253,8 +254,8 @@ Currents and IR drop
 
 The macros are taken at fixed currents, which are estimates. The logic of
 each level is taken at the power of the testbench's workload run in that
-level's sign-off run. Sign-off gives 162.7 mW for the top, of which 141.7 mW
-in the macros and partitions, and 7.83 mW for one partition, both at tt.
+level's sign-off run. Sign-off gives 140.3 mW for the top, of which 118.4 mW
+in the macros and partitions, and 7.93 mW for one partition, both at tt.
 
 ============================= ===================== ============== ============================ ============================
 load                          nets                  specification  booked by sign-off           booked by the summed check
@@ -280,15 +281,15 @@ not judged.
 =========== ====== ======= ================================ =================================
 level       share  limit   sign-off ``ir``, workload        summed check (``ir_drop.log``)
 =========== ====== ======= ================================ =================================
-partition   0.5%   9 mV    0.151 mV ``vccd1``,              0.14 mV on each net
-                           0.146 mV ``vssd1``
-top         1.5%   27 mV   16.2 mV (0.90%) ``vccd1`` and    3.76 mV ``vccd1`` and 4.04 mV
-                           19.1 mV (1.06%) ``vssd1``, both  ``vssd1`` at the partitions'
+partition   0.5%   9 mV    0.112 mV ``vccd1``,              0.10 mV ``vccd1``, 0.12 mV
+                           0.133 mV ``vssd1``               ``vssd1``
+top         1.5%   27 mV   15.3 mV (0.85%) ``vccd1`` and    3.80 mV ``vccd1`` and 4.08 mV
+                           18.0 mV (1.00%) ``vssd1``, both  ``vssd1`` at the partitions'
                            at the serializer's pins,        pins (``u_quadrant1``), at most
-                           1.88 mV on ``vdda`` and ``vssa`` 10.23 mV anywhere (at an SRAM)
-sum         2.0%   36 mV   19.3 mV (1.07%) ``vssd1``, the   3.91 mV ``vccd1``, 4.18 mV
-                           worst of both levels added       (0.23%) ``vssd1``, and 20.95 mV
-                                                            and 22.89 mV (1.27%) at default
+                           1.88 mV on ``vdda`` and ``vssa`` 10.41 mV anywhere (at an SRAM)
+sum         2.0%   36 mV   18.1 mV (1.01%) ``vssd1``, the   3.90 mV ``vccd1``, 4.20 mV
+                           worst of both levels added       (0.23%) ``vssd1``, and 20.84 mV
+                                                            and 22.87 mV (1.27%) at default
                                                             activity
 =========== ====== ======= ================================ =================================
 
@@ -297,10 +298,9 @@ The summed check passes. It books the serializer at the specification's
 
 The worst drop of the top is at the serializer's own supply pins
 (x 2,094.92 and 2,346.92 um, y 273 um), where sign-off's 18 mA enters the
-stubs. At the partitions sign-off's voltage map of the top gives at most
-2.18 mV on ``vssd1`` (``u_quadrant2``) and 1.85 mV on ``vccd1``
-(``u_quadrant1``), so the sum in the table overstates the drop that a
-partition sees.
+stubs, so the sum in the table overstates the drop that a partition sees.
+The top's voltage map at the partitions was not read again for this
+release; at release 1.2 it gave at most 2.18 mV.
 
 Serializer and its keep-out
 ---------------------------
@@ -347,6 +347,31 @@ both modes. There is no generated or divided clock, and the bunch rate is an
 enable on ``clk``. Clock gates are integrated gating cells with a scan
 enable.
 
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+Each SRAM port is clocked through a clock gate of its own inside its wrapper,
+the library's ``sdlclkp``. The gate is enabled by the port's select, by the
+select of the cycle before, and during the core reset, and ``scan_en`` is its
+test enable. The port therefore sees an edge in every cycle that accesses it,
+one deselected edge after each access, which closes the row that the macro
+holds open, and every edge while the core is in reset. In ``shift`` every
+port clock runs. The selects of the wrappers and the reason for the closing
+edge are given in *Groundsel-TSP plan*, section "Clocking".
+
+The gates are placed as follows:
+
+* Each gate is sized to ``sdlclkp_4`` and stands beside its SRAM's clock
+  pin, so it drives only a short wire. A gate whose pin is on the south edge
+  of the SRAM row goes into the channel beside its SRAM, out of the strip
+  under the row.
+* The gate's clock input takes the place of a leaf buffer on the input net
+  of the register leaf nearest to it, so the SRAM pin is clocked at the
+  level of the registers.
+* Where the buffer that drives that net stands far off, the gate gets a
+  ``clkbuf_16`` of its own beside that buffer's feeding buffer, fed from the
+  same net, which drives the long wire.
+
 Tree structure
 ~~~~~~~~~~~~~~
 
@@ -354,26 +379,32 @@ Each clock enters at its west pin and drives one tree through the top.
 
 * The top's trees are built from the west pin with ``clkbuf_8`` and
   ``clkbuf_16`` only, routed on met4 and met5.
-* The six SRAMs and the serializer are kept off the tree while it is built
-  and then hung on the register leaf nearest to each clock pin. An SRAM pin
-  far from its leaf gets a ``clkbuf_16`` of its own, placed beside the leaf's
-  parent buffer and fed from the leaf buffer's input, so it is clocked at the
-  leaf level and drives the long wire itself.
+* The serializer's clock pin and the clock inputs of the SRAM port gates are
+  kept off the tree while it is built. The serializer pin then joins the
+  register leaf nearest to it, and each gate is connected as described under
+  `SRAM port clocks`_.
 * The partitions stay in the tree as sinks, early by their own insertion, so
   that the registers on both sides of a partition boundary are clocked
   together. On the global routes, clock buffers with an edge slower than
   0.25 ns at ss are upsized, and a ``clkbuf_16`` slower than 0.40 ns gets a
   twin beside it, fed from the same net, that takes half its loads. The
   router's tree repair then evens out the registers with the partition pins
-  held aside, and each partition clock pin that leads the top's mean register
-  arrival by more than 0.10 ns gets a ``clkbuf_16`` in front of it.
-* After detailed routing, a stage of its own judges the clock buffers again
-  on extracted wires. A buffer whose net has a pin slower than 0.42 ns at ss
-  is upsized, moved towards loads that lie far off, or twinned, and only its
-  nets are routed again. None of these edits adds a stage.
+  held aside, and each partition clock pin that still leads the top's mean
+  register arrival gets a ``clkbuf_16`` in front of it, whatever its lead.
+* After detailed routing, a stage of its own judges the clock tree again on
+  extracted wires. A buffer whose net has a pin slower than 0.42 ns at ss is
+  upsized, moved towards loads that lie far off, or twinned. A ``clk``
+  register that leads the mean arrival by more than 0.25 ns at ss gets a
+  ``clkbuf_2`` of its own in front of its clock pin, where it keeps 0.3 ns
+  of hold slack and of setup slack to pay for the delay. Only the nets of
+  these edits are routed again, and none of them but the ``clkbuf_2`` adds a
+  stage.
 
-These are the edits in this build, from the layout logs of the clock tree,
-route and clock ECO stages (``3_cts.log``, ``4_route.log``, ``4_eco.log``).
+These are the edits in the release 1.2 build (b467761), from the layout logs
+of the clock tree, route and clock ECO stages (``3_cts.log``,
+``4_route.log``, ``4_eco.log``). They were not read again for release 1.3,
+whose tree also carries the SRAM port gates and the ``clkbuf_2`` edits
+above; they show the kind and size of the edits only.
 A slew in brackets is the slowest pin of the buffer's net at ss on extracted
 wires.
 
@@ -404,7 +435,12 @@ Insertion and skew
 
 Arrival of the clock at the register clock pins, from the clock pin of each
 level, in ``func`` with extracted parasitics (sign-off ``slack`` timing
-tables).
+tables of the release 1.2 build, b467761; not read again for release 1.3,
+whose figures are in the project's check below). Sign-off's ``clocks``
+check of release 1.3 gives a mean ``clk`` arrival of 4.342 ns at ss and
+1.634 ns at ff at the top, port registers within 0.190 ns of it at ss, and
+a clock-pin slew at tt of at most 126.7 ps at the top and 111.5 ps in the
+partition, against 150 ps.
 
 ================================ ======== ================= ======= ================= =======
 sinks                            count    ss range (ns)     ss mean ff range (ns)     ff mean
@@ -433,25 +469,27 @@ Offsets are from the mean of the top's registers on the same clock.
 ================================ ============================= ============================= ==========
 sinks                            ss                            ff                            limit (ns)
 ================================ ============================= ============================= ==========
-top registers on ``clk``         4.215 to 4.524 ns,            1.547 to 1.622 ns,            0.30
-                                 mean 4.334 ns                 mean 1.588 ns
-top registers on ``ring_clk``    3.533 to 3.612 ns,            1.294 to 1.319 ns,            0.30
-                                 mean 3.585 ns                 mean 1.310 ns
-partition registers on ``clk``   4.192 to 4.557 ns, means      1.571 to 1.683 ns, means      0.30
-                                 -0.054 to +0.155              +0.008 to +0.072
-partition registers on           3.404 to 3.606 ns, means      1.282 to 1.355 ns, means      0.30
-``ring_clk``                     -0.176 to +0.017              -0.026 to +0.042
-SRAM clock pins (12)             -0.036 to +0.114              -0.021 to +0.061              0.50
-serializer ``clk``               -0.026                        +0.014                        0.50
+top registers on ``clk``         4.136 to 4.539 ns,            1.521 to 1.654 ns,            0.30
+                                 mean 4.377 ns                 mean 1.615 ns
+top registers on ``ring_clk``    3.716 to 3.742 ns,            1.351 to 1.367 ns,            0.30
+                                 mean 3.737 ns                 mean 1.363 ns
+partition registers on ``clk``   4.236 to 4.523 ns, means      1.556 to 1.673 ns, means      0.30
+                                 -0.072 to +0.070              -0.024 to +0.036
+partition registers on           3.568 to 3.805 ns, means      1.326 to 1.413 ns, means      0.30
+``ring_clk``                     -0.160 to +0.060              -0.034 to +0.047
+SRAM clock pins (12)             -0.404 to +0.031              -0.168 to -0.025              0.50
+serializer ``clk``               +0.018                        +0.023                        0.50
 ================================ ============================= ============================= ==========
 
-The check passes at both corners. At ss the register farthest from the
-top's mean is a ``clk`` register of ``u_quadrant3``, 0.223 ns after it, and
-the insertion is at most 4.52 ns against 5.0 ns. Each partition on its own
-passes at both corners.
+The check passes at both corners (release 1.3 build, 1ee0d42). At ss the
+top's ``clk`` registers lie from 0.241 ns before to 0.162 ns after their
+mean, and the insertion is at most 4.54 ns against 5.0 ns. The SRAM port
+clocks arrive up to 0.404 ns before the registers' mean, through their
+clock gates, which the SRAMs' hold and setup at their pins absorb (sign-off
+``slack``). Each partition on its own passes at both corners.
 
-The hand-off timing views state these clock-tree paths at zero input
-transition:
+The hand-off timing views of the release 1.2 build stated these clock-tree
+paths at zero input transition (not read again for release 1.3):
 
 ======================== ================= ================= ====================== ======================
 view                     ``clk`` min (ns)  ``clk`` max (ns)  ``ring_clk`` min (ns)  ``ring_clk`` max (ns)
@@ -471,23 +509,24 @@ The serializer latches ``data[31:0]`` and ``enable`` on its ``clk`` pin with
 1.5 ns setup and 0.5 ns hold at the pin at all corners. Its view states a
 0.8 ns internal insertion, which does not move those checks, and its clock
 pin is kept off the tree while it is built, so the insertion does not
-advance the pin either. The project's clock-tree check puts it 0.026 ns
-before the registers' mean at ss and 0.014 ns after it at ff. Hold
+advance the pin either. The project's clock-tree check puts it 0.018 ns
+after the registers' mean at ss and 0.023 ns after it at ff. Hold
 repair on the routed skew sizes a delay stage between the launch bank of the
 frame builder and the data pins.
 
-=================== ======================== ============= =========================
-check               ``serializer_slack.log`` at pin        sign-off ``slack`` tables
-=================== ======================== ============= =========================
-setup at ss         +7.488                   ``data[18]``  +7.535
-setup at ff         +9.649                   ``data[18]``  +9.661
-hold at ss          +1.571                   ``data[5]``   +1.520
-hold at ff          +0.151                   ``data[5]``   +0.137
-=================== ======================== ============= =========================
+=================== ======================== =============
+check               ``serializer_slack.log`` at pin
+=================== ======================== =============
+setup at ss         +7.232                   ``data[18]``
+setup at ff         +9.560                   ``data[18]``
+hold at ss          +1.510                   ``enable``
+hold at ff          +0.172                   ``data[22]``
+=================== ======================== =============
 
 Slack is in ns. The project's serializer slack check holds these four
-slacks to zero and passes. Sign-off's timing tables of ``func`` find the
-same worst pins, within about 0.05 ns of the check.
+slacks to zero and passes. At release 1.2 sign-off's timing tables of
+``func`` found the same worst pins within about 0.05 ns of the check; they
+were not read again for release 1.3.
 
 Scan shift clocks
 ~~~~~~~~~~~~~~~~~
@@ -558,21 +597,23 @@ Worst slack over each level (sign-off ``slack`` items):
 =========== ========= ========== =============== ========= ========= ==============
 level       mode      setup ss   output setup ss hold ss   hold ff   output hold ff
 =========== ========= ========== =============== ========= ========= ==============
-top         ``func``  +0.780     +2.468          +0.494    +0.098    +0.527
-top         ``shift`` +5.301     +24.983         +0.494    +0.098    +0.527
-partition   ``func``  +0.861     +2.362          +0.521    +0.110    +0.253
-partition   ``shift`` +2.788     +27.766         +0.521    +0.110    +0.253
+top         ``func``  +0.660     +2.689          +0.435    +0.113    +0.439
+top         ``shift`` +4.884     +25.204         +0.435    +0.113    +0.439
+partition   ``func``  +0.769     +2.219          +0.514    +0.116    +0.274
+partition   ``shift`` +2.530     +27.726         +0.514    +0.116    +0.274
 =========== ========= ========== =============== ========= ========= ==============
 
-The worst setup path of the top runs from the walk correction
-(``u_walk.peak[14][0]``) to a cluster record register
-(``u_cluster.record_data[2]``). The worst output setup runs from
-``u_quadrant3``'s ``scan_out[0]`` to ``scan_out[8]``, and the worst output
-hold is at ``sample1_ready``. In the partition the worst hold at ff is at the
-``sample_pixel[4]`` input.
+The worst setup path of the top runs from the ``bunch_reset`` input to a
+slot register (``u_slots.slot_open[14]``), and its worst hold is at a scan
+input of the slot table. The worst output setup runs from ``u_quadrant3``'s
+``scan_out[0]`` to ``scan_out[8]``, and the worst output hold is at
+``sample0_ready``. In the partition the worst hold at ff is at the
+``sample_pixel[4]`` input. Recovery and removal of the resets pass with at
+least +0.255 ns at the top and +0.137 ns in the partition.
 
 The outputs of the top by group, in ``func`` (sign-off ``slack`` timing
-tables):
+tables of the release 1.2 build, b467761; not read again for release
+1.3):
 
 ======================= =========== ========= =========
 ports                   setup ss    hold ss   hold ff
@@ -613,17 +654,19 @@ partition port                   outside   inside    derivation
 
 The paths across the boundary are checked without budgets by flat timing of
 both levels with their extracted parasitics (``flat_timing_func.log``,
-``flat_timing_shift.log``). Both modes pass.
+``flat_timing_shift.log``). Both modes pass. The worst figures are from the
+release 1.3 build; the boundary paths in the last column were read at
+release 1.2 and not again.
 
 ========= =========== ========== ========== ==============================================
 mode      setup ss    hold ss    hold ff    worst at a partition boundary
 ========= =========== ========== ========== ==============================================
-``func``  +0.608      +0.492     +0.090     setup +1.961 from ``u_quadrant3``'s
-                                            ``hit_data[9]`` to ``scan_out[8]``, hold at
-                                            ff +0.090 at ``sample2_pixel[4]`` into
-                                            ``u_quadrant2``
-``shift`` +2.422      +0.492     +0.090     setup +20.984 from ``rst_n`` into
-                                            ``u_quadrant3``, hold as in ``func``
+``func``  +0.531      +0.421     +0.105     at release 1.2: setup +1.961 from
+                                            ``u_quadrant3``'s ``hit_data[9]`` to
+                                            ``scan_out[8]``, hold at ff +0.090 at
+                                            ``sample2_pixel[4]`` into ``u_quadrant2``
+``shift`` +2.360      +0.445     +0.105     at release 1.2: setup +20.984 from
+                                            ``rst_n`` into ``u_quadrant3``
 ========= =========== ========== ========== ==============================================
 
 Resets and test
@@ -701,7 +744,25 @@ chain   clock        passes through
 9       ``ring_clk`` ``u_quadrant3``
 ======= ============ ====================
 
-The top holds 4,479 registers and each partition 2,121 (sign-off ``size``).
+The top holds 4,491 registers and each partition 2,121 (sign-off ``size``).
+The stitched chains (``final.chains`` of the release 1.3 build) hold:
+
+=========================== ================
+chain                       registers
+=========================== ================
+0, top ``clk``              4,398
+1, top ``ring_clk``         93
+2, 4, 6, 8, partition       2,030 each
+``clk``
+3, 5, 7, 9, partition       91 each
+``ring_clk``
+=========================== ================
+
+All chains shift at once, so the longest sets the shift time: at the
+specification's 20 MHz shift clock the top's ``clk`` chain takes 4,398
+cycles of 50 ns, about 220 us to load a pattern (and to unload the last
+one). Splitting it would bring it near the partitions' 2,030, but it stays
+as it is in this release.
 The scan shift simulation of both levels (``scan_shift_groundsel_tsp.log``,
 ``scan_shift_tsp_quadrant.log``) shifts 64 bits through every chain and
 checks each register's place. It passes on all ten chains of the top and
@@ -836,6 +897,11 @@ estimates until that view is replaced:
   ``link_serializer/`` rest on the views that the project wrote from the
   link team's figures.
 * The IR figures rest on the fixed SRAM and serializer currents.
+* The SRAM inputs are held to the design's 1.5 ns slew limit and reach up
+  to 0.988 ns at ss, while the SRAM tables stop at 0.04 ns, so setup and
+  hold at those pins are extrapolated.
+* The workload power rests on the SRAM Liberty's clock-pin energy, and the
+  workload carries hits for about 10.2 us of its 384.8 us.
 
 Open items
 ----------
