@@ -170,6 +170,26 @@ databases. Both levels end in SIGNOFF PASS (28 checks at the partition, 30
 at the top), every project check passes, and ``signoff run --release`` of
 each level on the same build ends in SIGNOFF PASS (29 and 31 checks).
 
+.. code-block:: text
+
+    (make signoff, last lines of each level)
+    SIGNOFF PASS tsp_quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS groundsel_tsp: 30 passed; not applicable: frozen, rebuilt, faults, record
+    (signoff run --release of groundsel_tsp, excerpt)
+    PASS  electrical   19 of 19 items passed, 102 s
+    PASS  slack        48 of 48 items passed, 104 s
+    PASS  clocks       16 of 16 items passed, 177 s
+    PASS  power        4 of 4 items passed, 180 s
+    PASS  ir           4 of 4 items passed, 297 s
+    PASS  mutants      2 of 2 items passed, 378 s
+    PASS  lvs          13 of 13 items passed, 587 s
+    PASS  drc          3 of 3 items passed, 1097 s
+    SIGNOFF PASS tsp_quadrant: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS groundsel_tsp: 31 passed; not applicable: frozen, rebuilt, faults
+    (make power-groups)
+    total that the design controls                         53.927
+    PASS: 53.93 mW is within the limit of 65.00 mW
+
 Before is the build of aaa444e (the layout of release 1.2). Slack in ns,
 with extracted parasitics and 5% OCV.
 
