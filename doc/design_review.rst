@@ -9,7 +9,10 @@ A second review of the revised plan found S1 to S4, which *Groundsel-TSP
 interface* settles. The clocking and power sections were changed during
 closure and reviewed again in the same way, which found T1 to T8. The gating
 of the SRAM port clocks for power was reviewed in the same way before its
-layout work, which found U1 to U4.
+layout work, which found U1 to U4. The port registers in every SRAM wrapper
+and the spare cells of release 1.4 were reviewed in the same way, from the
+changed plan sections and the requirements, before their layout work, which
+found V1 to V9.
 
 Bench runs are given by their ``+test=`` argument. The Murphi models
 ``slots`` and ``cluster_table`` run with ``make model``. Sign-off checks are
@@ -303,3 +306,77 @@ named as the sign-off command reports them.
      - The plan's table is corrected. The saving is the one measured on the
        workload, as an estimate on the SRAMs' typical views.
      - ``make power-groups``, ``runs/10_power_area.rst``
+   * - V1
+     - Each copied register has the same inputs as another. A synthesis that
+       merges such registers would leave one read-address register driving
+       four macros up to 2 mm apart, as in release 1.3.
+     - high
+     - None needed. Synthesis keeps every register (its register policy), and
+       the netlist holds the 36 read-address registers of the four event
+       wrappers and both coefficient wrappers' copies.
+     - SRAM input check (``make sram-slew``), sign-off ``equiv`` and ``rtl``
+   * - V2
+     - A core reset asserted in the cycle in which a commit is latched reaches
+       the port 0 select copy of ``u_coef_lo`` before that edge and that of
+       ``u_coef_hi`` after it, so one memory writes its half and the other
+       keeps the old words.
+     - medium
+     - None in the design. The one select of release 1.3 reached the two
+       macros 800 um apart with the same kind of skew. The interface tells
+       the host to commit again after a core reset.
+     - *Groundsel-TSP interface*, *Where requests meet*
+   * - V3
+     - The plan said that the original port 0 registers serve the commit
+       conflict. A conflict decided on register outputs could not stop the
+       copies, and a write and a read of one pixel would meet.
+     - low
+     - The conflict is decided one cycle ahead on the registers' inputs, so
+       the copies carry it. The plan says so.
+     - sign-off ``bench`` on the 1.4 RTL (16 of 16 items)
+   * - V4
+     - The clocking table named the frame builder's read select as the event
+       read port's select. That signal now leads the access by a cycle, and a
+       gate enabled by it would block the closing edge.
+     - medium
+     - Every gate enable and closing register takes the wrapper's own
+       registered select. The table is corrected.
+     - wrapper gate check (``make sram-gates``, 16 rules)
+   * - V5
+     - A scan flop's Q also feeds the next register's scan input. A chain step
+       from a wrapper register to a register 700 um away would load the SRAM
+       pin's net with 0.12 pF and break 0.5 ns.
+     - medium
+     - None needed. The chains are stitched by place, and the worst SRAM
+       input on the layout is 0.360 ns at ss.
+     - SRAM input check on the layout
+   * - V6
+     - The plan said that the partition's outline includes the spares, but its
+       derivation table had no line for them. 18 groups add 1,982 um2, 0.66
+       points of utilization.
+     - low
+     - The derivation includes the spares' area.
+     - floorplan check (utilization at most 50%)
+   * - V7
+     - The registers beside the six SRAMs, the partitions' ports and the middle
+       band cannot all lie within 150 um of 30 groups, so the planned count
+       cannot meet the reach.
+     - low
+     - The cover sets the count where it needs more groups than planned, and
+       the plan gives the counts of the run.
+     - spare cell check (``make spare-cells``)
+   * - V8
+     - The ECO stage worked on the top only, so the partitions' spares could
+       not be used, and a frozen check of the logic cannot pass a functional
+       fix.
+     - medium
+     - The ECO stage takes either level. The rehearsal keeps logic and base
+       layers, and a functional fix's configuration keeps the base layers and
+       takes the resynthesized RTL.
+     - ECO rehearsal on the routed top
+   * - V9
+     - The plan said that the read address crosses the die in a cycle of its
+       own. The frame builder's bank decode shares that cycle, and the record
+       shares its cycle with the cluster builder's logic.
+     - low
+     - The plan's text is corrected, and sign-off times both paths.
+     - sign-off ``slack``

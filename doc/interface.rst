@@ -487,4 +487,5 @@ two open slots with one tag, either side of wrap   the one opened later takes th
 commit of taps during a hit                        takes effect from the next hit's beat 0
 core reset mid-frame                               the frame ends without trailer, idle words follow
 ``locked`` falls                                   sending goes on, ``status_link_lost`` set
+core reset in the cycle of a coefficient commit    either memory may keep its old words; commit again
 ================================================= ===========================================================

@@ -105,6 +105,15 @@ in the cycle before a close still needs the record register and the SRAM
 latch, two edges, to land. Starting the frame three cycles after the close
 means that a read and a write of one address never meet on the two ports.
 
+Each event SRAM's wrapper holds a write register and a read register, both
+placed beside the macro. The cluster builder presents the record, and the
+frame builder the read select and address, for the coming edge, and each
+wrapper registers them. The address therefore crosses the die in the cycle
+before the macro latches it, behind only the frame builder's bank decode,
+and no SRAM input is driven from the middle band. The frame
+builder's own read registers of release 1.3 are gone, so the word pipeline
+keeps its three edges.
+
 A hit that would open a 33rd record in its slot is dropped, counted and
 flagged in the frame, and it creates no table entry. Its neighbours then find
 no cluster to join and are dropped and counted in the same way, instead of
@@ -145,6 +154,21 @@ staged in the top node and committed to both coefficient SRAMs in one cycle
 on port 0. The commit waits one cycle if a hit reads the same address in that
 cycle. A hit always reads a whole old or a whole new set.
 
+Each coefficient SRAM's wrapper keeps its own copies of the registers that
+drive its pins: the port 0 select, write and address of the coefficient
+store, its two staged words, and the port 1 select and address of the merge
+register. A copy loads from the same inputs in the same cycle as the
+register it copies, so every pin sees the same value in the same cycle as in
+release 1.3, and the copies are placed beside the macro. The commit
+conflict is decided on the inputs of these registers, one cycle ahead, so the
+copies carry the decision. The originals stay for the register read-back,
+the read-back timing of the store and the walk correction. A core reset
+asserted in the cycle in which a commit is latched can reach one copy of
+the port 0 select before that edge and the other after it, as it could reach
+the two macros through the one select of release 1.3, so the commit may
+write one memory only. *Groundsel-TSP interface* tells the host to commit
+again after a core reset.
+
 Latency budget
 --------------
 
@@ -164,7 +188,7 @@ edge  stage                                              level
 5, 6  interpolation divide (six quotient bits)           partition
 7     hit output register at the partition port          partition
 8     top input register (buffer bypassed when empty)    top
-9     merge register, drives the coefficient address     top
+9     merge register, port 1 registers in both wrappers  top
 10    coefficient SRAM latches the address               top
 11    read-data register in the SRAM wrapper             top
 12    first Horner multiply-add                          top
@@ -262,13 +286,14 @@ the port is selected or not.
 wrapper        port     select                           accessed
 ============== ======== ================================ ======================
 ``event_sram`` 0, write ``write_select`` (registered)    once per accepted hit
-``event_sram`` 1, read  ``read_select`` (frame builder)  once per record sent
-``coef_sram``  0        ``port0_select`` (ring access)   ring reads and writes
-``coef_sram``  1        ``port1_select`` (merged hit)    once per hit
+``event_sram`` 1, read  ``read_select`` (registered)     once per record sent
+``coef_sram``  0        ``port0_select`` (registered)    ring reads and writes
+``coef_sram``  1        ``port1_select`` (registered)    once per hit
 ============== ======== ================================ ======================
 
-The gate's enable is the port's select, or the select of the cycle before,
-or the core reset. The register that holds the select of the cycle before
+Every select is a register in the wrapper, beside its macro. The gate's
+enable is the port's select, or the select of the cycle before, or the core
+reset. The register that holds the select of the cycle before
 leaves reset set, so the first cycle after reset also has a deselected edge. The select drives the port's chip select, so the port is
 clocked at every edge that accesses it. The macro registers its chip select
 at the rising edge and keeps the word line of its last access open while the
@@ -482,6 +507,84 @@ partitions leave. The utilization is measured on the routed partition:
 48.9% of the core with cells, taps and repair (sign-off's run at commit
 9caaa5b).
 
+SRAM inputs
+~~~~~~~~~~~
+
+The SRAM views are characterised for input slews up to 0.04 ns only, so
+setup and hold at any larger slew are extrapolated. We hold every SRAM input
+(address, data, mask, select and write enable) to 0.5 ns at ss with
+extracted parasitics. This is the SRAM library's own
+``default_max_transition`` and the limit of release 1.2. In release 1.3 the event SRAMs'
+read address came from the frame builder in the middle band and was shared
+by four macros up to 2 mm apart, and sign-off read up to 0.988 ns there.
+
+Every SRAM input is therefore driven by a register in its wrapper (see
+*Event buffer and slots* and *Register ring*), and the placer puts each
+register beside its macro, because its output has one load there. A size-1
+scan flop into one pin and a short wire gives about 0.4 ns at ss (0.41 ns
+into 0.02 pF on the 1.3 layout), so the 0.5 ns limit allows a short wire
+only, and repair upsizes the drivers that need it. Repair takes the design
+limit of 1.5 ns over a library's default, so the layout's copy of the SRAM
+views gives every input pin a limit of 0.5 ns, in place of the kit's 0.04 ns
+on the address and mask pins and of no limit on the others. Sign-off reads the
+kit's views and holds the address and mask pins to the design's 1.5 ns
+instead, so the SRAM input check (``make sram-slew``) reads each pin on the
+final layout and fails above 0.5 ns.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in their base layers, so that a functional fix
+found after the base layers are made changes metal masks only. The spares
+stand in groups of ten cells, each named ``spare_<group>_<cell>``:
+
+=================== ===== =====================================================
+cell                count reason
+=================== ===== =====================================================
+``inv_2``           2     an inversion, or a buffer as a pair
+``nand2_2``         1     with the inverters, any two-input function
+``nor2_2``          1     with the inverters, any two-input function
+``xor2_1``          1     one bit of a tag, pixel or address compare
+``mux2_2``          1     a hold or select on a register's input
+``a21oi_2``         1     an enable or clear term in one stage
+``sdfxtp_1``        1     a register without reset, the design's usual kind
+``sdfrtp_1``        1     a register with asynchronous reset, as the control
+                          registers have
+``conb_1``          1     the group's tie cell
+=================== ===== =====================================================
+
+The spare registers are the scan twins that the design's registers use, so a
+fixed register can later be stitched into a chain by metal too. Every spare
+input is tied low by the group's tie cell (the reset input high), and every
+output is left open. The spare registers' clock, ``SCE`` and ``SCD`` are tied
+low, so no spare joins a clock tree or a scan chain, and no spare counts as
+function. The size figures give the spares separately.
+
+The count is about 1.5% of the level's placed cells, in the middle of the 1%
+to 2% that is usual for a block of this kind: 18 groups (180 cells) in the
+partition of about 11,800 placed cells, and 30 groups (300 cells) at the top
+of about 20,000. Every register of a level must lie within 150 um of a
+complete group, so that a fix adds little wire to any register path. The
+groups are placed after global placement by a greedy cover of the
+registers' places: the place that brings the most registers within the cover
+radius goes first, and the radius shrinks from 120 um in steps of 10 um until
+the planned group count is reached. The 30 um between 120 and 150 um is
+left for legalization and for registers that move in repair and the clock
+tree. Where the cover at 120 um needs more groups than planned, the cover
+sets the count. The spare gates and tie cells are ``dont_touch``. The spare
+registers are left free, because the tree builder stops on a ``dont_touch``
+register. The partition's outline is derived with the spares' area included.
+
+A project check (``make spare-cells``) reads each level's final database and
+fails when a group lacks a cell of the mix, a spare is connected to anything
+but its tie cell, or a register lies farther than 150 um from the centre of
+a complete group.
+
+A metal-only fix connects spares by metal and routes only the nets that it
+changes, and moves no cell. The ECO stage (``flow/metal_eco.tcl``) does
+this on the routed top from a list of edits, and sign-off's ``frozen``
+check (base layers and logic) and its equivalence check judge the result.
+
 Serializer keep-out
 ~~~~~~~~~~~~~~~~~~~
 
@@ -618,10 +721,12 @@ RTL freeze
 
 The RTL is frozen at commit 9caaa5b. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and names it in its
-commit message. The one such change so far is the clock gate on each SRAM
+commit message. Two such changes have been made. The clock gate on each SRAM
 port (commit da12b48, with the closing-edge fix of design review U1 in
-6c04f9d), made for the workload power that the SRAMs drew while
-deselected.
+6c04f9d) was made for the workload power that the SRAMs drew while
+deselected. The port registers in every SRAM wrapper (release 1.4) were made
+for the SRAM input slews that sign-off read on the 1.3 layout (see *SRAM
+inputs*). Neither changes what the ports show in any cycle.
 
 Verification
 ------------
@@ -649,8 +754,8 @@ checks the hit bus rules, the order of the hits and that none is lost.
 Project scripts cover what sign-off does not measure: scan shift through
 every chain with each register in its stitched place, a four-state run in
 which no control output is unknown after reset, flat timing, partition
-utilization and channel widths, the keep-out, the summed IR drop and the
-serializer slack.
+utilization and channel widths, the keep-out, the summed IR drop, the
+serializer slack, the SRAM input slews and the spare cells' mix and reach.
 
 Hazards
 -------
@@ -669,5 +774,5 @@ Hazards
   register, and slack through them is an estimate.
 * The SRAM Liberty sets a 0.04 ns transition limit on address and mask pins
   that no cell of the library meets, and its tables stop at 0.04 ns of input
-  slew. The SRAM inputs are held to the design's 1.5 ns like every other
-  pin, so their setup and hold are extrapolated from those tables.
+  slew. The SRAM inputs are held to 0.5 ns (see *SRAM inputs*), so their
+  setup and hold are still extrapolated from those tables.
