@@ -1,26 +1,66 @@
-// Coefficient memory of 256 words of 32 bits with registered read data.
+// Coefficient memory of 256 words of 32 bits with its port registers.
 module coef_sram (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        port0_select,
-  input  logic        port0_write,
-  input  logic [7:0]  port0_address,
-  input  logic [31:0] port0_wdata,
-  output logic [31:0] port0_rdata,
-  input  logic        port1_select,
-  input  logic [7:0]  port1_address,
-  output logic [31:0] port1_rdata
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             port0_valid,
+  input  logic             port0_write,
+  input  logic [7:0]       port0_address,
+  input  logic [1:0]       stage_load,
+  input  logic [15:0]      stage_data,
+  output logic [31:0]      port0_rdata,
+  input  logic             port1_valid,
+  input  logic [7:0]       port1_address,
+  output logic [31:0]      port1_rdata
 );
 
-  logic [31:0] port0_dout;
-  logic [31:0] port1_dout;
-  logic        port0_reading;
-  logic        port1_reading;
-  logic        port0_clk;
-  logic        port1_clk;
-  logic        port0_closing;
-  logic        port1_closing;
+  logic             port0_select;
+  logic             port0_writing;
+  logic [7:0]       port0_address_q;
+  logic [1:0][15:0] stage_q;
+  logic             port1_select;
+  logic [7:0]       port1_address_q;
+  logic [31:0]      port0_dout;
+  logic [31:0]      port1_dout;
+  logic             port0_reading;
+  logic             port1_reading;
+  logic             port0_clk;
+  logic             port1_clk;
+  logic             port0_closing;
+  logic             port1_closing;
+
+  // PORT REGISTERS
+  // These registers are placed beside the macro, so every input pin sees the
+  // slew of one short wire. Each is a copy of a register elsewhere, loaded
+  // from the same inputs in the same cycle (the coefficient store's port 0
+  // registers, the staged coefficients and the merge register), so the macro
+  // sees the same values in the same cycles as those registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port0_select <= 1'b0;
+      port0_writing <= 1'b0;
+      port0_address_q <= '0;
+      port1_select <= 1'b0;
+    end else begin
+      port0_select <= port0_valid;
+      port0_writing <= port0_write;
+      if (port0_valid) begin
+        port0_address_q <= port0_address;
+      end
+      port1_select <= port1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < 2; word++) begin
+      if (stage_load[word]) begin
+        stage_q[word] <= stage_data;
+      end
+    end
+    if (port1_valid) begin
+      port1_address_q <= port1_address;
+    end
+  end
 
   // PORT CLOCKS
   // Each port is clocked only in the cycles that access it, because the macro draws the same internal power
@@ -55,14 +95,14 @@ module coef_sram (
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
     .clk0   (port0_clk),
     .csb0   (!port0_select),
-    .web0   (!port0_write),
+    .web0   (!port0_writing),
     .wmask0 (4'hF),
-    .addr0  (port0_address),
-    .din0   (port0_wdata),
+    .addr0  (port0_address_q),
+    .din0   ({stage_q[1], stage_q[0]}),
     .dout0  (port0_dout),
     .clk1   (port1_clk),
     .csb1   (!port1_select),
-    .addr1  (port1_address),
+    .addr1  (port1_address_q),
     .dout1  (port1_dout)
   );
 
@@ -74,7 +114,7 @@ module coef_sram (
       port0_reading <= 1'b0;
       port1_reading <= 1'b0;
     end else begin
-      port0_reading <= port0_select && !port0_write;
+      port0_reading <= port0_select && !port0_writing;
       port1_reading <= port1_select;
     end
   end

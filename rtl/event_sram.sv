@@ -1,4 +1,4 @@
-// One event-buffer memory of 512 records with its write and read data registers.
+// One event-buffer memory of 512 records with its port registers.
 module event_sram (
   input  logic        clk,
   input  logic        rst_n,
@@ -6,7 +6,7 @@ module event_sram (
   input  logic        write_valid,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
-  input  logic        read_select,
+  input  logic        read_valid,
   input  logic [8:0]  read_address,
   output logic [31:0] read_data
 );
@@ -14,6 +14,8 @@ module event_sram (
   logic        write_select;
   logic [8:0]  address_q;
   logic [31:0] data_q;
+  logic        read_select;
+  logic [8:0]  read_address_q;
   logic [31:0] port1_dout;
   logic [31:0] unused_port0_dout;
   logic        reading;
@@ -37,6 +39,24 @@ module event_sram (
     if (write_valid) begin
       address_q <= write_address;
       data_q <= write_data;
+    end
+  end
+
+  // READ REGISTER
+  // Like the write register, this one is placed beside the macro, so the
+  // read address crosses the die in a cycle of its own and the macro's
+  // inputs see the slew of one short wire.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select <= 1'b0;
+    end else begin
+      read_select <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      read_address_q <= read_address;
     end
   end
 
@@ -80,7 +100,7 @@ module event_sram (
     .dout0  (unused_port0_dout),
     .clk1   (read_clk),
     .csb1   (!read_select),
-    .addr1  (read_address),
+    .addr1  (read_address_q),
     .dout1  (port1_dout)
   );
 

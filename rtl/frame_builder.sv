@@ -10,7 +10,7 @@ module frame_builder (
   output logic             scan_take,
   output logic             sent_free,
   output logic [5:0]       sent_slot,
-  output logic [3:0]       read_select,
+  output logic [3:0]       read_valid,
   output logic [8:0]       read_address,
   input  logic [3:0][31:0] read_data,
   output logic [31:0]      link_data,
@@ -94,23 +94,28 @@ module frame_builder (
   end
 
   // WORD PIPELINE
-  // A record word takes three edges: address register, memory latch and
-  // read data register. Headers and trailers travel alongside.
+  // A record word takes three edges: the read register in the memory's
+  // wrapper, the memory latch and the read data register. Headers and
+  // trailers travel alongside.
   logic [2:0][1:0]  token_kind;
   logic [2:0][5:0]  token_slot;
   logic [2:0][11:0] token_tag;
   logic [2:0][5:0]  token_count;
   logic [2:0]       token_overflow;
 
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_valid[bank] = phase == RECORD && frame_slot[1:0] == 2'(bank);
+    end
+  end
+
+  assign read_address = {frame_slot[5:2], record_index};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_kind <= {3{IDLE}};
-      read_select <= '0;
     end else begin
       token_kind <= {token_kind[1:0], phase};
-      for (int bank = 0; bank < 4; bank++) begin
-        read_select[bank] <= phase == RECORD && frame_slot[1:0] == 2'(bank);
-      end
     end
   end
 
@@ -119,9 +124,6 @@ module frame_builder (
     token_tag <= {token_tag[1:0], frame_tag};
     token_count <= {token_count[1:0], frame_count};
     token_overflow <= {token_overflow[1:0], frame_overflow};
-    if (phase == RECORD) begin
-      read_address <= {frame_slot[5:2], record_index};
-    end
   end
 
   // LAUNCH REGISTER AND CRC

@@ -218,12 +218,13 @@ module groundsel_tsp (
   );
 
   // COEFFICIENT MEMORIES
-  logic [3:0][15:0] coef_stage;
+  logic [3:0]       coef_stage_load;
+  logic [15:0]      coef_stage_data;
   logic             coef_commit;
   logic             coef_read;
   logic [7:0]       coef_pixel;
   logic [3:0][15:0] coef_data;
-  logic             port0_select;
+  logic             port0_valid;
   logic             port0_write;
   logic [7:0]       port0_address;
   logic [31:0]      low_port0_rdata;
@@ -239,7 +240,7 @@ module groundsel_tsp (
     .request_pixel   (coef_pixel),
     .next_read_valid (next_valid),
     .next_read_pixel (next_pixel),
-    .port0_select    (port0_select),
+    .port0_valid     (port0_valid),
     .port0_write     (port0_write),
     .port0_address   (port0_address),
     .low_rdata       (low_port0_rdata),
@@ -251,13 +252,14 @@ module groundsel_tsp (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .port0_select  (port0_select),
+    .port0_valid   (port0_valid),
     .port0_write   (port0_write),
     .port0_address (port0_address),
-    .port0_wdata   ({coef_stage[1], coef_stage[0]}),
+    .stage_load    (coef_stage_load[1:0]),
+    .stage_data    (coef_stage_data),
     .port0_rdata   (low_port0_rdata),
-    .port1_select  (merge_valid),
-    .port1_address (merge_pixel),
+    .port1_valid   (next_valid),
+    .port1_address (next_pixel),
     .port1_rdata   (low_coef)
   );
 
@@ -265,13 +267,14 @@ module groundsel_tsp (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .port0_select  (port0_select),
+    .port0_valid   (port0_valid),
     .port0_write   (port0_write),
     .port0_address (port0_address),
-    .port0_wdata   ({coef_stage[3], coef_stage[2]}),
+    .stage_load    (coef_stage_load[3:2]),
+    .stage_data    (coef_stage_data),
     .port0_rdata   (high_port0_rdata),
-    .port1_select  (merge_valid),
-    .port1_address (merge_pixel),
+    .port1_valid   (next_valid),
+    .port1_address (next_pixel),
     .port1_rdata   (high_coef)
   );
 
@@ -425,7 +428,7 @@ module groundsel_tsp (
 
   // EVENT BUFFER
   // Slot s lies in u_event[s % 4] at addresses 32 * (s / 4) onwards.
-  logic [3:0]       read_select;
+  logic [3:0]       read_valid;
   logic [8:0]       read_address;
   logic [3:0][31:0] read_data;
 
@@ -437,7 +440,7 @@ module groundsel_tsp (
       .write_valid   (record_valid && record_slot[1:0] == 2'(bank)),
       .write_address ({record_slot[5:2], record_index}),
       .write_data    (record_data),
-      .read_select   (read_select[bank]),
+      .read_valid    (read_valid[bank]),
       .read_address  (read_address),
       .read_data     (read_data[bank])
     );
@@ -459,7 +462,7 @@ module groundsel_tsp (
     .scan_take     (scan_take),
     .sent_free     (sent_free),
     .sent_slot     (sent_slot),
-    .read_select   (read_select),
+    .read_valid    (read_valid),
     .read_address  (read_address),
     .read_data     (read_data),
     .link_data     (link_data),
@@ -492,29 +495,30 @@ module groundsel_tsp (
   );
 
   top_regs u_regs (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .reg_valid   (reg_valid),
-    .reg_write   (reg_write),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
-    .reg_rdata   (reg_rdata),
-    .coef_stage  (coef_stage),
-    .coef_commit (coef_commit),
-    .coef_read   (coef_read),
-    .coef_pixel  (coef_pixel),
-    .coef_data   (coef_data),
-    .close_delay (close_delay),
-    .pileup_tot  (pileup_tot),
-    .lost        (lost),
-    .late        (late),
-    .overflow    (overflow_set),
-    .unsynced    (unsynced),
-    .synced      (synced),
-    .locked      (status_locked),
-    .bunch_count (bunch_count),
-    .link_lost   (status_link_lost),
-    .drop        (status_drop)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .reg_valid       (reg_valid),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata),
+    .coef_stage_load (coef_stage_load),
+    .coef_stage_data (coef_stage_data),
+    .coef_commit     (coef_commit),
+    .coef_read       (coef_read),
+    .coef_pixel      (coef_pixel),
+    .coef_data       (coef_data),
+    .close_delay     (close_delay),
+    .pileup_tot      (pileup_tot),
+    .lost            (lost),
+    .late            (late),
+    .overflow        (overflow_set),
+    .unsynced        (unsynced),
+    .synced          (synced),
+    .locked          (status_locked),
+    .bunch_count     (bunch_count),
+    .link_lost       (status_link_lost),
+    .drop            (status_drop)
   );
 
   assign status_synced = synced;

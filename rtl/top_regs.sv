@@ -7,7 +7,8 @@ module top_regs (
   input  logic [9:0]       reg_addr,
   input  logic [15:0]      reg_wdata,
   output logic [15:0]      reg_rdata,
-  output logic [3:0][15:0] coef_stage,
+  output logic [3:0]       coef_stage_load,
+  output logic [15:0]      coef_stage_data,
   output logic             coef_commit,
   output logic             coef_read,
   output logic [7:0]       coef_pixel,
@@ -42,6 +43,7 @@ module top_regs (
   logic [3:0]       events;
   logic [3:0][15:0] counters;       // lost, late, overflow, unsynced
   logic             locked_before;
+  logic [3:0][15:0] coef_stage;
 
   assign write = reg_valid && reg_write;
   assign clear = write && reg_addr == CONTROL && reg_wdata[0];
@@ -51,10 +53,20 @@ module top_regs (
   assign coef_pixel = reg_wdata[7:0];
 
   // STAGED COEFFICIENTS
-  // They keep their values through a core reset, like the memories.
+  // They keep their values through a core reset, like the memories. Each
+  // coefficient memory loads its own copy of its two words beside it, and
+  // these registers serve the read-back.
+  always_comb begin
+    for (int word = 0; word < 4; word++) begin
+      coef_stage_load[word] = write && reg_addr == COEF_STAGE + 10'(word);
+    end
+  end
+
+  assign coef_stage_data = reg_wdata;
+
   always_ff @(posedge clk) begin
     for (int word = 0; word < 4; word++) begin
-      if (write && reg_addr == COEF_STAGE + 10'(word)) begin
+      if (coef_stage_load[word]) begin
         coef_stage[word] <= reg_wdata;
       end
     end

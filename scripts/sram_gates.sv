@@ -66,13 +66,14 @@ module sram_gates (
   input logic        write_valid,
   input logic [8:0]  write_address,
   input logic [31:0] write_data,
-  input logic        read_select,
+  input logic        read_valid,
   input logic [8:0]  read_address,
-  input logic        port0_select,
+  input logic        port0_valid,
   input logic        port0_write,
   input logic [7:0]  port0_address,
-  input logic [31:0] port0_wdata,
-  input logic        port1_select,
+  input logic [1:0]  stage_load,
+  input logic [15:0] stage_data,
+  input logic        port1_valid,
   input logic [7:0]  port1_address
 );
 
@@ -99,7 +100,7 @@ module sram_gates (
     .write_valid   (write_valid),
     .write_address (write_address),
     .write_data    (write_data),
-    .read_select   (read_select),
+    .read_valid    (read_valid),
     .read_address  (read_address),
     .read_data     (read_data)
   );
@@ -108,12 +109,13 @@ module sram_gates (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .port0_select  (port0_select),
+    .port0_valid   (port0_valid),
     .port0_write   (port0_write),
     .port0_address (port0_address),
-    .port0_wdata   (port0_wdata),
+    .stage_load    (stage_load),
+    .stage_data    (stage_data),
     .port0_rdata   (port0_rdata),
-    .port1_select  (port1_select),
+    .port1_valid   (port1_valid),
     .port1_address (port1_address),
     .port1_rdata   (port1_rdata)
   );
