@@ -51,8 +51,9 @@ tools-defined:
 
 # RUN-TIME SRAM VIEWS
 # The kit's LEFs carry no antenna gate area, so nets into them can break the antenna rule unseen, and its
-# Liberty limits address and mask slew to 0.04 ns, which no cell meets. The copies give every input pin a
-# gate area and drop that limit, so the SRAM inputs are held to the design's limit like every other pin.
+# Liberty limits address and mask slew to 0.04 ns, which no cell meets, and gives the other inputs no limit
+# that repair reads. The copies give every input pin a gate area and the plan's slew limit of 0.5 ns, so the
+# layout holds every SRAM input to it.
 views: $(SRAM_VIEWS)
 
 # The copies are remade when the Makefile changes, since their recipes live here. Stages read their
@@ -63,7 +64,7 @@ $(BUILD)/views/%.lef: $(SRAM_KIT)/lef/%.lef Makefile
 
 $(BUILD)/views/%.lib: $(SRAM_KIT)/lib/%.lib Makefile
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed -e '/max_transition *: *0.04 *;/d' -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : 0.5 ;/' $< > $@
 
 # PADDED MASTERS
 # The masters padded against npc.2 are found in the kit's cell layouts.
@@ -85,7 +86,8 @@ $(BUILD)/content/%.sha256: % FORCE
 FORCE:
 
 # SYNTHESIS AND LAYOUT BY LEVEL
-# Every layout stage runs in a fresh session from the database of the stage before.
+# Every layout stage runs in a fresh session from the database of the stage before, and reads the views of the
+# macros again, so each is redone when one of them changes.
 SYNTH_LIBS_tsp_quadrant :=
 SYNTH_LIBS_groundsel_tsp := $(filter %.lib,$(SRAM_VIEWS)) views/link_serializer_ss_100C_1v60.lib
 BLACKBOXES_tsp_quadrant :=
@@ -135,26 +137,26 @@ $(BUILD)/$(1)/1_floorplan.odb: $(call content,$(BUILD)/$(1)/synth/$(1).v flow/$(
 	@mkdir -p $$(@D)/logs
 	LEVEL=$(1) BUILD_DIR=$(BUILD) $$(PNR_RUN) flow/$(1)/floorplan.tcl 2>&1 | tee $$(@D)/logs/1_floorplan.log
 
-$(BUILD)/$(1)/2_place.odb: $(call content,$(BUILD)/$(1)/1_floorplan.odb flow/place.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(FLOW_COMMON)) | tools-defined
+$(BUILD)/$(1)/2_place.odb: $(call content,$(BUILD)/$(1)/1_floorplan.odb flow/place.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) \
 	$$(PNR_RUN) flow/place.tcl 2>&1 | tee $$(@D)/logs/2_place.log
 
 # The stages after placement time both modes, as sign-off does.
-$(BUILD)/$(1)/3_cts.odb: $(call content,$(BUILD)/$(1)/2_place.odb flow/cts.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(TREE_INPUTS_$(1))) | tools-defined
+$(BUILD)/$(1)/3_cts.odb: $(call content,$(BUILD)/$(1)/2_place.odb flow/cts.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(TREE_INPUTS_$(1)) $(INPUTS_$(1))) | tools-defined
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/cts.tcl 2>&1 | tee $$(@D)/logs/3_cts.log
 
-$(BUILD)/$(1)/4_route.odb: $(call content,$(BUILD)/$(1)/3_cts.odb flow/route.tcl $(ROUTE_HOOKS) flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON)) | tools-defined
+$(BUILD)/$(1)/4_route.odb: $(call content,$(BUILD)/$(1)/3_cts.odb flow/route.tcl $(ROUTE_HOOKS) flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/route.tcl 2>&1 | tee $$(@D)/logs/4_route.log
 
 # Clock slews are judged on the extracted routes, and the few buffers that miss are mended in place.
-$(BUILD)/$(1)/4_eco.odb: $(call content,$(BUILD)/$(1)/4_route.odb flow/eco.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON)) | tools-defined
+$(BUILD)/$(1)/4_eco.odb: $(call content,$(BUILD)/$(1)/4_route.odb flow/eco.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/eco.tcl 2>&1 | tee $$(@D)/logs/4_eco.log
 
-$(BUILD)/$(1)/final.odb: $(call content,$(BUILD)/$(1)/4_eco.odb flow/final.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON)) | tools-defined
+$(BUILD)/$(1)/final.odb: $(call content,$(BUILD)/$(1)/4_eco.odb flow/final.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/final.tcl 2>&1 | tee $$(@D)/logs/5_final.log
 

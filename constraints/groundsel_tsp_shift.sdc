@@ -21,9 +21,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # DESIGN RULES
-# The design limit is the cells' own 1.5 ns. The SRAMs' address and mask pins carry a 0.04 ns slew limit that
-# no cell meets, and are held to this limit instead, like the SRAMs' other inputs. A tighter limit on the
-# whole design buffered most long nets of the 4.4 mm die for slew alone.
+# The design limit is the cells' own 1.5 ns. A tighter limit on the whole design buffered most long nets of
+# the 4.4 mm die for slew alone. The SRAM inputs are held to 0.5 ns by the layout's copy of the SRAM views and
+# measured on the final layout by the SRAM input check. The kit's views limit the address and mask pins to
+# 0.04 ns, which no cell meets, so sign-off holds those pins to this design limit.
 set_max_transition 1.5 [current_design]
 
 # PORT DRIVERS AND LOADS

@@ -10,19 +10,19 @@ export CHECK_SRAM_VIEWS := $(or $(BUILD),build)/views
 
 .PHONY: checks project-checks checks-faults equivalence equivalence-tsp_quadrant equivalence-groundsel_tsp flat-timing \
 	keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views gate-ring-reset power-groups \
-	sram-gates
+	sram-gates sram-slew
 .PHONY: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
 	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults \
-	power-groups-faults sram-gates-faults
+	power-groups-faults sram-gates-faults sram-slew-faults
 
 checks: equivalence flat-timing keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views \
-	gate-ring-reset power-groups sram-gates
+	gate-ring-reset power-groups sram-gates sram-slew
 
 project-checks: checks
 
 checks-faults: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
 	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults power-groups-faults \
-	sram-gates-faults
+	sram-gates-faults sram-slew-faults
 
 include tools/checks.mk
 
@@ -182,6 +182,25 @@ serializer-slack-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant
 		> $(FAULTS_DIR)/serializer_parasitics.log 2>&1
 	$(call expect_failure,DATABASE=$(FAULTS_DIR)/serializer.odb PARASITICS=$(FAULTS_DIR)/serializer REPORT=$(FAULTS_DIR)/serializer.rpt \
 		$(STA_RUN) scripts/serializer_slack.tcl,$(FAULTS_DIR)/serializer.log,serializer slack,$(FAULTS_DIR)/serializer.odb.expected)
+
+# SRAM INPUT SLEW
+sram-slew: $(LOGS_AT)/sram_slew.log
+
+$(LOGS_AT)/sram_slew.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb $(TOP_AT)_ss.spef scripts/sram_slew.tcl $(CHECK_SCRIPTS) \
+		constraints/groundsel_tsp_func.sdc | tools-defined
+	$(call check_run,DATABASE=$< PARASITICS=$(TOP_AT) REPORT=$(LOGS_AT)/sram_slew.rpt \
+		$(STA_RUN) scripts/sram_slew.tcl,$@,SRAM input slew)
+
+# The copy has the register of one event SRAM address pin moved 1.5 mm away, and one coefficient data pin open.
+sram-slew-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | tools-defined
+	@mkdir -p $(FAULTS_DIR)
+	FAULT=sram_slew DATABASE=$< OUTPUT=$(FAULTS_DIR)/sram_slew.odb $(PNR_RUN) scripts/plant_faults.tcl \
+		> $(FAULTS_DIR)/sram_slew_plant.log 2>&1
+	DATABASE=$(FAULTS_DIR)/sram_slew.odb OUTPUT=$(FAULTS_DIR)/sram_slew $(PNR_RUN) scripts/write_parasitics.tcl \
+		> $(FAULTS_DIR)/sram_slew_parasitics.log 2>&1
+	$(call expect_failure,DATABASE=$(FAULTS_DIR)/sram_slew.odb PARASITICS=$(FAULTS_DIR)/sram_slew \
+		REPORT=$(FAULTS_DIR)/sram_slew.rpt $(STA_RUN) scripts/sram_slew.tcl,$(FAULTS_DIR)/sram_slew.log,SRAM input slew,\
+		$(FAULTS_DIR)/sram_slew.odb.expected)
 
 # PARTITION UTILIZATION AND CHANNELS
 partition-fit: $(LOGS_AT)/utilization.log $(LOGS_AT)/channels.log

@@ -224,6 +224,28 @@ switch $fault {
         lappend expected "at u_serializer/data\[3\] at ss"
         lappend expected "worst setup slack at ss"
     }
+    sram_slew {
+        # FAR DRIVER ON AN EVENT SRAM ADDRESS PIN
+        # The register that drives one read address pin of an event SRAM is moved 1.5 mm away from it.
+        drop_all_wires
+        set macro [$block findInst {u_event\[1\].u_wrapper.u_sram}]
+        if {$macro eq "NULL"} {
+            fail_now "no instance u_event\[1\].u_wrapper.u_sram"
+        }
+        set pin [$macro findITerm {addr1[0]}]
+        set driver [[driver_of [$pin getNet]] getInst]
+        lassign [$macro getLocation] x y
+        set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+        set x [expr {$x < $die_middle ? $x + [dbu 1500] : $x - [dbu 1500]}]
+        $driver setLocation $x [lindex [$driver getLocation] 1]
+        puts "planted: [$driver getName] moved to x = [microns $x] um"
+        lappend expected "[$macro getName]/addr1\[0\] slew"
+
+        # OPEN COEFFICIENT DATA PIN
+        set macro [$block findInst u_coef_lo.u_sram]
+        [$macro findITerm {din0[5]}] disconnect
+        lappend expected "u_coef_lo.u_sram/din0\[5\] is not connected"
+    }
     default {
         fail_now "unknown fault $fault"
     }

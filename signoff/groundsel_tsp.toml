@@ -46,7 +46,7 @@ reason = "the serializer's differential lanes, wired straight from its south pin
 
 [[timing.macro_pin]]
 name = ["*/addr0[*]", "*/addr1[*]", "*/wmask0[*]"]
-reason = "the SRAM views limit these pins to a 0.04 ns slew, which no cell meets, so they are held to the SDC's design limit of 1.5 ns, like the SRAMs' other inputs"
+reason = "the SRAM views limit these pins to a 0.04 ns slew, which no cell meets. The layout holds every SRAM input to the plan's 0.5 ns at ss, driven by a register beside its macro, and the project's SRAM input check (make sram-slew) measures each pin on the final layout with extracted parasitics against 0.5 ns"
 
 # CROSSINGS
 [[crossing]]
