@@ -9,6 +9,17 @@ set expected {}                      ;# what the check must say about each plant
 odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__dfxtp_1] planted_plain_flop
 lappend expected "register planted_plain_flop is still a plain"
 
+# SPARE REGISTER ON THE CLOCK
+# The spare's tie net is dont_touch, which would stop the edit.
+set spare [lindex [lsort [lmap inst [$block getInsts] {
+    expr {[string match spare_*_sdfxtp [$inst getName]] ? [$inst getName] : [continue]}
+}]] 0]
+set clock_pin [[$block findInst $spare] findITerm CLK]
+[$clock_pin getNet] setDoNotTouch 0
+$clock_pin disconnect
+$clock_pin connect [[$block findBTerm clk] getNet]
+lappend expected "spare register $spare has CLK untied"
+
 # PIN ON THE WRONG EDGE
 set port [lindex [lsort [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] eq "SIGNAL" ? [$bterm getName] : [continue]} }]] 0]
 lassign [ord::get_die_area] x_min y_min x_max y_max

@@ -172,6 +172,13 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     check {[scan_twin $master] eq "NULL"} "register [$inst getName] is still a plain $master"
     if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        foreach pin {CLK SCE SCD} {
+            set net [[$inst findITerm $pin] getNet]
+            check {$net ne "NULL" && [tied $net]} "spare register [$inst getName] has $pin untied"
+        }
+        continue
+    }
     set enable [[$inst findITerm SCE] getNet]
     check {$enable ne "NULL" && [driving_port $enable] eq "scan_en"} "scan register [$inst getName] has SCE off scan_en"
     dict lappend chains [clock_port [[$inst findITerm CLK] getNet]] $inst

@@ -221,6 +221,15 @@ proc placed_cells {} {
     return $count
 }
 
+# Spare cells, which placed_cells counts too.
+proc spare_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        incr count [string match spare_* [$inst getName]]
+    }
+    return $count
+}
+
 proc global_connections {} {
     add_global_connection -net vccd1 -pin_pattern {^(VPWR|VPB|vccd1)$} -power
     add_global_connection -net vssd1 -pin_pattern {^(VGND|VNB|vssd1)$} -ground
@@ -241,6 +250,7 @@ proc write_metrics {stage started {extra {}}} {
     }
     puts $metrics [format "cell_area_um2 %.0f" [cell_area]]
     puts $metrics "placed_cells [placed_cells]"
+    puts $metrics "spare_cells [spare_cells]"
     puts $metrics [format "utilization_pct %.1f" [expr {100 * [cell_area] / $core_area}]]
     dict for {name value} $extra {
         puts $metrics "$name $value"

@@ -13,6 +13,7 @@ COLUMNS = [
     ("antenna", "antenna_violations"),
     ("cell area", "cell_area_um2"),
     ("placed cells", "placed_cells"),
+    ("spare cells", "spare_cells"),
     ("util %", "utilization_pct"),
     ("clock slew tt", "clock_slew_tt_ns"),
     ("time s", "runtime_s"),

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 source flow/$level/settings.tcl
 
 read_timing_views $timing_corner
@@ -52,11 +53,33 @@ buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_port_buffer
 repair_design
 
-# DETAILED PLACEMENT
+# SPARE CELLS
+# The design is legalized before the cover reads the registers' places, because global placement leaves some
+# SRAM wrapper registers on macro halos at the top, and legalization moved them up to 220 um from the groups
+# placed for them. The spares then take free sites with every other cell locked, so no function cell moves
+# for them.
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
+set locked [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]} }]
+insert_spare_cells $spare_fraction $spare_radius $spare_radius_step
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# DETAILED PLACEMENT
 improve_placement
 check_placement
+
+# SPARE CELL REACH
+lassign [farthest_register [register_places] [spare_group_centres]] distance register
+puts [format "spares: %s is the farthest register, %.1f um from a group" $register [microns $distance]]
+if {[microns $distance] > $spare_reach} {
+    fail [format "register %s lies %.1f um from the nearest spare group, over %.0f um" $register [microns $distance] $spare_reach]
+}
 
 # SUPPLY CHECK
 global_connections
@@ -79,6 +102,8 @@ puts $metrics [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
 puts $metrics [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
 puts $metrics [format "cell_area_um2 %.0f" [cell_area]]
 puts $metrics [format "core_area_um2 %.0f" $core_area]
+puts $metrics "placed_cells [placed_cells]"
+puts $metrics "spare_cells [spare_cells]"
 close $metrics
 
 write_db $level_dir/2_place.odb

@@ -10,19 +10,19 @@ export CHECK_SRAM_VIEWS := $(or $(BUILD),build)/views
 
 .PHONY: checks project-checks checks-faults equivalence equivalence-tsp_quadrant equivalence-groundsel_tsp flat-timing \
 	keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views gate-ring-reset power-groups \
-	sram-gates sram-slew
+	sram-gates sram-slew spare-cells
 .PHONY: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
 	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults \
-	power-groups-faults sram-gates-faults sram-slew-faults
+	power-groups-faults sram-gates-faults sram-slew-faults spare-cells-faults
 
 checks: equivalence flat-timing keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views \
-	gate-ring-reset power-groups sram-gates sram-slew
+	gate-ring-reset power-groups sram-gates sram-slew spare-cells
 
 project-checks: checks
 
 checks-faults: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
 	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults power-groups-faults \
-	sram-gates-faults sram-slew-faults
+	sram-gates-faults sram-slew-faults spare-cells-faults
 
 include tools/checks.mk
 
@@ -201,6 +201,19 @@ sram-slew-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults
 	$(call expect_failure,DATABASE=$(FAULTS_DIR)/sram_slew.odb PARASITICS=$(FAULTS_DIR)/sram_slew \
 		REPORT=$(FAULTS_DIR)/sram_slew.rpt $(STA_RUN) scripts/sram_slew.tcl,$(FAULTS_DIR)/sram_slew.log,SRAM input slew,\
 		$(FAULTS_DIR)/sram_slew.odb.expected)
+
+# SPARE CELLS
+spare-cells: $(LOGS_AT)/spare_cells_tsp_quadrant.log $(LOGS_AT)/spare_cells_groundsel_tsp.log
+
+$(LOGS_AT)/spare_cells_%.log: $(BUILD)/%/$(CHECK_STAGE).odb scripts/spare_cells.tcl $(CHECK_SCRIPTS) | tools-defined
+	$(call check_run,DATABASE=$< REPORT=$(LOGS_AT)/spare_cells_$*.rpt $(PNR_RUN) scripts/spare_cells.tcl,$@,spare cells of $*)
+
+# The copy of the top has one spare gate deleted, one spare input on a register output, and one register
+# moved to the point of the die farthest from every complete group.
+spare-cells-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl scripts/spare_cells.tcl | tools-defined
+	@mkdir -p $(FAULTS_DIR)
+	FAULT=spares DATABASE=$< OUTPUT=$(FAULTS_DIR)/spares.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/spares_plant.log 2>&1
+	$(call expect_failure,DATABASE=$(FAULTS_DIR)/spares.odb REPORT=$(FAULTS_DIR)/spares.rpt $(PNR_RUN) scripts/spare_cells.tcl,$(FAULTS_DIR)/spares.log,spare cells,$(FAULTS_DIR)/spares.odb.expected)
 
 # PARTITION UTILIZATION AND CHANNELS
 partition-fit: $(LOGS_AT)/utilization.log $(LOGS_AT)/channels.log

@@ -246,6 +246,74 @@ switch $fault {
         [$macro findITerm {din0[5]}] disconnect
         lappend expected "u_coef_lo.u_sram/din0\[5\] is not connected"
     }
+    spares {
+        # The flow sets the spares and their tie nets dont_touch, which also stops these edits.
+        set groups {}
+        foreach inst [$block getInsts] {
+            if {![string match spare_* [$inst getName]]} continue
+            $inst setDoNotTouch 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    [$iterm getNet] setDoNotTouch 0
+                }
+            }
+            if {[regexp {^spare_([0-9]+)_tie$} [$inst getName] -> group]} {
+                lappend groups $group
+            }
+        }
+        set groups [lsort $groups]
+        if {[llength $groups] < 3} {
+            fail_now "[llength $groups] spare groups in [$block getName], too few for the faults"
+        }
+
+        # INCOMPLETE GROUP
+        set missing [lindex $groups 0]
+        odb::dbInst_destroy [$block findInst spare_${missing}_nand2]
+        lappend expected "spare group $missing lacks its nand2"
+
+        # SPARE INPUT ON A REGISTER OUTPUT
+        set registers [lmap inst [$block getInsts] {
+            expr {[regexp {__sdf} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : [continue]}
+        }]
+        set net [[[lindex $registers 0] findITerm Q] getNet]
+        set input [[$block findInst spare_[lindex $groups 1]_xor2] findITerm A]
+        $input disconnect
+        $input connect $net
+        lappend expected "spare_[lindex $groups 1]_xor2/A is connected to [$net getName], not to its group's tie cell"
+
+        # REGISTER FAR FROM EVERY GROUP
+        # The register goes to the point of the die farthest from every complete group.
+        set centres {}
+        foreach group [lrange $groups 1 end] {
+            set cells [lmap inst [$block getInsts] { expr {[string match spare_${group}_* [$inst getName]] ? [$inst getBBox] : [continue]} }]
+            set x [expr {([tcl::mathop::+ {*}[lmap box $cells { $box xCenter }]]) / [llength $cells]}]
+            set y [expr {([tcl::mathop::+ {*}[lmap box $cells { $box yCenter }]]) / [llength $cells]}]
+            lappend centres [list $x $y]
+        }
+        set die [$block getDieArea]
+        set step [dbu 10]
+        set farthest {0 0 0}
+        for {set x [$die xMin]} {$x <= [$die xMax]} {incr x $step} {
+            for {set y [$die yMin]} {$y <= [$die yMax]} {incr y $step} {
+                set nearest Inf
+                foreach centre $centres {
+                    set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+                }
+                if {$nearest > [lindex $farthest 0]} {
+                    set farthest [list $nearest $x $y]
+                }
+            }
+        }
+        lassign $farthest distance x y
+        if {$distance < [dbu 200]} {
+            fail_now "no point of the die lies 200 um from every complete spare group"
+        }
+        set register [lindex $registers end]
+        $register setLocation $x $y
+        puts [format "planted: %s moved to %.1f %.1f um, %.1f um from every complete spare group" [$register getName] \
+            [microns $x] [microns $y] [expr {$distance / [dbu 1]}]]
+        lappend expected "register [$register getName] lies"
+    }
     default {
         fail_now "unknown fault $fault"
     }

@@ -68,7 +68,7 @@ set registers 0
 set next [dict create]
 foreach inst [$block getInsts] {
     set scan_input [$inst findITerm SCD]
-    if {$scan_input eq "NULL"} continue
+    if {$scan_input eq "NULL" || [string match spare_* [$inst getName]]} continue
     incr registers
     set name [$inst getName]
     set net [$scan_input getNet]

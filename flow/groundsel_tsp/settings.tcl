@@ -49,6 +49,12 @@ set output_port_buffer sky130_fd_sc_hd__buf_2
 # The lanes run untimed and unbuffered from the serializer's analog outputs to their pins.
 set analog_ports {lane0_p lane0_n lane1_p lane1_n}
 
+# SPARE CELLS
+set spare_fraction 0.015             ;# of the placed cells
+set spare_reach 150.0                ;# from every register to a complete group
+set spare_radius 120.0               ;# first cover radius, which leaves room for legalization and repair
+set spare_radius_step 10.0
+
 # TIMING REPAIR
 set layout_corners {ss_100C_1v60 ff_n40C_1v95}
 set hold_margin 0.15                 ;# at ff, for the step from estimated to extracted wires

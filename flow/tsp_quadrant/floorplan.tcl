@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/die.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 source flow/$level/settings.tcl
 
 read_physical_views
@@ -10,18 +11,20 @@ link_design $level
 
 # OUTLINE
 # The width is a quarter of the die's north row. The height is set so that the final cells, with scan
-# flops, taps, clock tree and repair, fill the target share of the core.
+# flops, taps, clock tree, repair and spare cells, fill the target share of the core.
 set synthesized_area [cell_area]
 set scan_area [scan_area_increase]
+set spare_groups [planned_spare_groups [expr {[placed_cells] * (1 + $growth_allowance)}] $spare_fraction]
+set spare_area [expr {$spare_groups * [spare_group_area]}]
 set tap_master_width [microns [[[ord::get_db] findMaster $tap_master] getWidth]]
 set tap_share [expr {$tap_master_width / (2 * $tap_distance)}]
-set final_area [expr {$synthesized_area * (1 + $growth_allowance) + $scan_area}]
+set final_area [expr {$synthesized_area * (1 + $growth_allowance) + $scan_area + $spare_area}]
 set core_width [expr {$quadrant_width - 2 * $core_margin_x}]
 set core_height [snap_up [expr {$final_area / ($target_utilization - $tap_share) / $core_width}] $row_height]
 set quadrant_height [expr {$core_height + 2 * $core_margin_y}]
 
-puts [format "outline: synthesized %.0f um2, scan %.0f um2, allowance %.0f%%, taps %.2f%% of the core" \
-    $synthesized_area $scan_area [expr {100 * $growth_allowance}] [expr {100 * $tap_share}]]
+puts [format "outline: synthesized %.0f um2, scan %.0f um2, allowance %.1f%%, %d spare groups %.0f um2, taps %.2f%% of the core" \
+    $synthesized_area $scan_area [expr {100 * $growth_allowance}] $spare_groups $spare_area [expr {100 * $tap_share}]]
 puts [format "outline: %.2f x %.2f um, core %.2f x %.2f um, expected final utilization %.1f%%" \
     $quadrant_width $quadrant_height $core_width $core_height \
     [expr {100 * ($final_area / ($core_width * $core_height) + $tap_share)}]]

@@ -2,7 +2,9 @@
 set core_margin_x 4.6                ;# ten sites
 set core_margin_y 5.44               ;# two rows
 set target_utilization 0.50          ;# final placed cells and taps over the core
-set growth_allowance 0.10            ;# clock tree and repair, as a share of the synthesized area
+# The routed partition's clock tree and repair came to 7.4% of the synthesized area. An allowance of 8% leaves
+# room for the spare cells within the outline of the die area goal, where 10% took two more rows.
+set growth_allowance 0.08            ;# clock tree and repair, as a share of the synthesized area
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14.0
 
@@ -38,6 +40,12 @@ set timing_corner ss_100C_1v60
 set output_port_buffer sky130_fd_sc_hd__buf_4   ;# drives the top's long hit-bus wires
 
 set analog_ports {}
+
+# SPARE CELLS
+set spare_fraction 0.015             ;# of the placed cells
+set spare_reach 150.0                ;# from every register to a complete group
+set spare_radius 120.0               ;# first cover radius, which leaves room for legalization and repair
+set spare_radius_step 10.0
 
 # TIMING REPAIR
 set layout_corners {ss_100C_1v60 ff_n40C_1v95}

@@ -1,0 +1,187 @@
+source scripts/checks.tcl
+
+set reach 150.0                      ;# um from every register to the centre of a complete group
+set mix {
+    inv_0  sky130_fd_sc_hd__inv_2
+    inv_1  sky130_fd_sc_hd__inv_2
+    nand2  sky130_fd_sc_hd__nand2_2
+    nor2   sky130_fd_sc_hd__nor2_2
+    xor2   sky130_fd_sc_hd__xor2_1
+    mux2   sky130_fd_sc_hd__mux2_2
+    a21oi  sky130_fd_sc_hd__a21oi_2
+    sdfxtp sky130_fd_sc_hd__sdfxtp_1
+    sdfrtp sky130_fd_sc_hd__sdfrtp_1
+    tie    sky130_fd_sc_hd__conb_1
+}
+
+read_db [required_file $::env(DATABASE)]
+read_corner_libraries ss 0
+set block [ord::get_db_block]
+set level [$block getName]
+
+proc signal_iterms {inst} {
+    return [lmap iterm [$inst getITerms] { expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : $iterm} }]
+}
+
+# Pins on a net other than the given instances' own.
+proc foreign_pins {net insts} {
+    set found [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ni $insts} {
+            lappend found [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $found
+}
+
+# GROUPS
+set groups [dict create]
+set spares 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    incr spares
+    if {![regexp {^spare_([0-9]{2,})_([a-z0-9_]+)$} $name -> group cell] || ![dict exists $mix $cell]} {
+        check 0 "spare $name names no group and cell of the mix"
+        continue
+    }
+    dict set groups $group $cell $inst
+}
+check {$spares > 0} "no spare cells in $level"
+
+# MIX AND CONNECTIONS
+# Every input is on the group's tie cell, low but for the reset, and every output is open.
+set complete {}
+foreach group [lsort [dict keys $groups]] {
+    set cells [dict get $groups $group]
+    set whole 1
+    foreach {cell master} $mix {
+        if {![dict exists $cells $cell]} {
+            check 0 "spare group $group lacks its $cell"
+            set whole 0
+        } elseif {[[[dict get $cells $cell] getMaster] getName] ne $master} {
+            check 0 "spare_${group}_$cell is [[[dict get $cells $cell] getMaster] getName], not $master"
+            set whole 0
+        }
+    }
+    set members [dict values $cells]
+    set low NULL
+    set high NULL
+    if {[dict exists $cells tie]} {
+        set tie [dict get $cells tie]
+        foreach {pin kind} {LO low HI high} {
+            set iterm [$tie findITerm $pin]
+            if {$iterm eq "NULL"} continue
+            set $kind [$iterm getNet]
+            if {[set $kind] ne "NULL"} {
+                set foreign [foreign_pins [set $kind] $members]
+                check {![llength $foreign]} "spare_${group}_tie/$pin also drives [lrange $foreign 0 4]"
+            }
+        }
+    }
+    dict for {cell inst} $cells {
+        if {$cell eq "tie"} continue
+        foreach iterm [signal_iterms $inst] {
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$net ne "NULL"} {
+                    set foreign [foreign_pins $net [list $inst]]
+                    check {![llength $foreign]} "$pin is connected to [lrange $foreign 0 4]"
+                }
+                continue
+            }
+            set wanted [expr {[[$iterm getMTerm] getName] eq "RESET_B" ? $high : $low}]
+            if {$net eq "NULL"} {
+                check 0 "$pin is open"
+            } elseif {$net ne $wanted} {
+                check 0 "$pin is connected to [$net getName], not to its group's tie cell"
+            }
+        }
+    }
+    if {$whole} {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            set box [$inst getBBox]
+            incr sum_x [$box xCenter]
+            incr sum_y [$box yCenter]
+        }
+        lappend complete [list $group [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    }
+}
+
+# REACH
+# Registers are the standard cells with a sequential function. Macros and partitions are not loaded, so
+# they are no registers here.
+set dbu_per_micron [dbu 1.0]
+set worst [list 0.0 none]
+set far {}
+set registers 0
+foreach cell [all_registers] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    incr registers
+    set box [$inst getBBox]
+    set nearest Inf
+    set nearest_group none
+    foreach entry $complete {
+        lassign $entry group x y
+        set distance [expr {hypot([$box xCenter] - $x, [$box yCenter] - $y) / $dbu_per_micron}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set nearest_group $group
+        }
+    }
+    if {$nearest > [lindex $worst 0]} {
+        set worst [list $nearest [$inst getName] $nearest_group]
+    }
+    if {$nearest > $reach} {
+        lappend far [list $nearest [$inst getName] $nearest_group]
+    }
+}
+check {$registers > 0} "no registers in $level"
+check {[llength $complete] > 0} "no complete spare group in $level"
+if {![llength $complete]} {
+    set far {}
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $far] 0 19] {
+    lassign $entry distance name group
+    check 0 [format "register %s lies %.1f um from the nearest complete spare group (%s), over %.0f um" $name $distance $group $reach]
+}
+if {[llength $far] > 20} {
+    check 0 "[llength $far] registers in all lie over $reach um from a complete spare group"
+}
+
+# SUMMARY
+set placed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    incr placed
+}
+lassign $worst distance register
+set lines [list \
+    "database $::env(DATABASE)" \
+    "groups [dict size $groups], complete [llength $complete]" \
+    "spare cells $spares" \
+    "placed cells $placed" \
+    [format "spare share %.2f%%" [expr {100.0 * $spares / max($placed, 1)}]] \
+    [format "registers %d, farthest %.1f um from a complete group: %s" $registers $distance $register] \
+    "reach limit $reach um"]
+set report [open $::env(REPORT) w]
+puts $report "level $level"
+foreach line $lines {
+    puts "spare cells: $line"
+    puts $report $line
+}
+puts $report ""
+puts $report [format "%-6s %5s %10s %10s" group cells x_um y_um]
+foreach group [lsort [dict keys $groups]] {
+    set entry [lsearch -inline -index 0 $complete $group]
+    set place [expr {$entry eq "" ? {incomplete -} : [list [format %.1f [microns [lindex $entry 1]]] [format %.1f [microns [lindex $entry 2]]]]}]
+    puts $report [format "%-6s %5d %10s %10s" $group [dict size [dict get $groups $group]] {*}$place]
+}
+close $report
+
+finish "spare cells of $level"
