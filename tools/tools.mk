@@ -10,4 +10,5 @@ EQUIV_RUN = eqcheck --threads $(SIM_THREADS)
 
 # HOOKS
 # Steps that only this router has, sourced by the layout scripts where they exist.
+export CLOCK_TREE_HOOK := $(abspath tools/hooks/clock_tree.tcl)
 export CLOCK_REPAIR_HOOK := $(abspath tools/hooks/clock_repair.tcl)
