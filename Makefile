@@ -17,7 +17,7 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
 RTL := $(sort $(wildcard rtl/*.sv))
 NPC_PADDING := $(BUILD)/npc_padding.tcl
-ROUTE_HOOKS := $(wildcard tools/hooks/*.tcl)
+TOOL_HOOKS := $(wildcard tools/hooks/*.tcl)
 FLOW_COMMON := flow/common.tcl flow/die.tcl flow/scan.tcl flow/spares.tcl views/link_serializer.lef $(NPC_PADDING)
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lef $(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
 SERIALIZER_LIBS := $(foreach corner,$(CORNERS),views/link_serializer_$(corner).lib)
@@ -143,11 +143,11 @@ $(BUILD)/$(1)/2_place.odb: $(call content,$(BUILD)/$(1)/1_floorplan.odb flow/pla
 	$$(PNR_RUN) flow/place.tcl 2>&1 | tee $$(@D)/logs/2_place.log
 
 # The stages after placement time both modes, as sign-off does.
-$(BUILD)/$(1)/3_cts.odb: $(call content,$(BUILD)/$(1)/2_place.odb flow/cts.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(TREE_INPUTS_$(1)) $(INPUTS_$(1))) | tools-defined
+$(BUILD)/$(1)/3_cts.odb: $(call content,$(BUILD)/$(1)/2_place.odb flow/cts.tcl flow/clock.tcl $(TOOL_HOOKS) flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(TREE_INPUTS_$(1)) $(INPUTS_$(1))) | tools-defined
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/cts.tcl 2>&1 | tee $$(@D)/logs/3_cts.log
 
-$(BUILD)/$(1)/4_route.odb: $(call content,$(BUILD)/$(1)/3_cts.odb flow/route.tcl $(ROUTE_HOOKS) flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
+$(BUILD)/$(1)/4_route.odb: $(call content,$(BUILD)/$(1)/3_cts.odb flow/route.tcl $(TOOL_HOOKS) flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/route.tcl 2>&1 | tee $$(@D)/logs/4_route.log
 

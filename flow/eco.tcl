@@ -84,8 +84,8 @@ if {[llength $slow] || [llength $early]} {
     global_route -start_incremental
 
     # EARLY REGISTERS
-    # A register that the tree reaches well ahead of the others, because its leaf drives little besides it,
-    # gets a small clock buffer of its own in front of its clock pin.
+    # A register that the tree reaches well ahead of the others on the extracted routes gets a small clock
+    # buffer of its own in front of its clock pin.
     foreach entry $early {
         lassign $entry lead pin
         set iterm [sta::sta_to_db_pin $pin]
@@ -112,6 +112,11 @@ if {[llength $slow] || [llength $early]} {
         set input [[$inst findITerm A] getNet]
         set output [[$inst findITerm X] getNet]
         set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        # A buffer left with no loads has nowhere to move or split to.
+        if {![llength $loads]} {
+            puts [format "clock eco: %s at %.3f ns drives no load and is left as it is" [$inst getName] $slew]
+            continue
+        }
         set load_x [expr {([::tcl::mathop::+ {*}[lmap iterm $loads { [$iterm getBBox] xCenter }]]) / [llength $loads]}]
         set load_y [expr {([::tcl::mathop::+ {*}[lmap iterm $loads { [$iterm getBBox] yCenter }]]) / [llength $loads]}]
         set box [[$inst findITerm X] getBBox]

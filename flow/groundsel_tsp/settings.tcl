@@ -86,6 +86,8 @@ set clock_gate_avoided_sides {south} ;# the strip under the SRAM row
 # On extracted routes a partition's clock pin came out up to 0.19 ns further ahead of the top's registers
 # than on the global routes, so any lead there gets a clock buffer, whose delay at ss is about 0.2 ns.
 set partition_clock_lead 0.0
+# The trunk buffers' delay is overstated on the global routes, so some branches come out up to 0.3 ns ahead of
+# the mean on extracted routes, and their registers are delayed after extraction.
 set clock_early_limit 0.25           ;# at ss on extracted routes, inside the 0.30 ns window
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_delay_slack 0.3            ;# hold at ff and setup at ss that a delayed register must keep in hand
