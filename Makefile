@@ -199,6 +199,30 @@ grep -E '^(FAIL|ERROR)' $(BUILD)/$(1)/logs/check_faults.log
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+# METAL-ONLY ECO
+# A fix after the base layers are made is a list of edits, eco/LEVEL/NAME.tcl, that connects spare cells of the
+# level's routed database. Its layout is build/LEVEL/eco/NAME.def, judged by sign-off with its own
+# configuration, signoff/LEVEL_NAME.toml, whose frozen table names the routed database as the start. ONLY
+# limits the run to some checks.
+ECO_EDITS := $(wildcard eco/*/*.tcl)
+
+define eco_rule
+.PHONY: eco-$(1)-$(2) signoff-eco-$(1)-$(2)
+eco-$(1)-$(2): $(BUILD)/$(1)/eco/$(2).odb
+
+$(BUILD)/$(1)/eco/$(2).odb: $(call content,$(BUILD)/$(1)/final.odb flow/metal_eco.tcl eco/$(1)/$(2).tcl \
+		flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
+	@mkdir -p $$(@D)
+	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) DATABASE=$(BUILD)/$(1)/final.odb \
+	ECO_EDITS=eco/$(1)/$(2).tcl OUTPUT=$(BUILD)/$(1)/eco/$(2) $$(PNR_RUN) flow/metal_eco.tcl 2>&1 | tee $$(@D)/$(2).log
+
+signoff-eco-$(1)-$(2): $(BUILD)/$(1)/eco/$(2).odb handoff-$(1)
+	signoff run signoff/$(1)_$(2).toml -D layout=eco/$(2) $(if $(ONLY),--only $(ONLY)) -j $(THREADS) \
+		--out $(BUILD)/signoff/$(1)_$(2)
+endef
+
+$(foreach edits,$(ECO_EDITS),$(eval $(call eco_rule,$(notdir $(patsubst %/,%,$(dir $(edits)))),$(basename $(notdir $(edits))))))
+
 # One rule for each timing view, not a pattern: make uses a pattern rule only once in a chain, and the
 # content digests are a pattern rule on both sides of a view. Each view is written in a session with only its
 # own corner loaded, because with several corners loaded every view takes the slow corner's clock-to-output,

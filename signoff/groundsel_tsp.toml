@@ -1,10 +1,14 @@
 include = "signoff/groundsel_tsp.limits.toml"
 design = "designs/groundsel_tsp.json"
 
+# The layout is the final one, or a metal-only ECO's (-D layout=eco/NAME).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/groundsel_tsp/synth/groundsel_tsp.v"
-def = "build/groundsel_tsp/final.def"
-gds = "build/groundsel_tsp/final.gds"
+def = "build/groundsel_tsp/$layout.def"
+gds = "build/groundsel_tsp/$layout.gds"
 
 # MODES
 [[mode]]

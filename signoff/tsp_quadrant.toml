@@ -1,10 +1,14 @@
 include = "signoff/tsp_quadrant.limits.toml"
 design = "designs/tsp_quadrant.json"
 
+# The layout is the final one, or a metal-only ECO's (-D layout=eco/NAME).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/tsp_quadrant/synth/tsp_quadrant.v"
-def = "build/tsp_quadrant/final.def"
-gds = "build/tsp_quadrant/final.gds"
+def = "build/tsp_quadrant/$layout.def"
+gds = "build/tsp_quadrant/$layout.gds"
 
 # MACROS
 # The partition is tested where it stands, in the top's testbench, so the top's macros need their models here.
