@@ -12,7 +12,7 @@ of the SRAM port clocks for power was reviewed in the same way before its
 layout work, which found U1 to U4. The port registers in every SRAM wrapper
 and the spare cells of release 1.4 were reviewed in the same way, from the
 changed plan sections and the requirements, before their layout work, which
-found V1 to V9.
+found V1 to V9. The sign-off gate-level run of the layout then found V10.
 
 Bench runs are given by their ``+test=`` argument. The Murphi models
 ``slots`` and ``cluster_table`` run with ``make model``. Sign-off checks are
@@ -321,9 +321,11 @@ named as the sign-off command reports them.
        ``u_coef_hi`` after it, so one memory writes its half and the other
        keeps the old words.
      - medium
-     - None in the design. The one select of release 1.3 reached the two
-       macros 800 um apart with the same kind of skew. The interface tells
-       the host to commit again after a core reset.
+     - The port 0 select and write are single registers again, in the
+       coefficient store, for both memories (see V10). A reset can still
+       reach the two select pins at different times through that net, as in
+       release 1.3, so the interface tells the host to commit again after a
+       core reset.
      - *Groundsel-TSP interface*, *Where requests meet*
    * - V3
      - The plan said that the original port 0 registers serve the commit
@@ -380,3 +382,19 @@ named as the sign-off command reports them.
      - low
      - The plan's text is corrected, and sign-off times both paths.
      - sign-off ``slack``
+   * - V10
+     - The testbench gives the design one clock edge from its power-up state
+       before it asserts the core reset. With random start values, the copy
+       of the port 0 select and write in ``u_coef_hi`` was set and the one in
+       ``u_coef_lo`` was not, so ``u_coef_hi`` alone was written at cycle 1
+       (the partition's gate-level run, seed 1: "coefficient write ... has no
+       partner").
+     - high
+     - The port 0 select and write of both coefficient memories come from the
+       store's single registers, so both memories are written or neither.
+       Only the address, data and port 1 registers are copied. A pair
+       written from random start values before the first reset would still
+       fail the testbench's check that a commit asked for every write. No
+       design rules out what its registers hold before the first reset, and
+       the testbench, which is locked, gives one edge before it.
+     - sign-off ``gatesim`` at both levels (24 of 24 runs)

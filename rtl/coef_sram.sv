@@ -3,8 +3,9 @@ module coef_sram (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             port0_select,
+  input  logic             port0_writing,
   input  logic             port0_valid,
-  input  logic             port0_write,
   input  logic [7:0]       port0_address,
   input  logic [1:0]       stage_load,
   input  logic [15:0]      stage_data,
@@ -14,8 +15,6 @@ module coef_sram (
   output logic [31:0]      port1_rdata
 );
 
-  logic             port0_select;
-  logic             port0_writing;
   logic [7:0]       port0_address_q;
   logic [1:0][15:0] stage_q;
   logic             port1_select;
@@ -30,20 +29,18 @@ module coef_sram (
   logic             port1_closing;
 
   // PORT REGISTERS
-  // These registers are placed beside the macro, so every input pin sees the
-  // slew of one short wire. Each is a copy of a register elsewhere, loaded
-  // from the same inputs in the same cycle (the coefficient store's port 0
-  // registers, the staged coefficients and the merge register), so the macro
-  // sees the same values in the same cycles as those registers.
+  // These registers are placed beside the macro, so its address, data and
+  // port 1 pins see the slew of one short wire. Each is a copy of a register
+  // elsewhere, loaded from the same inputs in the same cycle (the coefficient
+  // store's address, the staged coefficients and the merge register), so the
+  // macro sees the same values in the same cycles as those registers. The
+  // port 0 select and write come from the store's own registers, which drive
+  // both memories, so a commit writes both or neither from any state.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port0_select <= 1'b0;
-      port0_writing <= 1'b0;
       port0_address_q <= '0;
       port1_select <= 1'b0;
     end else begin
-      port0_select <= port0_valid;
-      port0_writing <= port0_write;
       if (port0_valid) begin
         port0_address_q <= port0_address;
       end

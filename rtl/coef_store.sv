@@ -7,8 +7,9 @@ module coef_store (
   input  logic [7:0]       request_pixel,
   input  logic             next_read_valid,   // merge register after the coming edge
   input  logic [7:0]       next_read_pixel,
-  output logic             port0_valid,       // port 0 registers after the coming edge
-  output logic             port0_write,
+  output logic             port0_select,
+  output logic             port0_writing,
+  output logic             port0_valid,       // port 0 address register after the coming edge
   output logic [7:0]       port0_address,
   input  logic [31:0]      low_rdata,
   input  logic [31:0]      high_rdata,
@@ -22,8 +23,7 @@ module coef_store (
   logic       conflict;
   logic       issue_commit;
   logic       issue_read;
-  logic       port0_select;
-  logic       port0_writing;
+  logic       port0_write;
   logic       read_latched;
   logic       read_returned;
 

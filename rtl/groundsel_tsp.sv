@@ -224,8 +224,9 @@ module groundsel_tsp (
   logic             coef_read;
   logic [7:0]       coef_pixel;
   logic [3:0][15:0] coef_data;
+  logic             port0_select;
+  logic             port0_writing;
   logic             port0_valid;
-  logic             port0_write;
   logic [7:0]       port0_address;
   logic [31:0]      low_port0_rdata;
   logic [31:0]      high_port0_rdata;
@@ -240,8 +241,9 @@ module groundsel_tsp (
     .request_pixel   (coef_pixel),
     .next_read_valid (next_valid),
     .next_read_pixel (next_pixel),
+    .port0_select    (port0_select),
+    .port0_writing   (port0_writing),
     .port0_valid     (port0_valid),
-    .port0_write     (port0_write),
     .port0_address   (port0_address),
     .low_rdata       (low_port0_rdata),
     .high_rdata      (high_port0_rdata),
@@ -252,8 +254,9 @@ module groundsel_tsp (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .port0_select  (port0_select),
+    .port0_writing (port0_writing),
     .port0_valid   (port0_valid),
-    .port0_write   (port0_write),
     .port0_address (port0_address),
     .stage_load    (coef_stage_load[1:0]),
     .stage_data    (coef_stage_data),
@@ -267,8 +270,9 @@ module groundsel_tsp (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .port0_select  (port0_select),
+    .port0_writing (port0_writing),
     .port0_valid   (port0_valid),
-    .port0_write   (port0_write),
     .port0_address (port0_address),
     .stage_load    (coef_stage_load[3:2]),
     .stage_data    (coef_stage_data),
