@@ -1,7 +1,7 @@
 # CLOCK TREES
-# The router's tree builder takes the level's skew limit and slew aims, and spends no skew on timing. Left to
-# its default it kept 330 ps of the top's tree for skew on purpose, where every register must come within
-# 0.30 ns of its level's mean arrival.
+# The router's tree builder takes the level's skew limit, slew aims and sink cluster size, and spends no skew
+# on timing. Left to its default it kept 330 ps of the top's tree for skew on purpose, where every register
+# must come within 0.30 ns of its level's mean arrival.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -useful_skew 0 -max_slew $clock_max_slew -max_sink_slew $clock_sink_slew \
-    -apply_ndr $clock_rule
+    -sink_clustering_size $clock_cluster_size -apply_ndr $clock_rule
