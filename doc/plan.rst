@@ -155,19 +155,20 @@ on port 0. The commit waits one cycle if a hit reads the same address in that
 cycle. A hit always reads a whole old or a whole new set.
 
 Each coefficient SRAM's wrapper keeps its own copies of the registers that
-drive its pins: the port 0 select, write and address of the coefficient
+drive its address and data pins: the port 0 address of the coefficient
 store, its two staged words, and the port 1 select and address of the merge
 register. A copy loads from the same inputs in the same cycle as the
 register it copies, so every pin sees the same value in the same cycle as in
-release 1.3, and the copies are placed beside the macro. The commit
-conflict is decided on the inputs of these registers, one cycle ahead, so the
-copies carry the decision. The originals stay for the register read-back,
-the read-back timing of the store and the walk correction. A core reset
-asserted in the cycle in which a commit is latched can reach one copy of
-the port 0 select before that edge and the other after it, as it could reach
-the two macros through the one select of release 1.3, so the commit may
-write one memory only. *Groundsel-TSP interface* tells the host to commit
-again after a core reset.
+release 1.3, and the copies are placed beside the macro. The port 0 select
+and write stay single registers in the coefficient store and drive both
+memories, so that a commit writes both or neither from any state, also the
+random state before the first reset. The commit conflict is decided on the
+inputs of these registers, one cycle ahead, so the copies carry the
+decision. The originals stay for the register read-back and the walk
+correction. A core reset asserted in the cycle in which a commit is latched
+can still reach the two macros' select pins at different times through the
+one select net, as in release 1.3, so *Groundsel-TSP interface* tells the
+host to commit again after a core reset.
 
 Latency budget
 --------------
@@ -287,13 +288,14 @@ wrapper        port     select                           accessed
 ============== ======== ================================ ======================
 ``event_sram`` 0, write ``write_select`` (registered)    once per accepted hit
 ``event_sram`` 1, read  ``read_select`` (registered)     once per record sent
-``coef_sram``  0        ``port0_select`` (registered)    ring reads and writes
+``coef_sram``  0        ``port0_select`` (store)         ring reads and writes
 ``coef_sram``  1        ``port1_select`` (registered)    once per hit
 ============== ======== ================================ ======================
 
-Every select is a register in the wrapper, beside its macro. The gate's
-enable is the port's select, or the select of the cycle before, or the core
-reset. The register that holds the select of the cycle before
+Every select but the coefficient port 0 select, which the coefficient store
+registers for both memories, is a register in the wrapper, beside its
+macro. The gate's enable is the port's select, or the select of the cycle
+before, or the core reset. The register that holds the select of the cycle before
 leaves reset set, so the first cycle after reset also has a deselected edge. The select drives the port's chip select, so the port is
 clocked at every edge that accesses it. The macro registers its chip select
 at the rising edge and keeps the word line of its last access open while the
@@ -490,10 +492,11 @@ quantity                                             value
 ==================================================== ===============
 synthesized area                                     119,817 um2
 scan flops, counted exactly                          13,274 um2
-clock tree and repair, 10% of synthesized            11,982 um2
-expected final cell area                             145,073 um2
+clock tree and repair, 8% of synthesized             9,585 um2
+spare cells, 18 planned groups of 110.1 um2          1,982 um2
+expected final cell area                             144,658 um2
 taps, 0.46 um of each 28 um of row                   1.64%
-core area at 50%, 145,073 / (0.50 - 0.0164)          299,987 um2
+core area at 50%, 144,658 / (0.50 - 0.0164)          299,128 um2
 width, (4,442.22 - 3 x 40 - 2 x 20) / 4, on sites    1,070.42 um
 core height, 104 rows                                282.88 um
 outline                                              1,070.42 x 293.76 um
@@ -503,9 +506,11 @@ The channels between partitions are set to 86 sites (39.56 um), within the
 specification's 40 um, and the row is centred, so it starts 20.93 um from the
 west and east edges. Only the height follows the
 netlist, because the die sets the width, and the middle band takes what the
-partitions leave. The utilization is measured on the routed partition:
-48.9% of the core with cells, taps and repair (sign-off's run at commit
-9caaa5b).
+partitions leave. The allowance for the clock tree and repair was 10% until
+release 1.3, whose routed partition measured 7.4%. With the spares added at
+10%, the outline would take two more rows and break the die area goal, so
+the allowance is 8% and the outline stays as it was. The utilization is
+measured on the routed partition with every release.
 
 SRAM inputs
 ~~~~~~~~~~~
@@ -518,9 +523,12 @@ extracted parasitics. This is the SRAM library's own
 read address came from the frame builder in the middle band and was shared
 by four macros up to 2 mm apart, and sign-off read up to 0.988 ns there.
 
-Every SRAM input is therefore driven by a register in its wrapper (see
-*Event buffer and slots* and *Register ring*), and the placer puts each
-register beside its macro, because its output has one load there. A size-1
+Every SRAM input but the coefficient memories' port 0 select and write is
+therefore driven by a register in its wrapper (see *Event buffer and slots*
+and *Register ring*), and the placer puts each register beside its macro,
+because its output has one load there. The port 0 select and write reach
+both coefficient memories from the store, through repeaters that repair
+places for the 0.5 ns limit. A size-1
 scan flop into one pin and a short wire gives about 0.4 ns at ss (0.41 ns
 into 0.02 pF on the 1.3 layout), so the 0.5 ns limit allows a short wire
 only, and repair upsizes the drivers that need it. Repair takes the design
@@ -560,20 +568,34 @@ output is left open. The spare registers' clock, ``SCE`` and ``SCD`` are tied
 low, so no spare joins a clock tree or a scan chain, and no spare counts as
 function. The size figures give the spares separately.
 
-The count is about 1.5% of the level's placed cells, in the middle of the 1%
-to 2% that is usual for a block of this kind: 18 groups (180 cells) in the
-partition of about 11,800 placed cells, and 30 groups (300 cells) at the top
-of about 20,000. Every register of a level must lie within 150 um of a
-complete group, so that a fix adds little wire to any register path. The
-groups are placed after global placement by a greedy cover of the
+The planned count is about 1.5% of the level's placed cells, in the middle of
+the 1% to 2% that is usual for a block of this kind: 17 or 18 groups in the
+partition of about 11,800 placed cells, and 27 to 30 at the top of about
+20,000. Every register of a level must lie within 150 um of a complete group,
+so that a fix adds little wire to any register path. The groups are placed
+after global placement and a first legalization, by a greedy cover of the
 registers' places: the place that brings the most registers within the cover
 radius goes first, and the radius shrinks from 120 um in steps of 10 um until
 the planned group count is reached. The 30 um between 120 and 150 um is
-left for legalization and for registers that move in repair and the clock
-tree. Where the cover at 120 um needs more groups than planned, the cover
-sets the count. The spare gates and tie cells are ``dont_touch``. The spare
-registers are left free, because the tree builder stops on a ``dont_touch``
-register. The partition's outline is derived with the spares' area included.
+left for the groups' own spread and for registers that move in repair and
+the clock tree. Where the cover at 120 um needs more groups than planned,
+the cover sets the count. A group goes into the placement blockages of the
+SRAM channels and of the strip under the SRAM row only for registers that no
+group outside can reach. The spares take free sites with every other cell
+locked, so no function cell moves for them.
+
+The partition's cover reaches the planned count at 100 um, with 20 groups
+(200 cells, 1.7% of its 12,067 placed cells). The top's cover at 120 um needs
+60 groups (600 cells, 2.8% of its 21,317), because the registers beside the
+SRAMs stand along every macro edge: the write data under each SRAM in the
+south channel, the read data along the row's north edge and the addresses
+on the side edges, up to 683 um long each. The reach sets the top's count
+above 2% (design review V7). A cover at 140 um took 47 groups but left a
+register 159 um from its group, and one at 130 um took 53 groups with no
+fewer placed cells. The spare gates and tie cells are ``dont_touch``. The
+spare registers are left free, because the tree builder stops on a
+``dont_touch`` register. The partition's outline is derived with the
+spares' area included.
 
 A project check (``make spare-cells``) reads each level's final database and
 fails when a group lacks a cell of the mix, a spare is connected to anything
@@ -582,8 +604,15 @@ a complete group.
 
 A metal-only fix connects spares by metal and routes only the nets that it
 changes, and moves no cell. The ECO stage (``flow/metal_eco.tcl``) does
-this on the routed top from a list of edits, and sign-off's ``frozen``
-check (base layers and logic) and its equivalence check judge the result.
+this on either level's routed database from a list of edits in
+``eco/LEVEL/NAME.tcl``. Each ECO has a sign-off configuration of its own,
+``signoff/LEVEL_NAME.toml``, whose ``frozen`` table names the routed
+database as its start. A fix that keeps the function, such as the rehearsal
+on the top (two spare inverters in series), keeps the logic and the base
+layers, and sign-off's ``equiv`` compares it with the synthesized netlist. A
+functional fix keeps the base layers only, and takes the netlist of the
+patched RTL as ``files.synth``. A fix in the partition reaches all four
+instances, which share its layout.
 
 Serializer keep-out
 ~~~~~~~~~~~~~~~~~~~

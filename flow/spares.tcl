@@ -140,21 +140,11 @@ proc farthest_register {places centres} {
     return $worst
 }
 
-# Spare groups at the centres of a greedy cover of the registers' places. The cover radius
-# shrinks until the cover needs at least the planned number of groups, and where the first cover needs more,
-# it sets the count. Inputs are tied low by the group's tie cell, the reset high, and outputs stay open. A
-# group stands in two rows, registers over gates, so that legalization moves few neighbours.
-proc insert_spare_cells {fraction radius step} {
-    set block [ord::get_db_block]
-    set planned [planned_spare_groups [placed_cells] $fraction]
-    set places [register_places]
-    set size [dbu 21.76]
-    set bins [register_bins $places $size]
-
-    # The floorplan keeps logic out of its placement blockages, the SRAM channels and the strip under the SRAM
-    # row at the top, so a group goes there only for registers that no group outside can reach.
-    set blockages [lmap blockage [$block getBlockages] { box_list [$blockage getBBox] }]
-    set blocked [lmap bin $bins {
+# Bins that lie in the floorplan's placement blockages, the SRAM channels and the strip under the SRAM row at
+# the top. A group goes there only for registers that no group outside can reach.
+proc blocked_bins {bins} {
+    set blockages [lmap blockage [[ord::get_db_block] getBlockages] { box_list [$blockage getBBox] }]
+    return [lmap bin $bins {
         lassign $bin - - x y
         set inside 0
         foreach box $blockages {
@@ -165,57 +155,111 @@ proc insert_spare_cells {fraction radius step} {
         }
         set inside
     }]
+}
+
+# One group of spare cells centred on a point, in database units. Inputs are tied low by the group's tie cell,
+# the reset high, and outputs stay open. The group stands in two rows, registers over gates, so that
+# legalization moves few neighbours.
+proc place_spare_group {group x y} {
+    set block [ord::get_db_block]
+    set low [odb::dbNet_create $block [spare_group_name $group lo]]
+    set high [odb::dbNet_create $block [spare_group_name $group hi]]
+    set rows [dict create]
+    foreach {cell master} $::spare_mix {
+        dict lappend rows [string match sdf* $cell] $cell [[ord::get_db] findMaster $master]
+    }
+    set left [dict create]
+    dict for {row cells} $rows {
+        set width [tcl::mathop::+ {*}[lmap {cell master} $cells { $master getWidth }]]
+        dict set left $row [expr {$x - $width / 2}]
+    }
+    foreach {cell master} $::spare_mix {
+        set row [string match sdf* $cell]
+        set master [[ord::get_db] findMaster $master]
+        set inst [odb::dbInst_create $block $master [spare_group_name $group $cell]]
+        $inst setLocation [dict get $left $row] [expr {$y + $row * [$master getHeight]}]
+        $inst setPlacementStatus PLACED
+        dict incr left $row [$master getWidth]
+        if {$cell eq "tie"} {
+            [$inst findITerm LO] connect $low
+            [$inst findITerm HI] connect $high
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                $iterm connect [expr {[[$iterm getMTerm] getName] eq "RESET_B" ? $high : $low}]
+            }
+        }
+        # Repair would resize or buffer the gates and tie nets, but a dont_touch register stops the tree
+        # builder, so the registers stay free.
+        if {![string match sdf* $cell]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    $low setDoNotTouch 1
+    $high setDoNotTouch 1
+}
+
+# Spare groups at the centres of a greedy cover of the registers' places. The cover radius shrinks until the
+# cover needs at least the planned number of groups, and where the first cover needs more, it sets the count.
+proc insert_spare_cells {fraction radius step} {
+    set planned [planned_spare_groups [placed_cells] $fraction]
+    set places [register_places]
+    set size [dbu 21.76]
+    set bins [register_bins $places $size]
+    set blocked [blocked_bins $bins]
     while 1 {
         set centres [cover_bins $bins $blocked [dbu $radius] $size]
         if {[llength $centres] >= $planned || $radius <= $step} break
         set radius [expr {$radius - $step}]
     }
-
     set group 0
-    set added 0
     foreach centre $centres {
-        lassign $centre - - x y
-        set low [odb::dbNet_create $block [spare_group_name $group lo]]
-        set high [odb::dbNet_create $block [spare_group_name $group hi]]
-        set rows [dict create]
-        foreach {cell master} $::spare_mix {
-            dict lappend rows [string match sdf* $cell] $cell [[ord::get_db] findMaster $master]
-        }
-        set left [dict create]
-        dict for {row cells} $rows {
-            set width [tcl::mathop::+ {*}[lmap {cell master} $cells { $master getWidth }]]
-            dict set left $row [expr {$x - $width / 2}]
-        }
-        foreach {cell master} $::spare_mix {
-            set row [string match sdf* $cell]
-            set master [[ord::get_db] findMaster $master]
-            set inst [odb::dbInst_create $block $master [spare_group_name $group $cell]]
-            $inst setLocation [dict get $left $row] [expr {$y + $row * [$master getHeight]}]
-            $inst setPlacementStatus PLACED
-            dict incr left $row [$master getWidth]
-            incr added
-            if {$cell eq "tie"} {
-                [$inst findITerm LO] connect $low
-                [$inst findITerm HI] connect $high
-            } else {
-                foreach iterm [$inst getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    $iterm connect [expr {[[$iterm getMTerm] getName] eq "RESET_B" ? $high : $low}]
-                }
-            }
-            # Repair would resize or buffer the gates and tie nets, but a dont_touch register stops the
-            # tree builder, so the registers stay free.
-            if {![string match sdf* $cell]} {
-                $inst setDoNotTouch 1
-            }
-        }
-        $low setDoNotTouch 1
-        $high setDoNotTouch 1
+        place_spare_group $group {*}[lrange $centre 2 3]
         incr group
     }
     lassign [farthest_register $places [lmap centre $centres { lrange $centre 2 3 }]] distance
     puts [format "spares: %d groups (planned %d) on a %.0f um cover of %d registers, %d cells added, farthest register %.1f um from a group" \
-        $group $planned $radius [llength $places] $added [microns $distance]]
+        $group $planned $radius [llength $places] [expr {$group * [dict size $::spare_mix]}] [microns $distance]]
+}
+
+# Registers farther than a radius from every spare group, as {x y name} in database units.
+proc far_registers {radius} {
+    set centres [spare_group_centres]
+    set far {}
+    foreach place [register_places] {
+        lassign $place x y
+        set nearest Inf
+        foreach centre $centres {
+            set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+        }
+        if {$nearest > [dbu $radius]} {
+            lappend far $place
+        }
+    }
+    return $far
+}
+
+# Repair and legalization after the cover move some registers by up to about 40 um. Registers that have come
+# to lie farther than the cover radius from every group get groups of their own, by the same cover. Returns
+# the new groups' cells.
+proc cover_far_registers {radius} {
+    set far [far_registers $radius]
+    if {![llength $far]} {
+        return {}
+    }
+    set size [dbu 21.76]
+    set bins [register_bins $far $size]
+    set group [llength [spare_group_centres]]
+    set cells {}
+    foreach centre [cover_bins $bins [blocked_bins $bins] [dbu $radius] $size] {
+        place_spare_group $group {*}[lrange $centre 2 3]
+        foreach cell [dict keys $::spare_mix] {
+            lappend cells [[ord::get_db_block] findInst [spare_group_name $group $cell]]
+        }
+        incr group
+    }
+    puts "spares: [expr {[llength $cells] / [dict size $::spare_mix]}] groups added for [llength $far] registers that moved beyond $radius um of a group"
+    return $cells
 }
 
 # Centres of the spare groups, as the mean of their cells' centres, in database units.

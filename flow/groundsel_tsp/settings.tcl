@@ -72,6 +72,7 @@ set clock_twin_slew 0.40             ;# at ss on the global routes, against the 
 set clock_eco_slew 0.42              ;# at ss on extracted routes, against the 0.5 ns limit
 set clock_eco_reach 300.0            ;# loads farther off than this draw a slow buffer towards them
 set clock_rule half
+set clock_cluster_size 24            ;# registers a leaf buffer drives
 # The tree spans the die, so its wires are kept to met4 and met5. Its long horizontal runs then go on met5,
 # about a ninth of met3's resistance per micron. This took the registers' mean insertion from 4.68 to 4.11 ns
 # at placement.
@@ -88,9 +89,15 @@ set clock_gate_avoided_sides {south} ;# the strip under the SRAM row
 set partition_clock_lead 0.0
 # The trunk buffers' delay is overstated on the global routes, so some branches come out up to 0.3 ns ahead of
 # the mean on extracted routes, and their registers are delayed after extraction.
-set clock_early_limit 0.25           ;# at ss on extracted routes, inside the 0.30 ns window
-set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
-set clock_delay_slack 0.3            ;# hold at ff and setup at ss that a delayed register must keep in hand
+set clock_early_limit 0.22           ;# at ss on extracted routes, inside the 0.30 ns window with room for the mean to move
+# A delay buffer is chosen by the load that it drives, in pF, up to each limit in turn. A clkbuf_4 on twelve
+# registers spread over 600 um gave them a 0.21 ns edge at tt, over sign-off's 0.15 ns.
+set clock_delay_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_delay_loads {0.015 0.03 0.05}
+set clock_wire_load 0.0002           ;# pF per um of the pins' span
+set clock_pin_load 0.002             ;# pF per register clock pin
+set clock_delay_slack 0.3            ;# hold and setup at ss that a delayed register must keep in hand
+set clock_delay_fast_slack 0.1       ;# hold at ff, where the buffer takes about a third of its ss delay
 
 # ROUTING
 set keepout_macros {u_serializer 25.0} ;# instance and keep-out width

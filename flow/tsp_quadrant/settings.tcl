@@ -63,6 +63,7 @@ set clock_twin_slew 0.40             ;# at ss on the global routes, against the 
 set clock_eco_slew 0.42              ;# at ss on extracted routes, against the 0.5 ns limit
 set clock_eco_reach 300.0            ;# loads farther off than this draw a slow buffer towards them
 set clock_rule half
+set clock_cluster_size 24            ;# registers a leaf buffer drives
 set min_clock_layer met3
 set buffered_clock_macros {}
 set leaf_clocked_macros {}
