@@ -115,8 +115,8 @@ switch $fault {
     }
     ir {
         # STRAPS TAKEN OUT
-        # Only the westmost met4 strap, its pin and its via stacks stay, so every met1 rail carries its row's
-        # current across the whole partition.
+        # Only the westmost met4 strap, the north end of its pin and its via stacks stay, so every met1 rail
+        # carries its row's current across the whole partition, and the strap the whole current along it.
         set net [$block findNet vccd1]
         set stacks {}
         foreach swire [$net getSWires] {
@@ -136,18 +136,22 @@ switch $fault {
             }
         }
         foreach bterm [$net getBTerms] {
+            set kept {}
             foreach bpin [$bterm getBPins] {
-                set kept [lmap box [$bpin getBoxes] {
-                    expr {[$box xMin] <= $first + [dbu 5] ? [list [$box getTechLayer] {*}[box_list $box]] : [continue]}
-                }]
-                odb::dbBPin_destroy $bpin
-                if {[llength $kept]} {
-                    set bpin [odb::dbBPin_create $bterm]
-                    foreach box $kept {
-                        odb::dbBox_create $bpin {*}$box
+                foreach box [$bpin getBoxes] {
+                    if {[$box xMin] <= $first + [dbu 5]} {
+                        lappend kept [list [$box getTechLayer] {*}[box_list $box]]
                     }
-                    $bpin setPlacementStatus FIRM
                 }
+                odb::dbBPin_destroy $bpin
+            }
+            # The pin keeps 10 um at the strap's north end, so the strap carries the whole current.
+            set kept [lrange [lsort -integer -decreasing -index 4 $kept] 0 0]
+            if {[llength $kept]} {
+                lassign [lindex $kept 0] layer left bottom right top
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin $layer $left [expr {max($bottom, $top - [dbu 10])}] $right $top
+                $bpin setPlacementStatus FIRM
             }
         }
         puts "planted: $removed of [llength $stacks] vccd1 strap and via shapes removed, with their pins"
