@@ -585,14 +585,17 @@ group outside can reach. The spares take free sites with every other cell
 locked, so no function cell moves for them.
 
 The partition's cover reaches the planned count at 100 um, with 20 groups
-(200 cells, 1.7% of its 12,067 placed cells). The top's cover at 120 um needs
-60 groups (600 cells, 2.8% of its 21,317), because the registers beside the
+(200 cells, 1.65% of its 12,120 placed cells). The top's cover at 120 um
+needs 57 groups, and the clock ECO stage adds 6 for registers that repair
+moved beyond 120 um of a group, 63 in all (630 cells, 2.97% of its 21,192),
+because the registers beside the
 SRAMs stand along every macro edge: the write data under each SRAM in the
 south channel, the read data along the row's north edge and the addresses
 on the side edges, up to 683 um long each. The reach sets the top's count
 above 2% (design review V7). A cover at 140 um took 47 groups but left a
 register 159 um from its group, and one at 130 um took 53 groups with no
-fewer placed cells. The spare gates and tie cells are ``dont_touch``. The
+fewer placed cells. The top therefore misses its release 1.4 target of
+21,000 placed cells by the spares (sign-off's release run of 1159d5f). The spare gates and tie cells are ``dont_touch``. The
 spare registers are left free, because the tree builder stops on a
 ``dont_touch`` register. The partition's outline is derived with the
 spares' area included.
@@ -744,6 +747,12 @@ maximum. The partition synthesizes to fewer cells than the first estimate
 even at 8 taps (10,897). The top's repair, hold buffers and clock tree
 across a 4.4 mm die add about 3,900 cells to its 15,821 synthesized ones.
 Nothing is added to reach a size, and no function is cut.
+
+Release 1.4 adds the port registers in the SRAM wrappers and the spares. The
+top synthesizes to 15,961 cells and places 20,562 without its 630 spares,
+21,192 with them, and the partition places 11,920 without its 200 spares,
+12,120 with them (sign-off's runs at commit 1159d5f). The spares are counted
+apart from the function.
 
 RTL freeze
 ----------

@@ -8,7 +8,11 @@ extracted with the kit's rules. Area is standard-cell area in um2, and
 placed cells are the standard cells without fill and taps. Runs 6 to 8 and
 11 are scratch builds of the flow at that commit; the trials of run 15 are
 top builds from one netlist to the clock tree stage, at placement figures
-with the tree built. Workload power is the power that the design controls
+with the tree built. Run 17 rebuilds release 1.3's flow, run 18 is the first
+build with the SRAM port registers, and runs 19a to 19l are the clock trials
+of the spare and SRAM record, builds of the working tree on that commit with
+the changes that the record's trial table gives (flow figures, not sign-off).
+Workload power is the power that the design controls
 on the workload (``make power-groups``: the top's standard cells, the SRAMs
 by their Liberty and four partitions), in mW, on the top's sign-off rows
 where it was measured.
@@ -46,6 +50,22 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 15  da12b48 groundsel_tsp CTS trial 3  +0.241    \-        +0.141  \-        \-        \-      19180  `power and area`_   \-
 16  1ee0d42 tsp_quadrant  sign-off     +0.769    0.000     +0.116  0         0         141821  11798  `power and area`_   \-
 16  1ee0d42 groundsel_tsp sign-off     +0.660    0.000     +0.113  0         0         256779  19714  `power and area`_   53.93
+17  bebec90 groundsel_tsp final        +0.600    0.000     +0.119  0         0         316231  19714  `spares`_           \-
+18  7f81eba groundsel_tsp final        +0.787    0.000     +0.098  0         0         323489  20392  `spares`_           \-
+19a 7f81eba groundsel_tsp final        +0.860    0.000     +0.079  0         0         335070  21409  `spares`_           \-
+19b 7f81eba groundsel_tsp final        +0.277    0.000     +0.118  0         0         327146  21078  `spares`_           \-
+19c 7f81eba groundsel_tsp final        +0.727    0.000     +0.115  0         0         333504  21219  `spares`_           \-
+19d 7f81eba groundsel_tsp final        +0.670    0.000     +0.120  0         0         332608  21618  `spares`_           \-
+19e 7f81eba groundsel_tsp final        +0.581    0.000     +0.092  0         0         330123  21317  `spares`_           \-
+19f 7f81eba groundsel_tsp final        +0.448    0.000     +0.049  0         0         333645  21299  `spares`_           \-
+19g 7f81eba groundsel_tsp final        +0.642    0.000     +0.104  0         0         328979  21310  `spares`_           \-
+19h 246ace8 groundsel_tsp final        +0.422    0.000     +0.031  0         0         327914  21070  `spares`_           \-
+19i 246ace8 groundsel_tsp final        +0.871    0.000     +0.112  0         0         333492  21108  `spares`_           \-
+19j 246ace8 groundsel_tsp final        +0.628    0.000     +0.112  0         0         334799  21369  `spares`_           \-
+19k 246ace8 groundsel_tsp final        +0.659    0.000     +0.080  0         0         333859  21132  `spares`_           \-
+19l 246ace8 groundsel_tsp final        +0.714    0.000     +0.099  0         0         334696  21192  `spares`_           \-
+20  1159d5f tsp_quadrant  sign-off     +0.749    0.000     +0.128  0         0         144584  12120  `spares`_           \-
+20  1159d5f groundsel_tsp sign-off     +0.865    0.000     +0.117  0         0         275244  21192  `spares`_           55.01
 === ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== =================== ========
 
 .. _first placement: 01_first_placement.rst
@@ -58,3 +78,4 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 .. _clock slew: 08_clock_slew.rst
 .. _bench inputs: 09_bench_inputs.rst
 .. _power and area: 10_power_area.rst
+.. _spares: 11_spares_sram_inputs.rst

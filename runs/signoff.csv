@@ -5,35 +5,35 @@ groundsel_tsp,bench_traffic_end_ns,303704
 groundsel_tsp,bench_traffic_start_ns,293487
 groundsel_tsp,bench_uncontended_latency_cycles,17
 groundsel_tsp,bench_word_rate,1
-groundsel_tsp,cell_area_um2,256779
+groundsel_tsp,cell_area_um2,275244
 groundsel_tsp,core_area_um2,6.52328e+06
 groundsel_tsp,die_area_um2,6.58515e+06
-groundsel_tsp,excepted_endpoints,1128
+groundsel_tsp,excepted_endpoints,1640
 groundsel_tsp,exceptions,18
-groundsel_tsp,hold_slack_ns,0.112836
+groundsel_tsp,hold_slack_ns,0.117035
 groundsel_tsp,max_delays_ns,12.475
 groundsel_tsp,period_ns,12.475
-groundsel_tsp,power_mw,140.327
-groundsel_tsp,setup_slack_ns,0.659964
-groundsel_tsp,synth_cells,15821
-groundsel_tsp,timed_endpoints,24616
-groundsel_tsp,wire_length_um,1.98159e+06
+groundsel_tsp,power_mw,141.412
+groundsel_tsp,setup_slack_ns,0.865358
+groundsel_tsp,synth_cells,15961
+groundsel_tsp,timed_endpoints,25318
+groundsel_tsp,wire_length_um,1.96588e+06
 tsp_quadrant,bench_cycles,30843
 tsp_quadrant,bench_hit_rate,1
 tsp_quadrant,bench_traffic_end_ns,303704
 tsp_quadrant,bench_traffic_start_ns,293487
 tsp_quadrant,bench_uncontended_latency_cycles,17
 tsp_quadrant,bench_word_rate,1
-tsp_quadrant,cell_area_um2,141821
+tsp_quadrant,cell_area_um2,144584
 tsp_quadrant,core_area_um2,300198
 tsp_quadrant,die_area_um2,314447
 tsp_quadrant,excepted_endpoints,2792
 tsp_quadrant,exceptions,14
-tsp_quadrant,hold_slack_ns,0.116073
+tsp_quadrant,hold_slack_ns,0.127868
 tsp_quadrant,max_delays_ns,12.475
 tsp_quadrant,period_ns,12.475
-tsp_quadrant,power_mw,7.92546
-tsp_quadrant,setup_slack_ns,0.769137
+tsp_quadrant,power_mw,7.88455
+tsp_quadrant,setup_slack_ns,0.749338
 tsp_quadrant,synth_cells,10897
 tsp_quadrant,timed_endpoints,9768
-tsp_quadrant,wire_length_um,572392
+tsp_quadrant,wire_length_um,580560
