@@ -16,16 +16,19 @@ interface*, and the floorplan, clocking, budgets and power plan are derived in
 *Groundsel-TSP plan*, sections "Floorplan", "Clocking" and "Power". These
 notes give what the chip team needs to place, feed, time and test the block.
 
-Release 1.3, commit 1ee0d42, is signed off at both levels. The partition's
-sign-off run ends in SIGNOFF PASS with 28 checks, and the top's in SIGNOFF
-PASS with 30, ``levels`` among them. The project's checks all pass. The
-hand-off views are those of this build.
+Release 1.4, from the sign-off run of commit 1159d5f, is signed off at both
+levels. The partition's sign-off run ends in SIGNOFF PASS with 28 checks,
+and the top's in SIGNOFF PASS with 30, ``levels`` among them. The project's
+checks all pass. The hand-off views are those of this build. Both levels
+carry spare cells for metal-only fixes (`Spare cells and metal-only
+ECOs`_).
 
 Sources
 -------
 
-Every figure in these notes comes from release 1.3, commit 1ee0d42, built
-from a clean clone by ``make -j4 signoff RECORD=1``:
+The figures in these notes come from release 1.4, commit 1159d5f, built from
+a clean clone by ``make -j4 signoff RECORD=1``, except where a table is
+marked as an earlier release's, which was not read again:
 
 * the whole sign-off run of each level (``signoff run``), named below as
   sign-off and its check, for example sign-off ``ir``
@@ -36,11 +39,11 @@ from a clean clone by ``make -j4 signoff RECORD=1``:
   ``build/handoff/MANIFEST`` lists, and the routed DEF of each level
 
 The project's checks ran within that command after both sign-off runs, on
-the same build. ``MANIFEST`` names the commit as ``1ee0d42-dirty``: with ``-j4`` the
-top's hand-off was written after the partition's sign-off run had recorded
-its figures in ``runs/signoff.csv`` (``RECORD=1``), and that file was the
-only one that differed from the commit. ``signoff run --release`` of each
-level on the same build ended in SIGNOFF PASS (29 and 31 checks).
+the same build. With ``-j4`` the top's hand-off may be written after the
+partition's sign-off run has recorded its figures in ``runs/signoff.csv``
+(``RECORD=1``), so ``MANIFEST`` can name the commit as dirty for that file
+alone. ``signoff run --release`` of each level on the same build ended in
+SIGNOFF PASS (29 and 31 checks).
 
 Slack is in ns, setup at ss (1.60 V, 100 C) and hold at ss and ff (1.95 V,
 -40 C), with 5% OCV and parasitics extracted from the routed layout.
@@ -254,8 +257,8 @@ Currents and IR drop
 
 The macros are taken at fixed currents, which are estimates. The logic of
 each level is taken at the power of the testbench's workload run in that
-level's sign-off run. Sign-off gives 140.3 mW for the top, of which 118.4 mW
-in the macros and partitions, and 7.93 mW for one partition, both at tt.
+level's sign-off run. Sign-off gives 141.4 mW for the top, of which 118.3 mW
+in the macros and partitions, and 7.88 mW for one partition, both at tt.
 
 ============================= ===================== ============== ============================ ============================
 load                          nets                  specification  booked by sign-off           booked by the summed check
@@ -281,15 +284,15 @@ not judged.
 =========== ====== ======= ================================ =================================
 level       share  limit   sign-off ``ir``, workload        summed check (``ir_drop.log``)
 =========== ====== ======= ================================ =================================
-partition   0.5%   9 mV    0.112 mV ``vccd1``,              0.10 mV ``vccd1``, 0.12 mV
-                           0.133 mV ``vssd1``               ``vssd1``
-top         1.5%   27 mV   15.3 mV (0.85%) ``vccd1`` and    3.80 mV ``vccd1`` and 4.08 mV
-                           18.0 mV (1.00%) ``vssd1``, both  ``vssd1`` at the partitions'
+partition   0.5%   9 mV    0.111 mV ``vccd1``,              0.11 mV ``vccd1``, 0.12 mV
+                           0.127 mV ``vssd1``               ``vssd1``
+top         1.5%   27 mV   15.4 mV (0.85%) ``vccd1`` and    3.80 mV ``vccd1`` and 4.07 mV
+                           18.1 mV (1.00%) ``vssd1``, both  ``vssd1`` at the partitions'
                            at the serializer's pins,        pins (``u_quadrant1``), at most
-                           1.88 mV on ``vdda`` and ``vssa`` 10.41 mV anywhere (at an SRAM)
-sum         2.0%   36 mV   18.1 mV (1.01%) ``vssd1``, the   3.90 mV ``vccd1``, 4.20 mV
-                           worst of both levels added       (0.23%) ``vssd1``, and 20.84 mV
-                                                            and 22.87 mV (1.27%) at default
+                           1.88 mV on ``vdda`` and ``vssa`` 10.40 mV anywhere (at an SRAM)
+sum         2.0%   36 mV   18.2 mV (1.01%) ``vssd1``, the   3.91 mV ``vccd1``, 4.20 mV
+                           worst of both levels added       (0.23%) ``vssd1``, and 20.95 mV
+                                                            and 23.06 mV (1.28%) at default
                                                             activity
 =========== ====== ======= ================================ =================================
 
@@ -299,8 +302,8 @@ The summed check passes. It books the serializer at the specification's
 The worst drop of the top is at the serializer's own supply pins
 (x 2,094.92 and 2,346.92 um, y 273 um), where sign-off's 18 mA enters the
 stubs, so the sum in the table overstates the drop that a partition sees.
-The top's voltage map at the partitions was not read again for this
-release; at release 1.2 it gave at most 2.18 mV.
+The top's voltage map at the partitions was not read again for releases
+1.3 and 1.4; at release 1.2 it gave at most 2.18 mV.
 
 Serializer and its keep-out
 ---------------------------
@@ -357,7 +360,10 @@ test enable. The port therefore sees an edge in every cycle that accesses it,
 one deselected edge after each access, which closes the row that the macro
 holds open, and every edge while the core is in reset. In ``shift`` every
 port clock runs. The selects of the wrappers and the reason for the closing
-edge are given in *Groundsel-TSP plan*, section "Clocking".
+edge are given in *Groundsel-TSP plan*, section "Clocking". Every SRAM input
+but the coefficient memories' port 0 select and write comes from a register
+in the wrapper beside its macro, and every SRAM input is held to 0.5 ns of
+slew at ss (plan, section "SRAM inputs").
 
 The gates are placed as follows:
 
@@ -402,7 +408,7 @@ Each clock enters at its west pin and drives one tree through the top.
 
 These are the edits in the release 1.2 build (b467761), from the layout logs
 of the clock tree, route and clock ECO stages (``3_cts.log``,
-``4_route.log``, ``4_eco.log``). They were not read again for release 1.3,
+``4_route.log``, ``4_eco.log``). They were not read again for releases 1.3 and 1.4,
 whose tree also carries the SRAM port gates and the ``clkbuf_2`` edits
 above; they show the kind and size of the edits only.
 A slew in brackets is the slowest pin of the buffer's net at ss on extracted
@@ -435,12 +441,12 @@ Insertion and skew
 
 Arrival of the clock at the register clock pins, from the clock pin of each
 level, in ``func`` with extracted parasitics (sign-off ``slack`` timing
-tables of the release 1.2 build, b467761; not read again for release 1.3,
-whose figures are in the project's check below). Sign-off's ``clocks``
-check of release 1.3 gives a mean ``clk`` arrival of 4.342 ns at ss and
-1.634 ns at ff at the top, port registers within 0.190 ns of it at ss, and
-a clock-pin slew at tt of at most 126.7 ps at the top and 111.5 ps in the
-partition, against 150 ps.
+tables of the release 1.2 build, b467761; not read again for releases 1.3
+and 1.4, whose figures are in the project's check below). Sign-off's
+``clocks`` check of release 1.4 gives a mean ``clk`` arrival of 4.638 ns at
+ss at the top, port registers within 0.295 ns of it, and a clock-pin slew at
+tt of at most 120.3 ps at the top and 109.0 ps in the partition, against
+150 ps.
 
 ================================ ======== ================= ======= ================= =======
 sinks                            count    ss range (ns)     ss mean ff range (ns)     ff mean
@@ -469,27 +475,29 @@ Offsets are from the mean of the top's registers on the same clock.
 ================================ ============================= ============================= ==========
 sinks                            ss                            ff                            limit (ns)
 ================================ ============================= ============================= ==========
-top registers on ``clk``         4.136 to 4.539 ns,            1.521 to 1.654 ns,            0.30
-                                 mean 4.377 ns                 mean 1.615 ns
-top registers on ``ring_clk``    3.716 to 3.742 ns,            1.351 to 1.367 ns,            0.30
-                                 mean 3.737 ns                 mean 1.363 ns
-partition registers on ``clk``   4.236 to 4.523 ns, means      1.556 to 1.673 ns, means      0.30
-                                 -0.072 to +0.070              -0.024 to +0.036
-partition registers on           3.568 to 3.805 ns, means      1.326 to 1.413 ns, means      0.30
-``ring_clk``                     -0.160 to +0.060              -0.034 to +0.047
-SRAM clock pins (12)             -0.404 to +0.031              -0.168 to -0.025              0.50
-serializer ``clk``               +0.018                        +0.023                        0.50
+top registers on ``clk``         4.402 to 4.936 ns,            1.608 to 1.767 ns,            0.30
+                                 mean 4.642 ns                 mean 1.694 ns
+top registers on ``ring_clk``    3.615 to 3.680 ns,            1.321 to 1.342 ns,            0.30
+                                 mean 3.669 ns                 mean 1.336 ns
+partition registers on ``clk``   4.422 to 4.823 ns, means      1.649 to 1.771 ns, means      0.30
+                                 -0.149 to +0.065              -0.024 to +0.043
+partition registers on           3.564 to 3.652 ns, means      1.329 to 1.360 ns, means      0.30
+``ring_clk``                     -0.088 to -0.025              +0.001 to +0.021
+SRAM clock pins (12)             -0.369 to +0.167              -0.150 to +0.039              0.50
+serializer ``clk``               -0.213                        -0.069                        0.50
 ================================ ============================= ============================= ==========
 
-The check passes at both corners (release 1.3 build, 1ee0d42). At ss the
-top's ``clk`` registers lie from 0.241 ns before to 0.162 ns after their
-mean, and the insertion is at most 4.54 ns against 5.0 ns. The SRAM port
-clocks arrive up to 0.404 ns before the registers' mean, through their
+The check passes at both corners (release 1.4 build, 1159d5f). At ss the
+top's ``clk`` registers lie from 0.240 ns before to 0.294 ns after their
+mean, and the insertion is at most 4.94 ns against 5.0 ns. The clock ECO
+stage gives 31 leaves whose registers came out early on extracted routes a
+delay buffer each (474 registers). The SRAM port clocks arrive up to
+0.369 ns before the registers' mean, through their
 clock gates, which the SRAMs' hold and setup at their pins absorb (sign-off
 ``slack``). Each partition on its own passes at both corners.
 
 The hand-off timing views of the release 1.2 build stated these clock-tree
-paths at zero input transition (not read again for release 1.3):
+paths at zero input transition (not read again for releases 1.3 and 1.4):
 
 ======================== ================= ================= ====================== ======================
 view                     ``clk`` min (ns)  ``clk`` max (ns)  ``ring_clk`` min (ns)  ``ring_clk`` max (ns)
@@ -509,24 +517,24 @@ The serializer latches ``data[31:0]`` and ``enable`` on its ``clk`` pin with
 1.5 ns setup and 0.5 ns hold at the pin at all corners. Its view states a
 0.8 ns internal insertion, which does not move those checks, and its clock
 pin is kept off the tree while it is built, so the insertion does not
-advance the pin either. The project's clock-tree check puts it 0.018 ns
-after the registers' mean at ss and 0.023 ns after it at ff. Hold
+advance the pin either. The project's clock-tree check puts it 0.213 ns
+before the registers' mean at ss and 0.069 ns before it at ff. Hold
 repair on the routed skew sizes a delay stage between the launch bank of the
 frame builder and the data pins.
 
 =================== ======================== =============
 check               ``serializer_slack.log`` at pin
 =================== ======================== =============
-setup at ss         +7.232                   ``data[18]``
-setup at ff         +9.560                   ``data[18]``
-hold at ss          +1.510                   ``enable``
-hold at ff          +0.172                   ``data[22]``
+setup at ss         +7.371                   ``data[4]``
+setup at ff         +9.490                   ``data[4]``
+hold at ss          +1.511                   ``enable``
+hold at ff          +0.177                   ``enable``
 =================== ======================== =============
 
 Slack is in ns. The project's serializer slack check holds these four
 slacks to zero and passes. At release 1.2 sign-off's timing tables of
 ``func`` found the same worst pins within about 0.05 ns of the check; they
-were not read again for release 1.3.
+were not read again for releases 1.3 and 1.4.
 
 Scan shift clocks
 ~~~~~~~~~~~~~~~~~
@@ -592,28 +600,30 @@ uncertainty, derates (5%, and 10% on the SRAMs), input and output delays,
 drivers and loads are no easier than the specification's in both modes at
 ss, tt and ff.
 
-Worst slack over each level (sign-off ``slack`` items):
+Worst slack over each level (sign-off ``slack`` figures of release 1.4; the
+output columns are release 1.3's, 1ee0d42, not read again):
 
 =========== ========= ========== =============== ========= ========= ==============
 level       mode      setup ss   output setup ss hold ss   hold ff   output hold ff
 =========== ========= ========== =============== ========= ========= ==============
-top         ``func``  +0.660     +2.689          +0.435    +0.113    +0.439
-top         ``shift`` +4.884     +25.204         +0.435    +0.113    +0.439
-partition   ``func``  +0.769     +2.219          +0.514    +0.116    +0.274
-partition   ``shift`` +2.530     +27.726         +0.514    +0.116    +0.274
+top         ``func``  +0.865     +2.689 (1.3)    +0.481    +0.117    +0.439 (1.3)
+top         ``shift`` +4.661     +25.204 (1.3)   +0.481    +0.117    +0.439 (1.3)
+partition   ``func``  +0.749     +2.219 (1.3)    +0.416    +0.128    +0.274 (1.3)
+partition   ``shift`` +2.417     +27.726 (1.3)   +0.426    +0.128    +0.274 (1.3)
 =========== ========= ========== =============== ========= ========= ==============
 
-The worst setup path of the top runs from the ``bunch_reset`` input to a
-slot register (``u_slots.slot_open[14]``), and its worst hold is at a scan
-input of the slot table. The worst output setup runs from ``u_quadrant3``'s
-``scan_out[0]`` to ``scan_out[8]``, and the worst output hold is at
-``sample0_ready``. In the partition the worst hold at ff is at the
-``sample_pixel[4]`` input. Recovery and removal of the resets pass with at
-least +0.255 ns at the top and +0.137 ns in the partition.
+At release 1.3 the worst setup path of the top ran from the ``bunch_reset``
+input to a slot register (``u_slots.slot_open[14]``), and its worst hold was
+at a scan input of the slot table. The worst output setup ran from ``u_quadrant3``'s
+``scan_out[0]`` to ``scan_out[8]``, and the worst output hold was at
+``sample0_ready``. In the partition the worst hold at ff was at the
+``sample_pixel[4]`` input. Recovery and removal of the resets passed with at
+least +0.255 ns at the top and +0.137 ns in the partition. These paths were
+not read again for release 1.4.
 
 The outputs of the top by group, in ``func`` (sign-off ``slack`` timing
-tables of the release 1.2 build, b467761; not read again for release
-1.3):
+tables of the release 1.2 build, b467761; not read again for releases
+1.3 and 1.4):
 
 ======================= =========== ========= =========
 ports                   setup ss    hold ss   hold ff
@@ -655,17 +665,17 @@ partition port                   outside   inside    derivation
 The paths across the boundary are checked without budgets by flat timing of
 both levels with their extracted parasitics (``flat_timing_func.log``,
 ``flat_timing_shift.log``). Both modes pass. The worst figures are from the
-release 1.3 build; the boundary paths in the last column were read at
+release 1.4 build; the boundary paths in the last column were read at
 release 1.2 and not again.
 
 ========= =========== ========== ========== ==============================================
 mode      setup ss    hold ss    hold ff    worst at a partition boundary
 ========= =========== ========== ========== ==============================================
-``func``  +0.531      +0.421     +0.105     at release 1.2: setup +1.961 from
+``func``  +0.543      +0.396     +0.099     at release 1.2: setup +1.961 from
                                             ``u_quadrant3``'s ``hit_data[9]`` to
                                             ``scan_out[8]``, hold at ff +0.090 at
                                             ``sample2_pixel[4]`` into ``u_quadrant2``
-``shift`` +2.360      +0.445     +0.105     at release 1.2: setup +20.984 from
+``shift`` +2.054      +0.396     +0.099     at release 1.2: setup +20.984 from
                                             ``rst_n`` into ``u_quadrant3``
 ========= =========== ========== ========== ==============================================
 
@@ -744,13 +754,14 @@ chain   clock        passes through
 9       ``ring_clk`` ``u_quadrant3``
 ======= ============ ====================
 
-The top holds 4,491 registers and each partition 2,121 (sign-off ``size``).
-The stitched chains (``final.chains`` of the release 1.3 build) hold:
+The top holds 4,608 function registers and each partition 2,121, with 63
+and 20 spare registers of each kind beside them that join no chain. The
+stitched chains (``final.chains`` of the release 1.4 build) hold:
 
 =========================== ================
 chain                       registers
 =========================== ================
-0, top ``clk``              4,398
+0, top ``clk``              4,515
 1, top ``ring_clk``         93
 2, 4, 6, 8, partition       2,030 each
 ``clk``
@@ -759,8 +770,8 @@ chain                       registers
 =========================== ================
 
 All chains shift at once, so the longest sets the shift time: at the
-specification's 20 MHz shift clock the top's ``clk`` chain takes 4,398
-cycles of 50 ns, about 220 us to load a pattern (and to unload the last
+specification's 20 MHz shift clock the top's ``clk`` chain takes 4,515
+cycles of 50 ns, about 226 us to load a pattern (and to unload the last
 one). Splitting it would bring it near the partitions' 2,030, but it stays
 as it is in this release.
 The scan shift simulation of both levels (``scan_shift_groundsel_tsp.log``,
@@ -897,11 +908,36 @@ estimates until that view is replaced:
   ``link_serializer/`` rest on the views that the project wrote from the
   link team's figures.
 * The IR figures rest on the fixed SRAM and serializer currents.
-* The SRAM inputs are held to the design's 1.5 ns slew limit and reach up
-  to 0.988 ns at ss, while the SRAM tables stop at 0.04 ns, so setup and
-  hold at those pins are extrapolated.
+* Every SRAM input is driven by a register beside its macro and held to
+  0.5 ns (at most 0.388 ns at ss, ``sram_slew.rpt``), while the SRAM tables
+  stop at 0.04 ns, so setup and hold at those pins are still extrapolated.
 * The workload power rests on the SRAM Liberty's clock-pin energy, and the
   workload carries hits for about 10.2 us of its 384.8 us.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry groups of ten spare cells in their base layers: two
+``inv_2``, ``nand2_2``, ``nor2_2``, ``xor2_1``, ``mux2_2``, ``a21oi_2``,
+``sdfxtp_1``, ``sdfrtp_1`` and a ``conb_1`` that ties every input, named
+``spare_<group>_<cell>``. Their outputs are open, and the registers' clock,
+``SCE`` and ``SCD`` are tied low, so no spare is clocked, scanned or counted
+as function. The partition has 20 groups and the top 63, and every register
+lies within 150 um of a complete group (105.5 um and 119.9 um at most,
+``spare_cells_*.rpt``). The reasons for the mix, count and reach are in
+*Groundsel-TSP plan*, section "Spare cells".
+
+A fix after the base layers are made is written as a list of edits that
+connect spares, ``eco/LEVEL/NAME.tcl``. ``make eco-LEVEL-NAME`` applies it to
+the level's routed database, routes only the nets whose pins changed and
+fails if any cell of the base layers moved or changed, and
+``make signoff-eco-LEVEL-NAME`` judges it with ``signoff/LEVEL_NAME.toml``,
+whose ``frozen`` table names the routed database as the start. A fix in the
+partition reaches all four copies, which share its layout. The rehearsal on
+the top, two spare inverters in series on ``u_regs.locked_before``, rerouted
+4 nets on met1 to met3 and passed sign-off's ``frozen`` (logic and base
+layers: 0 cells added, moved or resized) and ``equiv`` checks. It is not part
+of the hand-off.
 
 Open items
 ----------
