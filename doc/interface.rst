@@ -268,7 +268,10 @@ lies in ``u_event[s % 4]`` at addresses ``32 * (s / 4)`` to
   sends nothing and is freed three cycles after it closes, also while another
   frame is being sent.
 
-``CLOSE_DELAY`` is valid from 12 to 40. A hit whose beat 0 is offered ``d``
+``CLOSE_DELAY`` holds 12 to 63. A write of a value below 12 stores 12, which
+reads back, and a write of 12 to 63 is stored as written. Every value of the
+register behaves alike in the slot rules below, and 12 to 40 is the range for
+normal operation. A hit whose beat 0 is offered ``d``
 cycles after its bunch began reaches the compare ``d + 18`` cycles after it,
 so it finds its slot open while ``d <= 2 * CLOSE_DELAY - 18``; at 12 that
 leaves six cycles. The pointer returns to a slot 128 cycles after it opened
@@ -443,7 +446,7 @@ address         name           access reset  content
 0x004           COEF_COMMIT    W      --     bits 7:0 global pixel: write the staged set there
 0x005           COEF_READ      W      --     bits 7:0 global pixel: read its set into COEF_DATA
 0x008 to 0x00B  COEF_DATA      R      0      coefficient ``w(address - 8)`` of the last COEF_READ
-0x010           CLOSE_DELAY    RW     16     bits 5:0, bunch periods from open to close
+0x010           CLOSE_DELAY    RW     16     bits 5:0, bunch periods from open to close (12 to 63)
 0x011           PILEUP_TOT     RW     16     bits 4:0, time over threshold above which a hit is pile-up
 0x012           CONTROL        W      --     bit 0: clear the counters and the sticky status bits
 0x018           LOST_COUNT     R      0      bunches lost for lack of a free slot
@@ -481,7 +484,7 @@ ring access while the core domain is in reset      not taken, ``done`` low
 ``bunch_reset`` with hits in flight                they land in the slots opened before it, unless a
                                                    newer slot has the same tag (a reset at a count
                                                    below ``CLOSE_DELAY``), which then takes them
-``CLOSE_DELAY`` write with slots open              each open slot closes by the new value, oldest first
+``CLOSE_DELAY`` write with slots open              each open slot closes by the stored value, oldest first
 several closed slots wait for the frame builder    sent in close order, also across slot 63 to slot 0
 two open slots with one tag, either side of wrap   the one opened later takes the hit, whatever the slot numbers
 commit of taps during a hit                        takes effect from the next hit's beat 0

@@ -90,7 +90,9 @@ a 6-bit pointer:
   with tag b. The search is made at the cluster compare. A hit that finds no
   such slot is dropped and counted as late.
 * A slot closes when ``CLOSE_DELAY`` bunch periods have passed since it
-  opened. Slots close in the order they opened.
+  opened. Slots close in the order they opened. The register holds 12 to 63,
+  because a write below 12 stores 12. With fewer periods a hit would reach
+  the compare after its slot had closed.
 * The frame builder starts on a closed slot three cycles after it closed,
   takes its record count then, and frees it when its trailer is sent.
 

@@ -56,6 +56,7 @@ TOP_INFO_CODE = 0x70
 DROP_COUNTERS = (LOST_COUNT_ADDRESS, LATE_COUNT_ADDRESS,
                  OVERFLOW_COUNT_ADDRESS, UNSYNCED_COUNT_ADDRESS)
 CLOSE_DELAY_DEFAULT = 16
+CLOSE_DELAY_MIN = 12
 PILEUP_TOT_DEFAULT = 16
 
 Hit = namedtuple("Hit", "bunch pixel time peak tot saturated")
@@ -510,7 +511,7 @@ class Top:
             stored = self.coefficients[data & 0xFF]
             self.coefficient_data = list(stored) if stored else [None] * 4
         elif address == CLOSE_DELAY_ADDRESS:
-            self.close_delay = data & 0x3F
+            self.close_delay = max(data & 0x3F, CLOSE_DELAY_MIN)
         elif address == PILEUP_TOT_ADDRESS:
             self.pileup_tot = data & 0x1F
         elif address == CONTROL_ADDRESS and data & 1:

@@ -37,6 +37,7 @@ module top_regs (
   localparam logic [9:0] STATUS = 10'h01C;
   localparam logic [9:0] BUNCH = 10'h01D;
   localparam logic [9:0] INFO = 10'h01F;
+  localparam logic [5:0] CLOSE_DELAY_MIN = 6'd12;
 
   logic             write;
   logic             clear;
@@ -78,8 +79,9 @@ module top_regs (
       close_delay <= 6'd16;
       pileup_tot <= 5'd16;
     end else begin
+      // Values below 12 leave a hit no time to find its slot, so they are raised to 12.
       if (write && reg_addr == CLOSE_DELAY) begin
-        close_delay <= reg_wdata[5:0];
+        close_delay <= reg_wdata[5:0] < CLOSE_DELAY_MIN ? CLOSE_DELAY_MIN : reg_wdata[5:0];
       end
       if (write && reg_addr == PILEUP_TOT) begin
         pileup_tot <= reg_wdata[4:0];
