@@ -12,3 +12,4 @@ EQUIV_RUN = eqcheck --threads $(SIM_THREADS)
 # Steps that only this router has, sourced by the layout scripts where they exist.
 export CLOCK_TREE_HOOK := $(abspath tools/hooks/clock_tree.tcl)
 export CLOCK_REPAIR_HOOK := $(abspath tools/hooks/clock_repair.tcl)
+export ECO_ROUTE_HOOK := $(abspath tools/hooks/eco_route.tcl)
