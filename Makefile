@@ -109,6 +109,43 @@ GDS_INPUTS_tsp_quadrant :=
 GDS_INPUTS_groundsel_tsp := $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds) $(BUILD)/tsp_quadrant/final.gds
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# RELEASED TOP
+# The top is released as the routed layout of release 1.4 with a metal-only fix made on it. The base is
+# rebuilt from that release's commit, with its own RTL, flow and settings, in a tree of its own under
+# build/base, at the thread count of its release run. TOP_FIX names the fix, eco/groundsel_tsp/TOP_FIX.tcl,
+# and final.odb of the top is the patched layout. The earlier stages of the top are the base's.
+# TOP_BASE= builds the top from the present RTL on all layers instead, as continuous integration does.
+TOP_BASE ?= 57ef7343cee1210e4d33f33ff48db4b0bb8ade57
+TOP_FIX := close_delay
+BASE_THREADS := 4
+BASE_TREE := $(BUILD)/base/source
+BASE_TOP := $(BASE_TREE)/build/groundsel_tsp
+BASE_LEVELS := $(if $(TOP_BASE),groundsel_tsp)
+FINAL_FROM_tsp_quadrant := $(BUILD)/tsp_quadrant/4_eco.odb
+FINAL_FROM_groundsel_tsp := $(if $(TOP_BASE),$(BUILD)/groundsel_tsp/eco/$(TOP_FIX).odb,$(BUILD)/groundsel_tsp/4_eco.odb)
+ECO_START_groundsel_tsp_$(TOP_FIX) := $(if $(TOP_BASE),$(BASE_TOP)/final.odb)
+
+ifneq ($(TOP_BASE),)
+$(BUILD)/base/commit: FORCE
+	@mkdir -p $(@D)
+	@echo $(TOP_BASE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE_TOP)/final.odb $(BASE_TOP)/final.def $(BASE_TOP)/final.gds &: $(BUILD)/base/commit
+	@git cat-file -e $(TOP_BASE)^{commit} 2>/dev/null || \
+		{ echo "ERROR: the base commit $(TOP_BASE) is not in this clone's history" >&2; exit 1; }
+	rm -rf $(BASE_TREE)
+	mkdir -p $(BASE_TREE)
+	git archive $(TOP_BASE) | tar -x -C $(BASE_TREE)
+	$(MAKE) -C $(BASE_TREE) BUILD=build THREADS=$(BASE_THREADS) PNR_THREADS=$(BASE_THREADS) \
+		final-groundsel_tsp gds-groundsel_tsp
+	sha256sum $(BASE_TOP)/final.def $(BASE_TOP)/final.gds $(BASE_TREE)/build/tsp_quadrant/final.def \
+		$(BASE_TREE)/build/tsp_quadrant/final.gds | tee $(BUILD)/base/checksums
+
+$(foreach stage,1_floorplan 2_place 3_cts 4_route 4_eco,$(eval \
+$(BUILD)/groundsel_tsp/$(stage).odb: $(BASE_TOP)/final.odb ; @mkdir -p $$(@D)/logs $$(@D)/reports && cp $(BASE_TOP)/$(stage).odb $$@))
+endif
+
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1)
 .PHONY: handoff-$(1) check-$(1) check-faults-$(1) check-routed-$(1) check-faults-routed-$(1)
@@ -133,6 +170,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(call content,$(RTL) $(SDC_$(1)) tools/synth.tcl $(
 	SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_$(1)) SYNTH_RESETS="rst_n ring_rst_n" \
 	$$(SYNTH_RUN) tools/synth.tcl 2>&1 | tee $$(@D)/synth.log
 
+ifeq ($(filter $(1),$(BASE_LEVELS)),)
 $(BUILD)/$(1)/1_floorplan.odb: $(call content,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
 	@mkdir -p $$(@D)/logs
 	LEVEL=$(1) BUILD_DIR=$(BUILD) $$(PNR_RUN) flow/$(1)/floorplan.tcl 2>&1 | tee $$(@D)/logs/1_floorplan.log
@@ -156,8 +194,11 @@ $(BUILD)/$(1)/4_eco.odb: $(call content,$(BUILD)/$(1)/4_route.odb flow/eco.tcl f
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/eco.tcl 2>&1 | tee $$(@D)/logs/4_eco.log
 
-$(BUILD)/$(1)/final.odb: $(call content,$(BUILD)/$(1)/4_eco.odb flow/final.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
-	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
+endif
+
+$(BUILD)/$(1)/final.odb: $(call content,$(FINAL_FROM_$(1)) flow/final.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) DATABASE=$(FINAL_FROM_$(1)) \
 	$$(PNR_RUN) flow/final.tcl 2>&1 | tee $$(@D)/logs/5_final.log
 
 $(BUILD)/$(1)/final.gds: $(call content,$(BUILD)/$(1)/final.odb flow/gds.py $(GDS_INPUTS_$(1)))
@@ -210,13 +251,26 @@ define eco_rule
 .PHONY: eco-$(1)-$(2) signoff-eco-$(1)-$(2)
 eco-$(1)-$(2): $(BUILD)/$(1)/eco/$(2).odb
 
-$(BUILD)/$(1)/eco/$(2).odb: $(call content,$(BUILD)/$(1)/final.odb flow/metal_eco.tcl eco/$(1)/$(2).tcl \
+$(BUILD)/$(1)/eco/$(2).odb: $(call content,$(or $(ECO_START_$(1)_$(2)),$(BUILD)/$(1)/final.odb) flow/metal_eco.tcl \
+		flow/metal_route.tcl flow/splice_def.py flow/metal_finish.tcl eco/$(1)/$(2).tcl $(TOOL_HOOKS) \
 		flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
 	@mkdir -p $$(@D)
-	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) DATABASE=$(BUILD)/$(1)/final.odb \
-	ECO_EDITS=eco/$(1)/$(2).tcl OUTPUT=$(BUILD)/$(1)/eco/$(2) $$(PNR_RUN) flow/metal_eco.tcl 2>&1 | tee $$(@D)/$(2).log
+	export LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
+		DATABASE=$(or $(ECO_START_$(1)_$(2)),$(BUILD)/$(1)/final.odb) ECO_EDITS=eco/$(1)/$(2).tcl \
+		OUTPUT=$(BUILD)/$(1)/eco/$(2); \
+	$$(PNR_RUN) flow/metal_eco.tcl 2>&1 | tee $$(@D)/$(2).log; \
+	$$(PNR_RUN) flow/metal_route.tcl 2>&1 | tee -a $$(@D)/$(2).log; \
+	$(PYTHON) flow/splice_def.py --edited $$$$OUTPUT.edited.def --routed $$$$OUTPUT.routed.def --nets $$$$OUTPUT.nets \
+		--output $$$$OUTPUT.spliced.def 2>&1 | tee -a $$(@D)/$(2).log; \
+	$$(PNR_RUN) flow/metal_finish.tcl 2>&1 | tee -a $$(@D)/$(2).log
 
-signoff-eco-$(1)-$(2): $(BUILD)/$(1)/eco/$(2).odb handoff-$(1)
+$(BUILD)/$(1)/eco/$(2).gds: $(call content,$(BUILD)/$(1)/eco/$(2).odb flow/gds.py $(GDS_INPUTS_$(1)))
+	$(PYTHON) flow/gds.py --def $(BUILD)/$(1)/eco/$(2).def --top $(1) --lyt $(PLATFORM)/sky130hd.lyt \
+		--lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(LEFS_$(1)) \
+		--gds $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(GDS_INPUTS_$(1)) \
+		--output $$@ 2>&1 | tee $$(@D)/$(2).gds.log
+
+signoff-eco-$(1)-$(2): $(BUILD)/$(1)/eco/$(2).odb $(BUILD)/$(1)/eco/$(2).gds handoff-$(1)
 	signoff run signoff/$(1)_$(2).toml -D layout=eco/$(2) $(if $(ONLY),--only $(ONLY)) -j $(THREADS) \
 		--out $(BUILD)/signoff/$(1)_$(2)
 endef

@@ -4,7 +4,7 @@ source flow/$level/settings.tcl
 
 set started [clock milliseconds]
 set layout_corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
-open_layout $level_dir/4_eco.odb 1
+open_layout $::env(DATABASE) 1
 
 # OUTPUTS
 # The database and the DEF are written before extraction, which drops the router's patches.

@@ -24,7 +24,7 @@ signoff: signoff-groundsel_tsp
 signoff-tsp_quadrant: handoff-tsp_quadrant views
 	signoff run signoff/tsp_quadrant.toml $(SIGNOFF_FLAGS)
 
-signoff-groundsel_tsp: signoff-tsp_quadrant handoff-groundsel_tsp
+signoff-groundsel_tsp: signoff-tsp_quadrant handoff-groundsel_tsp $(BUILD)/groundsel_tsp/synth/groundsel_tsp.v
 	signoff run signoff/groundsel_tsp.toml $(SIGNOFF_FLAGS)
 
 # Layout pictures of the final databases, drawn by OpenROAD's viewer without a display

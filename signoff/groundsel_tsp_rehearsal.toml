@@ -1,4 +1,4 @@
-include = ["signoff/groundsel_tsp.toml"]
+include = ["signoff/groundsel_tsp_common.toml"]
 name = "groundsel_tsp-rehearsal"
 
 # The rehearsal puts two spare inverters in series into one net, so the logic may differ by that inverter pair
