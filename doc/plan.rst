@@ -619,6 +619,59 @@ functional fix keeps the base layers only, and takes the netlist of the
 patched RTL as ``files.synth``. A fix in the partition reaches all four
 instances, which share its layout.
 
+Release 1.5 fix
+~~~~~~~~~~~~~~~
+
+Release 1.5 clamps ``CLOSE_DELAY`` writes below 12 to 12 by a metal-only fix
+of the routed top of release 1.4. The base is rebuilt by ``make`` from that
+release's commit (57ef734) with its own RTL, flow and settings, in a tree of
+its own under ``build/base``. The partitions keep their layout.
+
+In the base, each bit of the register takes its ``D`` pin from an
+``a22o`` (bit 4 an ``o22a``) that selects between the register's output and
+the ring node's write data, ``u_ring_node.access_data[bit]`` or a buffer of
+it. The fix puts a clamp between the write data and the select inputs of
+bits 3 to 0. Bits 5 and 4 are stored as written.
+
+================== ================================== ===================
+signal             function                           spare cells
+================== ================================== ===================
+``upper``          ``w5 | w4``                        ``nor2``, ``inv``
+``below``          ``!(upper | w3 & w2)``, below 12   ``a21oi``
+``below_n``        ``!below``                         ``inv``
+bit 3 data         ``w3 | below``                     ``mux2`` (select
+                                                      ``below``)
+bit 2 data         ``w2 | below``                     ``mux2``
+bit 1 data         ``w1 & !below``                    ``nand2``, ``inv``
+bit 0 data         ``w0 & !below``                    ``inv``, ``nor2``
+================== ================================== ===================
+
+The clamp takes ten cells, the two ``mux2`` from different groups, so two
+groups are used. They are the nearest pair of complete groups, by the
+farther of the two, that leaves every register within 150 um of a complete
+group that is left. The nearest group (10, 13 um from the selects) would
+leave registers 186 um from one, so the fix uses groups 58 and 57, 111 and
+131 um from the selects, after which the farthest register lies 125 um from
+a complete group.
+
+Only the edited nets are routed again, on met1 to met3, in a session in which
+every other net is held as special wires, so no other wire moves. Their
+wiring is then spliced into the edited layout. A write data net that has a
+wire on met4 (bit 4's buffered net) is not edited, and the clamp reads bit 4
+from the ring node's register output instead, whose net lies on met1. The
+fix therefore changes the masks from the local interconnect to met3 and
+their vias, and keeps met4, met5, via3 and via4, the cells, fill and taps,
+the pins and the outline. Sign-off of the top checks exactly that with its
+``frozen`` table against the base's DEF, and ``equiv`` proves the patched
+netlist equal to the one synthesized from the new RTL.
+
+The write data comes from the ring node's access registers, which the
+handshake holds while the core takes the write, and the ring-to-core paths
+are bounded by the one-period maximum delay of the constraints. The clamp
+adds up to six gates and about 250 um of wire to them. Their hold is
+excepted with the rest of the ring's data, and the clamp only lengthens
+them.
+
 Serializer keep-out
 ~~~~~~~~~~~~~~~~~~~
 
