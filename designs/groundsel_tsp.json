@@ -73,13 +73,13 @@
       "+test=basic",
       "+test=clusters",
       "+test=overflow",
-      "+test=core_reset",
+      "+test=core_reset +then=record_reset",
       "+test=ring_reset",
       "+test=ring",
       "+test=slots",
       "+test=config",
       "+test=link",
-      "+test=close_edge"
+      "+test=close_edge +then=close_delay"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1398,8 +1398,15 @@ module groundsel_tsp_tb;
       "link":       bench.test_link();
       "close_edge": bench.test_close_edge();
       "wrap":       bench.test_wrap();
+      "close_delay": bench.test_close_delay();
+      "record_reset": bench.test_record_reset();
       default:      fail($sformatf("no test named %s", test_name));
     endcase
+    begin
+      string more;
+      if ($value$plusargs("then=%s", more))
+        bench.run_more(more);
+    end
     bench.finish_bench();
   end
 

@@ -1403,3 +1403,391 @@
         void'(add_hit(k % 4, STANDARD_PIXELS[random_range(0, 3)], steps_now() + 2 + 2 * k, 4));
       finish_predicted();
     endtask
+
+    // CLOSE_DELAY LIMIT
+    int close_offset = -1;      // header edge less open edge less twice the delay, for a frame that waited for none
+    bit limited_write_done;
+
+    function int stored_delay(int value);
+      return value % 64 < 12 ? 12 : value % 64;
+    endfunction
+
+    task limited_delay_write(int value);
+      longint sent_edge;
+      sent_edge = cycle;
+      ring_write(0, TOP_CLOSE_DELAY, 16'(value));
+      delay_changes.push_back('{sent_edge, cycle, stored_delay(value)});
+    endtask
+
+    task limited_write_in_background(int value);
+      limited_delay_write(value);
+      limited_write_done = 1'b1;
+    endtask
+
+    function frame_c frame_of(hit_c hit);
+      foreach (frames[i])
+        if (!frames[i].cut && frames[i].bunch == hit.bunch && frames[i].header_edge > hit.slot.open_edge)
+          return frames[i];
+      return null;
+    endfunction
+
+    // Cycles from the open edge of the hit's slot to its frame's header, less the offset; -1 without a frame.
+    function int frame_age(hit_c hit);
+      frame_c frame;
+      frame = frame_of(hit);
+      if (frame == null)
+        return -1;
+      return int'(frame.header_edge - hit.slot.open_edge) - close_offset;
+    endfunction
+
+    function bit frame_holds(frame_c frame, hit_c hit);
+      logic [31:0] record;
+      record = hit.member(0).record_alone();
+      foreach (frame.records[i])
+        if (frame.records[i] == record)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Three hits on pixel 8 of three quadrants in each of four bunches, eight bunches apart: beat 0 at 2, 6 and 7
+    // cycles after the bunch began.
+    function void add_delay_edge(int first, output hit_c sure[$], output hit_c in_time[$], output hit_c too_late[$]);
+      sure = {};
+      in_time = {};
+      too_late = {};
+      for (int k = 0; k < 4; k++) begin
+        sure.push_back(add_hit(k % 4, 8, first + 8 * k, 2));
+        in_time.push_back(add_hit((k + 1) % 4, 8, first + 8 * k, 6));
+        too_late.push_back(add_hit((k + 2) % 4, 8, first + 8 * k, 7, EXPECT_LATE));
+      end
+    endfunction
+
+    // With the delay at 12 the hit at 6 lands beside the sure one, the hit at 7 is dropped, and the frame begins
+    // when the slot is 12 periods old.
+    function void check_delay_edge(hit_c sure[$], hit_c in_time[$], hit_c too_late[$], string when);
+      foreach (sure[k]) begin
+        frame_c frame;
+        frame = frame_of(sure[k]);
+        if (frame == null) begin
+          fail($sformatf("%s: no frame for bunch %0d", when, sure[k].bunch));
+          continue;
+        end
+        if (!frame_holds(frame, in_time[k]))
+          fail($sformatf("%s: the hit of bunch %0d at 6 cycles is missing from its frame", when, sure[k].bunch));
+        if (frame_holds(frame, too_late[k]))
+          fail($sformatf("%s: the hit of bunch %0d at 7 cycles is in its frame", when, sure[k].bunch));
+        if (frame_age(sure[k]) != 2 * 12)
+          fail($sformatf("%s: the frame of bunch %0d began %0d cycles after its slot opened, expected %0d", when,
+                         sure[k].bunch, frame_age(sure[k]) + close_offset, 2 * 12 + close_offset));
+      end
+    endfunction
+
+    task test_close_delay();
+      int values[6] = '{12, 40, 63, 0, 8, 11};
+      hit_c probes[$];
+      hit_c sure[$];
+      hit_c in_time[$];
+      hit_c too_late[$];
+      hit_c steady[$];
+      frame_c previous;
+      logic [31:0] packets[$];
+      logic [31:0] returned[$];
+      string outcomes;
+      longint write_back_edge;
+      int early_closed;
+      bit earlier_taken;
+      if (taps_used == 0)
+        standard_setup();
+
+      // Frame offset at the reset value
+      limited_delay_write(16);
+      pulse_bunch_reset();
+      for (int k = 0; k < 3; k++)
+        probes.push_back(add_hit(k, 8, 4 + 8 * k, 2));
+      wait_buses_idle();
+      wait_cycles(2 * 16 + 40);
+      foreach (probes[k]) begin
+        frame_c frame;
+        frame = frame_of(probes[k]);
+        if (frame == null) begin
+          fail($sformatf("no frame for bunch %0d at CLOSE_DELAY 16", probes[k].bunch));
+          continue;
+        end
+        if (close_offset < 0)
+          close_offset = int'(frame.header_edge - probes[k].slot.open_edge) - 2 * 16;
+        else if (int'(frame.header_edge - probes[k].slot.open_edge) - 2 * 16 != close_offset)
+          fail($sformatf("frame of bunch %0d began %0d cycles after its slot opened, the one before %0d", probes[k].bunch,
+                         frame.header_edge - probes[k].slot.open_edge, close_offset + 2 * 16));
+      end
+      if (close_offset < 0)
+        close_offset = 3;
+      note($sformatf("a frame begins %0d cycles after its slot opened, at CLOSE_DELAY 16", close_offset + 2 * 16));
+
+      // Values below 12 store 12
+      ring_write(0, TOP_CONTROL, 16'h0001);
+      foreach (values[i]) begin
+        limited_delay_write(values[i]);
+        expect_register(0, TOP_CLOSE_DELAY, 16'(stored_delay(values[i])));
+      end
+
+      // Slot edge at 12
+      pulse_bunch_reset();
+      add_delay_edge(4, sure, in_time, too_late);
+      wait_buses_idle();
+      wait_cycles(2 * 12 + 40);
+      check_delay_edge(sure, in_time, too_late, "after a write of 11");
+      expect_register(0, TOP_LATE_COUNT, 16'(too_late.size()));
+
+      // A write of 5 with slots open at 40: slots at least 12 periods old close at once, oldest first, and their
+      // frames leave one behind the other. No slot closes younger than 12 periods.
+      limited_delay_write(40);
+      pulse_bunch_reset();
+      limited_write_done = 1'b0;
+      fork
+        limited_write_in_background(5);
+      join_none
+      while (!limited_write_done) begin
+        int steps;
+        steps = steps_now() + 1;
+        steady.push_back(add_hit(steps % 4, STANDARD_PIXELS[random_range(0, 3)], steps, 2));
+        wait_cycles(4);
+      end
+      write_back_edge = cycle;
+      repeat (40) begin
+        int steps;
+        steps = steps_now() + 1;
+        steady.push_back(add_hit(steps % 4, STANDARD_PIXELS[random_range(0, 3)], steps, 2));
+        wait_cycles(4);
+      end
+      add_delay_edge(steps_now() + 6, sure, in_time, too_late);
+      wait_buses_idle();
+      wait_cycles(2 * 40 + 60);
+
+      early_closed = 0;
+      previous = null;
+      foreach (steady[i]) begin
+        frame_c frame;
+        int age;
+        frame = frame_of(steady[i]);
+        if (frame == null)
+          continue;
+        age = frame_age(steady[i]);
+        if (age < 2 * 12)
+          fail($sformatf("the frame of bunch %0d began %0d cycles after its slot opened, before the slot was 12 periods old",
+                         steady[i].bunch, age + close_offset));
+        if (age > 2 * 12 && age < 2 * 40) begin
+          if (previous != null && frame.header_edge != previous.end_edge + 1)
+            fail($sformatf("the frame of bunch %0d, closed early by the write of 5, did not follow the one before",
+                           steady[i].bunch));
+          previous = frame;
+          early_closed++;
+        end
+      end
+      note($sformatf("%0d slots closed early when 5 was written at CLOSE_DELAY 40, the write back at cycle %0d",
+                     early_closed, write_back_edge));
+      if (early_closed < 2)
+        fail("the write of 5 closed no open slot early");
+      check_delay_edge(sure, in_time, too_late, "after a write of 5 with slots open");
+      expect_register(0, TOP_CLOSE_DELAY, 16'd12);
+
+      // A write sent in the first ring cycle after a core reset is taken once its parity has arrived.
+      limited_delay_write(40);
+      expect_register(0, TOP_CLOSE_DELAY, 16'd40);
+      assert_core_reset();
+      foreach (slots[i])
+        if (slots[i].frame_before == 0)
+          slots[i].frame_before = core_reset_edges[core_reset_edges.size() - 1];
+      wait_cycles(24);
+      release_core_reset();
+      packets = '{ring_packet(0, 1'b1, TOP_CLOSE_DELAY, 16'd8)};
+      ring_transfer(packets, returned);
+      if (returned.size() == 1) begin
+        bit done;
+        logic [15:0] data;
+        ring_check(packets[0], returned[0], done, data);
+        if (!done)
+          fail("a CLOSE_DELAY write sent in the first ring cycle after a core reset was not taken");
+        expect_register(0, TOP_CLOSE_DELAY, done ? 16'd12 : 16'd16);
+      end
+
+      // The core reset ends at ring cycles 26 to 33 of a write of a value below 12, whose parity bit arrives at
+      // cycle 31. Taken means 12 stored, refused means 16 kept, and no write is taken after one that was refused.
+      outcomes = "";
+      earlier_taken = 1'b1;
+      for (int release_at = 26; release_at <= 33; release_at++) begin
+        logic [31:0] packet;
+        longint sent_edge;
+        longint deadline;
+        int base;
+        bit done;
+        logic [15:0] data;
+        assert_core_reset();
+        wait_ring_cycles(4);
+        packet = ring_packet(0, 1'b1, TOP_CLOSE_DELAY, 16'(release_at - 26));
+        base = ring_returned.size();
+        sent_edge = cycle;
+        fork
+          ring_send(packet);
+          begin
+            wait_ring_cycles(release_at);
+            release_core_reset();
+          end
+        join
+        deadline = ring_cycle + 120;
+        while (ring_returned.size() <= base && ring_cycle < deadline)
+          @(negedge ring_clk);
+        if (ring_returned.size() != base + 1) begin
+          fail($sformatf("a CLOSE_DELAY write across the end of a core reset came back as %0d packets",
+                         ring_returned.size() - base));
+          continue;
+        end
+        ring_check(packet, ring_returned[base], done, data);
+        if (done)
+          delay_changes.push_back('{sent_edge, cycle, 12});
+        expect_register(0, TOP_CLOSE_DELAY, done ? 16'd12 : 16'd16);
+        if (done && !earlier_taken)
+          fail($sformatf("a write whose core reset ended at ring cycle %0d was taken after an earlier end refused one",
+                         release_at));
+        if (!done && release_at == 26)
+          fail("a write whose parity arrived five ring cycles after the core reset ended was not taken");
+        if (done && release_at == 33)
+          fail("a write whose parity arrived during a core reset was taken");
+        earlier_taken = done;
+        if (done)
+          outcomes = {outcomes, $sformatf(" %0d taken", release_at)};
+        else
+          outcomes = {outcomes, $sformatf(" %0d refused", release_at)};
+      end
+      note({"CLOSE_DELAY writes by the ring cycle at which the core reset ended,", outcomes});
+
+      // A write sent in the first ring cycle after a ring reset is lost, and the ring reset keeps the register.
+      limited_delay_write(40);
+      pulse_bunch_reset();
+      traffic_running = 1'b1;
+      fork
+        background_traffic(8);
+      join_none
+      begin
+        int base;
+        base = ring_returned.size();
+        assert_ring_reset();
+        wait_ring_cycles(3);
+        release_ring_reset();
+        ring_send(ring_packet(0, 1'b1, TOP_CLOSE_DELAY, 16'd8));
+        ring_wait_ready();
+        wait_ring_cycles(90);
+        if (ring_returned.size() != base)
+          fail("a CLOSE_DELAY write sent in the first ring cycle after a ring reset came back");
+      end
+      expect_register(0, TOP_CLOSE_DELAY, 16'd40);
+      traffic_running = 1'b0;
+      wait_buses_idle();
+      limited_delay_write(8);
+      expect_register(0, TOP_CLOSE_DELAY, 16'd12);
+
+      limited_delay_write(16);
+      finish_predicted();
+    endtask
+
+    // RECORD AND CORE RESET
+    // With test_mode high the synchronizers are bypassed, so a core reset can begin and end between two edges.
+    task short_core_reset();
+      #1;
+      drive_rst_n(1'b0);
+      core_reset_edges.push_back(cycle + 1);
+      close_delay = 16;
+      pileup_tot = 16;
+      #2;
+      drive_rst_n(1'b1);
+      // Ready and the link return one edge after the release instead of three, so their checks start two edges early.
+      core_release_edge = cycle - 1;
+      counters_cleared_edge = cycle;
+    endtask
+
+    // Core resets from three cycles before a record's event memory write to the cycle before it, first with the
+    // synchronizers and then as short pulses in test mode. The reset clears the record wherever it is in the
+    // pipeline, so the memory sees no write after it, and its slot sends no frame.
+    task test_record_reset();
+      hit_c probe;
+      int latency;
+      if (taps_used == 0)
+        standard_setup();
+
+      // Latency from the last beat to the memory write
+      pulse_bunch_reset();
+      probe = add_hit(0, 8, steps_now() + 3, 2);
+      wait_buses_idle();
+      wait_cycles(2 * 16 + 40);
+      latency = -1;
+      foreach (event_writes[w])
+        if (latency < 0 && event_writes[w].edge_number > probe.last_edge
+            && event_writes[w].data == probe.member(0).record_alone())
+          latency = int'(event_writes[w].edge_number - probe.last_edge);
+      if (latency < 0) begin
+        fail("the probe's record was never written to the event buffer");
+        return;
+      end
+      note($sformatf("a record is written %0d cycles after the last beat", latency));
+
+      for (int mode = 0; mode < 2; mode++) begin
+        @(negedge clk);
+        drive_test_mode(1'(mode));
+        for (int ahead = 0; ahead < 4; ahead++) begin
+          hit_c victim;
+          longint write_edge;
+          longint reset_cycle;
+          pulse_bunch_reset();
+          victim = add_hit(ahead, 8, 4, 2);
+          while (victim.last_edge < 0)
+            @(negedge clk);
+          write_edge = victim.last_edge + latency;
+          foreach (slots[i])
+            if (slots[i].frame_before == 0)
+              slots[i].frame_before = write_edge - ahead;
+          if (mode == 0) begin
+            wait_edge(write_edge - ahead - 2);
+            assert_core_reset();
+            reset_cycle = cycle;
+            wait_cycles(3);
+            release_core_reset();
+          end else begin
+            wait_edge(write_edge - ahead - 1);
+            reset_cycle = cycle;
+            short_core_reset();
+          end
+          wait_cycles(40);
+          foreach (event_writes[w])
+            if (event_writes[w].edge_number > reset_cycle)
+              fail($sformatf("%s address %0d written with %h at cycle %0d, after a core reset %0d cycles before the write of record %h, test_mode %0d",
+                             event_writes[w].instance_name, event_writes[w].address, event_writes[w].data,
+                             event_writes[w].edge_number, ahead + 1, victim.member(0).record_alone(), mode));
+        end
+      end
+      @(negedge clk);
+      drive_test_mode(1'b0);
+
+      // The slots after the resets
+      pulse_bunch_reset();
+      for (int k = 0; k < 24; k++)
+        void'(add_hit(k % 4, STANDARD_PIXELS[random_range(0, 3)], 4 + 2 * k, 2));
+      finish_predicted();
+    endtask
+
+    // Tests named by +then= run after the main one in the same simulation, with commas between them.
+    task run_more(string names);
+      string name;
+      name = "";
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i < names.len() && names[i] != ",") begin
+          name = {name, names[i]};
+          continue;
+        end
+        note($sformatf("then %s", name));
+        case (name)
+          "close_delay":  test_close_delay();
+          "record_reset": test_record_reset();
+          default:        fail($sformatf("no test named %s", name));
+        endcase
+        name = "";
+      end
+    endtask
