@@ -603,9 +603,14 @@ spare registers are left free, because the tree builder stops on a
 spares' area included.
 
 A project check (``make spare-cells``) reads each level's final database and
-fails when a group lacks a cell of the mix, a spare is connected to anything
-but its tie cell, or a register lies farther than 150 um from the centre of
-a complete group.
+fails when a group lacks a cell of the mix, an unused spare has an input off
+its tie cell, or a register lies farther than 150 um from the centre of a
+complete group. A spare is in use once its output drives a pin, and a group
+with a spare in use is no longer complete. The check lists each spare in use
+with its group, kind and net, each incomplete group, and each register that
+has lost its reach, by name and distance. ``make spare-cells-eco-LEVEL-NAME``
+runs it on an ECO's layout, so that a fix which leaves a register beyond
+150 um of every complete group fails there.
 
 A metal-only fix connects spares by metal and routes only the nets that it
 changes, and moves no cell. The ECO stage (``flow/metal_eco.tcl``) does

@@ -208,12 +208,27 @@ spare-cells: $(LOGS_AT)/spare_cells_tsp_quadrant.log $(LOGS_AT)/spare_cells_grou
 $(LOGS_AT)/spare_cells_%.log: $(BUILD)/%/$(CHECK_STAGE).odb scripts/spare_cells.tcl $(CHECK_SCRIPTS) | tools-defined
 	$(call check_run,DATABASE=$< REPORT=$(LOGS_AT)/spare_cells_$*.rpt $(PNR_RUN) scripts/spare_cells.tcl,$@,spare cells of $*)
 
-# The copy of the top has one spare gate deleted, one spare input on a register output, and one register
-# moved to the point of the die farthest from every complete group.
+# One copy of the top has one spare gate deleted, one spare input on a register output, and one register
+# moved to the point of the die farthest from every complete group. In another, a register's output runs
+# through the inverter pairs of every group within its reach, so those groups are in use and no complete
+# group is left within 150 um of it.
 spare-cells-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl scripts/spare_cells.tcl | tools-defined
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=spares DATABASE=$< OUTPUT=$(FAULTS_DIR)/spares.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/spares_plant.log 2>&1
 	$(call expect_failure,DATABASE=$(FAULTS_DIR)/spares.odb REPORT=$(FAULTS_DIR)/spares.rpt $(PNR_RUN) scripts/spare_cells.tcl,$(FAULTS_DIR)/spares.log,spare cells,$(FAULTS_DIR)/spares.odb.expected)
+	FAULT=spares_used DATABASE=$< OUTPUT=$(FAULTS_DIR)/spares_used.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/spares_used_plant.log 2>&1
+	$(call expect_failure,DATABASE=$(FAULTS_DIR)/spares_used.odb REPORT=$(FAULTS_DIR)/spares_used.rpt $(PNR_RUN) scripts/spare_cells.tcl,$(FAULTS_DIR)/spares_used.log,spare cells in use,$(FAULTS_DIR)/spares_used.odb.expected)
+
+# A metal-only ECO's layout is judged as any other, so the groups whose spares it uses count as incomplete.
+define spare_cells_eco_rule
+.PHONY: spare-cells-eco-$(1)-$(2)
+spare-cells-eco-$(1)-$(2): $(CHECKS_DIR)/logs/eco/spare_cells_$(1)_$(2).log
+
+$(CHECKS_DIR)/logs/eco/spare_cells_$(1)_$(2).log: $(BUILD)/$(1)/eco/$(2).odb scripts/spare_cells.tcl $(CHECK_SCRIPTS) | tools-defined
+	$$(call check_run,DATABASE=$$< REPORT=$(CHECKS_DIR)/logs/eco/spare_cells_$(1)_$(2).rpt $$(PNR_RUN) scripts/spare_cells.tcl,$$@,spare cells of $(1) after $(2))
+endef
+
+$(foreach edits,$(ECO_EDITS),$(eval $(call spare_cells_eco_rule,$(notdir $(patsubst %/,%,$(dir $(edits)))),$(basename $(notdir $(edits))))))
 
 # PARTITION UTILIZATION AND CHANNELS
 partition-fit: $(LOGS_AT)/utilization.log $(LOGS_AT)/channels.log

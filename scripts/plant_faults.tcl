@@ -318,6 +318,67 @@ switch $fault {
             [microns $x] [microns $y] [expr {$distance / [dbu 1]}]]
         lappend expected "register [$register getName] lies"
     }
+    spares_used {
+        # GROUPS IN USE AROUND ONE REGISTER
+        # The register with the fewest complete groups within 150 um gets the inverter pairs of those groups in
+        # series on its output, as a metal-only fix would use them, so that no complete group is left in reach.
+        set reach [dbu 150]
+        set centres [dict create]
+        foreach inst [$block getInsts] {
+            if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} continue
+            set box [$inst getBBox]
+            dict lappend centres $group [list [$box xCenter] [$box yCenter]]
+        }
+        dict for {group places} $centres {
+            set count [llength $places]
+            dict set centres $group [list [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / $count}] \
+                [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / $count}]]
+        }
+        set chosen ""
+        foreach inst [$block getInsts] {
+            if {![regexp {__sdf} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+            set output [$inst findITerm Q]
+            if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] < 2} continue
+            set box [$inst getBBox]
+            set near {}
+            dict for {group centre} $centres {
+                if {hypot([$box xCenter] - [lindex $centre 0], [$box yCenter] - [lindex $centre 1]) <= $reach} {
+                    lappend near $group
+                }
+            }
+            if {[llength $near] && ($chosen eq "" || [llength $near] < [llength [lindex $chosen 1]])} {
+                set chosen [list $inst $near]
+            }
+        }
+        if {$chosen eq ""} {
+            fail_now "no register of [$block getName] lies within 150 um of a spare group"
+        }
+        lassign $chosen register near
+
+        set net [[$register findITerm Q] getNet]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+        foreach group $near {
+            foreach cell {inv_0 inv_1} {
+                set inst [$block findInst spare_${group}_$cell]
+                set input [$inst findITerm A]
+                $inst setDoNotTouch 0
+                [$input getNet] setDoNotTouch 0
+                $input disconnect
+                $input connect $net
+                set net [odb::dbNet_create $block planted_spare_${group}_$cell]
+                [$inst findITerm Y] connect $net
+                lappend expected "in use: spare_${group}_$cell (group $group, $cell)"
+            }
+            lappend expected "incomplete: group $group, in use inv_0, inv_1"
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        puts "planted: [$register getName] drives the inverter pairs of groups [join $near {, }] in series"
+        lappend expected "register [$register getName] lies"
+        lappend expected "over 150 um from every complete spare group, the farthest"
+    }
     default {
         fail_now "unknown fault $fault"
     }

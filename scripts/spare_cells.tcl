@@ -49,57 +49,65 @@ foreach inst [$block getInsts] {
 }
 check {$spares > 0} "no spare cells in $level"
 
-# MIX AND CONNECTIONS
-# Every input is on the group's tie cell, low but for the reset, and every output is open.
+# MIX, USE AND CONNECTIONS
+# A spare is in use once its output drives a pin other than its own, and a tie cell once its nets reach a pin
+# outside its group. A metal-only fix uses spares, so use alone is no fault, but its group is no longer
+# complete. An unused spare keeps every input on its group's tie cell, low but for the reset.
 set complete {}
+set incomplete {}
+set used {}
 foreach group [lsort [dict keys $groups]] {
     set cells [dict get $groups $group]
-    set whole 1
+    set missing {}
     foreach {cell master} $mix {
         if {![dict exists $cells $cell]} {
             check 0 "spare group $group lacks its $cell"
-            set whole 0
+            lappend missing $cell
         } elseif {[[[dict get $cells $cell] getMaster] getName] ne $master} {
             check 0 "spare_${group}_$cell is [[[dict get $cells $cell] getMaster] getName], not $master"
-            set whole 0
+            lappend missing $cell
         }
     }
     set members [dict values $cells]
+
+    set in_use {}
+    dict for {cell inst} $cells {
+        set own [expr {$cell eq "tie" ? $members : [list $inst]}]
+        foreach iterm [signal_iterms $inst] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || ![llength [foreign_pins $net $own]]} continue
+            lappend in_use $cell
+            lappend used [list [$inst getName] $group $cell [$net getName] [join [lrange [foreign_pins $net $own] 0 2] {, }]]
+        }
+    }
+    set in_use [lsort -unique $in_use]
+
     set low NULL
     set high NULL
     if {[dict exists $cells tie]} {
-        set tie [dict get $cells tie]
         foreach {pin kind} {LO low HI high} {
-            set iterm [$tie findITerm $pin]
-            if {$iterm eq "NULL"} continue
-            set $kind [$iterm getNet]
-            if {[set $kind] ne "NULL"} {
-                set foreign [foreign_pins [set $kind] $members]
-                check {![llength $foreign]} "spare_${group}_tie/$pin also drives [lrange $foreign 0 4]"
+            set iterm [[dict get $cells tie] findITerm $pin]
+            if {$iterm ne "NULL"} {
+                set $kind [$iterm getNet]
             }
         }
     }
     dict for {cell inst} $cells {
         if {$cell eq "tie"} continue
         foreach iterm [signal_iterms $inst] {
+            if {[$iterm isOutputSignal]} continue
             set pin [$inst getName]/[[$iterm getMTerm] getName]
             set net [$iterm getNet]
-            if {[$iterm isOutputSignal]} {
-                if {$net ne "NULL"} {
-                    set foreign [foreign_pins $net [list $inst]]
-                    check {![llength $foreign]} "$pin is connected to [lrange $foreign 0 4]"
-                }
-                continue
-            }
             set wanted [expr {[[$iterm getMTerm] getName] eq "RESET_B" ? $high : $low}]
             if {$net eq "NULL"} {
                 check 0 "$pin is open"
-            } elseif {$net ne $wanted} {
+            } elseif {$cell ni $in_use && $net ne $wanted} {
                 check 0 "$pin is connected to [$net getName], not to its group's tie cell"
             }
         }
     }
-    if {$whole} {
+
+    if {![llength $missing] && ![llength $in_use]} {
         set sum_x 0
         set sum_y 0
         foreach inst $members {
@@ -108,19 +116,30 @@ foreach group [lsort [dict keys $groups]] {
             incr sum_y [$box yCenter]
         }
         lappend complete [list $group [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    } else {
+        set reasons {}
+        if {[llength $missing]} {
+            lappend reasons "lacks [join $missing {, }]"
+        }
+        if {[llength $in_use]} {
+            lappend reasons "in use [join $in_use {, }]"
+        }
+        lappend incomplete [list $group [join $reasons {; }]]
     }
 }
 
 # REACH
-# Registers are the standard cells with a sequential function. Macros and partitions are not loaded, so
-# they are no registers here.
+# Registers are the standard cells with a sequential function, a spare register in use among them. Macros
+# and partitions are not loaded, so they are no registers here.
 set dbu_per_micron [dbu 1.0]
+set used_names [lsort -unique [lmap entry $used { lindex $entry 0 }]]
 set worst [list 0.0 none]
 set far {}
 set registers 0
 foreach cell [all_registers] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock]} continue
+    if {[string match spare_* [$inst getName]] && [$inst getName] ni $used_names} continue
     incr registers
     set box [$inst getBBox]
     set nearest Inf
@@ -145,12 +164,15 @@ check {[llength $complete] > 0} "no complete spare group in $level"
 if {![llength $complete]} {
     set far {}
 }
-foreach entry [lrange [lsort -real -decreasing -index 0 $far] 0 19] {
+set far [lsort -real -decreasing -index 0 $far]
+if {[llength $far]} {
+    lassign [lindex $far 0] distance name group
+    check 0 [format "%d %s over %.0f um from every complete spare group, the farthest %s at %.1f um" [llength $far] \
+        [expr {[llength $far] == 1 ? "register lies" : "registers lie"}] $reach $name $distance]
+}
+foreach entry $far {
     lassign $entry distance name group
     check 0 [format "register %s lies %.1f um from the nearest complete spare group (%s), over %.0f um" $name $distance $group $reach]
-}
-if {[llength $far] > 20} {
-    check 0 "[llength $far] registers in all lie over $reach um from a complete spare group"
 }
 
 # SUMMARY
@@ -163,17 +185,26 @@ foreach inst [$block getInsts] {
 lassign $worst distance register
 set lines [list \
     "database $::env(DATABASE)" \
-    "groups [dict size $groups], complete [llength $complete]" \
-    "spare cells $spares" \
+    "groups [dict size $groups], complete [llength $complete], incomplete [llength $incomplete]" \
+    "spare cells $spares, in use [llength $used_names]" \
     "placed cells $placed" \
     [format "spare share %.2f%%" [expr {100.0 * $spares / max($placed, 1)}]] \
     [format "registers %d, farthest %.1f um from a complete group: %s" $registers $distance $register] \
-    "reach limit $reach um"]
+    "reach limit $reach um, registers beyond it [llength $far]"]
+foreach entry $used {
+    lappend lines [format "in use: %s (group %s, %s) drives %s, to %s" {*}$entry]
+}
+foreach entry $incomplete {
+    lappend lines [format "incomplete: group %s, %s" {*}$entry]
+}
 set report [open $::env(REPORT) w]
 puts $report "level $level"
 foreach line $lines {
     puts "spare cells: $line"
     puts $report $line
+}
+foreach entry $far {
+    puts $report [format "beyond reach: %s %.1f um from group %s" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
 }
 puts $report ""
 puts $report [format "%-6s %5s %10s %10s" group cells x_um y_um]
