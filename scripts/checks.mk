@@ -89,10 +89,15 @@ LOGS_AT := $(CHECKS_DIR)/logs/$(CHECK_STAGE)
 # EQUIVALENCE
 equivalence: equivalence-tsp_quadrant equivalence-groundsel_tsp
 
-define equivalence_rules
-equivalence-$(1): $(CHECKS_DIR)/logs/$(EQUIVALENCE_STAGE)/equivalence_$(1).log
+# The released top's placed netlist is its base's, from the base's own RTL, so the top is compared at its
+# patched final netlist.
+EQUIVALENCE_STAGE_tsp_quadrant := $(EQUIVALENCE_STAGE)
+EQUIVALENCE_STAGE_groundsel_tsp := $(if $(TOP_BASE),final,$(EQUIVALENCE_STAGE))
 
-$(CHECKS_DIR)/logs/$(EQUIVALENCE_STAGE)/equivalence_$(1).log: $(CHECKS_DIR)/$(1)/$(EQUIVALENCE_STAGE).noscan.v \
+define equivalence_rules
+equivalence-$(1): $(CHECKS_DIR)/logs/$(EQUIVALENCE_STAGE_$(1))/equivalence_$(1).log
+
+$(CHECKS_DIR)/logs/$(EQUIVALENCE_STAGE_$(1))/equivalence_$(1).log: $(CHECKS_DIR)/$(1)/$(EQUIVALENCE_STAGE_$(1)).noscan.v \
 		$(BUILD)/$(1)/synth/$(1).v | tools-defined
 	$$(call check_run,$$(call equivalence_check,$(1),$$<,$(CHECKS_DIR)/equivalence/$(1)),$$@,equivalence of $(1))
 endef
