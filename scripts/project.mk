@@ -1,5 +1,5 @@
 # PROJECT TARGETS
-.PHONY: ci model signoff signoff-tsp_quadrant signoff-groundsel_tsp cases-check
+.PHONY: ci model signoff signoff-tsp_quadrant signoff-groundsel_tsp cases-check mask-layers
 
 ci:
 	scripts/ci.sh
@@ -31,3 +31,7 @@ signoff-groundsel_tsp: signoff-tsp_quadrant handoff-groundsel_tsp $(BUILD)/groun
 picture-%: $(BUILD)/%/final.odb flow/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD) RESOLUTION=$(if $(filter groundsel_tsp,$*),3,1) OUTPUT=doc/$*.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+# Mask layers that the released top's fix changed against its base, from the two GDS files
+mask-layers: $(BUILD)/groundsel_tsp/final.gds $(if $(TOP_BASE),$(BASE_TOP)/final.gds)
+	$(PYTHON) scripts/mask_layers.py $(BASE_TOP)/final.gds $(BUILD)/groundsel_tsp/final.gds --top groundsel_tsp
