@@ -13,6 +13,13 @@ layout work, which found U1 to U4. The port registers in every SRAM wrapper
 and the spare cells of release 1.4 were reviewed in the same way, from the
 changed plan sections and the requirements, before their layout work, which
 found V1 to V9. The sign-off gate-level run of the layout then found V10.
+The ``CLOSE_DELAY`` clamp of release 1.5 and its metal-only fix were reviewed
+in the same way, from the requirements, the changed sections of the plan and
+the interface, and the fix's plan, which found W1 to W8. Cases that found no
+fault were the clamp's truth table over all 64 values (equations and the
+spare mapping cell by cell), writes at the range edges and with bits above
+bit 5, a write below 12 with 56 slots open, the groups' reach, and the
+polarity and bit of every net that the edits read.
 
 Bench runs are given by their ``+test=`` argument. The Murphi models
 ``slots`` and ``cluster_table`` run with ``make model``. Sign-off checks are
@@ -398,3 +405,66 @@ named as the sign-off command reports them.
        design rules out what its registers hold before the first reset, and
        the testbench, which is locked, gives one edge before it.
      - sign-off ``gatesim`` at both levels (24 of 24 runs)
+   * - W1
+     - The spare check failed the patched top (29 failures such as
+       "spare_58_nor2/A is connected to u_ring_node.access_data[5], not to its
+       group's tie cell"), since every metal-only fix connects spares, and it
+       counted a group with used cells as complete, so it would pass a
+       register left beyond 150 um.
+     - high
+     - The check lists the spares in use and the incomplete groups, judges
+       reach against complete groups only and fails with each register beyond
+       150 um. A planted copy with the groups of one register in use fails.
+     - ``make spare-cells``, ``make spare-cells-faults``
+   * - W2
+     - The project's equivalence check compared the top's placed netlist,
+       which is release 1.4's, with the new RTL. A write of 5 stores 5 in the
+       one and 12 in the other.
+     - medium
+     - With a base, the top is compared at its patched final netlist.
+     - ``make equivalence``
+   * - W3
+     - No bench run wrote a value below 12, and the bench's own reference
+       stored writes unclamped, so a design without the clamp passed all runs.
+       The boundary run only printed its edge.
+     - medium
+     - Runs ``close_delay`` and ``record_reset`` added. The reference applies
+       the clamp and the boundary is asserted (added lines only).
+     - ``+test=close_edge +then=close_delay``
+   * - W4
+     - The interface said larger values lose bunches only under full slots.
+       At 63 an empty slot is freed 129 cycles after it opened and the pointer
+       returns after 128, so bunches are lost with no hits (RTL: 23 lost in
+       about 1,300 bunches; none at 62).
+     - medium
+     - The interface states when a slot is free again and the values from
+       which bunches are lost (46 full, 62 with one record, 63 empty).
+     - interface text; bench run at 62 and 63 where added
+   * - W5
+     - The interface did not say what a write with bits above bit 5 stores
+       (0x004B stores 12, 0xFFFF stores 63).
+     - low
+     - Bits 15:6 are ignored and the clamp acts on bits 5:0.
+     - read-back in ``close_delay``
+   * - W6
+     - The plan gave about 250 um of added wire. The two groups lie on either
+       side of the selects, 234 um apart, and the bit 1 path runs about
+       700 um (1.2 mm of new nets in all).
+     - low
+     - The plan gives the measured lengths. The group choice still weighs
+       reach, because the paths keep 6.74 ns of setup slack at ss.
+     - ECO report of the fix, sign-off ``slack``
+   * - W7
+     - The plan said that with fewer than 12 periods a hit would reach the
+       compare after its slot closed. At 11 hits with ``d <= 4`` still land.
+     - low
+     - The plan gives the real reason, six cycles of lateness at 12.
+     - plan text
+   * - W8
+     - The interface did not say when the ring takes accesses again after a
+       core reset. A packet whose parity bit arrives one or two ring cycles
+       after ``rst_n`` rises is refused while the core has left reset.
+     - low
+     - The interface gives the window (the core's and the ring's
+       synchronizers), and the host sends a refused packet again.
+     - ``close_delay`` core-reset sweep (ring cycles 26 to 33)

@@ -268,18 +268,21 @@ lies in ``u_event[s % 4]`` at addresses ``32 * (s / 4)`` to
   sends nothing and is freed three cycles after it closes, also while another
   frame is being sent.
 
-``CLOSE_DELAY`` holds 12 to 63. A write of a value below 12 stores 12, which
-reads back, and a write of 12 to 63 is stored as written. Every value of the
-register behaves alike in the slot rules below, and 12 to 40 is the range for
-normal operation. A hit whose beat 0 is offered ``d``
+``CLOSE_DELAY`` holds 12 to 63. A write takes bits 5:0 of the data and
+ignores bits 15:6. Bits 5:0 below 12 store 12, which reads back, and 12 to
+63 are stored as written. The slot rules below hold for every stored value,
+and 12 to 40 is the range for normal operation. A hit whose beat 0 is
+offered ``d``
 cycles after its bunch began reaches the compare ``d + 18`` cycles after it,
 so it finds its slot open while ``d <= 2 * CLOSE_DELAY - 18``; at 12 that
 leaves six cycles. The pointer returns to a slot 128 cycles after it opened
 when no bunch is lost. The slot closes ``2 * CLOSE_DELAY`` cycles after it
 opened, and its frame of up to 34 words starts three cycles later, so at 40
 the frame ends 11 cycles before the slot is needed again. Those cycles are the
-backlog that a frame can wait behind another. Larger values are taken but
-lose bunches under full slots.
+backlog that a frame can wait behind another. An empty slot is free again
+``2 * CLOSE_DELAY + 3`` cycles after it opened, and a slot with records when
+its frame has been sent, so larger values lose bunches: with full slots
+from 46, with one record a slot from 62, and with no hits at all at 63.
 
 Frames and the link
 ~~~~~~~~~~~~~~~~~~~
@@ -381,7 +384,11 @@ change of the parity bit, so a packet that arrived with bad parity leaves with
 bad parity. A packet that is not taken keeps ``done`` low and its data field,
 and the host sends it again. A packet is not taken when the node is still
 busy with an earlier access, when the core domain of its level is in reset,
-when the parity fails, or when read data is not back in time.
+when the parity fails, or when read data is not back in time. The node sees
+the core domain leave reset through a two-flop synchronizer on ``ring_clk``,
+after the core's own reset synchronizer, so a packet whose parity bit
+arrives within three core cycles and two ring cycles after ``rst_n`` rises
+may still be refused, and the host sends it again.
 
 A node starts a packet only at a rise of ``ring_in_frame`` that follows a
 cycle with the frame low, seen while the node is out of reset. It passes on

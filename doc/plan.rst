@@ -91,8 +91,9 @@ a 6-bit pointer:
   such slot is dropped and counted as late.
 * A slot closes when ``CLOSE_DELAY`` bunch periods have passed since it
   opened. Slots close in the order they opened. The register holds 12 to 63,
-  because a write below 12 stores 12. With fewer periods a hit would reach
-  the compare after its slot had closed.
+  because a write below 12 stores 12. Twelve periods are the fewest that
+  leave a hit six cycles of lateness, and below 9 every hit would reach the
+  compare after its slot had closed.
 * The frame builder starts on a closed slot three cycles after it closed,
   takes its record count then, and frees it when its trailer is sent.
 
@@ -672,10 +673,14 @@ netlist equal to the one synthesized from the new RTL.
 
 The write data comes from the ring node's access registers, which the
 handshake holds while the core takes the write, and the ring-to-core paths
-are bounded by the one-period maximum delay of the constraints. The clamp
-adds up to six gates and about 250 um of wire to them. Their hold is
-excepted with the rest of the ring's data, and the clamp only lengthens
-them.
+are bounded by the one-period maximum delay of the constraints. The two
+groups lie on either side of the selects, 234 um apart, so the clamp adds
+up to six gates and about 1.2 mm of new nets, and the longest path (bit 1,
+from ``access_data[5]`` through both groups) runs about 700 um where it ran
+130 um. The group choice weighs the spares' reach and their distance from
+the selects, not this wire, because the paths keep over 6 ns of setup slack
+at ss. Their hold is excepted with the rest of the ring's data, and the
+clamp only lengthens them.
 
 Serializer keep-out
 ~~~~~~~~~~~~~~~~~~~
