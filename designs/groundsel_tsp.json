@@ -79,7 +79,7 @@
       "+test=slots",
       "+test=config",
       "+test=link",
-      "+test=close_edge +then=close_delay"
+      "+test=close_edge +then=close_delay,close_edge_floor,close_delay_range"
     ]
   },
   "spec": "doc/interface.rst",

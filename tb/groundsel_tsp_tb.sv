@@ -550,6 +550,8 @@ module groundsel_tsp_tb;
           expected_commits.push_back(commit);
         end else if (address == TOP_CLOSE_DELAY) begin
           close_delay = int'(data[5:0]);
+          if (close_delay < 12)
+            close_delay = 12;
         end else if (address == TOP_PILEUP_TOT) begin
           pileup_tot = int'(data[4:0]);
         end else if (address == TOP_CONTROL && data[0]) begin
@@ -1400,6 +1402,8 @@ module groundsel_tsp_tb;
       "wrap":       bench.test_wrap();
       "close_delay": bench.test_close_delay();
       "record_reset": bench.test_record_reset();
+      "close_edge_floor": bench.test_close_edge_floor();
+      "close_delay_range": bench.test_close_delay_range();
       default:      fail($sformatf("no test named %s", test_name));
     endcase
     begin

@@ -921,6 +921,7 @@
       ring_write(0, TOP_CLOSE_DELAY, 16'(value));
       back_edge = cycle;
       delay_changes.push_back('{sent_edge, back_edge, value});
+      delay_changes[delay_changes.size() - 1].value = stored_delay(value);
     endtask
 
     bit delay_write_done;
@@ -1258,6 +1259,9 @@
         fail("the close edge was not crossed by the sweep");
       else
         note($sformatf("last accepted hit: beat 0 at %0d cycles after its bunch began, close delay 16", 8 + boundary - 1));
+      if (boundary > 0 && 8 + boundary - 1 != 2 * 16 - 18)
+        fail($sformatf("last accepted hit at %0d cycles after its bunch began, expected %0d at close delay 16",
+                       8 + boundary - 1, 2 * 16 - 18));
       boundary = -1;
       foreach (opening[i]) begin
         if (opening[i].seen && boundary < 0)
@@ -1484,6 +1488,8 @@
 
     task test_close_delay();
       int values[6] = '{12, 40, 63, 0, 8, 11};
+      int written[6] = '{1, 13, 41, 'hFFFF, 'h0040, 'h004B};
+      int kept[6] = '{12, 13, 41, 63, 12, 12};
       hit_c probes[$];
       hit_c sure[$];
       hit_c in_time[$];
@@ -1528,6 +1534,10 @@
       foreach (values[i]) begin
         limited_delay_write(values[i]);
         expect_register(0, TOP_CLOSE_DELAY, 16'(stored_delay(values[i])));
+      end
+      foreach (written[i]) begin
+        limited_delay_write(written[i]);
+        expect_register(0, TOP_CLOSE_DELAY, 16'(kept[i]));
       end
 
       // Slot edge at 12
@@ -1773,6 +1783,77 @@
       finish_predicted();
     endtask
 
+    // CLOSE EDGE AT THE FLOOR
+    // A write of 5 stores 12, so beat 0 may come at most 2 * 12 - 18 cycles after its bunch began.
+    task test_close_edge_floor();
+      hit_c closing[$];
+      int boundary;
+      if (taps_used == 0)
+        standard_setup();
+      limited_delay_write(5);
+      expect_register(0, TOP_CLOSE_DELAY, 16'd12);
+      pulse_bunch_reset();
+
+      for (int i = 0; i < 12; i++) begin
+        int b;
+        b = 6 + 4 * i;
+        void'(add_hit(0, pixel_at(2 + i % 2, 3), b, 2));
+        closing.push_back(add_hit(1 + i % 2, pixel_at(2 + (i / 2) % 2, 0), b, 1 + i, EXPECT_MAYBE));
+      end
+      finish_predicted();
+
+      boundary = -1;
+      foreach (closing[i]) begin
+        if (!closing[i].seen && boundary < 0)
+          boundary = i;
+        if (closing[i].seen && boundary >= 0)
+          fail($sformatf("hit %0d reached its slot although an earlier one missed it", closing[i].id));
+      end
+      if (boundary <= 0) begin
+        fail("the close edge was not crossed by the sweep at a written CLOSE_DELAY of 5");
+      end else begin
+        note($sformatf("last accepted hit: beat 0 at %0d cycles after its bunch began, CLOSE_DELAY 5 written", boundary));
+        if (boundary != 2 * 12 - 18)
+          fail($sformatf("last accepted hit at %0d cycles after its bunch began, expected %0d with 12 stored", boundary,
+                         2 * 12 - 18));
+      end
+      limited_delay_write(16);
+    endtask
+
+    // SLOT RETURN AT THE TOP OF THE RANGE
+    // An empty slot is freed 2 * CLOSE_DELAY + 3 cycles after it opened, and the pointer is back 128 cycles after
+    // the open. At 63 the slot is freed one cycle too late, so bunches are lost even without hits.
+    task lost_without_hits(int value, output logic [15:0] lost, output longint counted);
+      longint cleared_edge;
+      limited_delay_write(value);
+      wait_cycles(2 * 63 + 8);
+      ring_write(0, TOP_CONTROL, 16'h0001);
+      cleared_edge = cycle;
+      wait_cycles(800);
+      ring_read(0, TOP_LOST_COUNT, lost);
+      counted = cycle - cleared_edge;
+    endtask
+
+    task test_close_delay_range();
+      logic [15:0] lost;
+      longint counted;
+      wait_buses_idle();
+      pulse_bunch_reset();
+
+      lost_without_hits(63, lost, counted);
+      note($sformatf("%0d bunches lost in about %0d cycles at CLOSE_DELAY 63 without hits", lost, counted));
+      if (lost == 16'd0)
+        fail($sformatf("no bunch was lost in about %0d cycles at CLOSE_DELAY 63", counted));
+
+      lost_without_hits(62, lost, counted);
+      note($sformatf("%0d bunches lost in about %0d cycles at CLOSE_DELAY 62 without hits", lost, counted));
+      if (lost != 16'd0)
+        fail($sformatf("%0d bunches were lost at CLOSE_DELAY 62 without hits", lost));
+
+      limited_delay_write(16);
+      finish_predicted();
+    endtask
+
     // Tests named by +then= run after the main one in the same simulation, with commas between them.
     task run_more(string names);
       string name;
@@ -1786,6 +1867,8 @@
         case (name)
           "close_delay":  test_close_delay();
           "record_reset": test_record_reset();
+          "close_edge_floor": test_close_edge_floor();
+          "close_delay_range": test_close_delay_range();
           default:        fail($sformatf("no test named %s", name));
         endcase
         name = "";
