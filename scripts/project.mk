@@ -35,3 +35,14 @@ picture-%: $(BUILD)/%/final.odb flow/picture.tcl
 # Mask layers that the released top's fix changed against its base, from the two GDS files
 mask-layers: $(BUILD)/groundsel_tsp/final.gds $(if $(TOP_BASE),$(BASE_TOP)/final.gds)
 	$(PYTHON) scripts/mask_layers.py $(BASE_TOP)/final.gds $(BUILD)/groundsel_tsp/final.gds --top groundsel_tsp
+
+# Proofs that two of the top's surviving mutants cannot be seen at its ports and SRAM pins: the top never
+# lowers a partition's hit_ready outside reset, so a partition's output buffer is never written
+.PHONY: mutant-proofs
+mutant-proofs:
+	@mkdir -p $(abspath $(BUILD))/formal
+	cd tb/formal && for proof in partition_record_spacing top_hit_ready; do \
+		sby -f -d $(abspath $(BUILD))/formal/$$proof $$proof.sby > $(abspath $(BUILD))/formal/$$proof.log 2>&1; \
+		tail -n 1 $(abspath $(BUILD))/formal/$$proof.log; \
+		grep -q 'DONE (PASS' $(abspath $(BUILD))/formal/$$proof.log || { echo "FAIL: proof $$proof"; exit 1; }; \
+	done
