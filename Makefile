@@ -45,9 +45,17 @@ VIEW_LAYOUT_groundsel_tsp := $(BUILD)/groundsel_tsp/final.odb
 
 all: handoff
 
-tools-defined:
+# Stages wait for a file rather than for the phony target: make redoes a target reached through a content
+# digest whenever a phony order-only prerequisite runs, so every call rebuilt the partition's stages.
+TOOLS_DEFINED := $(BUILD)/tools.defined
+
+tools-defined: $(TOOLS_DEFINED)
+
+$(TOOLS_DEFINED):
 	@test -n "$(SYNTH_RUN)" -a -n "$(PNR_RUN)" || \
 		{ echo "ERROR: SYNTH_RUN or PNR_RUN is not set, so tools/tools.mk is missing or incomplete" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@touch $@
 
 # RUN-TIME SRAM VIEWS
 # The kit's LEFs carry no antenna gate area, so nets into them can break the antenna rule unseen, and its
@@ -161,7 +169,7 @@ views-$(1): $(call views_of,$(1))
 check-$(1): $(BUILD)/$(1)/logs/check.log
 check-routed-$(1): $(BUILD)/$(1)/logs/check_routed.log
 
-$(BUILD)/$(1)/synth/$(1).v: $(call content,$(RTL) $(SDC_$(1)) tools/synth.tcl $(SYNTH_LIBS_$(1))) | tools-defined
+$(BUILD)/$(1)/synth/$(1).v: $(call content,$(RTL) $(SDC_$(1)) tools/synth.tcl $(SYNTH_LIBS_$(1))) | $(TOOLS_DEFINED)
 	@mkdir -p $$(@D)
 	SYNTH_TOP=$(1) SYNTH_DIR=$$(@D) SYNTH_THREADS=$(THREADS) \
 	SYNTH_CELL_LIB=$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -171,32 +179,32 @@ $(BUILD)/$(1)/synth/$(1).v: $(call content,$(RTL) $(SDC_$(1)) tools/synth.tcl $(
 	$$(SYNTH_RUN) tools/synth.tcl 2>&1 | tee $$(@D)/synth.log
 
 ifeq ($(filter $(1),$(BASE_LEVELS)),)
-$(BUILD)/$(1)/1_floorplan.odb: $(call content,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
+$(BUILD)/$(1)/1_floorplan.odb: $(call content,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $(INPUTS_$(1))) | $(TOOLS_DEFINED)
 	@mkdir -p $$(@D)/logs
 	LEVEL=$(1) BUILD_DIR=$(BUILD) $$(PNR_RUN) flow/$(1)/floorplan.tcl 2>&1 | tee $$(@D)/logs/1_floorplan.log
 
-$(BUILD)/$(1)/2_place.odb: $(call content,$(BUILD)/$(1)/1_floorplan.odb flow/place.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
+$(BUILD)/$(1)/2_place.odb: $(call content,$(BUILD)/$(1)/1_floorplan.odb flow/place.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | $(TOOLS_DEFINED)
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) \
 	$$(PNR_RUN) flow/place.tcl 2>&1 | tee $$(@D)/logs/2_place.log
 
 # The stages after placement time both modes, as sign-off does.
-$(BUILD)/$(1)/3_cts.odb: $(call content,$(BUILD)/$(1)/2_place.odb flow/cts.tcl flow/clock.tcl $(TOOL_HOOKS) flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(TREE_INPUTS_$(1)) $(INPUTS_$(1))) | tools-defined
+$(BUILD)/$(1)/3_cts.odb: $(call content,$(BUILD)/$(1)/2_place.odb flow/cts.tcl flow/clock.tcl $(TOOL_HOOKS) flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(TREE_INPUTS_$(1)) $(INPUTS_$(1))) | $(TOOLS_DEFINED)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/cts.tcl 2>&1 | tee $$(@D)/logs/3_cts.log
 
-$(BUILD)/$(1)/4_route.odb: $(call content,$(BUILD)/$(1)/3_cts.odb flow/route.tcl $(TOOL_HOOKS) flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
+$(BUILD)/$(1)/4_route.odb: $(call content,$(BUILD)/$(1)/3_cts.odb flow/route.tcl $(TOOL_HOOKS) flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | $(TOOLS_DEFINED)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/route.tcl 2>&1 | tee $$(@D)/logs/4_route.log
 
 # Clock slews are judged on the extracted routes, and the few buffers that miss are mended in place.
-$(BUILD)/$(1)/4_eco.odb: $(call content,$(BUILD)/$(1)/4_route.odb flow/eco.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
+$(BUILD)/$(1)/4_eco.odb: $(call content,$(BUILD)/$(1)/4_route.odb flow/eco.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | $(TOOLS_DEFINED)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/eco.tcl 2>&1 | tee $$(@D)/logs/4_eco.log
 
 endif
 
-$(BUILD)/$(1)/final.odb: $(call content,$(FINAL_FROM_$(1)) flow/final.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
+$(BUILD)/$(1)/final.odb: $(call content,$(FINAL_FROM_$(1)) flow/final.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | $(TOOLS_DEFINED)
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) DATABASE=$(FINAL_FROM_$(1)) \
 	$$(PNR_RUN) flow/final.tcl 2>&1 | tee $$(@D)/logs/5_final.log
@@ -207,22 +215,22 @@ $(BUILD)/$(1)/final.gds: $(call content,$(BUILD)/$(1)/final.odb flow/gds.py $(GD
 		--gds $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(GDS_INPUTS_$(1)) \
 		--output $$@ 2>&1 | tee $$(@D)/logs/6_gds.log
 
-$(BUILD)/$(1)/abstract/$(1).lef: $(call content,$(VIEW_LAYOUT_$(1)) flow/abstract_lef.tcl flow/common.tcl flow/$(1)/settings.tcl) | tools-defined
+$(BUILD)/$(1)/abstract/$(1).lef: $(call content,$(VIEW_LAYOUT_$(1)) flow/abstract_lef.tcl flow/common.tcl flow/$(1)/settings.tcl) | $(TOOLS_DEFINED)
 	@mkdir -p $$(@D)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) DATABASE=$(VIEW_LAYOUT_$(1)) $$(PNR_RUN) flow/abstract_lef.tcl 2>&1 | tee $$(@D)/lef.log
 
-$(BUILD)/$(1)/logs/check.log: $(BUILD)/$(1)/2_place.odb flow/check_floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) | tools-defined
+$(BUILD)/$(1)/logs/check.log: $(BUILD)/$(1)/2_place.odb flow/check_floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) | $(TOOLS_DEFINED)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) DATABASE=$$< $$(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $$@.part
 	mv $$@.part $$@
 
-$(BUILD)/$(1)/logs/check_routed.log: $(BUILD)/$(1)/final.odb flow/check_floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) | tools-defined
+$(BUILD)/$(1)/logs/check_routed.log: $(BUILD)/$(1)/final.odb flow/check_floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) | $(TOOLS_DEFINED)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) DATABASE=$$< $$(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $$@.part
 	mv $$@.part $$@
 
-check-faults-$(1): $(BUILD)/$(1)/2_place.odb flow/break_floorplan.tcl flow/check_floorplan.tcl | tools-defined
+check-faults-$(1): $(BUILD)/$(1)/2_place.odb flow/break_floorplan.tcl flow/check_floorplan.tcl | $(TOOLS_DEFINED)
 	$$(call plant_faults,$(1),$$<)
 
-check-faults-routed-$(1): $(BUILD)/$(1)/final.odb flow/break_floorplan.tcl flow/check_floorplan.tcl | tools-defined
+check-faults-routed-$(1): $(BUILD)/$(1)/final.odb flow/break_floorplan.tcl flow/check_floorplan.tcl | $(TOOLS_DEFINED)
 	$$(call plant_faults,$(1),$$<)
 endef
 
@@ -253,7 +261,7 @@ eco-$(1)-$(2): $(BUILD)/$(1)/eco/$(2).odb
 
 $(BUILD)/$(1)/eco/$(2).odb: $(call content,$(or $(ECO_START_$(1)_$(2)),$(BUILD)/$(1)/final.odb) flow/metal_eco.tcl \
 		flow/metal_route.tcl flow/splice_def.py flow/metal_finish.tcl eco/$(1)/$(2).tcl $(TOOL_HOOKS) \
-		flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | tools-defined
+		flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | $(TOOLS_DEFINED)
 	@mkdir -p $$(@D)
 	export LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 		DATABASE=$(or $(ECO_START_$(1)_$(2)),$(BUILD)/$(1)/final.odb) ECO_EDITS=eco/$(1)/$(2).tcl \
@@ -288,7 +296,7 @@ TIMING_INPUTS_groundsel_tsp = $(filter %.lib,$(SRAM_VIEWS)) views/link_serialize
 	$(BUILD)/tsp_quadrant/abstract/tsp_quadrant_$(1).lib
 
 define view_rule
-$(BUILD)/$(1)/abstract/$(1)_$(2).lib: $(call content,$(VIEW_LAYOUT_$(1)) flow/abstract_timing.tcl flow/common.tcl $(SDC_$(1)) $(call TIMING_INPUTS_$(1),$(2))) | tools-defined
+$(BUILD)/$(1)/abstract/$(1)_$(2).lib: $(call content,$(VIEW_LAYOUT_$(1)) flow/abstract_timing.tcl flow/common.tcl $(SDC_$(1)) $(call TIMING_INPUTS_$(1),$(2))) | $(TOOLS_DEFINED)
 	@mkdir -p $$(@D)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) DATABASE=$(VIEW_LAYOUT_$(1)) FUNC_SDC=$(SDC_$(1)) CORNER=$(2) \
 	$$(PNR_RUN) flow/abstract_timing.tcl 2>&1 | tee $$(@D)/$(2).log
@@ -347,14 +355,14 @@ resolved_sdc = $(BUILD)/$(1)/sdc/$(1)_$(2)_$(3).sdc
 
 define resolved_sdc_rule
 $(call resolved_sdc,$(1),$(2),$(3)): $(call content,$(BUILD)/$(1)/final.odb scripts/handoff_sdc.tcl flow/common.tcl \
-		$(call mode_sdc,$(1),$(2)) $(call TIMING_INPUTS_$(1),$(3))) | tools-defined
+		$(call mode_sdc,$(1),$(2)) $(call TIMING_INPUTS_$(1),$(3))) | $(TOOLS_DEFINED)
 	@mkdir -p $$(@D)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) DATABASE=$(BUILD)/$(1)/final.odb SDC=$(call mode_sdc,$(1),$(2)) CORNER=$(3) OUTPUT=$$@ \
 	$$(PNR_RUN) scripts/handoff_sdc.tcl 2>&1 | tee $$(@D)/$(1)_$(2)_$(3).log
 endef
 
 define power_netlist_rule
-$(BUILD)/$(1)/final_power.v: $(call content,$(BUILD)/$(1)/final.odb scripts/power_netlist.tcl flow/common.tcl flow/$(1)/settings.tcl) | tools-defined
+$(BUILD)/$(1)/final_power.v: $(call content,$(BUILD)/$(1)/final.odb scripts/power_netlist.tcl flow/common.tcl flow/$(1)/settings.tcl) | $(TOOLS_DEFINED)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) DATABASE=$(BUILD)/$(1)/final.odb OUTPUT=$$@ \
 	$$(PNR_RUN) scripts/power_netlist.tcl 2>&1 | tee $(BUILD)/$(1)/logs/power_netlist.log
 endef

@@ -54,18 +54,18 @@ endef
 # NETLISTS, PARASITICS AND SCAN CHAINS FROM EACH DATABASE
 define check_views
 $(CHECKS_DIR)/$(1)/$(2).v $(CHECKS_DIR)/$(1)/$(2).noscan.v $(CHECKS_DIR)/$(1)/$(2).state &: \
-		$(BUILD)/$(1)/$(2).odb scripts/write_netlist.tcl $(CHECK_SCRIPTS) | tools-defined
+		$(BUILD)/$(1)/$(2).odb scripts/write_netlist.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	DATABASE=$$< OUTPUT=$(CHECKS_DIR)/$(1)/$(2) $$(PNR_RUN) scripts/write_netlist.tcl > $(CHECKS_DIR)/$(1)/$(2).netlist.log 2>&1
 
 $(CHECKS_DIR)/$(1)/$(2)_ss.spef $(CHECKS_DIR)/$(1)/$(2)_ff.spef $(CHECKS_DIR)/$(1)/$(2).parasitics &: \
-		$(BUILD)/$(1)/$(2).odb scripts/write_parasitics.tcl $(CHECK_SCRIPTS) | tools-defined
+		$(BUILD)/$(1)/$(2).odb scripts/write_parasitics.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	DATABASE=$$< OUTPUT=$(CHECKS_DIR)/$(1)/$(2) $$(PNR_RUN) scripts/write_parasitics.tcl \
 		> $(CHECKS_DIR)/$(1)/$(2).parasitics.log 2>&1
 
 $(CHECKS_DIR)/$(1)/$(2).chains: $(BUILD)/$(1)/$(2).odb scripts/scan_chains.tcl $(CHECK_SCRIPTS) \
-		$(if $(filter groundsel_tsp,$(1)),$(CHECKS_DIR)/tsp_quadrant/$(2).chains) | tools-defined
+		$(if $(filter groundsel_tsp,$(1)),$(CHECKS_DIR)/tsp_quadrant/$(2).chains) | $(TOOLS_DEFINED)
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	DATABASE=$$< OUTPUT=$$@ PARTITION_CHAINS=$(CHECKS_DIR)/tsp_quadrant/$(2).chains \
 		$$(PNR_RUN) scripts/scan_chains.tcl > $$@.log 2>&1
@@ -78,7 +78,7 @@ $(foreach level,tsp_quadrant groundsel_tsp,$(foreach stage,$(CHECK_STAGES),$(eva
 # netlist's own, so only a shift fault can fail.
 SCAN_ORDER_STAGE := 2_place
 
-$(CHECKS_DIR)/%/stitched.order: $(BUILD)/%/$(SCAN_ORDER_STAGE).odb scripts/scan_order.tcl $(CHECK_SCRIPTS) | tools-defined
+$(CHECKS_DIR)/%/stitched.order: $(BUILD)/%/$(SCAN_ORDER_STAGE).odb scripts/scan_order.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	@mkdir -p $(@D)
 	DATABASE=$< OUTPUT=$@ $(PNR_RUN) scripts/scan_order.tcl > $@.log 2>&1
 
@@ -98,7 +98,7 @@ define equivalence_rules
 equivalence-$(1): $(CHECKS_DIR)/logs/$(EQUIVALENCE_STAGE_$(1))/equivalence_$(1).log
 
 $(CHECKS_DIR)/logs/$(EQUIVALENCE_STAGE_$(1))/equivalence_$(1).log: $(CHECKS_DIR)/$(1)/$(EQUIVALENCE_STAGE_$(1)).noscan.v \
-		$(BUILD)/$(1)/synth/$(1).v | tools-defined
+		$(BUILD)/$(1)/synth/$(1).v | $(TOOLS_DEFINED)
 	$$(call check_run,$$(call equivalence_check,$(1),$$<,$(CHECKS_DIR)/equivalence/$(1)),$$@,equivalence of $(1))
 endef
 
@@ -106,7 +106,7 @@ $(foreach level,tsp_quadrant groundsel_tsp,$(eval $(call equivalence_rules,$(lev
 
 # The copy has the drivers of two partition outputs exchanged.
 equivalence-faults: $(CHECKS_DIR)/tsp_quadrant/$(EQUIVALENCE_STAGE).noscan.v $(BUILD)/tsp_quadrant/synth/tsp_quadrant.v \
-		scripts/plant_netlist_fault.py | tools-defined
+		scripts/plant_netlist_fault.py | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)
 	python3 scripts/plant_netlist_fault.py $< $(FAULTS_DIR)/equivalence.v --swap-drivers sample_ready hit_valid
 	@echo '$(EQUIVALENCE_DIFFERS)' > $(FAULTS_DIR)/equivalence.expected
@@ -117,12 +117,12 @@ FLAT_INPUTS := $(foreach prefix,$(PARTITION_AT) $(TOP_AT),$(prefix).v $(prefix).
 
 flat-timing: $(LOGS_AT)/flat_timing_func.log $(LOGS_AT)/flat_timing_shift.log
 
-$(LOGS_AT)/flat_timing_%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl $(CHECK_SCRIPTS) constraints/groundsel_tsp_%.sdc | tools-defined
+$(LOGS_AT)/flat_timing_%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl $(CHECK_SCRIPTS) constraints/groundsel_tsp_%.sdc | $(TOOLS_DEFINED)
 	$(call check_run,MODE=$* TOP=$(TOP_AT) PARTITION=$(PARTITION_AT) REPORT=$(LOGS_AT)/flat_timing_$*.rpt \
 		$(STA_RUN) scripts/flat_timing.tcl,$@,flat timing in mode $*)
 
 # The copy of the partition has twelve delay cells on its hit_valid output.
-flat-timing-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(FLAT_INPUTS) scripts/plant_faults.tcl | tools-defined
+flat-timing-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(FLAT_INPUTS) scripts/plant_faults.tcl | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=timing DATABASE=$< OUTPUT=$(FAULTS_DIR)/timing.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/timing_plant.log 2>&1
 	DATABASE=$(FAULTS_DIR)/timing.odb OUTPUT=$(FAULTS_DIR)/timing $(PNR_RUN) scripts/write_netlist.tcl > $(FAULTS_DIR)/timing_netlist.log 2>&1
@@ -133,10 +133,10 @@ flat-timing-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(FLAT_INPUTS) scri
 # KEEP-OUT
 keepout-check: $(LOGS_AT)/keepout.log
 
-$(LOGS_AT)/keepout.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/check_keepout.tcl $(CHECK_SCRIPTS) | tools-defined
+$(LOGS_AT)/keepout.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/check_keepout.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	$(call check_run,DATABASE=$< $(PNR_RUN) scripts/check_keepout.tcl,$@,keep-out check)
 
-keepout-check-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | tools-defined
+keepout-check-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=keepout DATABASE=$< OUTPUT=$(FAULTS_DIR)/keepout.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/keepout_plant.log 2>&1
 	$(call expect_failure,DATABASE=$(FAULTS_DIR)/keepout.odb $(PNR_RUN) scripts/check_keepout.tcl,$(FAULTS_DIR)/keepout.log,keep-out check,$(FAULTS_DIR)/keepout.odb.expected)
@@ -151,18 +151,18 @@ WORKLOAD_POWER_groundsel_tsp := $(SIGNOFF_DIR)/groundsel_tsp/power/instances.tsv
 ir-drop: $(LOGS_AT)/ir_drop.log
 
 $(IR_DIR)/tsp_quadrant.result: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(WORKLOAD_POWER_tsp_quadrant) scripts/ir_drop.tcl \
-		$(CHECK_SCRIPTS) | tools-defined
+		$(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	@mkdir -p $(@D)
 	DATABASE=$< POWER=$(WORKLOAD_POWER_tsp_quadrant) OUTPUT=$(IR_DIR)/tsp_quadrant \
 		$(PNR_RUN) scripts/ir_drop.tcl > $(IR_DIR)/tsp_quadrant.log 2>&1
 
 $(LOGS_AT)/ir_drop.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb $(WORKLOAD_POWER_groundsel_tsp) \
-		$(IR_DIR)/tsp_quadrant.result | tools-defined
+		$(IR_DIR)/tsp_quadrant.result | $(TOOLS_DEFINED)
 	$(call check_run,DATABASE=$< POWER=$(WORKLOAD_POWER_groundsel_tsp) PARTITION_RESULT=$(IR_DIR)/tsp_quadrant.result \
 		OUTPUT=$(IR_DIR)/groundsel_tsp $(PNR_RUN) scripts/ir_drop.tcl,$@,summed IR drop)
 
 # The copy of the partition keeps one met4 strap of vccd1.
-ir-drop-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | tools-defined
+ir-drop-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=ir DATABASE=$< OUTPUT=$(FAULTS_DIR)/ir.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/ir_plant.log 2>&1
 	DATABASE=$(FAULTS_DIR)/ir.odb POWER=$(WORKLOAD_POWER_tsp_quadrant) OUTPUT=$(FAULTS_DIR)/ir_tsp_quadrant \
@@ -175,12 +175,12 @@ ir-drop-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(BUILD)/groundsel_tsp/
 serializer-slack: $(LOGS_AT)/serializer_slack.log
 
 $(LOGS_AT)/serializer_slack.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb $(TOP_AT)_ss.spef $(TOP_AT)_ff.spef \
-		scripts/serializer_slack.tcl $(CHECK_SCRIPTS) constraints/groundsel_tsp_func.sdc | tools-defined
+		scripts/serializer_slack.tcl $(CHECK_SCRIPTS) constraints/groundsel_tsp_func.sdc | $(TOOLS_DEFINED)
 	$(call check_run,DATABASE=$< PARASITICS=$(TOP_AT) REPORT=$(LOGS_AT)/serializer_slack.rpt \
 		$(STA_RUN) scripts/serializer_slack.tcl,$@,serializer slack)
 
 # The copy has the hold delay cells of one serializer data pin bypassed, and twelve delay cells before another.
-serializer-slack-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | tools-defined
+serializer-slack-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=serializer DATABASE=$< OUTPUT=$(FAULTS_DIR)/serializer.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/serializer_plant.log 2>&1
 	DATABASE=$(FAULTS_DIR)/serializer.odb OUTPUT=$(FAULTS_DIR)/serializer $(PNR_RUN) scripts/write_parasitics.tcl \
@@ -192,12 +192,12 @@ serializer-slack-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant
 sram-slew: $(LOGS_AT)/sram_slew.log
 
 $(LOGS_AT)/sram_slew.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb $(TOP_AT)_ss.spef scripts/sram_slew.tcl $(CHECK_SCRIPTS) \
-		constraints/groundsel_tsp_func.sdc | tools-defined
+		constraints/groundsel_tsp_func.sdc | $(TOOLS_DEFINED)
 	$(call check_run,DATABASE=$< PARASITICS=$(TOP_AT) REPORT=$(LOGS_AT)/sram_slew.rpt \
 		$(STA_RUN) scripts/sram_slew.tcl,$@,SRAM input slew)
 
 # The copy has the register of one event SRAM address pin moved 1.5 mm away, and one coefficient data pin open.
-sram-slew-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | tools-defined
+sram-slew-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=sram_slew DATABASE=$< OUTPUT=$(FAULTS_DIR)/sram_slew.odb $(PNR_RUN) scripts/plant_faults.tcl \
 		> $(FAULTS_DIR)/sram_slew_plant.log 2>&1
@@ -210,14 +210,14 @@ sram-slew-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults
 # SPARE CELLS
 spare-cells: $(LOGS_AT)/spare_cells_tsp_quadrant.log $(LOGS_AT)/spare_cells_groundsel_tsp.log
 
-$(LOGS_AT)/spare_cells_%.log: $(BUILD)/%/$(CHECK_STAGE).odb scripts/spare_cells.tcl $(CHECK_SCRIPTS) | tools-defined
+$(LOGS_AT)/spare_cells_%.log: $(BUILD)/%/$(CHECK_STAGE).odb scripts/spare_cells.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	$(call check_run,DATABASE=$< REPORT=$(LOGS_AT)/spare_cells_$*.rpt $(PNR_RUN) scripts/spare_cells.tcl,$@,spare cells of $*)
 
 # One copy of the top has one spare gate deleted, one spare input on a register output, and one register
 # moved to the point of the die farthest from every complete group. In another, a register's output runs
 # through the inverter pairs of every group within its reach, so those groups are in use and no complete
 # group is left within 150 um of it.
-spare-cells-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl scripts/spare_cells.tcl | tools-defined
+spare-cells-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl scripts/spare_cells.tcl | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=spares DATABASE=$< OUTPUT=$(FAULTS_DIR)/spares.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/spares_plant.log 2>&1
 	$(call expect_failure,DATABASE=$(FAULTS_DIR)/spares.odb REPORT=$(FAULTS_DIR)/spares.rpt $(PNR_RUN) scripts/spare_cells.tcl,$(FAULTS_DIR)/spares.log,spare cells,$(FAULTS_DIR)/spares.odb.expected)
@@ -229,7 +229,7 @@ define spare_cells_eco_rule
 .PHONY: spare-cells-eco-$(1)-$(2)
 spare-cells-eco-$(1)-$(2): $(CHECKS_DIR)/logs/eco/spare_cells_$(1)_$(2).log
 
-$(CHECKS_DIR)/logs/eco/spare_cells_$(1)_$(2).log: $(BUILD)/$(1)/eco/$(2).odb scripts/spare_cells.tcl $(CHECK_SCRIPTS) | tools-defined
+$(CHECKS_DIR)/logs/eco/spare_cells_$(1)_$(2).log: $(BUILD)/$(1)/eco/$(2).odb scripts/spare_cells.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	$$(call check_run,DATABASE=$$< REPORT=$(CHECKS_DIR)/logs/eco/spare_cells_$(1)_$(2).rpt $$(PNR_RUN) scripts/spare_cells.tcl,$$@,spare cells of $(1) after $(2))
 endef
 
@@ -238,13 +238,13 @@ $(foreach edits,$(ECO_EDITS),$(eval $(call spare_cells_eco_rule,$(notdir $(patsu
 # PARTITION UTILIZATION AND CHANNELS
 partition-fit: $(LOGS_AT)/utilization.log $(LOGS_AT)/channels.log
 
-$(LOGS_AT)/utilization.log: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb scripts/check_partition_fit.tcl $(CHECK_SCRIPTS) | tools-defined
+$(LOGS_AT)/utilization.log: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb scripts/check_partition_fit.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	$(call check_run,DATABASE=$< $(PNR_RUN) scripts/check_partition_fit.tcl,$@,partition utilization)
 
-$(LOGS_AT)/channels.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/check_partition_fit.tcl $(CHECK_SCRIPTS) | tools-defined
+$(LOGS_AT)/channels.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/check_partition_fit.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	$(call check_run,DATABASE=$< $(PNR_RUN) scripts/check_partition_fit.tcl,$@,partition channels)
 
-partition-fit-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | tools-defined
+partition-fit-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults.tcl | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=utilization DATABASE=$< OUTPUT=$(FAULTS_DIR)/utilization.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/utilization_plant.log 2>&1
 	$(call expect_failure,DATABASE=$(FAULTS_DIR)/utilization.odb $(PNR_RUN) scripts/check_partition_fit.tcl,$(FAULTS_DIR)/utilization.log,partition utilization,$(FAULTS_DIR)/utilization.odb.expected)
@@ -268,7 +268,7 @@ $(SCAN_DIR)/$(1)/scan_shift_tb.sv: $(CHECKS_DIR)/$(1)/$(CHECK_STAGE).chains $(fi
 	@mkdir -p $$(@D)
 	python3 scripts/scan_testbench.py --chains $$< $(SCAN_ORDERS_$(1)) --top $(1) --output $$@
 
-$(LOGS_AT)/scan_shift_$(1).log: $(SCAN_DIR)/$(1)/scan_shift_tb.sv $(SCAN_NETLISTS_$(1)) | tools-defined
+$(LOGS_AT)/scan_shift_$(1).log: $(SCAN_DIR)/$(1)/scan_shift_tb.sv $(SCAN_NETLISTS_$(1)) | $(TOOLS_DEFINED)
 	$$(call check_run,$$(call scan_simulation,$(SCAN_DIR)/$(1),$(SCAN_NETLISTS_$(1)),$$<),$$@,scan shift of $(1))
 endef
 
@@ -279,7 +279,7 @@ $(foreach level,tsp_quadrant groundsel_tsp,$(eval $(call scan_rules,$(level))))
 # An exchange keeps the chain's length, so only the order check can see it.
 scan-shift-faults: $(SCAN_DIR)/tsp_quadrant/scan_shift_tb.sv $(SCAN_DIR)/groundsel_tsp/scan_shift_tb.sv \
 		$(SCAN_NETLISTS_groundsel_tsp) $(foreach level,tsp_quadrant groundsel_tsp,$(CHECKS_DIR)/$(level)/stitched.order) \
-		scripts/plant_netlist_fault.py | tools-defined
+		scripts/plant_netlist_fault.py | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)/scan
 	python3 scripts/plant_netlist_fault.py $(PARTITION_AT).v $(FAULTS_DIR)/scan/tsp_quadrant.v --tie-scan-input 1000
 	@echo "FAIL: scan chain 0" > $(FAULTS_DIR)/scan/tsp_quadrant.expected
@@ -303,18 +303,18 @@ clock-tree: $(foreach corner,ss ff,$(LOGS_AT)/clock_tree_$(corner).log)
 
 # The partition's result is kept even when it fails its own bounds, so that the top is judged too.
 $(CLOCK_DIR)/tsp_quadrant_%.result: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(PARTITION_AT)_%.spef \
-		scripts/clock_tree.tcl $(CHECK_SCRIPTS) | tools-defined
+		scripts/clock_tree.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	$(call check_run,DATABASE=$< PARASITICS=$(PARTITION_AT) CORNER=$* OUTPUT=$@ \
 		$(STA_RUN) scripts/clock_tree.tcl,$(CLOCK_DIR)/tsp_quadrant_$*.log,partition clock tree at $*)
 
 $(LOGS_AT)/clock_tree_%.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb $(TOP_AT)_%.spef $(CLOCK_DIR)/tsp_quadrant_%.result \
-		scripts/clock_tree.tcl | tools-defined
+		scripts/clock_tree.tcl | $(TOOLS_DEFINED)
 	$(call check_run,DATABASE=$< PARASITICS=$(TOP_AT) CORNER=$* PARTITION_RESULT=$(CLOCK_DIR)/tsp_quadrant_$*.result \
 		$(if $(wildcard $(BUILD)/tsp_quadrant/abstract/tsp_quadrant_$*.lib),PARTITION_LIB=$(BUILD)/tsp_quadrant/abstract/tsp_quadrant_$*.lib) \
 		$(STA_RUN) scripts/clock_tree.tcl,$@,top clock tree at $*)
 
 # The copy of the partition has its largest clock leaf turned into a delay buffer.
-clock-tree-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(PARTITION_AT)_ss.spef scripts/plant_faults.tcl | tools-defined
+clock-tree-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(PARTITION_AT)_ss.spef scripts/plant_faults.tcl | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=clock DATABASE=$< OUTPUT=$(FAULTS_DIR)/clock.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/clock_plant.log 2>&1
 	$(call expect_failure,DATABASE=$(FAULTS_DIR)/clock.odb PARASITICS=$(PARTITION_AT) CORNER=ss OUTPUT=$(FAULTS_DIR)/clock_ss.result \
@@ -331,18 +331,18 @@ check-views: $(VIEWS_LOGS)/views_tsp_quadrant.log $(VIEWS_LOGS)/views_groundsel_
 
 define views_slack_rule
 $(VIEWS_SLACK)/$(1)_$(2)_$(3).project: $(HANDOFF)/MANIFEST $(call mode_sdc,$(1),$(2)) scripts/handoff_slack.tcl $(CHECK_SCRIPTS) \
-		| tools-defined
+		| $(TOOLS_DEFINED)
 	$$(call check_run,LEVEL=$(1) VIEWS=$(HANDOFF) CORNER=$(3) KIND=project SDC=$(call mode_sdc,$(1),$(2)) OUTPUT=$$@ \
 		$$(STA_RUN) scripts/handoff_slack.tcl,$$@.log,slack of $(call mode_sdc,$(1),$(2)) at $(3))
 
-$(VIEWS_SLACK)/$(1)_$(2)_$(3).handoff: $(HANDOFF)/MANIFEST scripts/handoff_slack.tcl $(CHECK_SCRIPTS) | tools-defined
+$(VIEWS_SLACK)/$(1)_$(2)_$(3).handoff: $(HANDOFF)/MANIFEST scripts/handoff_slack.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	$$(call check_run,LEVEL=$(1) VIEWS=$(HANDOFF) CORNER=$(3) KIND=handoff SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
 		OUTPUT=$$@ $$(STA_RUN) scripts/handoff_slack.tcl,$$@.log,slack of $(1)_$(2)_$(3).sdc)
 endef
 
 define views_rule
 $(VIEWS_LOGS)/views_$(1).log: $(HANDOFF)/MANIFEST scripts/check_views.tcl $(CHECK_SCRIPTS) \
-		$(call views_slack,$(1),project) $(call views_slack,$(1),handoff) | tools-defined
+		$(call views_slack,$(1),project) $(call views_slack,$(1),handoff) | $(TOOLS_DEFINED)
 	$$(call check_run,LEVEL=$(1) VIEWS=$(HANDOFF) SLACK_PROJECT=$(VIEWS_SLACK) SLACK_HANDOFF=$(VIEWS_SLACK) \
 		$$(STA_RUN) scripts/check_views.tcl,$$@,hand-off views of $(1))
 endef
@@ -358,7 +358,7 @@ $(foreach level,$(LEVELS),\
 VIEWS_FAULTS := $(FAULTS_DIR)/views
 
 check-views-faults: $(HANDOFF)/MANIFEST scripts/check_views.tcl scripts/handoff_slack.tcl $(CHECK_SCRIPTS) \
-		$(call views_slack,tsp_quadrant,project) | tools-defined
+		$(call views_slack,tsp_quadrant,project) | $(TOOLS_DEFINED)
 	rm -rf $(VIEWS_FAULTS)
 	mkdir -p $(VIEWS_FAULTS)/slack
 	cp -r $(HANDOFF)/MANIFEST $(HANDOFF)/tsp_quadrant $(VIEWS_FAULTS)/
@@ -419,17 +419,17 @@ endef
 
 gate-ring-reset: $(GATE_LOGS)/ring_reset_synth.log $(GATE_LOGS)/ring_reset_final.log
 
-$(GATE_LOGS)/ring_reset_synth.log: $(BUILD)/tsp_quadrant/synth/tsp_quadrant.v $(GATE_BENCH_INPUTS) | tools-defined
+$(GATE_LOGS)/ring_reset_synth.log: $(BUILD)/tsp_quadrant/synth/tsp_quadrant.v $(GATE_BENCH_INPUTS) | $(TOOLS_DEFINED)
 	$(call check_run,$(call gate_ring_reset,$(GATE_DIR)/synth,$<),$@,gate-level ring reset of the synthesized partition)
 
 # The routed netlist is written together with the final database.
-$(GATE_LOGS)/ring_reset_final.log: $(BUILD)/tsp_quadrant/final.odb $(GATE_BENCH_INPUTS) | tools-defined
+$(GATE_LOGS)/ring_reset_final.log: $(BUILD)/tsp_quadrant/final.odb $(GATE_BENCH_INPUTS) | $(TOOLS_DEFINED)
 	$(call check_run,$(call gate_ring_reset,$(GATE_DIR)/final,$(BUILD)/tsp_quadrant/final.v),$@,gate-level ring reset of the routed partition)
 
 # The copy of the synthesized partition has the data inputs of u_core_reset's test-mode multiplexer exchanged, so
 # in functional mode the core reset ends with rst_n instead of two clock edges later.
 gate-ring-reset-faults: $(BUILD)/tsp_quadrant/synth/tsp_quadrant.v $(GATE_BENCH_INPUTS) scripts/plant_netlist_fault.py \
-		| tools-defined
+		| $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)/gate
 	python3 scripts/plant_netlist_fault.py $< $(FAULTS_DIR)/gate/tsp_quadrant.v --swap-mux-inputs test_mode 'u_core_reset.stages[1]'
 	@printf '%s\n' 'sample ready rose before the reset synchronizer released it' 'BENCH FAIL' > $(FAULTS_DIR)/gate/ring_reset.expected
