@@ -21,6 +21,7 @@ def main():
     parser.add_argument("base")
     parser.add_argument("patched")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--picture", help="PNG of the changed shapes, drawn over the top cell's placed cells")
     args = parser.parse_args()
 
     base = db.Layout()
@@ -34,6 +35,10 @@ def main():
 
     # Shapes drawn in the top cell itself
     changed = Counter()
+    drawing = db.Layout()
+    drawing.dbu = patched.dbu
+    canvas = drawing.create_cell("changes")
+    changed_shapes = db.Region()
     names = {layer_name(base, index): index for index in base.layer_indexes()}
     patched_names = {layer_name(patched, index): index for index in patched.layer_indexes()}
     for name in sorted(set(names) | set(patched_names)):
@@ -42,6 +47,8 @@ def main():
         difference = before ^ after
         if not difference.is_empty():
             changed[name] += difference.count()
+            canvas.shapes(drawing.layer(db.LayerInfo(name))).insert(difference)
+            changed_shapes += difference
 
     # Cells and vias placed in the top cell, by the layers that each one draws
     def placements(cell):
@@ -57,6 +64,9 @@ def main():
             if not cell.bbox_per_layer(index).empty():
                 changed[layer_name(layout, index)] += count
 
+    if args.picture:
+        draw(patched_top, drawing, canvas, changed_shapes, args.picture)
+
     print(f"placements removed {sum((before - after).values())}, added {sum((after - before).values())}")
     print("by cell: " + ", ".join(f"{name} {count}" for name, count in
                                   sorted(Counter(name for (name, _) in moved.elements()).items())))
@@ -64,6 +74,39 @@ def main():
         print(f"changed {name}: {changed[name]}")
     unchanged = sorted((set(names) | set(patched_names)) - set(changed))
     print("unchanged: " + ", ".join(unchanged))
+
+
+def draw(top, drawing, canvas, changed_shapes, output):
+    """The changed shapes over the outlines of the top's cells around them."""
+    import klayout.lay as lay
+
+    if changed_shapes.is_empty():
+        raise SystemExit("ERROR: nothing changed, so there is nothing to draw")
+    area = changed_shapes.bbox().enlarged(20000, 20000)
+    outlines = drawing.layer(db.LayerInfo("cells"))
+    for instance in top.each_inst():
+        box = instance.bbox()
+        if box.overlaps(area) and not instance.cell.name.startswith("VIA"):
+            canvas.shapes(outlines).insert(box)
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#000000")
+    index = view.show_layout(drawing, False)
+    view.clear_layers()
+    colors = {"cells": 0x505050, "li1": 0xffa040, "met1": 0x4080ff, "met2": 0xff40ff, "met3": 0x40ffc0}
+    for layer_index in drawing.layer_indexes():
+        name = drawing.get_info(layer_index).name
+        properties = lay.LayerProperties()
+        properties.source = f"{name}@{index + 1}"
+        properties.fill_color = colors.get(name, 0xffff00)
+        properties.frame_color = colors.get(name, 0xffff00)
+        properties.dither_pattern = 1 if name == "cells" else 0
+        properties.width = 1 if name == "cells" else 2
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_box(db.DBox(area.left * drawing.dbu, area.bottom * drawing.dbu, area.right * drawing.dbu,
+                          area.top * drawing.dbu))
+    view.save_image(output, 1400, 1400)
 
 
 if __name__ == "__main__":
