@@ -428,9 +428,10 @@ named as the sign-off command reports them.
        stored writes unclamped, so a design without the clamp passed all runs.
        The boundary run only printed its edge.
      - medium
-     - Runs ``close_delay`` and ``record_reset`` added. The reference applies
-       the clamp and the boundary is asserted (added lines only).
-     - ``+test=close_edge +then=close_delay``
+     - Runs ``close_delay``, ``close_edge_floor`` and ``record_reset``
+       added. The reference applies the clamp and the boundary is asserted
+       at 16 and at a written 5 (added lines only).
+     - ``+test=close_edge +then=close_delay,close_edge_floor``
    * - W4
      - The interface said larger values lose bunches only under full slots.
        At 63 an empty slot is freed 129 cycles after it opened and the pointer
@@ -439,7 +440,8 @@ named as the sign-off command reports them.
      - medium
      - The interface states when a slot is free again and the values from
        which bunches are lost (46 full, 62 with one record, 63 empty).
-     - interface text; bench run at 62 and 63 where added
+     - ``close_delay_range`` (``LOST_COUNT`` above 0 at 63 and 0 at 62,
+       without hits)
    * - W5
      - The interface did not say what a write with bits above bit 5 stores
        (0x004B stores 12, 0xFFFF stores 63).

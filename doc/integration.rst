@@ -16,25 +16,31 @@ interface*, and the floorplan, clocking, budgets and power plan are derived in
 *Groundsel-TSP plan*, sections "Floorplan", "Clocking" and "Power". These
 notes give what the chip team needs to place, feed, time and test the block.
 
-Release 1.4, from the sign-off run of commit 1159d5f, is signed off at both
-levels. The partition's sign-off run ends in SIGNOFF PASS with 28 checks,
-and the top's in SIGNOFF PASS with 30, ``levels`` among them. The project's
-checks all pass. The hand-off views are those of this build. Both levels
-carry spare cells for metal-only fixes (`Spare cells and metal-only
-ECOs`_).
+Release 1.5, from the sign-off run of commit f62b758, is signed off at both
+levels. It is release 1.4 with one metal-only fix of the top, which clamps
+``CLOSE_DELAY`` writes below 12 to 12 (`Release 1.5`_). The partition's
+sign-off run ends in SIGNOFF PASS with 28 checks, and the top's in SIGNOFF
+PASS with 31, ``frozen`` and ``levels`` among them. The project's checks all
+pass. The hand-off views are those of this build. Both levels carry spare
+cells for metal-only fixes (`Spare cells and metal-only ECOs`_).
 
 Sources
 -------
 
-The figures in these notes come from release 1.4, commit 1159d5f, built from
+The figures in these notes come from release 1.5, commit f62b758, built from
 a clean clone by ``make -j4 signoff RECORD=1``, except where a table is
-marked as an earlier release's, which was not read again:
+marked as an earlier release's, which was not read again. The top's layout
+is release 1.4's with the fix, so where a table names release 1.4 (commit
+1159d5f) its figures hold for the top of release 1.5 too, unless the fix's
+section says otherwise:
 
 * the whole sign-off run of each level (``signoff run``), named below as
   sign-off and its check, for example sign-off ``ir``
 * the project's checks (``make project-checks``) on the same databases,
   named by their log (for example ``clock_tree_ss.log``)
-* the layout logs of the top's clock tree, route and clock ECO stages
+* the layout logs of the top's clock tree, route and clock ECO stages, which
+  for release 1.5 are those of the base in ``build/base/source/build``, and
+  the fix's report in ``build/groundsel_tsp/eco/``
 * the hand-off views of that build in ``build/handoff/``, which
   ``build/handoff/MANIFEST`` lists, and the routed DEF of each level
 
@@ -43,7 +49,7 @@ the same build. With ``-j4`` the top's hand-off may be written after the
 partition's sign-off run has recorded its figures in ``runs/signoff.csv``
 (``RECORD=1``), so ``MANIFEST`` can name the commit as dirty for that file
 alone. ``signoff run --release`` of each level on the same build ended in
-SIGNOFF PASS (29 and 31 checks).
+SIGNOFF PASS (29 and 32 checks).
 
 Slack is in ns, setup at ss (1.60 V, 100 C) and hold at ss and ff (1.95 V,
 -40 C), with 5% OCV and parasitics extracted from the routed layout.
@@ -914,6 +920,38 @@ estimates until that view is replaced:
 * The workload power rests on the SRAM Liberty's clock-pin energy, and the
   workload carries hits for about 10.2 us of its 384.8 us.
 
+Release 1.5
+-----------
+
+The top of release 1.5 is the routed top of release 1.4 (commit 57ef734,
+rebuilt from that commit with the same DEF and GDS checksums as its release
+run) with a metal-only fix. The partitions' layout, LEF, GDS and timing
+views are those of release 1.4 (same checksums).
+
+* Function: a ``CLOSE_DELAY`` write (top register 0x010) takes bits 5:0 of
+  its data. Values below 12 store 12, which reads back, and 12 to 63 are
+  stored as written. The reset value stays 16 (*Groundsel-TSP interface*,
+  top registers and slot rules).
+* Layout: ten spare cells of groups 57 and 58 form the clamp on bits 3 to 0
+  of the register's write data, and 18 nets are routed again on met1 to
+  met3. No cell, fill or tap moved, and the pins and outline are unchanged.
+* Masks: li1, mcon, met1, via, met2, via2 and met3 change (``make
+  mask-layers``: 186 via placements added and 62 removed, 171 met3, 323
+  met2 and 191 met1 shapes differ). Every other layer, met4, via3, met5 and
+  via4 among them, is release 1.4's, which sign-off's ``frozen`` check
+  confirms against the base's DEF.
+* Views renewed for the top: GDS, netlists with and without supplies, SPEF
+  at each corner, the timing views and the resolved SDCs. The top's LEF has
+  release 1.4's pins, obstructions and outline; only the places of the
+  ``vdda`` and ``vssa`` pin entries in the file differ. The partition's
+  LEF, GDS and timing views are byte for byte release 1.4's.
+* Timing: the clamp lies on the ring-to-core write paths, bounded by one
+  core period and excepted from hold; its paths keep 6.74 ns of setup slack
+  at ss. The top's worst slacks are release 1.4's (setup +0.865 ns at ss,
+  hold +0.117 ns at ff, sign-off ``slack``).
+* Spares left: 61 complete groups at the top, every register within
+  125.2 um of one; 20 in the partition.
+
 Spare cells and metal-only ECOs
 -------------------------------
 
@@ -923,8 +961,8 @@ Both levels carry groups of ten spare cells in their base layers: two
 ``spare_<group>_<cell>``. Their outputs are open, and the registers' clock,
 ``SCE`` and ``SCD`` are tied low, so no spare is clocked, scanned or counted
 as function. The partition has 20 groups and the top 63, and every register
-lies within 150 um of a complete group (105.5 um and 119.9 um at most,
-``spare_cells_*.rpt``). The reasons for the mix, count and reach are in
+lies within 150 um of a complete group (105.5 um and 125.2 um at most
+after the fix, which used groups 57 and 58 of the top, ``spare_cells_*.log``). The reasons for the mix, count and reach are in
 *Groundsel-TSP plan*, section "Spare cells".
 
 A fix after the base layers are made is written as a list of edits that
@@ -936,8 +974,12 @@ whose ``frozen`` table names the routed database as the start. A fix in the
 partition reaches all four copies, which share its layout. The rehearsal on
 the top, two spare inverters in series on ``u_regs.locked_before``, rerouted
 4 nets on met1 to met3 and passed sign-off's ``frozen`` (logic and base
-layers: 0 cells added, moved or resized) and ``equiv`` checks. It is not part
-of the hand-off.
+layers: 0 cells added, moved or resized) and ``equiv`` checks in release 1.4.
+The same kind of rehearsal on the routed partition (group 19, 4 nets)
+passed ``frozen``, ``equiv``, routing, antenna, DRC, LVS and slack in release
+1.5. Neither is part of the hand-off. Since release 1.5 the stage routes the
+edited nets alone, holding every other wire, on the layers that the fix
+allows.
 
 Open items
 ----------

@@ -272,10 +272,9 @@ lies in ``u_event[s % 4]`` at addresses ``32 * (s / 4)`` to
 ignores bits 15:6. Bits 5:0 below 12 store 12, which reads back, and 12 to
 63 are stored as written. The slot rules below hold for every stored value,
 and 12 to 40 is the range for normal operation. A hit whose beat 0 is
-offered ``d``
-cycles after its bunch began reaches the compare ``d + 18`` cycles after it,
-so it finds its slot open while ``d <= 2 * CLOSE_DELAY - 18``; at 12 that
-leaves six cycles. The pointer returns to a slot 128 cycles after it opened
+offered ``d`` cycles after its bunch began reaches the compare ``d + 18``
+cycles after it, so it finds its slot open while
+``d <= 2 * CLOSE_DELAY - 18``; at 12 that leaves six cycles. The pointer returns to a slot 128 cycles after it opened
 when no bunch is lost. The slot closes ``2 * CLOSE_DELAY`` cycles after it
 opened, and its frame of up to 34 words starts three cycles later, so at 40
 the frame ends 11 cycles before the slot is needed again. Those cycles are the

@@ -12,6 +12,12 @@ with the tree built. Run 17 rebuilds release 1.3's flow, run 18 is the first
 build with the SRAM port registers, and runs 19a to 19l are the clock trials
 of the spare and SRAM record, builds of the working tree on that commit with
 the changes that the record's trial table gives (flow figures, not sign-off).
+Run 21 is the rebuild of release 1.4 from its commit that the released top
+starts from (three builds with the same DEF and GDS; figures of its clock
+ECO stage). Run 22 is the all-layer build of release 1.5's RTL through
+routing, timed by sign-off's ``slack`` and not released. Run 23 is the
+release run of 1.5, whose top is run 21's with the metal-only fix, and run
+24 the rehearsal fix on its routed partition (nine sign-off checks).
 Workload power is the power that the design controls
 on the workload (``make power-groups``: the top's standard cells, the SRAMs
 by their Liberty and four partitions), in mW, on the top's sign-off rows
@@ -66,6 +72,11 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 19l 246ace8 groundsel_tsp final        +0.714    0.000     +0.099  0         0         334696  21192  `spares`_           \-
 20  1159d5f tsp_quadrant  sign-off     +0.749    0.000     +0.128  0         0         144584  12120  `spares`_           \-
 20  1159d5f groundsel_tsp sign-off     +0.865    0.000     +0.117  0         0         275244  21192  `spares`_           55.01
+21  57ef734 groundsel_tsp final        +0.714    0.000     +0.099  0         0         334696  21192  `close delay`_      \-
+22  0aca4da groundsel_tsp route        +0.573    0.000     +0.085  0         0         266078  20879  `close delay`_      \-
+23  f62b758 tsp_quadrant  sign-off     +0.749    0.000     +0.128  0         0         144584  12120  `close delay`_      \-
+23  f62b758 groundsel_tsp sign-off     +0.865    0.000     +0.117  0         0         275244  21192  `close delay`_      55.01
+24  f62b758 tsp_quadrant  ECO sign-off +0.749    0.000     +0.128  0         0         144584  12120  `close delay`_      \-
 === ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== =================== ========
 
 .. _first placement: 01_first_placement.rst
@@ -79,3 +90,4 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 .. _bench inputs: 09_bench_inputs.rst
 .. _power and area: 10_power_area.rst
 .. _spares: 11_spares_sram_inputs.rst
+.. _close delay: 12_close_delay_eco.rst

@@ -10,14 +10,14 @@ groundsel_tsp,core_area_um2,6.52328e+06
 groundsel_tsp,die_area_um2,6.58515e+06
 groundsel_tsp,excepted_endpoints,1640
 groundsel_tsp,exceptions,18
-groundsel_tsp,hold_slack_ns,0.117035
+groundsel_tsp,hold_slack_ns,0.117094
 groundsel_tsp,max_delays_ns,12.475
 groundsel_tsp,period_ns,12.475
-groundsel_tsp,power_mw,141.412
+groundsel_tsp,power_mw,141.413
 groundsel_tsp,setup_slack_ns,0.865358
-groundsel_tsp,synth_cells,15961
+groundsel_tsp,synth_cells,15974
 groundsel_tsp,timed_endpoints,25318
-groundsel_tsp,wire_length_um,1.96588e+06
+groundsel_tsp,wire_length_um,1.96804e+06
 tsp_quadrant,bench_cycles,30843
 tsp_quadrant,bench_hit_rate,1
 tsp_quadrant,bench_traffic_end_ns,303704
