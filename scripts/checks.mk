@@ -89,10 +89,8 @@ LOGS_AT := $(CHECKS_DIR)/logs/$(CHECK_STAGE)
 # EQUIVALENCE
 equivalence: equivalence-tsp_quadrant equivalence-groundsel_tsp
 
-# The released top's placed netlist is its base's, from the base's own RTL, so the top is compared at its
-# patched final netlist.
 EQUIVALENCE_STAGE_tsp_quadrant := $(EQUIVALENCE_STAGE)
-EQUIVALENCE_STAGE_groundsel_tsp := $(if $(TOP_BASE),final,$(EQUIVALENCE_STAGE))
+EQUIVALENCE_STAGE_groundsel_tsp := $(EQUIVALENCE_STAGE)
 
 define equivalence_rules
 equivalence-$(1): $(CHECKS_DIR)/logs/$(EQUIVALENCE_STAGE_$(1))/equivalence_$(1).log

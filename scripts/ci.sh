@@ -40,12 +40,11 @@ signoff_run() {
     signoff run "$@" -j "$cores"
 }
 
-# The layout steps place the present RTL on all layers. The released top, release 1.4's layout with its
-# metal-only fix, is rebuilt by make signoff.
+# The layout steps place the present RTL on all layers, as make signoff does.
 make_run() {
     local threads=$1
     shift
-    make TOP_BASE= THREADS="$threads" PNR_THREADS="$threads" SIM_THREADS="$threads" EQUIVALENCE_THREADS="$threads" "$@"
+    make THREADS="$threads" PNR_THREADS="$threads" SIM_THREADS="$threads" EQUIVALENCE_THREADS="$threads" "$@"
 }
 
 # THREE LANES ON 15 CORES

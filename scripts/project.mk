@@ -1,5 +1,5 @@
 # PROJECT TARGETS
-.PHONY: ci model signoff signoff-tsp_quadrant signoff-groundsel_tsp cases-check mask-layers
+.PHONY: ci model signoff signoff-tsp_quadrant signoff-groundsel_tsp cases-check
 
 ci:
 	scripts/ci.sh
@@ -31,12 +31,6 @@ signoff-groundsel_tsp: signoff-tsp_quadrant handoff-groundsel_tsp $(BUILD)/groun
 picture-%: $(BUILD)/%/final.odb flow/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD) RESOLUTION=$(if $(filter groundsel_tsp,$*),3,1) OUTPUT=doc/$*.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
-
-# Mask layers that the released top's fix changed against its base, from the two GDS files, and a picture of
-# the changed wires
-mask-layers: $(BUILD)/groundsel_tsp/final.gds $(if $(TOP_BASE),$(BASE_TOP)/final.gds)
-	$(PYTHON) scripts/mask_layers.py $(BASE_TOP)/final.gds $(BUILD)/groundsel_tsp/final.gds --top groundsel_tsp \
-		--picture doc/groundsel_tsp_fix.png
 
 # Proofs that two of the top's surviving mutants cannot be seen at its ports and SRAM pins: the top never
 # lowers a partition's hit_ready outside reset, so a partition's output buffer is never written
