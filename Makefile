@@ -117,6 +117,13 @@ GDS_INPUTS_tsp_quadrant :=
 GDS_INPUTS_groundsel_tsp := $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds) $(BUILD)/tsp_quadrant/final.gds
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# The top's chains are balanced against the lengths of the partition's chains, which its place stage writes.
+PLACE_INPUTS_tsp_quadrant :=
+PLACE_INPUTS_groundsel_tsp := $(BUILD)/tsp_quadrant/scan_chains.txt
+
+$(BUILD)/tsp_quadrant/scan_chains.txt: $(BUILD)/tsp_quadrant/2_place.odb
+	@test -s $@
+
 FINAL_FROM_tsp_quadrant := $(BUILD)/tsp_quadrant/4_eco.odb
 FINAL_FROM_groundsel_tsp := $(BUILD)/groundsel_tsp/4_eco.odb
 
@@ -148,7 +155,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(call content,$(BUILD)/$(1)/synth/$(1).v flow/$(
 	@mkdir -p $$(@D)/logs
 	LEVEL=$(1) BUILD_DIR=$(BUILD) $$(PNR_RUN) flow/$(1)/floorplan.tcl 2>&1 | tee $$(@D)/logs/1_floorplan.log
 
-$(BUILD)/$(1)/2_place.odb: $(call content,$(BUILD)/$(1)/1_floorplan.odb flow/place.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | $(TOOLS_DEFINED)
+$(BUILD)/$(1)/2_place.odb: $(call content,$(BUILD)/$(1)/1_floorplan.odb flow/place.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1)) $(PLACE_INPUTS_$(1))) | $(TOOLS_DEFINED)
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) \
 	$$(PNR_RUN) flow/place.tcl 2>&1 | tee $$(@D)/logs/2_place.log

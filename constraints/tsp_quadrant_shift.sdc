@@ -1,9 +1,15 @@
 # CLOCKS
-# Both clocks come from the tester at 20 MHz on their own pins.
+# The tester drives clk and ring_clk with one 20 MHz waveform, their rising edges within 2 ns of each other,
+# so every path between the two clocks is timed as a path of one clock with that skew.
 create_clock -name clk -period 50.0 [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.35 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# Tester skew between the two clock pins, on top of the uncertainty
+set_clock_uncertainty -setup 2.35 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_clock_uncertainty -hold 2.05 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_clock_uncertainty -setup 2.35 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 2.05 -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # TEST MODE
 # In shift every scan flop takes its scan input.
@@ -22,33 +28,38 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # PORT BUDGETS
-# Every port has 40% of the 50 ns period outside, against the clock of its domain.
+# Every port has 40% of the 50 ns period outside, against the clock of the registers behind it. Both chains
+# start on clk, and chain 1 ends on ring_clk.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 set core_in [get_ports {rst_n sample_valid sample_data[*] sample_pixel[*] sample_bunch[*] sample_last hit_ready
-    scan_en test_mode scan_in[0]}]
+    scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max 20.0 $core_in
 set_input_delay {*}$core -min 0.0 $core_in
 set core_out [get_ports {sample_ready hit_valid hit_data[*] scan_out[0]}]
 set_output_delay {*}$core -max 20.0 $core_out
 set_output_delay {*}$core -min 0.0 $core_out
 
-set ring_in [get_ports {ring_rst_n ring_in_data ring_in_frame scan_in[1]}]
+set ring_in [get_ports {ring_rst_n ring_in_data ring_in_frame}]
 set_input_delay {*}$ring -max 20.0 $ring_in
 set_input_delay {*}$ring -min 0.0 $ring_in
 set ring_out [get_ports {ring_out_data ring_out_frame scan_out[1]}]
 set_output_delay {*}$ring -max 20.0 $ring_out
 set_output_delay {*}$ring -min 0.0 $ring_out
 
-# RING TO CORE CROSSINGS
-# The chains never mix the two domains, but the ring handshake paths stay in the netlist. They keep the
-# functional bound of one core period, so the tester need not align the two clocks.
-set_max_delay 12.475 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Same handshake, core to ring
-set_max_delay 12.475 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The tester clocks are not aligned, so no hold check applies between them.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# RING HANDSHAKE
+# The ring node's handshake paths between the two clocks stay in the netlist. In shift scan_en makes every
+# flop take its scan input and opens every clock gate, so no register captures them, and they keep the
+# functional bound of one core period without a hold check. The chains cross between the clocks only
+# through lockup latches, which start paths of their own and are timed in full.
+set ring_handshake [get_cells {u_ring_node.request$* u_ring_node.access_address* u_ring_node.access_data*}]
+set core_handshake [get_cells {u_ring_node.acknowledge$* u_ring_node.core_alive$* u_ring_node.read_data*}]
+set_max_delay 12.475 -ignore_clock_latency -from $ring_handshake -to [get_clocks clk]
+# Same handshake, core to ring (acknowledge, core alive and read data)
+set_max_delay 12.475 -ignore_clock_latency -from $core_handshake -to [get_clocks ring_clk]
+# Hold is judged at the synchronizers' outputs and under the handshake, as in func.
+set_false_path -hold -from $ring_handshake -to [get_clocks clk]
 # Same, core to ring
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $core_handshake -to [get_clocks ring_clk]

@@ -70,7 +70,8 @@ proc driving_port {net} {
     return ""
 }
 
-# Scan data pins, and the chain's output port, that a net reaches through buffers and inverters.
+# Chain elements that a net reaches through buffers and inverters: {register INST}, {latch INST},
+# {partition INST CHAIN} or {out}.
 proc chain_successors {net index} {
     set found {}
     set queue [list $net]
@@ -86,7 +87,11 @@ proc chain_successors {net index} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
-                lappend found $inst
+                lappend found [list register $inst]
+            } elseif {$pin eq "D" && [[$inst getMaster] getName] eq $::scan_lockup_latch} {
+                lappend found [list latch $inst]
+            } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> chain]} {
+                lappend found [list partition $inst $chain]
             } elseif {$pin eq "A" && [is_buffer $inst] && [buffer_output $inst] ne "NULL"} {
                 lappend queue [buffer_output $inst]
             }
@@ -95,27 +100,103 @@ proc chain_successors {net index} {
     return $found
 }
 
-# Registers on chain index from scan_in to scan_out, and the last of them.
+proc partition_chain_table {inst} {
+    set path $::build_dir/[[$inst getMaster] getName]/scan_chains.txt
+    if {![file exists $path]} {
+        fail "no chain table $path for [$inst getName]"
+    }
+    set channel [open $path]
+    set table [dict create]
+    foreach row [split [string trim [read $channel]] \n] {
+        dict set table [lindex $row 0] [lrange $row 1 end]
+    }
+    close $channel
+    return $table
+}
+
+# Walks chain index from scan_in to scan_out and checks its structure: a lockup latch on the launching
+# register's clock, beside that register, wherever the chain passes to the other clock and nowhere else,
+# and no segment that leaves a register for a latch, a partition or a port ending on a possible
+# synchronizer's first stage. Gives the chain's length and the registers of this level on it.
 proc walk_chain {index} {
     set block [ord::get_db_block]
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set length 0
-    set last ""
-    while {$net ne "NULL" && $length <= [llength [$block getInsts]]} {
+    set own {}
+    set last NULL
+    set clock ""
+    set latch NULL
+    set steps 0
+    while {$net ne "NULL" && [incr steps] <= [llength [$block getInsts]]} {
         set next [chain_successors $net $index]
-        if {$next eq "out"} {
-            return [list $length $last]
-        }
         if {[llength $next] != 1} {
-            check 0 "chain $index forks or breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
-            return [list $length $last]
+            check 0 "chain $index forks or breaks after [expr {$last eq "NULL" ? "scan_in" : [$last getName]}]"
+            return [list $length $own]
         }
-        incr length
-        set last $next
-        set net [[$last findITerm Q] getNet]
+        set next [lindex $next 0]
+        set kind [lindex $next 0]
+        if {$kind in {latch partition out} && $last ne "NULL" && $latch eq "NULL"} {
+            check {[fed_from_own_domain $last $clock]} "chain $index leaves [$last getName], which may be a synchronizer's first stage"
+        }
+        switch $kind {
+            out {
+                if {$latch ne "NULL"} {
+                    check 0 "chain $index ends on lockup latch [$latch getName]"
+                }
+                return [list $length $own]
+            }
+            latch {
+                set inst [lindex $next 1]
+                set latch_clock [clock_port [[$inst findITerm GATE_N] getNet]]
+                check {$last ne "NULL" && $latch eq "NULL"} "lockup latch [$inst getName] of chain $index does not follow a register"
+                check {$latch_clock eq $clock} "lockup latch [$inst getName] of chain $index is clocked from '$latch_clock', its launching register from '$clock'"
+                if {$last ne "NULL"} {
+                    set reach [microns [expr {abs([lindex [$inst getLocation] 0] - [lindex [$last getLocation] 0]) +
+                                              abs([lindex [$inst getLocation] 1] - [lindex [$last getLocation] 1])}]]
+                    check {$reach <= $::scan_lockup_reach} [format "lockup latch %s of chain $index lies %.1f um from %s" \
+                        [$inst getName] $reach [$last getName]]
+                }
+                set latch $inst
+                set net [[$inst findITerm Q] getNet]
+            }
+            partition {
+                lassign $next kind inst chain
+                set table [partition_chain_table $inst]
+                if {![dict exists $table $chain]} {
+                    check 0 "chain $index enters chain $chain of [$inst getName], which has none"
+                    return [list $length $own]
+                }
+                lassign [dict get $table $chain] partition_length entry_clock exit_clock
+                if {$clock ne "" && $entry_clock ne $clock} {
+                    check {$latch ne "NULL"} "chain $index passes from $clock to $entry_clock into [$inst getName] without a lockup latch"
+                } elseif {$latch ne "NULL"} {
+                    check 0 "lockup latch [$latch getName] of chain $index stands between two registers on $clock"
+                }
+                incr length $partition_length
+                set clock $exit_clock
+                set latch NULL
+                set last NULL
+                set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+            }
+            register {
+                set inst [lindex $next 1]
+                set register_clock [clock_port [[$inst findITerm CLK] getNet]]
+                if {$clock ne "" && $register_clock ne $clock} {
+                    check {$latch ne "NULL"} "chain $index passes from $clock to $register_clock at [$inst getName] without a lockup latch"
+                } elseif {$latch ne "NULL"} {
+                    check 0 "lockup latch [$latch getName] of chain $index stands between two registers on $clock"
+                }
+                incr length
+                lappend own $inst
+                set last $inst
+                set clock $register_clock
+                set latch NULL
+                set net [[$inst findITerm Q] getNet]
+            }
+        }
     }
     check 0 "chain $index does not reach scan_out"
-    return [list $length $last]
+    return [list $length $own]
 }
 
 # Edge and layers of every port, held to rules of name pattern, edges and layers. The first rule that
@@ -167,7 +248,7 @@ foreach net [$block getNets] {
 }
 
 # SCAN
-set chains {}
+set scan_registers 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     check {[scan_twin $master] eq "NULL"} "register [$inst getName] is still a plain $master"
@@ -181,17 +262,19 @@ foreach inst [$block getInsts] {
     }
     set enable [[$inst findITerm SCE] getNet]
     check {$enable ne "NULL" && [driving_port $enable] eq "scan_en"} "scan register [$inst getName] has SCE off scan_en"
-    dict lappend chains [clock_port [[$inst findITerm CLK] getNet]] $inst
+    incr scan_registers
 }
-check {[dict size $chains]} "no scan registers"
-dict for {domain index} $scan_chains {
-    set expected [expr {[dict exists $chains $domain] ? [llength [dict get $chains $domain]] : 0}]
-    lassign [walk_chain $index] length last
-    check {$length == $expected} "chain $index holds $length of the $expected registers on $domain"
-    if {$last ne ""} {
-        check {[fed_from_own_domain $last $domain]} "chain $index ends on [$last getName], which may be a synchronizer's first stage"
-    }
+check {$scan_registers} "no scan registers"
+set on_chains 0
+set longest 0
+foreach {index segments} $scan_chains {
+    lassign [walk_chain $index] length own
+    incr on_chains [llength $own]
+    set longest [expr {max($longest, $length)}]
+    check {$length <= $scan_max_length} "chain $index holds $length registers, over $scan_max_length"
 }
+check {$on_chains == $scan_registers} "the chains hold $on_chains of the $scan_registers scan registers"
+puts "scan: [expr {[llength $scan_chains] / 2}] chains, $on_chains registers of this level, longest chain $longest"
 
 if {$level eq "tsp_quadrant"} {
     # OUTLINE AND UTILIZATION
@@ -363,7 +446,12 @@ if {$level eq "tsp_quadrant"} {
                 set layers [list [[$shape getTechLayer] getName]]
             }
             set box [box_list [$shape getBox]]
-            set inside [lmap layer $layers { expr {$layer in {met1 met2 met3 met4} ? $layer : [continue]} }]
+            set inside {}
+            foreach layer $layers {
+                if {$layer in {met1 met2 met3 met4}} {
+                    lappend inside $layer
+                }
+            }
             if {[llength $inside] && [overlaps $box $keepout_box]} {
                 check 0 "[$net getName] has a wire on [lindex $inside 0] in the keep-out at [lmap value $box { microns $value }]"
                 break

@@ -148,8 +148,12 @@ proc swap_scan_flops {} {
 }
 
 # SCAN CHAIN STITCHING
-# One chain per clock domain, in a U through the core: up the west half and down the east half, each half
-# in stripes of alternating direction, so both ends lie near the south edge.
+# The settings give each chain as a list of segments, from its scan input to its scan output: a clock's own
+# registers, or a partition's chain, entered at the partition's scan input pin. A clock named in one chain
+# gives it all its registers. A clock named in several is shared out so that every chain of the level comes
+# out about equally long, and its registers go to the chain whose next stop (a partition pin, or the next
+# segment's registers) is nearest to them. The first chain that names it takes what is left. A lockup
+# latch stands wherever a chain passes from one clock to the other.
 
 # Clock port that reaches a register's clock pin through buffers, inverters and clock gates.
 proc clock_port {net} {
@@ -182,8 +186,9 @@ proc clock_port {net} {
     return ""
 }
 
-# A chain may end only on a register fed by logic of its own clock domain. A register fed by a tie cell,
-# a port, a macro or another domain may be a synchronizer's first stage, and the crossing check fails it.
+# A segment may end on a register fed only by logic of its own clock domain. A register fed by a tie cell, a
+# port, a macro or another domain may be a synchronizer's first stage, and one that drives a latch, a
+# partition pin or a port besides its synchronizer's second stage fails the crossing check.
 proc fed_from_own_domain {flop domain} {
     set net [[$flop findITerm D] getNet]
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -215,72 +220,365 @@ proc fed_from_own_domain {flop domain} {
     return 0
 }
 
-proc chain_order {flops stripe_height} {
-    set core [[ord::get_db_block] getCoreArea]
-    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc port_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc centroid {insts} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        lassign [inst_centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $insts]
+    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+proc distance_between {a b} {
+    return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
+}
+
+# Order of a segment's registers in a U that ends beside the point where the segment goes next. The U runs
+# along the axis from that point towards the registers, taken along the rows or across them, whichever is
+# nearer: out along one side of the point in stripes of alternating direction, and back along the other.
+# It starts on the side that faces the segment's source.
+proc u_order {flops stop source stripe_height} {
+    lassign $stop stop_x stop_y
+    lassign [centroid $flops] middle_x middle_y
+    set along_x [expr {$middle_x - $stop_x}]
+    set along_y [expr {$middle_y - $stop_y}]
+    if {abs($along_y) >= abs($along_x)} {
+        set axis_x 0
+        set axis_y [expr {$along_y >= 0 ? 1 : -1}]
+    } else {
+        set axis_x [expr {$along_x >= 0 ? 1 : -1}]
+        set axis_y 0
+    }
     set stripe [dbu $stripe_height]
-    set up {}
-    set down {}
+    set entries {}
     foreach flop $flops {
-        lassign [$flop getLocation] x y
-        set band [expr {($y - [$core yMin]) / $stripe}]
-        if {$x < $middle} {
-            lappend up [list $band [expr {$band % 2 ? -$x : $x}] $flop]
+        lassign [inst_centre $flop] x y
+        set along [expr {($x - $stop_x) * $axis_x + ($y - $stop_y) * $axis_y}]
+        set across [expr {($y - $stop_y) * $axis_x - ($x - $stop_x) * $axis_y}]
+        lappend entries [list [expr {int(floor(double($along) / $stripe))}] $across $flop]
+    }
+
+    # The sides meet at the point, or at the middle register when all lie to one side of it.
+    set acrosses [lsort -integer [lmap entry $entries { lindex $entry 1 }]]
+    set split 0
+    if {[lindex $acrosses 0] >= 0 || [lindex $acrosses end] < 0} {
+        set split [lindex $acrosses [expr {[llength $acrosses] / 2}]]
+    }
+    lassign $source source_x source_y
+    set source_across [expr {($source_y - $stop_y) * $axis_x - ($source_x - $stop_x) * $axis_y}]
+    set first_low [expr {$source_across < $split}]
+    set out {}
+    set back {}
+    foreach entry $entries {
+        lassign $entry band across flop
+        set sweep [expr {$band % 2 ? -$across : $across}]
+        if {($across < $split) == $first_low} {
+            lappend out [list $band $sweep $flop]
         } else {
-            lappend down [list [expr {-$band}] [expr {$band % 2 ? $x : -$x}] $flop]
+            lappend back [list [expr {-$band}] $sweep $flop]
         }
     }
     set order {}
-    foreach half [list $up $down] {
-        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $half]] {
+    foreach side [list $out $back] {
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $side]] {
             lappend order [lindex $entry 2]
         }
     }
     return $order
 }
 
+# The register nearest the end that may end a segment is moved to its end.
+proc end_on_own_domain {order domain what} {
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && ![fed_from_own_domain [lindex $order $last] $domain]} {
+        incr last -1
+    }
+    if {$last < 0} {
+        fail "no register of $domain may end $what"
+    }
+    set end [lindex $order $last]
+    return [concat [lreplace $order $last $last] [list $end]]
+}
+
+# Partition chains as the partition's place stage wrote them: chain, length, first and last clock.
+proc partition_chains {inst} {
+    set path $::build_dir/[[$inst getMaster] getName]/scan_chains.txt
+    if {![file exists $path]} {
+        fail "no chain table $path for [$inst getName]"
+    }
+    set channel [open $path]
+    set rows [split [string trim [read $channel]] \n]
+    close $channel
+    set chains [dict create]
+    foreach row $rows {
+        lassign $row chain length first last
+        dict set chains $chain [list $length $first $last]
+    }
+    return $chains
+}
+
+proc lockup_latch {name launcher} {
+    set block [ord::get_db_block]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_lockup_latch] $name]
+    lassign [$launcher getLocation] x y
+    $latch setLocation [expr {$x + [[$launcher getMaster] getWidth]}] $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm GATE_N] connect [[$launcher findITerm CLK] getNet]
+    [$latch findITerm D] connect [output_net $launcher Q]
+    return $latch
+}
+
+# Where a segment goes next: a partition pin, the centre of the next segment's registers, or the chain's scan
+# output.
+proc next_stop {segments position index domains} {
+    set next [lindex $segments [expr {$position + 1}]]
+    if {$next eq ""} {
+        return [port_centre "scan_out\[$index\]"]
+    }
+    if {[lindex $next 0] eq "partition"} {
+        set inst [[ord::get_db_block] findInst [lindex $next 1]]
+        return [iterm_centre [$inst findITerm "scan_in\[[lindex $next 2]\]"]]
+    }
+    return [centroid [dict get $domains [lindex $next 1]]]
+}
+
 proc stitch_scan_chains {chains stripe_height} {
     set block [ord::get_db_block]
-    set domains {}
+
+    # REGISTERS BY CLOCK
+    set domains [dict create]
     foreach inst [$block getInsts] {
         if {[$inst findITerm SCD] eq "NULL"} continue
         set domain [clock_port [[$inst findITerm CLK] getNet]]
-        if {![dict exists $chains $domain]} {
-            fail "register [$inst getName] is clocked from '$domain', which has no scan chain"
-        }
         dict lappend domains $domain $inst
     }
 
-    dict for {domain index} $chains {
-        if {![dict exists $domains $domain]} {
-            fail "no scan register on $domain"
+    # SEGMENTS
+    # Each segment is {clock CLOCK} or {partition INSTANCE CHAIN LENGTH FIRST_CLOCK LAST_CLOCK}.
+    set plan [dict create]
+    set users [dict create]
+    foreach {index segments} $chains {
+        set parsed {}
+        foreach segment $segments {
+            if {[regexp {^(.+)/scan_in\[([0-9]+)\]$} $segment -> name chain]} {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+                    fail "chain $index enters $name, which is no partition"
+                }
+                if {$segment ne [lindex $segments end]} {
+                    fail "chain $index must end in the partition chain $segment"
+                }
+                set table [partition_chains $inst]
+                if {![dict exists $table $chain]} {
+                    fail "[[$inst getMaster] getName] has no chain $chain"
+                }
+                lappend parsed [list partition $name $chain {*}[dict get $table $chain]]
+            } else {
+                if {![dict exists $domains $segment]} {
+                    fail "chain $index names $segment, which clocks no scan register"
+                }
+                dict lappend users $segment $index
+                lappend parsed [list clock $segment]
+            }
         }
-        set order [chain_order [dict get $domains $domain] $stripe_height]
+        dict set plan $index $parsed
+    }
+    dict for {domain flops} $domains {
+        if {![dict exists $users $domain]} {
+            fail "[llength $flops] registers are clocked from '$domain', which no chain takes"
+        }
+    }
 
-        # Move the nearest register that may end a chain to the end.
-        set last [expr {[llength $order] - 1}]
-        while {$last >= 0 && ![fed_from_own_domain [lindex $order $last] $domain]} {
-            incr last -1
+    # SHARES
+    # Every chain gets the same length, rounded up, and each shared clock fills its chains up to it.
+    set total 0
+    dict for {domain flops} $domains {
+        incr total [llength $flops]
+    }
+    foreach index [dict keys $plan] {
+        foreach segment [dict get $plan $index] {
+            if {[lindex $segment 0] eq "partition"} {
+                incr total [lindex $segment 3]
+            }
         }
-        if {$last < 0} {
-            fail "no register of $domain may end chain $index"
+    }
+    set target [expr {($total + [dict size $plan] - 1) / [dict size $plan]}]
+    set shares [dict create]
+    dict for {domain indices} $users {
+        if {[llength $indices] == 1} {
+            dict set shares [lindex $indices 0] $domain [llength [dict get $domains $domain]]
+            continue
         }
-        set end [lindex $order $last]
-        set order [concat [lreplace $order $last $last] [list $end]]
+        set left [llength [dict get $domains $domain]]
+        foreach index [lrange $indices 1 end] {
+            set fixed 0
+            foreach segment [dict get $plan $index] {
+                if {[lindex $segment 0] eq "partition"} {
+                    incr fixed [lindex $segment 3]
+                } elseif {[lindex $segment 1] ne $domain} {
+                    incr fixed [llength [dict get $domains [lindex $segment 1]]]
+                }
+            }
+            set share [expr {$target - $fixed}]
+            if {$share < 1} {
+                fail "chain $index is $fixed long without $domain, over the $target of an even split"
+            }
+            dict set shares $index $domain $share
+            incr left -$share
+        }
+        if {$left < 1} {
+            fail "no $domain register is left for chain [lindex $indices 0]"
+        }
+        dict set shares [lindex $indices 0] $domain $left
+    }
+
+    # SHARED CLOCKS BY PLACE
+    # Nearest first: each register goes to the nearest next stop whose chain still has room. The first
+    # chain takes the rest.
+    set members [dict create]
+    dict for {domain indices} $users {
+        if {[llength $indices] == 1} {
+            dict set members [list [lindex $indices 0] $domain] [dict get $domains $domain]
+            continue
+        }
+        set candidates {}
+        set room [dict create]
+        foreach index [lrange $indices 1 end] {
+            set segments [dict get $plan $index]
+            set position [lsearch -exact $segments [list clock $domain]]
+            set stop [next_stop $segments $position $index $domains]
+            dict set room $index [dict get $shares $index $domain]
+            foreach flop [dict get $domains $domain] {
+                lappend candidates [list [distance_between [inst_centre $flop] $stop] $index $flop]
+            }
+        }
+        set taken [dict create]
+        foreach candidate [lsort -real -index 0 $candidates] {
+            lassign $candidate distance index flop
+            if {[dict exists $taken $flop] || [dict get $room $index] == 0} continue
+            dict set taken $flop $index
+            dict incr room $index -1
+            dict lappend members [list $index $domain] $flop
+        }
+        set rest {}
+        foreach flop [dict get $domains $domain] {
+            if {![dict exists $taken $flop]} {
+                lappend rest $flop
+            }
+        }
+        dict set members [list [lindex $indices 0] $domain] $rest
+    }
+
+    # ORDER AND STITCH
+    # Segments are ordered from the chain's end backwards, so that each ends beside the start of the next.
+    set summary {}
+    foreach index [lsort -integer [dict keys $plan]] {
+        set segments [dict get $plan $index]
+        set orders [dict create]
+        set stop [port_centre "scan_out\[$index\]"]
+        for {set position [expr {[llength $segments] - 1}]} {$position >= 0} {incr position -1} {
+            set segment [lindex $segments $position]
+            if {[lindex $segment 0] eq "partition"} {
+                set inst [$block findInst [lindex $segment 1]]
+                set stop [iterm_centre [$inst findITerm "scan_in\[[lindex $segment 2]\]"]]
+                continue
+            }
+            set domain [lindex $segment 1]
+            set flops [dict get $members [list $index $domain]]
+            if {$position == 0} {
+                set source [port_centre "scan_in\[$index\]"]
+            } else {
+                set previous [lindex $segments [expr {$position - 1}]]
+                set source [centroid [dict get $members [list $index [lindex $previous 1]]]]
+            }
+            set order [end_on_own_domain [u_order $flops $stop $source $stripe_height] $domain "segment $position of chain $index"]
+            dict set orders $position $order
+            set stop [inst_centre [lindex $order 0]]
+        }
 
         set previous [port_net "scan_in\[$index\]"]
-        foreach flop $order {
-            reconnect [$flop findITerm SCD] $previous
-            set previous [output_net $flop Q]
+        set previous_clock ""
+        set launcher NULL
+        set length 0
+        set first_clock ""
+        set parts {}
+        for {set position 0} {$position < [llength $segments]} {incr position} {
+            set segment [lindex $segments $position]
+            if {[lindex $segment 0] eq "partition"} {
+                lassign $segment kind name chain partition_length entry_clock exit_clock
+                set clock $entry_clock
+            } else {
+                set clock [lindex $segment 1]
+            }
+            if {$first_clock eq ""} {
+                set first_clock $clock
+            }
+            if {$previous_clock ne "" && $clock ne $previous_clock} {
+                set latch [lockup_latch "scan_lockup_$index" $launcher]
+                set previous [output_net $latch Q]
+                lappend parts "latch"
+            }
+            if {[lindex $segment 0] eq "partition"} {
+                set inst [$block findInst $name]
+                set entry [$inst findITerm "scan_in\[$chain\]"]
+                set exit_net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+                set scan_out [$block findBTerm "scan_out\[$index\]"]
+                if {$exit_net eq "NULL" || [$scan_out getNet] ne $exit_net} {
+                    fail "scan_out\[$index\] is not wired to $name/scan_out\[$chain\]"
+                }
+                reconnect $entry $previous
+                incr length $partition_length
+                lappend parts "$name chain $chain ($partition_length)"
+                set previous_clock $exit_clock
+                set previous ""
+                break
+            }
+            set order [dict get $orders $position]
+            foreach flop $order {
+                reconnect [$flop findITerm SCD] $previous
+                set previous [output_net $flop Q]
+            }
+            incr length [llength $order]
+            lappend parts "[llength $order] on $clock"
+            set launcher [lindex $order end]
+            set previous_clock $clock
         }
-        set scan_out [$block findBTerm "scan_out\[$index\]"]
-        set tied_net [$scan_out getNet]
-        if {$tied_net ne "NULL"} {
-            $scan_out disconnect
-            remove_dead_buffer $tied_net
+        if {$previous ne ""} {
+            set scan_out [$block findBTerm "scan_out\[$index\]"]
+            set tied_net [$scan_out getNet]
+            if {$tied_net ne "NULL"} {
+                $scan_out disconnect
+                remove_dead_buffer $tied_net
+            }
+            $scan_out connect $previous
         }
-        $scan_out connect $previous
-        puts "scan: chain $index on $domain, [llength $order] registers, ends on [$end getName]"
+        puts "scan: chain $index, $length registers: [join $parts {, }]"
+        lappend summary [list $index $length $first_clock $previous_clock]
     }
     remove_idle_ties
+
+    # The level above reads each chain's length and clocks from this table.
+    set channel [open $::level_dir/scan_chains.txt w]
+    foreach row $summary {
+        puts $channel $row
+    }
+    close $channel
 }

@@ -76,8 +76,16 @@ set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # SCAN
-set scan_chains {clk 0 ring_clk 1}
-set scan_stripe 21.76                ;# eight rows
+# Chain 0 takes the clk registers farthest from the ring registers. Chain 1 takes those nearest them, then a
+# lockup latch and every ring_clk register, so that it ends on a ring register.
+set scan_chains {
+    0 {clk}
+    1 {clk ring_clk}
+}
+set scan_stripe 27.2                 ;# ten rows
+set scan_lockup_latch sky130_fd_sc_hd__dlxtn_1
+set scan_max_length 1400             ;# registers of the longest chain, with the partition's
+set scan_lockup_reach 20.0           ;# from a lockup latch to the register that launches into it
 
 # DETAILED PLACEMENT
 # Masters padded by a site before every legalization, because they break the kit's npc.2 rule beside some
