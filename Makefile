@@ -1,7 +1,14 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.SECONDARY:
+
+# No file is intermediate, so none is deleted. .SECONDARY without prerequisites would make every file
+# intermediate, and make then redoes each stage whose content digest it first met through a missing target
+# (a new ECO, say), with every prerequisite older.
+ifeq ($(filter notintermediate,$(.FEATURES)),)
+$(error GNU make 4.4 or newer is needed, for .NOTINTERMEDIATE)
+endif
+.NOTINTERMEDIATE:
 
 -include tools/tools.mk
 
@@ -45,8 +52,7 @@ VIEW_LAYOUT_groundsel_tsp := $(BUILD)/groundsel_tsp/final.odb
 
 all: handoff
 
-# Stages wait for a file rather than for the phony target: make redoes a target reached through a content
-# digest whenever a phony order-only prerequisite runs, so every call rebuilt the partition's stages.
+# Stages wait for a file that the tools check writes once.
 TOOLS_DEFINED := $(BUILD)/tools.defined
 
 tools-defined: $(TOOLS_DEFINED)
