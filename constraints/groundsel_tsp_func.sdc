@@ -55,17 +55,16 @@ set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data ring_in_frame}]
 set_output_delay {*}$ring -max 40.0 [get_ports {ring_out_data ring_out_frame}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data ring_out_frame}]
 
-# Scan, 40% of the clock at each end of a chain. Every chain starts on clk, and the odd chains end on
-# ring_clk. scan_en and test_mode go with clk.
-set core_scan_in [get_ports {scan_en test_mode scan_in[*]}]
+# Scan, 40% of the clock at each end of a chain. The odd chains start on ring_clk, and every chain ends on
+# clk. scan_en and test_mode go with clk.
+set core_scan_in [get_ports {scan_en test_mode scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
 set_input_delay {*}$core -max 4.99 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
-set core_scan_out [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
-set_output_delay {*}$core -max 4.99 $core_scan_out
-set_output_delay {*}$core -min 0.0 $core_scan_out
-set ring_scan_out [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9]}]
-set_output_delay {*}$ring -max 40.0 $ring_scan_out
-set_output_delay {*}$ring -min 0.0 $ring_scan_out
+set ring_scan_in [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9]}]
+set_input_delay {*}$ring -max 40.0 $ring_scan_in
+set_input_delay {*}$ring -min 0.0 $ring_scan_in
+set_output_delay {*}$core -max 4.99 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
 
 # RESETS
 # The raw reset pins carry no budget, so their bound counts from the pin itself and not from the mean

@@ -39,24 +39,24 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.015 [get_ports {sample*_ready status_* ring_out_* scan_out[*]}]
 
 # PORT BUDGETS
-# Every port has 40% of the 50 ns period outside, against the clock of the registers behind it. Every chain
-# starts on clk, and the odd chains end on ring_clk.
+# Every port has 40% of the 50 ns period outside, against the clock of the registers behind it. The odd
+# chains start on ring_clk, and every chain ends on clk.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 set core_in [get_ports {rst_n sample*_valid sample*_data[*] sample*_pixel[*] sample*_bunch[*] sample*_last
-    bunch_reset scan_en test_mode scan_in[*]}]
+    bunch_reset scan_en test_mode scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
 set_input_delay {*}$core -max 20.0 $core_in
 set_input_delay {*}$core -min 0.0 $core_in
-set core_out [get_ports {sample*_ready status_* scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
+set core_out [get_ports {sample*_ready status_* scan_out[*]}]
 set_output_delay {*}$core -max 20.0 $core_out
 set_output_delay {*}$core -min 0.0 $core_out
 
-set ring_in [get_ports {ring_rst_n ring_in_data ring_in_frame}]
+set ring_in [get_ports {ring_rst_n ring_in_data ring_in_frame scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9]}]
 set_input_delay {*}$ring -max 20.0 $ring_in
 set_input_delay {*}$ring -min 0.0 $ring_in
-set ring_out [get_ports {ring_out_data ring_out_frame scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9]}]
+set ring_out [get_ports {ring_out_data ring_out_frame}]
 set_output_delay {*}$ring -max 20.0 $ring_out
 set_output_delay {*}$ring -min 0.0 $ring_out
 

@@ -44,13 +44,13 @@ set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data ring_in_frame}]
 set_output_delay {*}$ring -max 60.0 [get_ports {ring_out_data ring_out_frame}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data ring_out_frame}]
 
-# Scan, 40% of the clock at each end of a chain. Both chains start on clk, and chain 1 ends on ring_clk.
-set_input_delay {*}$core -max 4.99 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 4.99 [get_ports scan_out[0]]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out[0]]
-set_output_delay {*}$ring -max 40.0 [get_ports scan_out[1]]
-set_output_delay {*}$ring -min 0.0 [get_ports scan_out[1]]
+# Scan, 40% of the clock at each end of a chain. Chain 1 starts on ring_clk, and both chains end on clk.
+set_input_delay {*}$core -max 4.99 [get_ports {scan_en test_mode scan_in[0]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode scan_in[0]}]
+set_input_delay {*}$ring -max 40.0 [get_ports scan_in[1]]
+set_input_delay {*}$ring -min 0.0 [get_ports scan_in[1]]
+set_output_delay {*}$core -max 4.99 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
 
 # RESETS
 # The raw reset pins carry no budget, so their bound counts from the pin itself and not from the mean

@@ -28,24 +28,24 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # PORT BUDGETS
-# Every port has 40% of the 50 ns period outside, against the clock of the registers behind it. Both chains
-# start on clk, and chain 1 ends on ring_clk.
+# Every port has 40% of the 50 ns period outside, against the clock of the registers behind it. Chain 1
+# starts on ring_clk, and both chains end on clk.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 set core_in [get_ports {rst_n sample_valid sample_data[*] sample_pixel[*] sample_bunch[*] sample_last hit_ready
-    scan_en test_mode scan_in[*]}]
+    scan_en test_mode scan_in[0]}]
 set_input_delay {*}$core -max 20.0 $core_in
 set_input_delay {*}$core -min 0.0 $core_in
-set core_out [get_ports {sample_ready hit_valid hit_data[*] scan_out[0]}]
+set core_out [get_ports {sample_ready hit_valid hit_data[*] scan_out[*]}]
 set_output_delay {*}$core -max 20.0 $core_out
 set_output_delay {*}$core -min 0.0 $core_out
 
-set ring_in [get_ports {ring_rst_n ring_in_data ring_in_frame}]
+set ring_in [get_ports {ring_rst_n ring_in_data ring_in_frame scan_in[1]}]
 set_input_delay {*}$ring -max 20.0 $ring_in
 set_input_delay {*}$ring -min 0.0 $ring_in
-set ring_out [get_ports {ring_out_data ring_out_frame scan_out[1]}]
+set ring_out [get_ports {ring_out_data ring_out_frame}]
 set_output_delay {*}$ring -max 20.0 $ring_out
 set_output_delay {*}$ring -min 0.0 $ring_out
 

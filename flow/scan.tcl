@@ -149,11 +149,12 @@ proc swap_scan_flops {} {
 
 # SCAN CHAIN STITCHING
 # The settings give each chain as a list of segments, from its scan input to its scan output: a clock's own
-# registers, or a partition's chain, entered at the partition's scan input pin. A clock named in one chain
-# gives it all its registers. A clock named in several is shared out so that every chain of the level comes
-# out about equally long, and its registers go to the chain whose next stop (a partition pin, or the next
-# segment's registers) is nearest to them. The first chain that names it takes what is left. A lockup
-# latch stands wherever a chain passes from one clock to the other.
+# registers, or first a partition's chain, which the RTL wires to the level's scan input. A clock named in
+# one chain gives it all its registers. A clock named in several is shared out so that every chain of the
+# level comes out about equally long, and its registers go to the chain whose segment before them (a
+# partition's scan output or another clock's registers) is nearest. The first chain that names it takes
+# what is left. A lockup latch on the launching clock stands wherever a chain passes from one clock to the
+# other.
 
 # Clock port that reaches a register's clock pin through buffers, inverters and clock gates.
 proc clock_port {net} {
@@ -251,15 +252,25 @@ proc distance_between {a b} {
     return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
 }
 
-# Order of a segment's registers in a U that ends beside the point where the segment goes next. The U runs
-# along the axis from that point towards the registers, taken along the rows or across them, whichever is
-# nearer: out along one side of the point in stripes of alternating direction, and back along the other.
-# It starts on the side that faces the segment's source.
+# Order of a segment's registers in a U about whichever end of the segment lies nearer to them, its source
+# or the point where it goes next. The U runs along the axis from that end towards the registers, taken
+# along the rows or across them, whichever is nearer: out along one side of the end in stripes of
+# alternating direction, and back along the other. It comes back on the side that faces the far end.
 proc u_order {flops stop source stripe_height} {
-    lassign $stop stop_x stop_y
-    lassign [centroid $flops] middle_x middle_y
-    set along_x [expr {$middle_x - $stop_x}]
-    set along_y [expr {$middle_y - $stop_y}]
+    set middle [centroid $flops]
+    if {[distance_between $source $middle] < [distance_between $stop $middle]} {
+        set anchor $source
+        set far $stop
+        set back_faces_far 1
+    } else {
+        set anchor $stop
+        set far $source
+        set back_faces_far 0
+    }
+    lassign $anchor anchor_x anchor_y
+    lassign $middle middle_x middle_y
+    set along_x [expr {$middle_x - $anchor_x}]
+    set along_y [expr {$middle_y - $anchor_y}]
     if {abs($along_y) >= abs($along_x)} {
         set axis_x 0
         set axis_y [expr {$along_y >= 0 ? 1 : -1}]
@@ -269,28 +280,30 @@ proc u_order {flops stop source stripe_height} {
     }
     set stripe [dbu $stripe_height]
     set entries {}
+    set acrosses {}
     foreach flop $flops {
         lassign [inst_centre $flop] x y
-        set along [expr {($x - $stop_x) * $axis_x + ($y - $stop_y) * $axis_y}]
-        set across [expr {($y - $stop_y) * $axis_x - ($x - $stop_x) * $axis_y}]
+        set along [expr {($x - $anchor_x) * $axis_x + ($y - $anchor_y) * $axis_y}]
+        set across [expr {($y - $anchor_y) * $axis_x - ($x - $anchor_x) * $axis_y}]
         lappend entries [list [expr {int(floor(double($along) / $stripe))}] $across $flop]
+        lappend acrosses $across
     }
 
-    # The sides meet at the point, or at the middle register when all lie to one side of it.
-    set acrosses [lsort -integer [lmap entry $entries { lindex $entry 1 }]]
+    # The sides meet at the end, or at the middle register when all lie to one side of it.
+    set acrosses [lsort -integer $acrosses]
     set split 0
     if {[lindex $acrosses 0] >= 0 || [lindex $acrosses end] < 0} {
         set split [lindex $acrosses [expr {[llength $acrosses] / 2}]]
     }
-    lassign $source source_x source_y
-    set source_across [expr {($source_y - $stop_y) * $axis_x - ($source_x - $stop_x) * $axis_y}]
-    set first_low [expr {$source_across < $split}]
+    lassign $far far_x far_y
+    set far_low [expr {($far_y - $anchor_y) * $axis_x - ($far_x - $anchor_x) * $axis_y < $split}]
+    set out_low [expr {$back_faces_far ? !$far_low : $far_low}]
     set out {}
     set back {}
     foreach entry $entries {
         lassign $entry band across flop
         set sweep [expr {$band % 2 ? -$across : $across}]
-        if {($across < $split) == $first_low} {
+        if {($across < $split) == $out_low} {
             lappend out [list $band $sweep $flop]
         } else {
             lappend back [list [expr {-$band}] $sweep $flop]
@@ -346,18 +359,25 @@ proc lockup_latch {name launcher} {
     return $latch
 }
 
-# Where a segment goes next: a partition pin, the centre of the next segment's registers, or the chain's scan
-# output.
-proc next_stop {segments position index domains} {
-    set next [lindex $segments [expr {$position + 1}]]
-    if {$next eq ""} {
+proc partition_pin {segment direction} {
+    set inst [[ord::get_db_block] findInst [lindex $segment 1]]
+    return [$inst findITerm "scan_$direction\[[lindex $segment 2]\]"]
+}
+
+# Where the registers of the segment at a position lie: a partition's scan output, the centre of a clock's
+# registers, or a scan port.
+proc segment_place {segments position index domains} {
+    if {$position < 0} {
+        return [port_centre "scan_in\[$index\]"]
+    }
+    if {$position >= [llength $segments]} {
         return [port_centre "scan_out\[$index\]"]
     }
-    if {[lindex $next 0] eq "partition"} {
-        set inst [[ord::get_db_block] findInst [lindex $next 1]]
-        return [iterm_centre [$inst findITerm "scan_in\[[lindex $next 2]\]"]]
+    set segment [lindex $segments $position]
+    if {[lindex $segment 0] eq "partition"} {
+        return [iterm_centre [partition_pin $segment out]]
     }
-    return [centroid [dict get $domains [lindex $next 1]]]
+    return [centroid [dict get $domains [lindex $segment 1]]]
 }
 
 proc stitch_scan_chains {chains stripe_height} {
@@ -372,7 +392,9 @@ proc stitch_scan_chains {chains stripe_height} {
     }
 
     # SEGMENTS
-    # Each segment is {clock CLOCK} or {partition INSTANCE CHAIN LENGTH FIRST_CLOCK LAST_CLOCK}.
+    # Each segment is {clock CLOCK} or {partition INSTANCE CHAIN LENGTH FIRST_CLOCK LAST_CLOCK}. A partition's
+    # chain comes first, entered from the scan input port as the RTL wires it, so that the partition's pins
+    # keep the RTL's connections.
     set plan [dict create]
     set users [dict create]
     foreach {index segments} $chains {
@@ -383,8 +405,12 @@ proc stitch_scan_chains {chains stripe_height} {
                 if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
                     fail "chain $index enters $name, which is no partition"
                 }
-                if {$segment ne [lindex $segments end]} {
-                    fail "chain $index must end in the partition chain $segment"
+                if {$segment ne [lindex $segments 0]} {
+                    fail "chain $index must start with the partition chain $segment"
+                }
+                set entry [$inst findITerm "scan_in\[$chain\]"]
+                if {[$entry getNet] ne [port_net "scan_in\[$index\]"]} {
+                    fail "$segment is not wired to scan_in\[$index\]"
                 }
                 set table [partition_chains $inst]
                 if {![dict exists $table $chain]} {
@@ -451,8 +477,9 @@ proc stitch_scan_chains {chains stripe_height} {
     }
 
     # SHARED CLOCKS BY PLACE
-    # Nearest first: each register goes to the nearest next stop whose chain still has room. The first
-    # chain takes the rest.
+    # Nearest first: each register goes to the chain whose segment before the shared one (a partition's
+    # scan output or another clock's registers), or else the chain's scan output, lies nearest, while that
+    # chain has room. The first chain takes the rest.
     set members [dict create]
     dict for {domain indices} $users {
         if {[llength $indices] == 1} {
@@ -464,10 +491,11 @@ proc stitch_scan_chains {chains stripe_height} {
         foreach index [lrange $indices 1 end] {
             set segments [dict get $plan $index]
             set position [lsearch -exact $segments [list clock $domain]]
-            set stop [next_stop $segments $position $index $domains]
+            set neighbour [expr {$position > 0 ? $position - 1 : $position + 1}]
+            set place [segment_place $segments $neighbour $index $domains]
             dict set room $index [dict get $shares $index $domain]
             foreach flop [dict get $domains $domain] {
-                lappend candidates [list [distance_between [inst_centre $flop] $stop] $index $flop]
+                lappend candidates [list [distance_between [inst_centre $flop] $place] $index $flop]
             }
         }
         set taken [dict create]
@@ -496,19 +524,15 @@ proc stitch_scan_chains {chains stripe_height} {
         set stop [port_centre "scan_out\[$index\]"]
         for {set position [expr {[llength $segments] - 1}]} {$position >= 0} {incr position -1} {
             set segment [lindex $segments $position]
-            if {[lindex $segment 0] eq "partition"} {
-                set inst [$block findInst [lindex $segment 1]]
-                set stop [iterm_centre [$inst findITerm "scan_in\[[lindex $segment 2]\]"]]
-                continue
-            }
+            if {[lindex $segment 0] eq "partition"} continue
             set domain [lindex $segment 1]
-            set flops [dict get $members [list $index $domain]]
-            if {$position == 0} {
-                set source [port_centre "scan_in\[$index\]"]
-            } else {
-                set previous [lindex $segments [expr {$position - 1}]]
+            set previous [lindex $segments [expr {$position - 1}]]
+            if {$position > 0 && [lindex $previous 0] eq "clock"} {
                 set source [centroid [dict get $members [list $index [lindex $previous 1]]]]
+            } else {
+                set source [segment_place $segments [expr {$position - 1}] $index $domains]
             }
+            set flops [dict get $members [list $index $domain]]
             set order [end_on_own_domain [u_order $flops $stop $source $stripe_height] $domain "segment $position of chain $index"]
             dict set orders $position $order
             set stop [inst_centre [lindex $order 0]]
@@ -523,33 +547,23 @@ proc stitch_scan_chains {chains stripe_height} {
         for {set position 0} {$position < [llength $segments]} {incr position} {
             set segment [lindex $segments $position]
             if {[lindex $segment 0] eq "partition"} {
-                lassign $segment kind name chain partition_length entry_clock exit_clock
-                set clock $entry_clock
-            } else {
-                set clock [lindex $segment 1]
+                lassign $segment kind name chain partition_length first_clock previous_clock
+                set previous [[partition_pin $segment out] getNet]
+                incr length $partition_length
+                lappend parts "$name chain $chain ($partition_length)"
+                continue
             }
+            set clock [lindex $segment 1]
             if {$first_clock eq ""} {
                 set first_clock $clock
             }
             if {$previous_clock ne "" && $clock ne $previous_clock} {
+                if {$launcher eq "NULL"} {
+                    fail "chain $index passes from $previous_clock to $clock at a partition's scan output"
+                }
                 set latch [lockup_latch "scan_lockup_$index" $launcher]
                 set previous [output_net $latch Q]
                 lappend parts "latch"
-            }
-            if {[lindex $segment 0] eq "partition"} {
-                set inst [$block findInst $name]
-                set entry [$inst findITerm "scan_in\[$chain\]"]
-                set exit_net [[$inst findITerm "scan_out\[$chain\]"] getNet]
-                set scan_out [$block findBTerm "scan_out\[$index\]"]
-                if {$exit_net eq "NULL" || [$scan_out getNet] ne $exit_net} {
-                    fail "scan_out\[$index\] is not wired to $name/scan_out\[$chain\]"
-                }
-                reconnect $entry $previous
-                incr length $partition_length
-                lappend parts "$name chain $chain ($partition_length)"
-                set previous_clock $exit_clock
-                set previous ""
-                break
             }
             set order [dict get $orders $position]
             foreach flop $order {
@@ -561,9 +575,11 @@ proc stitch_scan_chains {chains stripe_height} {
             set launcher [lindex $order end]
             set previous_clock $clock
         }
-        if {$previous ne ""} {
-            set scan_out [$block findBTerm "scan_out\[$index\]"]
-            set tied_net [$scan_out getNet]
+
+        # The scan output leaves the net that the RTL gave it, a tie or a partition's scan output.
+        set scan_out [$block findBTerm "scan_out\[$index\]"]
+        set tied_net [$scan_out getNet]
+        if {$tied_net ne $previous} {
             if {$tied_net ne "NULL"} {
                 $scan_out disconnect
                 remove_dead_buffer $tied_net

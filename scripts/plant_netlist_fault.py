@@ -19,18 +19,55 @@ def swap_drivers(text, first, second):
     pins = "|".join(OUTPUT_PINS)
     nets = "|".join(re.escape(net) for net in (first, second))
     text = re.sub(rf"\.({pins})\(\s*({nets})\s*\)", exchange, text)
+
+    # A port may be driven by an assignment from the net of its driver instead.
+    if found[first] == 0 and found[second] == 0:
+        def exchange_assignment(match):
+            net = match.group(1)
+            found[net] += 1
+            other = second if net == first else first
+            return f"assign {other} = {match.group(2)};"
+        text = re.sub(rf"assign\s+({nets})\s*=\s*([^;]+);", exchange_assignment, text)
     if found[first] != 1 or found[second] != 1:
         sys.exit(f"FAIL: expected one driver each of {first} and {second}, found {found}")
     return text
 
 
-def tie_scan_input(text, index):
-    """Tie the scan input of the index-th scan register low, which cuts its chain there."""
-    matches = list(re.finditer(r"\.SCD\(([^()]*)\)", text))
-    if index >= len(matches):
-        sys.exit(f"FAIL: only {len(matches)} scan inputs in the netlist")
-    match = matches[index]
-    return text[:match.start()] + ".SCD(1'b0)" + text[match.end():]
+def chain_registers(order_path, chain):
+    """Registers of one chain of a stitched order, from its scan input."""
+    names = []
+    with open(order_path) as order:
+        for line in order:
+            words = line.split()
+            if words and int(words[0]) == chain and words[1] == "register":
+                names.append(words[2].replace("\\", ""))
+    return names
+
+
+def tie_scan_register(text, order_path, chain, position):
+    """Tie the scan input of the register at one position of a chain low, which cuts the chain there."""
+    names = chain_registers(order_path, chain)
+    if position >= len(names):
+        sys.exit(f"FAIL: chain {chain} has only {len(names)} registers")
+    start, end = scan_input_span(text, names[position])
+    print(f"planted: the scan input of {names[position]}, position {position} of chain {chain}, tied low")
+    return text[:start] + "1'b0" + text[end:]
+
+
+def bypass_latch(text, name):
+    """Turn a lockup latch into a buffer from its data input, so that the chain passes it unlatched."""
+    cell = re.compile(rf"sky130_fd_sc_hd__dlxtn_\d+\s+\\?{re.escape(name)}\s+\(([^;]*)\);")
+    matches = list(cell.finditer(text))
+    if len(matches) != 1:
+        sys.exit(f"FAIL: expected one lockup latch {name}, found {len(matches)}")
+    match = matches[0]
+    pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(1)))
+    if "D" not in pins or "Q" not in pins:
+        sys.exit(f"FAIL: lockup latch {name} has no D or Q")
+    supplies = "".join(f", .{pin}({pins[pin]})" for pin in ("VGND", "VNB", "VPB", "VPWR") if pin in pins)
+    buffer = f"sky130_fd_sc_hd__buf_1 {name} (.A({pins['D']}), .X({pins['Q']}){supplies});"
+    print(f"planted: lockup latch {name} bypassed by a buffer from {pins['D'].strip()} to {pins['Q'].strip()}")
+    return text[:match.start()] + buffer + text[match.end():]
 
 
 def swap_mux_inputs(text, select, data):
@@ -63,12 +100,7 @@ def scan_input_span(text, name):
 
 def swap_scan_registers(text, order_path, chain, first, second):
     """Exchange the places of two registers of one chain, which keeps its length and shifts the same bits."""
-    names = []
-    with open(order_path) as order:
-        for line in order:
-            words = line.split()
-            if words and int(words[0]) == chain:
-                names.append(words[2].replace("\\", ""))
+    names = chain_registers(order_path, chain)
     if not first + 2 <= second < len(names) - 1:
         sys.exit(f"FAIL: positions {first} and {second} cannot be exchanged in chain {chain} of {len(names)}")
 
@@ -91,7 +123,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--swap-drivers", nargs=2, metavar="NET")
-    parser.add_argument("--tie-scan-input", type=int, metavar="INDEX")
+    parser.add_argument("--tie-scan-register", nargs=3, metavar=("ORDER", "CHAIN", "POSITION"))
+    parser.add_argument("--bypass-latch", metavar="NAME")
     parser.add_argument("--swap-scan-registers", nargs=4, metavar=("ORDER", "CHAIN", "FIRST", "SECOND"))
     parser.add_argument("--swap-mux-inputs", nargs=2, metavar=("SELECT", "DATA"))
     arguments = parser.parse_args()
@@ -100,8 +133,11 @@ def main():
         text = source.read()
     if arguments.swap_drivers:
         text = swap_drivers(text, *arguments.swap_drivers)
-    if arguments.tie_scan_input is not None:
-        text = tie_scan_input(text, arguments.tie_scan_input)
+    if arguments.tie_scan_register:
+        order_path, chain, position = arguments.tie_scan_register
+        text = tie_scan_register(text, order_path, int(chain), int(position))
+    if arguments.bypass_latch:
+        text = bypass_latch(text, arguments.bypass_latch)
     if arguments.swap_mux_inputs:
         text = swap_mux_inputs(text, *arguments.swap_mux_inputs)
     if arguments.swap_scan_registers:

@@ -1,51 +1,56 @@
 source scripts/checks.tcl
 
-# Chains by the interface: at each level chain 0 holds the core-clock registers and chain 1 the ring-clock
-# registers, and the top's chains 2 + 2Q and 3 + 2Q pass through partition Q alone.
-set own_chains {0 clk 1 ring_clk}
-
 read_db [required_file $::env(DATABASE)]
 read_corner_libraries ss
 set block [ord::get_db_block]
 set level [$block getName]
 read_sdc [required_file constraints/${level}_shift.sdc]
-set macros [lsort -unique [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
-}]]
-
-# The expected length of a chain is the number of scan registers that its clock reaches, counted by the
-# timer rather than by following the stitched connections.
-set table {}
-foreach {chain clock} $own_chains {
-    set registers [all_registers -clock [get_clocks $clock] -edge_triggered]
-    set registers [lmap cell $registers { expr {[get_property $cell ref_name] in $macros ? [continue] : $cell} }]
-    set scan [lmap cell $registers {
-        expr {[llength [get_pins -quiet -of_objects $cell -filter "name == SCD"]] ? $cell : [continue]}
-    }]
-    if {[llength $scan] != [llength $registers]} {
-        fail_now "[expr {[llength $registers] - [llength $scan]}] registers on $clock in $level have no scan input"
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [[$inst getMaster] getName]
     }
-    if {![llength $scan]} {
-        fail_now "no scan registers on $clock in $level"
-    }
-    lappend table [list $chain $clock [llength $scan] $level $chain]
 }
+set macros [lsort -unique $macros]
 
-if {$level eq "groundsel_tsp"} {
-    set channel [open [required_file $::env(PARTITION_CHAINS)]]
-    set partition [split [string trim [read $channel]] \n]
-    close $channel
-    for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
-        foreach row $partition {
-            lassign $row chain clock length
-            lappend table [list [expr {2 + 2 * $quadrant + $chain}] $clock $length u_quadrant$quadrant $chain]
+# The scan registers and lockup latches of each clock are counted by the timer, not by following the
+# stitched connections, and the chains must hold exactly these.
+set rows {}
+foreach clock {clk ring_clk} {
+    set registers {}
+    foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
+        if {[get_property $cell ref_name] ni $macros && ![string match spare_* [get_full_name $cell]]} {
+            lappend registers $cell
         }
     }
+    set scan 0
+    foreach cell $registers {
+        if {[llength [get_pins -quiet -of_objects $cell -filter "name == SCD"]]} {
+            incr scan
+        }
+    }
+    if {$scan != [llength $registers]} {
+        fail_now "[expr {[llength $registers] - $scan}] registers on $clock in $level have no scan input"
+    }
+    if {!$scan} {
+        fail_now "no scan registers on $clock in $level"
+    }
+    set latches [llength [all_registers -clock [get_clocks $clock] -level_sensitive]]
+    lappend rows [list $level $clock $scan $latches]
+}
+
+# The top's table also holds the partition's rows.
+if {$level eq "groundsel_tsp"} {
+    set channel [open [required_file $::env(PARTITION_CHAINS)]]
+    foreach row [split [string trim [read $channel]] \n] {
+        lappend rows $row
+    }
+    close $channel
 }
 
 set channel [open $::env(OUTPUT) w]
-foreach row [lsort -integer -index 0 $table] {
-    puts $channel $row
-    puts "scan chain [lindex $row 0]: [lindex $row 2] registers on [lindex $row 1] in [lindex $row 3]"
+foreach row $rows {
+    puts $channel [join $row " "]
+    puts "scan registers of [lindex $row 0] on [lindex $row 1]: [lindex $row 2], with [lindex $row 3] lockup latches"
 }
 close $channel

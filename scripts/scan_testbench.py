@@ -7,13 +7,16 @@ TEMPLATE = """`timescale 1ns/1ps
 module scan_shift_tb;
 
   // SHIFT SET-UP
-  // The two domains shift at different rates, so a chain that strays into the other domain fails.
-  localparam real CORE_PERIOD = 50.0;
-  localparam real RING_PERIOD = 80.0;
+  // The tester's one 20 MHz waveform drives both clocks. Every chain is shifted twice, first with ring_clk as
+  // late as the tester's skew allows and then as early, so a chain that passes between the two clocks
+  // without a lockup latch takes a bit twice or loses one there.
+  localparam real PERIOD = 50.0;
+  localparam real SKEW = {skew};
+  localparam int PASSES = 2;
   localparam int CHAINS = {chains};
   localparam int MARGIN = 64;                 // cycles shifted beyond each chain's length
   localparam int LENGTH [CHAINS] = '{{{lengths}}};
-  localparam bit ON_RING [CHAINS] = '{{{on_ring}}};
+  localparam bit OUT_INVERTED [CHAINS] = '{{{out_inverted}}};
   localparam int CYCLES = {cycles};
   localparam int REGISTERS = {registers};
   localparam int FIRST [CHAINS] = '{{{first}}};  // index of each chain's first register in state
@@ -23,14 +26,11 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
   bit pattern [CHAINS][CYCLES];
-  int errors [CHAINS];
-  int compared [CHAINS];
-  int snapshots [CHAINS];
-  int misplaced [REGISTERS];
-  int core_cycle = 0;
-  int ring_cycle = 0;
-  bit core_done = 1'b0;
-  bit ring_done = 1'b0;
+  int errors [PASSES][CHAINS];
+  int compared [PASSES][CHAINS];
+  int snapshots [PASSES][CHAINS];
+  int misplaced [PASSES][REGISTERS];
+  string pass_name [PASSES] = '{{"ring_clk late", "ring_clk early"}};
 
   // DESIGN
   // Every other input is left open: with scan_en high no register reads it.
@@ -46,7 +46,7 @@ module scan_shift_tb;
   );
 
   // REGISTER STATE
-  // Each scan register's output, in the order in which the chains were stitched, and whether the data that
+  // Each scan register's output, chain after chain from scan input to scan output, and whether the data that
   // reaches it was inverted on the way. After N shifts, the register at position K of a chain holds the bit
   // that scan_in took for cycle N - 1 - K.
   wire [REGISTERS-1:0] state;
@@ -54,101 +54,103 @@ module scan_shift_tb;
   string register_name [REGISTERS];
 
 {state}
-  always #(CORE_PERIOD / 2) clk = ~clk;
-  always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
-
   // PATTERNS
   // A 16-bit LFSR with its own seed for each chain, so that crossed chains differ.
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
-      logic [15:0] state;
-      state = 16'hACE1 ^ (16'(chain) * 16'h3A5B);
-      for (int cycle = 0; cycle < CYCLES; cycle++) begin
-        pattern[chain][cycle] = state[0];
-        state = {{state[0] ^ state[2] ^ state[3] ^ state[5], state[15:1]}};
+      logic [15:0] lfsr;
+      lfsr = 16'hACE1 ^ (16'(chain) * 16'h3A5B);
+      for (int step = 0; step < CYCLES; step++) begin
+        pattern[chain][step] = lfsr[0];
+        lfsr = {{lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5], lfsr[15:1]}};
       end
     end
   end
 
-  // Before the rising edge that is cycle N, scan_out shows what entered LENGTH cycles earlier, every register
+  // With both clocks low before cycle N, scan_out shows what entered LENGTH cycles earlier, every register
   // holds a bit of the last LENGTH, and scan_in takes the bit for cycle N.
-  task automatic shift_step(input bit ring, input int cycle);
+  task automatic check_and_shift_in(input int pass, input int cycle);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (ON_RING[chain] != ring || cycle >= LENGTH[chain] + MARGIN) continue;
+      if (cycle >= LENGTH[chain] + MARGIN) continue;
       if (cycle >= LENGTH[chain]) begin
-        snapshots[chain]++;
+        snapshots[pass][chain]++;
         for (int position = 0; position < LENGTH[chain]; position++) begin
           int index;
           index = FIRST[chain] + position;
           if (state[index] !== (pattern[chain][cycle - 1 - position] ^ inverted[index]))
-            misplaced[index]++;
+            misplaced[pass][index]++;
         end
-        compared[chain]++;
-        if (scan_out[chain] !== pattern[chain][cycle - LENGTH[chain]]) begin
-          if (errors[chain] < 4)
-            $display("FAIL: scan chain %0d at shift %0d gave %b, expected %b", chain, cycle,
-                     scan_out[chain], pattern[chain][cycle - LENGTH[chain]]);
-          errors[chain]++;
+        compared[pass][chain]++;
+        if (scan_out[chain] !== (pattern[chain][cycle - LENGTH[chain]] ^ OUT_INVERTED[chain])) begin
+          if (errors[pass][chain] < 4)
+            $display("FAIL: scan chain %0d at shift %0d gave %b, expected %b, %s", chain, cycle, scan_out[chain],
+                     pattern[chain][cycle - LENGTH[chain]] ^ OUT_INVERTED[chain], pass_name[pass]);
+          errors[pass][chain]++;
         end
       end
       scan_in[chain] = pattern[chain][cycle];
     end
   endtask
 
-  always @(negedge clk) begin
-    if (!core_done) begin
-      shift_step(1'b0, core_cycle);
-      core_cycle++;
-      core_done = core_cycle >= CYCLES;
-    end
-  end
-
-  always @(negedge ring_clk) begin
-    if (!ring_done) begin
-      shift_step(1'b1, ring_cycle);
-      ring_cycle++;
-      ring_done = ring_cycle >= CYCLES;
-    end
-  end
-
-  // VERDICT
+  // CLOCKS AND VERDICT
   initial begin
     int failed;
-    wait (core_done && ring_done);
-    failed = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      int wrong;
-      if (errors[chain] != 0 || compared[chain] != MARGIN) begin
-        $display("FAIL: scan chain %0d (%0d registers): %0d of %0d shifted bits wrong", chain, LENGTH[chain],
-                 errors[chain], compared[chain]);
-        failed++;
-      end else begin
-        $display("scan chain %0d: %0d registers, %0d bits through", chain, LENGTH[chain], compared[chain]);
+    #(PERIOD);
+    for (int pass = 0; pass < PASSES; pass++) begin
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        check_and_shift_in(pass, cycle);
+        #(PERIOD / 2 - SKEW);
+        if (pass == 0) begin
+          clk = 1'b1;
+          #(SKEW) ring_clk = 1'b1;
+          #(PERIOD / 2 - SKEW) clk = 1'b0;
+          #(SKEW) ring_clk = 1'b0;
+        end else begin
+          ring_clk = 1'b1;
+          #(SKEW) clk = 1'b1;
+          #(PERIOD / 2 - SKEW) ring_clk = 1'b0;
+          #(SKEW) clk = 1'b0;
+        end
       end
+    end
 
-      wrong = 0;
-      for (int position = 0; position < LENGTH[chain]; position++) begin
-        int index;
-        index = FIRST[chain] + position;
-        if (misplaced[index] == 0) continue;
-        if (wrong < 8)
-          $display("FAIL: scan chain %0d position %0d (%s) held the wrong bit in %0d of %0d snapshots", chain,
-                   position, register_name[index], misplaced[index], snapshots[chain]);
-        wrong++;
-      end
-      if (wrong != 0 || snapshots[chain] != MARGIN) begin
-        $display("FAIL: scan chain %0d order: %0d of %0d registers out of place in %0d snapshots", chain, wrong,
-                 LENGTH[chain], snapshots[chain]);
-        failed++;
-      end else begin
-        $display("scan chain %0d order: %0d registers in place in %0d snapshots", chain, LENGTH[chain],
-                 snapshots[chain]);
+    failed = 0;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int wrong;
+        if (errors[pass][chain] != 0 || compared[pass][chain] != MARGIN) begin
+          $display("FAIL: scan chain %0d (%0d registers): %0d of %0d shifted bits wrong, %s", chain, LENGTH[chain],
+                   errors[pass][chain], compared[pass][chain], pass_name[pass]);
+          failed++;
+        end else begin
+          $display("scan chain %0d: %0d registers, %0d bits through, %s", chain, LENGTH[chain],
+                   compared[pass][chain], pass_name[pass]);
+        end
+
+        wrong = 0;
+        for (int position = 0; position < LENGTH[chain]; position++) begin
+          int index;
+          index = FIRST[chain] + position;
+          if (misplaced[pass][index] == 0) continue;
+          if (wrong < 8)
+            $display("FAIL: scan chain %0d position %0d (%s) held the wrong bit in %0d of %0d snapshots, %s", chain,
+                     position, register_name[index], misplaced[pass][index], snapshots[pass][chain], pass_name[pass]);
+          wrong++;
+        end
+        if (wrong != 0 || snapshots[pass][chain] != MARGIN) begin
+          $display("FAIL: scan chain %0d order: %0d of %0d registers out of place in %0d snapshots, %s", chain, wrong,
+                   LENGTH[chain], snapshots[pass][chain], pass_name[pass]);
+          failed++;
+        end else begin
+          $display("scan chain %0d order: %0d registers in place in %0d snapshots, %s", chain, LENGTH[chain],
+                   snapshots[pass][chain], pass_name[pass]);
+        end
       end
     end
     if (failed != 0) begin
-      $error("FAIL: scan shift of {top}: %0d of %0d shift and order checks failed", failed, 2 * CHAINS);
+      $error("FAIL: scan shift of {top}: %0d of %0d shift and order checks failed", failed, 2 * PASSES * CHAINS);
     end else begin
-      $display("PASS: scan shift of {top}: %0d chains, shift and order", CHAINS);
+      $display("PASS: scan shift of {top}: %0d chains, shift and order, ring_clk %0.1f ns late and early", CHAINS, SKEW);
     end
     $finish;
   end
@@ -157,99 +159,163 @@ endmodule
 """
 
 
-def read_table(path):
-    rows = []
+def fail(message):
+    sys.exit(f"FAIL: {message}")
+
+
+def read_counts(path):
+    """Scan registers and lockup latches of each module and clock, as the timer counts them."""
+    counts = {}
     with open(path) as table:
         for line in table:
             words = line.split()
             if not words:
                 continue
-            if len(words) != 5:
-                sys.exit(f"FAIL: {path}: cannot read the chain row '{line.strip()}'")
-            chain, clock, length, owner, owner_chain = words
-            if clock not in ("clk", "ring_clk"):
-                sys.exit(f"FAIL: {path}: chain {chain} is on {clock}, which the shift test does not clock")
-            rows.append((int(chain), clock, int(length), owner, int(owner_chain)))
-    rows.sort()
-    if not rows or [row[0] for row in rows] != list(range(len(rows))):
-        sys.exit(f"FAIL: {path}: chains are not numbered 0 to N-1")
-    return rows
+            if len(words) != 4:
+                fail(f"{path}: cannot read the row '{line.strip()}'")
+            module, clock, registers, latches = words
+            counts[module, clock] = (int(registers), int(latches))
+    return counts
 
 
 def read_order(path):
-    """Registers of each chain from scan input to scan output, with the inversion of each link."""
+    """Elements of each chain from scan input to scan output, as the stitched database holds them."""
     chains = {}
     with open(path) as table:
         for line in table:
             words = line.split()
             if not words:
                 continue
-            if len(words) != 4 or words[3] not in ("0", "1"):
-                sys.exit(f"FAIL: {path}: cannot read the order row '{line.strip()}'")
-            chain, position, name, inverted = words
-            registers = chains.setdefault(int(chain), [])
-            if int(position) != len(registers):
-                sys.exit(f"FAIL: {path}: chain {chain} skips to position {position}")
-            registers.append((name.replace("\\", ""), inverted == "1"))
+            if len(words) != 5 or words[1] not in ("register", "latch", "partition", "output") \
+                    or words[4] not in ("0", "1"):
+                fail(f"{path}: cannot read the order row '{line.strip()}'")
+            chain, kind, name, clock, inverted = words
+            chains.setdefault(int(chain), []).append((kind, name.replace("\\", ""), clock, inverted == "1"))
+    for chain, elements in chains.items():
+        if elements[-1][0] != "output":
+            fail(f"{path}: chain {chain} does not reach its scan output")
     return chains
 
 
-def chain_registers(rows, top, orders):
-    """Hierarchical name and expected inversion of every register, chain after chain."""
-    registers = []
-    first = []
-    for chain, _, length, owner, owner_chain in rows:
-        order = orders.get(owner)
-        if order is None:
-            sys.exit(f"FAIL: no stitched order is given for {owner}")
-        if len(order.get(owner_chain, [])) != length:
-            sys.exit(f"FAIL: chain {chain} has {len(order.get(owner_chain, []))} registers in its stitched order "
-                     f"and {length} on its clock")
-        scope = "dut" if owner == top else f"dut.{owner}"
-        first.append(len(registers))
-        inverted = False
-        for name, link_inverted in order[owner_chain]:
-            inverted ^= link_inverted
-            registers.append((f"{scope}.{name}", f"{scope}.\\{name} .Q", inverted))
-    return registers, first
+def expand(elements, scope, partition, chain, what):
+    """Registers and latches of one chain, partitions' chains taken in, with the inversion up to each."""
+    flat = []
+    inverted = False
+    for kind, name, clock, link_inverted in elements:
+        inverted ^= link_inverted
+        if kind in ("register", "latch"):
+            flat.append((kind, (scope, name), clock, inverted))
+        elif kind == "partition":
+            if partition is None:
+                fail(f"chain {chain} of {what} enters {name}, and no partition order is given")
+            inner = partition.get(int(clock))
+            if inner is None:
+                fail(f"chain {chain} of {what} enters chain {clock} of {name}, which the partition does not have")
+            inner_flat, inner_inverted = expand(inner, f"{scope}.{name}", None, int(clock), name)
+            flat += [(kind_, name_, clock_, inverted ^ bit) for kind_, name_, clock_, bit in inner_flat]
+            inverted ^= inner_inverted
+    return flat, inverted
+
+
+def check_structure(chain, flat, what):
+    """A lockup latch on the launching register's clock wherever the chain passes to the other clock, and
+    nowhere else."""
+    previous = None
+    latch = None
+    for kind, (scope, leaf), clock, _ in flat:
+        name = f"{scope}.{leaf}"
+        if kind == "latch":
+            if previous is None or latch is not None:
+                fail(f"chain {chain} of {what}: lockup latch {name} does not follow a register")
+            if clock != previous[1]:
+                fail(f"chain {chain} of {what}: lockup latch {name} is clocked by {clock}, "
+                     f"and {previous[0]} before it by {previous[1]}")
+            latch = name
+            continue
+        if previous is not None:
+            if clock != previous[1] and latch is None:
+                fail(f"chain {chain} of {what} passes from {previous[1]} to {clock} between {previous[0]} and {name} "
+                     f"without a lockup latch")
+            if clock == previous[1] and latch is not None:
+                fail(f"chain {chain} of {what}: lockup latch {latch} stands between two registers on {clock}")
+        previous = (name, clock)
+        latch = None
+    if latch is not None:
+        fail(f"chain {chain} of {what} ends on lockup latch {latch}")
+
+
+def count_by_clock(order, module, counts):
+    """The stitched order holds exactly the scan registers and latches that the timer counts."""
+    found = {}
+    for elements in order.values():
+        for kind, _, clock, _ in elements:
+            if kind in ("register", "latch"):
+                registers, latches = found.get(clock, (0, 0))
+                found[clock] = (registers + (kind == "register"), latches + (kind == "latch"))
+    expected = {clock: value for (name, clock), value in counts.items() if name == module}
+    if not expected:
+        fail(f"the chain table has no row of {module}")
+    for clock in sorted(set(found) | set(expected)):
+        if found.get(clock, (0, 0)) != expected.get(clock, (0, 0)):
+            fail(f"the chains of {module} hold {found.get(clock, (0, 0))} scan registers and lockup latches on {clock}, "
+                 f"the timer counts {expected.get(clock, (0, 0))}")
 
 
 def state_lines(registers):
     lines = []
-    for index, (_, reference, _) in enumerate(registers):
-        lines.append(f"  assign state[{index}] = {reference};")
+    for index, ((scope, leaf), _) in enumerate(registers):
+        lines.append(f"  assign state[{index}] = {scope}.\\{leaf} .Q;")
     lines.append("")
     lines.append("  initial begin")
-    for index, (name, _, inverted) in enumerate(registers):
+    for index, ((scope, leaf), inverted) in enumerate(registers):
         if inverted:
             lines.append(f"    inverted[{index}] = 1'b1;")
-        lines.append(f'    register_name[{index}] = "{name}";')
+        lines.append(f'    register_name[{index}] = "{scope}.{leaf}";')
     lines.append("  end")
     return "\n".join(lines) + "\n"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes a scan shift testbench for one level from its chain table.")
-    parser.add_argument("--chains", required=True, help="chain table: index, clock, length, owner, owner's index")
-    parser.add_argument("--order", required=True, help="stitched order of this level's own chains")
+    parser = argparse.ArgumentParser(description="Writes a scan shift testbench for one level from its stitched chains.")
+    parser.add_argument("--chains", required=True, help="scan registers and latches of each module and clock")
+    parser.add_argument("--order", required=True, help="stitched order of this level's chains")
     parser.add_argument("--partition-order", help="stitched order of the partition's chains")
+    parser.add_argument("--partition", default="tsp_quadrant", help="module of the partition")
     parser.add_argument("--top", required=True, help="module under test")
+    parser.add_argument("--skew", type=float, default=2.0, help="ns between the clocks' rising edges, each way")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
-    rows = read_table(arguments.chains)
-    orders = {arguments.top: read_order(arguments.order)}
+    counts = read_counts(arguments.chains)
+    order = read_order(arguments.order)
+    count_by_clock(order, arguments.top, counts)
+    partition = None
     if arguments.partition_order:
         partition = read_order(arguments.partition_order)
-        for owner in {row[3] for row in rows if row[3] != arguments.top}:
-            orders[owner] = partition
-    registers, first = chain_registers(rows, arguments.top, orders)
+        count_by_clock(partition, arguments.partition, counts)
+    if sorted(order) != list(range(len(order))):
+        fail(f"{arguments.order}: chains are not numbered 0 to N-1")
 
-    lengths = [row[2] for row in rows]
+    registers = []
+    first = []
+    lengths = []
+    out_inverted = []
+    for chain in range(len(order)):
+        flat, inverted = expand(order[chain], "dut", partition, chain, arguments.top)
+        check_structure(chain, flat, arguments.top)
+        chain_registers = [(name, bit) for kind, name, _, bit in flat if kind == "register"]
+        first.append(len(registers))
+        lengths.append(len(chain_registers))
+        out_inverted.append(inverted)
+        registers += chain_registers
+        latches = sum(kind == "latch" for kind, *_ in flat)
+        print(f"scan chain {chain}: {len(chain_registers)} registers, {latches} lockup latches")
+
     text = TEMPLATE.format(
-        chains=len(rows),
+        skew=arguments.skew,
+        chains=len(lengths),
         lengths=", ".join(str(length) for length in lengths),
-        on_ring=", ".join("1" if row[1] == "ring_clk" else "0" for row in rows),
+        out_inverted=", ".join("1" if bit else "0" for bit in out_inverted),
         cycles=max(lengths) + 64,
         registers=len(registers),
         first=", ".join(str(index) for index in first),

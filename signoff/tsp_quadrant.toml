@@ -111,3 +111,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch of a scan chain where it passes from ring_clk to clk, placed beside the last ring_clk register and clocked by it; it feeds only the next register's scan input and holds the shifted bit while ring_clk is high"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["shift"]
+reason = "scan shift through a lockup latch: in shift the tester drives both clocks with one waveform, their rising edges within 2 ns, and the latch opens only when ring_clk falls, so the clk register takes the bit a cycle after ring_clk launched it whichever clock rises first; the shift SDC times the path in full and the scan shift simulation shifts it with ring_clk 2 ns late and early"

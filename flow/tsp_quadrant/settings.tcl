@@ -76,11 +76,11 @@ set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # SCAN
-# Chain 0 takes the clk registers farthest from the ring registers. Chain 1 takes those nearest them, then a
-# lockup latch and every ring_clk register, so that it ends on a ring register.
+# Chain 1 takes every ring_clk register, then a lockup latch and the clk registers nearest the ring
+# registers. Chain 0 takes the other clk registers. Both chains end on clk.
 set scan_chains {
     0 {clk}
-    1 {clk ring_clk}
+    1 {ring_clk clk}
 }
 set scan_stripe 27.2                 ;# ten rows
 set scan_lockup_latch sky130_fd_sc_hd__dlxtn_1
