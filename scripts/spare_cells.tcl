@@ -20,7 +20,13 @@ set block [ord::get_db_block]
 set level [$block getName]
 
 proc signal_iterms {inst} {
-    return [lmap iterm [$inst getITerms] { expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : $iterm} }]
+    set iterms {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            lappend iterms $iterm
+        }
+    }
+    return $iterms
 }
 
 # Pins on a net other than the given instances' own.
@@ -130,12 +136,14 @@ foreach group [lsort [dict keys $groups]] {
 
 # REACH
 # Registers are the standard cells with a sequential function, a spare register in use among them. Macros
-# and partitions are not loaded, so they are no registers here.
+# and partitions are not loaded, so they are no registers here. Registers within reach of fewer than two
+# complete groups are counted, not judged, because a fix that uses their one group leaves them out of reach.
 set dbu_per_micron [dbu 1.0]
 set used_names [lsort -unique [lmap entry $used { lindex $entry 0 }]]
 set worst [list 0.0 none]
 set far {}
 set registers 0
+set fewer_than_two 0
 foreach cell [all_registers] {
     set inst [sta::sta_to_db_inst $cell]
     if {[[$inst getMaster] isBlock]} continue
@@ -144,6 +152,7 @@ foreach cell [all_registers] {
     set box [$inst getBBox]
     set nearest Inf
     set nearest_group none
+    set within 0
     foreach entry $complete {
         lassign $entry group x y
         set distance [expr {hypot([$box xCenter] - $x, [$box yCenter] - $y) / $dbu_per_micron}]
@@ -151,6 +160,12 @@ foreach cell [all_registers] {
             set nearest $distance
             set nearest_group $group
         }
+        if {$distance <= $reach} {
+            incr within
+        }
+    }
+    if {$within < 2} {
+        incr fewer_than_two
     }
     if {$nearest > [lindex $worst 0]} {
         set worst [list $nearest [$inst getName] $nearest_group]
@@ -190,7 +205,8 @@ set lines [list \
     "placed cells $placed" \
     [format "spare share %.2f%%" [expr {100.0 * $spares / max($placed, 1)}]] \
     [format "registers %d, farthest %.1f um from a complete group: %s" $registers $distance $register] \
-    "reach limit $reach um, registers beyond it [llength $far]"]
+    "reach limit $reach um, registers beyond it [llength $far]" \
+    "registers within $reach um of fewer than two complete groups $fewer_than_two"]
 foreach entry $used {
     lappend lines [format "in use: %s (group %s, %s) drives %s, to %s" {*}$entry]
 }
