@@ -50,7 +50,7 @@ foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
     }
 }
 odb::dbInst_destroy $latch
-lappend expected "chain 1 passes from clk to ring_clk"
+lappend expected "chain 1 passes from ring_clk to clk"
 
 foreach inst [$block getInsts] {
     set input [$inst findITerm SCD]

@@ -53,6 +53,9 @@ buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_port_buffer
 repair_design
 
+# LOCKUP LATCHES
+place_lockup_latches
+
 # SPARE CELLS
 # The design is legalized before the cover reads the registers' places, because global placement leaves some
 # SRAM wrapper registers on macro halos at the top, and legalization moved them up to 220 um from the groups

@@ -318,17 +318,30 @@ proc u_order {flops stop source stripe_height} {
     return $order
 }
 
-# The register nearest the end that may end a segment is moved to its end.
-proc end_on_own_domain {order domain what} {
-    set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && ![fed_from_own_domain [lindex $order $last] $domain]} {
-        incr last -1
+# Of the last registers of a segment, the one nearest to where the segment goes next that may end it is
+# moved to its end, so that a lockup latch after it stands beside both its registers.
+proc end_on_own_domain {order domain stop what} {
+    set best ""
+    set best_distance 0
+    for {set position [expr {[llength $order] - 1}]} {$position >= 0 && $position >= [llength $order] - 8} {incr position -1} {
+        set flop [lindex $order $position]
+        if {![fed_from_own_domain $flop $domain]} continue
+        set distance [distance_between [inst_centre $flop] $stop]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+        }
     }
-    if {$last < 0} {
+    if {$best eq ""} {
+        for {set best [expr {[llength $order] - 1}]} {$best >= 0} {incr best -1} {
+            if {[fed_from_own_domain [lindex $order $best] $domain]} break
+        }
+    }
+    if {$best < 0} {
         fail "no register of $domain may end $what"
     }
-    set end [lindex $order $last]
-    return [concat [lreplace $order $last $last] [list $end]]
+    set end [lindex $order $best]
+    return [concat [lreplace $order $best $best] [list $end]]
 }
 
 # Partition chains as the partition's place stage wrote them: chain, length, first and last clock.
@@ -351,6 +364,7 @@ proc partition_chains {inst} {
 proc lockup_latch {name launcher} {
     set block [ord::get_db_block]
     set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_lockup_latch] $name]
+    dict set ::scan_lockups $name [$launcher getName]
     lassign [$launcher getLocation] x y
     $latch setLocation [expr {$x + [[$launcher getMaster] getWidth]}] $y
     $latch setPlacementStatus PLACED
@@ -533,7 +547,8 @@ proc stitch_scan_chains {chains stripe_height} {
                 set source [segment_place $segments [expr {$position - 1}] $index $domains]
             }
             set flops [dict get $members [list $index $domain]]
-            set order [end_on_own_domain [u_order $flops $stop $source $stripe_height] $domain "segment $position of chain $index"]
+            set order [end_on_own_domain [u_order $flops $stop $source $stripe_height] $domain $stop \
+                "segment $position of chain $index"]
             dict set orders $position $order
             set stop [inst_centre [lindex $order 0]]
         }
@@ -576,13 +591,18 @@ proc stitch_scan_chains {chains stripe_height} {
             set previous_clock $clock
         }
 
-        # The scan output leaves the net that the RTL gave it, a tie or a partition's scan output.
+        # The scan output leaves the net that the RTL gave it, a tie or a partition's scan output. A partition's
+        # scan output keeps that net under another name, so that the port buffer's net can take the port's
+        # name, as the parasitics name it.
         set scan_out [$block findBTerm "scan_out\[$index\]"]
         set tied_net [$scan_out getNet]
         if {$tied_net ne $previous} {
             if {$tied_net ne "NULL"} {
                 $scan_out disconnect
                 remove_dead_buffer $tied_net
+                if {[$block findNet "scan_out\[$index\]"] ne "NULL"} {
+                    [$block findNet "scan_out\[$index\]"] rename "scan_exit_$index"
+                }
             }
             $scan_out connect $previous
         }
@@ -597,4 +617,19 @@ proc stitch_scan_chains {chains stripe_height} {
         puts $channel $row
     }
     close $channel
+}
+
+# Global placement puts a lockup latch anywhere between the registers that it joins. It goes back beside the
+# register that launches into it, ahead of legalization.
+proc place_lockup_latches {} {
+    set block [ord::get_db_block]
+    if {![info exists ::scan_lockups]} return
+    dict for {name launcher} $::scan_lockups {
+        set latch [$block findInst $name]
+        set flop [$block findInst $launcher]
+        lassign [$flop getLocation] x y
+        $latch setLocation [expr {$x + [[$flop getMaster] getWidth]}] $y
+        $latch setPlacementStatus PLACED
+        puts "scan: $name placed beside $launcher"
+    }
 }
