@@ -545,9 +545,12 @@ were not read again for releases 1.3 and 1.4.
 Scan shift clocks
 ~~~~~~~~~~~~~~~~~
 
-In ``shift`` both ``clk`` and ``ring_clk`` come from the tester at 20 MHz on
-the same pins. The even chains shift on ``clk`` and the odd chains on
-``ring_clk``. The tester need not align the two clocks.
+In ``shift`` the tester drives ``clk`` and ``ring_clk`` on their own pins
+with one 20 MHz waveform of 50% duty, and the rising edges of the two pins
+must lie within 2 ns of each other, in either order. The odd chains start on
+``ring_clk`` and pass to ``clk`` through a lockup latch, so every chain ends
+on ``clk``. The shift SDCs time these crossings as paths of one clock, with
+the 2 ns added to the uncertainty between the two clocks.
 
 Where the two domains meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,8 +559,10 @@ Where the two domains meet
 and each partition). Each access crosses through a four-phase request and
 acknowledge handshake with a two-flop synchronizer each way, and its address
 and data, or its read data, are held stable under the handshake. The
-constraints bound all paths between the two clocks to one core period
-(12.475 ns) without clock latency and check no hold between them. The same
+constraints of ``func`` bound all paths between the two clocks to one core
+period (12.475 ns) without clock latency and check no hold between them. In
+``shift`` only the ring nodes' handshake registers keep that bound, and the
+scan paths between the clocks are timed in full. The same
 bound applies to ``rst_n`` and ``ring_rst_n`` from their pins and to
 ``locked`` from the serializer, which enters the core through a two-flop
 synchronizer. The chip needs no phase relation between the two clocks.
@@ -585,9 +590,8 @@ ports                                           edge  clock        ``func``     
 ``ring_in_data``, ``ring_in_frame``             west  ``ring_clk`` 40 ns in           20 ns in
 ``ring_out_data``, ``ring_out_frame``           west  ``ring_clk`` 40 ns out          20 ns out
 ``scan_en``, ``test_mode``, even ``scan_in``    west  ``clk``      4.99 ns in         20 ns in
-even ``scan_out``                               west  ``clk``      4.99 ns out        20 ns out
+``scan_out``                                    west  ``clk``      4.99 ns out        20 ns out
 odd ``scan_in``                                 west  ``ring_clk`` 40 ns in           20 ns in
-odd ``scan_out``                                west  ``ring_clk`` 40 ns out          20 ns out
 ``rst_n``                                       west  ``clk``      12.475 ns from     20 ns in
                                                                    the pin, no hold
 ``ring_rst_n``                                  west  ``ring_clk`` 12.475 ns from     20 ns in
@@ -596,7 +600,7 @@ odd ``scan_out``                                west  ``ring_clk`` 40 ns out    
 =============================================== ===== ============ ================== ====================
 
 In ``shift`` each port has 40% of the 50 ns period outside. In ``func`` the
-scan ports keep 40% of the period of their clock.
+scan ports keep 40% of the period of the clock of the register behind them.
 
 Measured slack
 ~~~~~~~~~~~~~~
@@ -664,8 +668,8 @@ partition port                   outside   inside    derivation
 ``ring_*``                       60 ns     39.65 ns  one hop between two partitions, each side within
                                                      40 ns and the channel taking the rest
 ``scan_en``, ``test_mode``,      4.99 ns             40% of the period, as at the top
-``scan_in[0]``, ``scan_out[0]``
-``scan_in[1]``, ``scan_out[1]``  40 ns               40% of the ``ring_clk`` period
+``scan_in[0]``, ``scan_out``
+``scan_in[1]``                   40 ns               40% of the ``ring_clk`` period
 ================================ ========= ========= ==================================================
 
 The paths across the boundary are checked without budgets by flat timing of
@@ -743,47 +747,61 @@ Scan chains
 ~~~~~~~~~~~
 
 Full scan with clock gating, ten chains, each from ``scan_in[N]`` to
-``scan_out[N]``. No chain mixes the two clocks, so there is no lockup latch.
+``scan_out[N]``. The top holds 4,608 function registers and each partition
+2,121, with 63 and 20 spare registers of each kind beside them that join no
+chain. The chains are balanced to at most 1,310 registers, and the
+partition's place stage gives its chain lengths to the top's.
 
-======= ============ ====================
-chain   clock        passes through
-======= ============ ====================
-0       ``clk``      top
-1       ``ring_clk`` top
-2       ``clk``      ``u_quadrant0``
-3       ``ring_clk`` ``u_quadrant0``
-4       ``clk``      ``u_quadrant1``
-5       ``ring_clk`` ``u_quadrant1``
-6       ``clk``      ``u_quadrant2``
-7       ``ring_clk`` ``u_quadrant2``
-8       ``clk``      ``u_quadrant3``
-9       ``ring_clk`` ``u_quadrant3``
-======= ============ ====================
+====== ================================= ========================= ====== ======================
+chain  pins                              clocks, in shift order    length lockup latch
+====== ================================= ========================= ====== ======================
+0      ``scan_in[0]``, ``scan_out[0]``   top ``clk``               1,302  none
+1      ``scan_in[1]``, ``scan_out[1]``   top ``ring_clk``, top     1,310  top ``scan_lockup_1``
+                                         ``clk``
+2 + 2q ``scan_in``, ``scan_out``         partition q ``clk``, top  1,310  none
+       ``[2 + 2q]``                      ``clk``
+3 + 2q ``scan_in``, ``scan_out``         partition q ``ring_clk``, 1,310  ``u_quadrantq``
+       ``[3 + 2q]``                      partition q ``clk``, top         ``.scan_lockup_1``
+                                         ``clk``
+====== ================================= ========================= ====== ======================
 
-The top holds 4,608 function registers and each partition 2,121, with 63
-and 20 spare registers of each kind beside them that join no chain. The
-stitched chains (``final.chains`` of the release 1.4 build) hold:
+Partition chain 0 holds 1,060 ``clk`` registers and chain 1 the 91
+``ring_clk`` registers, a latch and 970 ``clk`` registers. The top's part of
+chains 2 + 2q and 3 + 2q is its 250 and 249 ``clk`` registers nearest to
+partition q's scan pins. Each lockup latch is a ``sky130_fd_sc_hd__dlxtn_1``
+clocked by ``ring_clk`` and placed beside the last ``ring_clk`` register. A
+chain passes from a partition into the top's ``clk`` registers without a
+latch, because the top's tree clocks both sides within 0.30 ns of the mean
+arrival and that hop is timed for hold like any other ``clk`` path.
 
-=========================== ================
-chain                       registers
-=========================== ================
-0, top ``clk``              4,515
-1, top ``ring_clk``         93
-2, 4, 6, 8, partition       2,030 each
-``clk``
-3, 5, 7, 9, partition       91 each
-``ring_clk``
-=========================== ================
+All chains shift at once, so the longest sets the shift time: 1,310 cycles of
+50 ns at the specification's 20 MHz, 65.5 us to load a pattern while the last
+one is unloaded, where the old 4,515-register chain took 226 us.
 
-All chains shift at once, so the longest sets the shift time: at the
-specification's 20 MHz shift clock the top's ``clk`` chain takes 4,515
-cycles of 50 ns, about 226 us to load a pattern (and to unload the last
-one). Splitting it would bring it near the partitions' 2,030, but it stays
-as it is in this release.
 The scan shift simulation of both levels (``scan_shift_groundsel_tsp.log``,
 ``scan_shift_tsp_quadrant.log``) shifts 64 bits through every chain and
-checks each register's place. It passes on all ten chains of the top and
-both chains of the partition.
+checks each register's place, twice: with ``ring_clk`` 2 ns after ``clk`` and
+2 ns before it. It passes on all ten chains of the top and both chains of the
+partition. Its planted faults (``make scan-shift-faults``) are all found,
+among them each level's lockup latch turned into a buffer, which fails at
+the first ``clk`` register after it when ``ring_clk`` is early.
+
+Shift timing of the restitched chains on the routed layouts of both levels
+(sign-off ``slack`` in ``shift``, and the project's flat timing), in ns:
+
+=================== ========= ========= =========
+level               setup ss  hold ss   hold ff
+=================== ========= ========= =========
+partition           +2.097    +0.526    +0.129
+top                 +0.799    +0.316    +0.059
+flat, both levels   +0.695    +0.381    +0.083
+=================== ========= ========= =========
+
+The lockup latch paths have about 21 ns of setup and 24 ns of hold slack at
+placement, since each latch opens half a period after its launch. Sign-off's
+``structure``, ``crossings``, ``constrained``, ``sdc`` and ``exceptions``
+passed at both levels on the same layouts. The other sign-off checks were not
+run on them.
 
 Hand-off files
 --------------

@@ -50,10 +50,36 @@ west. The supplies ``vccd1`` and ``vssd1`` (1.8 V digital) and ``vdda`` and
 ``vssa`` (1.8 V analog, serializer only) are layout pins and do not appear in
 the RTL.
 
-Scan chain ``scan_in[0]`` to ``scan_out[0]`` holds the top's core-clock
-registers and chain 1 its ring-clock registers. Chains ``2 + 2Q`` and
-``3 + 2Q`` pass through partition Q (core clock and ring clock). Until the
+Scan shift
+----------
+
+In scan shift (``scan_en`` and ``test_mode`` high) the tester drives ``clk``
+and ``ring_clk`` with one 20 MHz waveform of 50% duty, and the rising edges of
+the two pins must lie within 2 ns of each other, in either order. Each chain
+shifts one bit at each rising edge. The tester drives each ``scan_in`` bit and
+samples each ``scan_out`` bit with 40% of the 50 ns period outside, against
+the clock of the register at that end of the chain (table below). Until the
 chains are stitched, every ``scan_out`` bit is driven low.
+
+Chain ``N`` runs from ``scan_in[N]`` to ``scan_out[N]``. A bit taken at
+``scan_in[N]`` appears at ``scan_out[N]`` after as many rising edges as the
+chain has registers. The lockup latches add no cycle.
+
+====== =========================================== ============ ====== ======= ============
+chain  registers, in shift order                   ``scan_in``  length latches ``scan_out``
+====== =========================================== ============ ====== ======= ============
+0      top ``clk``                                 ``clk``      1,302  0       ``clk``
+1      top ``ring_clk``, lockup latch, top ``clk`` ``ring_clk`` 1,310  1       ``clk``
+2 + 2Q partition Q chain 0, top ``clk``            ``clk``      1,310  0       ``clk``
+3 + 2Q partition Q chain 1, top ``clk``            ``ring_clk`` 1,310  1       ``clk``
+====== =========================================== ============ ====== ======= ============
+
+Partition chain 0 holds 1,060 ``clk`` registers. Partition chain 1 holds the
+91 ``ring_clk`` registers, a lockup latch and 970 ``clk`` registers (1,061).
+Q is 0 to 3, and the top's part of chains 2 + 2Q and 3 + 2Q is 250 and 249
+registers. The lengths follow from the register counts alone. The order of
+the registers within a chain follows the placement, so pattern generation
+takes it from the final netlist.
 
 Partition ports
 ---------------
@@ -81,7 +107,7 @@ port                dir   width edge    use
 ``scan_en``         in    1     south
 ``test_mode``       in    1     south
 ``scan_in``         in    2     south   chain 0 core clock, chain 1 ring clock
-``scan_out``        out   2     south   driven low until stitched
+``scan_out``        out   2     south   core clock for both chains
 =================== ===== ===== ======= =======================================================
 
 Every partition port is registered inside the partition, except the clocks,

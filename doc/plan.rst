@@ -265,13 +265,61 @@ testbench exercises each reset alone, in mid-traffic, followed by an access
 in the first cycle after it ends.
 
 The modes are ``func`` and ``shift``. Scan is full scan with clock gating. In
-``shift``, ``scan_en`` and ``test_mode`` are high, and both clocks run at
-20 MHz from the tester on their own pins. The top has ten chains: chains 0 and
-1 hold the top's core-clock and ring-clock registers, and chains 2 + 2q and
-3 + 2q pass through partition q. No chain mixes the two clock domains, so no
-lockup latch is needed, and no chain ends on the first stage of a
-synchronizer. The scan ports are declared in the RTL at both levels, with
-their outputs tied low until the chains are stitched.
+``shift``, ``scan_en`` and ``test_mode`` are high, and the tester drives
+``clk`` and ``ring_clk`` with one 20 MHz waveform, their rising edges within
+2 ns of each other. The scan ports are declared in the RTL at both levels,
+with their outputs tied low until the chains are stitched.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are balanced for shift time. The 13,092 scan registers of the chip
+over its ten scan pin pairs give at most 1,310 a chain, where the top's own
+``clk`` chain used to hold 4,515.
+
+* Each partition has two chains. Chain 1 holds the 91 ``ring_clk`` registers,
+  a lockup latch and then the 970 ``clk`` registers nearest to them (1,061).
+  Chain 0 holds the other 1,060 ``clk`` registers.
+* At the top, chains 2 + 2q and 3 + 2q enter partition q's chains 0 and 1
+  from the west pins, as the RTL wires them, and leave it through the 250 or
+  249 top ``clk`` registers nearest to the partition's scan pins (1,310
+  each). The partitions' pins keep the RTL's connections, so the top's
+  equivalence is unchanged.
+* Chain 1 of the top holds the 93 ``ring_clk`` registers, a lockup latch and
+  the 1,217 ``clk`` registers nearest to them. Chain 0 holds the other 1,302.
+* The partition's place stage writes its chain lengths, and the top's place
+  stage reads them, so each top chain is filled to the same length.
+* Each segment of a chain is stitched in a U of ten-row stripes about the end
+  nearer to its registers, so that it ends beside where the chain goes next.
+
+Every chain ends on a ``clk`` register whose data comes from its own domain,
+never on a synchronizer's first stage, and the register before a lockup
+latch follows the same rule.
+
+A lockup latch (``sky130_fd_sc_hd__dlxtn_1``, transparent while its clock is
+low) stands where a chain passes from ``ring_clk`` to ``clk``, in chain 1 of
+each level. It is clocked by ``ring_clk`` and placed beside the last
+``ring_clk`` register. It opens only when ``ring_clk`` falls, so the next
+``clk`` register takes the bit one cycle after it was launched, whichever
+clock rises first. This holds for up to half a period of skew between the
+two clocks, and the tester's 2 ns leaves 23 ns of margin.
+
+No latch stands where a chain passes from a partition's ``clk`` chain into the
+top's ``clk`` registers. Both ends are on the one ``clk`` tree, and the top's
+tree reaches each partition's clock pin earlier by the partition's insertion,
+so both registers are clocked within the 0.30 ns window about the mean arrival
+(see Clocking). The hop is an ordinary ``clk`` path with 50 ns for setup, and
+its hold is timed and repaired like any other, in ``shift`` at ss and ff at
+the top against the partition's timing view and in flat timing of both
+levels.
+
+In ``shift`` the constraints time every path between the two clocks as paths
+of one clock with 2 ns of skew added to the uncertainty. Only the ring node's
+handshake registers keep their functional bound of one core period without a
+hold check, because in ``shift`` no register captures them: ``scan_en``
+selects every scan input and opens every clock gate. The project's scan check
+shifts every chain twice in simulation, with ``ring_clk`` 2 ns late and then
+2 ns early, and checks each register's place.
 
 Clocking
 --------
