@@ -371,35 +371,63 @@ at ff. The top's tree reaches each partition's clock pin earlier by that
 partition's measured insertion delay. The port registers on both sides of a
 boundary are then clocked together.
 
-The top's tree is built as follows.
+Top clock distribution
+~~~~~~~~~~~~~~~~~~~~~~
 
-* It starts at the west pin and uses ``clkbuf_8`` and ``clkbuf_16`` only, on
-  met4 and met5. Its long horizontal runs then go on met5, whose resistance
-  per micron at its least width is about a ninth of met3's.
-* The serializer's clock pin and the clock inputs of the SRAM port gates
-  are kept off the tree while it is built and then join the register leaf
-  nearest to them. As sinks at both ends of the die they would spread the
-  tree over its whole width. Each SRAM port gate stands beside its SRAM's
-  clock pin, so the gate drives only a short wire, and the long wire is on
-  its input. A sink far from its leaf gets a ``clkbuf_16`` of its own beside
-  the leaf's parent buffer, fed from the leaf buffer's input, so it is
-  clocked at the leaf level and drives the long wire itself.
-* On the global routes, clock buffers with an edge slower than 0.25 ns at ss
-  are upsized, a ``clkbuf_16`` slower than 0.40 ns gets a twin that takes
-  half its loads, the tree is evened out, and a partition clock pin that
-  leads the top's registers by more than 0.10 ns, after its insertion, gets
-  a clock buffer in front of it.
-* After detailed routing, the clock buffers are judged again on extracted
-  wires. One whose net has a pin slower than 0.42 ns at ss is upsized, moved
-  towards loads that lie far off, or twinned, and only its nets are routed
-  again. None of these edits adds a stage.
+The top's ``clk`` sinks fall into three groups. The four partition clock pins
+sit on the partitions' south edges at x = 376, 1,486, 2,596 and 3,706 um,
+1,110 um apart. About 3,300 of the top's registers lie in the middle of the
+middle band, over the coefficient SRAMs and the serializer, and a few hundred
+line the SRAM row along the whole die. The 1,216 slot registers sit behind 64
+clock gates, which the placer puts together near x = 1,700 um. The clock pin
+is on the west edge at y = 878 um.
+
+The distribution is built by script before the tree builder runs:
+
+* A trunk of ``clkbuf_16`` repeaters on met5 runs east from the pin to a hub
+  midway between the outer partition pins (x = 2,041 um), in segments of at
+  most 800 um. A ``clkbuf_16`` drives such a segment with an edge under
+  0.35 ns at ss. met5 has a ninth of met3's resistance per micron, so the
+  trunk's delay is that of its buffers.
+* From the hub, an H-tree of equal branches along the foot of the partition
+  row reaches the partition pins. Each half has its first buffer at the hub,
+  which drives 1,110 um to a buffer midway between its two pins, and that
+  buffer drives the 555 um to each pin. Every pin is two stages and 1,665 um
+  from the hub.
+* Two root buffers at the hub feed the top's own sinks: one the registers, and
+  one the clock gates. The tree builder grows the trees behind the 64 gates
+  first, then the trees from both roots, so it balances each group on its own.
+  The SRAM port gates and the serializer join the register tree's leaves as
+  before.
+* Pads (``clkbuf_16``) in front of the register root, the gate root or the
+  H-tree bring the three groups together. Each group gets the number of pads
+  that puts its mean arrival nearest to that of the latest group without pads,
+  with the partitions counted at their pin arrival plus the insertion that
+  their view states. The pads are set at the clock stage on placement
+  estimates and set again on the global routes before timing repair, from
+  estimates that use the extraction rules of ss, because the platform's fitted
+  wire values overstate met5 by up to half.
+
+The trunk and H-tree nets are kept to met4 and met5 with a non-default rule of
+double width and spacing on met4, and their buffers are not touched by repair.
+The tree builder's upper levels keep their own rule, but the trees behind the
+gates get none, because the gates stand together and their rules overflowed
+global routing there.
+
+After detailed routing the clock ECO stage may upsize, move or twin a buffer
+of the tree builder's whose edge is slower than 0.42 ns at ss. It adds no
+delay buffer and leaves the trunk alone. The arrivals at every depth of the
+tree on the final global routes are written out per corner, and the clock tree
+check holds the first extraction, before the clock ECO stage, to them.
 
 Every register is held to 0.30 ns about its level's mean arrival, because the
-boundary budgets assume both sides are clocked at the mean. SRAM and
-serializer clock pins are held to 0.50 ns. The 5% derates on unshared clock
-branches cost up to a tenth of the insertion, so the top's insertion is held
-to 5.0 ns at ss, which keeps that loss under 0.5 ns. A project script checks
-these bounds at ss and ff.
+boundary budgets assume both sides are clocked at the mean, and the partitions'
+registers, at their pin's arrival plus their own, are held to the top's window.
+SRAM and serializer clock pins are held to 0.50 ns. The 5% derates on unshared
+clock branches cost up to a tenth of the insertion, so the insertion through
+either level is held to 5.0 ns at ss, which keeps that loss under 0.5 ns, and
+the top's own registers to 4.5 ns. A project script checks these bounds at ss
+and ff, on the first extraction and on the final layout.
 
 Each crossing has a synchronizer and a maximum delay of one core period
 (12.475 ns).

@@ -193,3 +193,51 @@ proc beside_macro_pin {iterm clearance avoided} {
     }
     return [list $x $y]
 }
+
+# Output of a buffer or of a clock gate's clock input that a clock network passes through, or NULL at a sink.
+# Repair also puts data buffers on the tree behind the gates, so any buffer counts.
+proc clock_network_output {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clk)?buf_[0-9]+$} $master]} {
+        return [$inst findITerm X]
+    }
+    if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        return [$inst findITerm GCLK]
+    }
+    return NULL
+}
+
+# Load pins of a clock's network from its port down, each after its depth in clock buffers and gates.
+proc clock_depths {port} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set found {}
+    for {set depth 0} {[llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lappend found $depth $iterm
+                set output [clock_network_output $iterm]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# Clock arrival at every load pin of a clock's network in the scenes given, one pin a line after its depth,
+# instance and pin name.
+proc write_clock_estimate {file port scenes} {
+    set channel [open $file w]
+    foreach {depth iterm} [clock_depths $port] {
+        set pin [sta::db_to_sta_pin $iterm]
+        set arrivals [lmap scene $scenes { pin_clock_arrival $pin $port $scene }]
+        if {"" in $arrivals} continue
+        puts $channel [list $depth [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}$arrivals]
+    }
+    close $channel
+}

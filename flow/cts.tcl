@@ -43,13 +43,45 @@ foreach iterm [macro_clock_sinks $leaf_clocked_macros] {
 }
 puts "clock tree: [expr {[llength $detached] / 2}] macro clock sinks kept off the tree"
 
-# CLOCK TREES
-# A tree builder with skew and slew limits of its own takes them in a hook.
-if {[info exists ::env(CLOCK_TREE_HOOK)]} {
-    source $::env(CLOCK_TREE_HOOK)
-} else {
-    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr $clock_rule
+# TOP CLOCK DISTRIBUTION
+# Where the level has a designed trunk, the tree builder grows trees from the trunk's root net and from the
+# other clocks' ports only, and the trunk's buffers stay as they are.
+set clock_tree_nets {}
+if {[info exists clock_trunk_port]} {
+    source flow/clock_trunk.tcl
+    foreach root [build_clock_trunk $clock_trunk_port] {
+        lappend clock_tree_nets [$root getName]
+    }
+    foreach clock [all_clocks] {
+        foreach port [get_ports -quiet [get_property $clock sources]] {
+            if {[get_name $port] ne $clock_trunk_port} {
+                lappend clock_tree_nets [get_name [get_nets -of_objects $port]]
+            }
+        }
+    }
 }
+
+# CLOCK TREES
+# A tree builder with skew and slew limits of its own takes them in a hook. The trees behind the clock gates
+# are built first, so that the trees above them allow for their delay.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+# The small trees behind the gates get no non-default rule, because the gates stand close together in the
+# middle band's centre, where their rules overflowed global routing.
+set level_rule $clock_rule
+set tree_passes [expr {[llength $clock_tree_nets] ? [list $gated_nets none $clock_tree_nets $level_rule] : [list {} $level_rule]}]
+foreach {clock_tree_nets clock_rule} $tree_passes {
+    if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+        source $::env(CLOCK_TREE_HOOK)
+    } else {
+        clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr $clock_rule
+    }
+}
+set clock_rule $level_rule
 
 foreach {iterm net} $detached {
     set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -96,6 +128,12 @@ foreach iterm [macro_clock_sinks $buffered_clock_macros] {
 # The port budgets follow the tree from here on.
 set ::clock_tree_built 1
 read_constraints
+
+# The partitions' registers and the top's are brought together by pad buffers in the trunk.
+if {[info exists clock_trunk_port]} {
+    estimate_parasitics -placement
+    balance_trunk $clock_trunk_port $quadrant_abstract/tsp_quadrant_ss.lib {estimate_parasitics -placement}
+}
 
 # TIMING REPAIR
 # Setup and hold are repaired in both modes at both corners, with a hold margin that covers the step from

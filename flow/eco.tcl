@@ -25,7 +25,7 @@ proc read_extracted {} {
 proc slow_clock_buffers {limit} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_clock_buffer $inst]} continue
+        if {![is_clock_buffer $inst] || [$inst isDoNotTouch]} continue
         set net [[$inst findITerm X] getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
         set worst 0.0
@@ -39,73 +39,26 @@ proc slow_clock_buffers {limit} {
     return [lsort -real -decreasing -index 0 $found]
 }
 
-# Hold slack at a pin in one scene, or a large number where no path ends there.
-proc scene_hold_slack {pin scene} {
-    set paths [find_timing_paths -to $pin -path_delay min -scenes $scene -group_path_count 1]
-    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
-}
-
-# Registers on the core clock that reach the level's mean arrival earlier than the limit, each with its
-# lead, where the level sets a limit. A register is listed only if its data pins keep the slack that a clock
-# buffer in front of it takes, at ss and at ff, and its output keeps that much setup slack at ss.
-proc early_registers {} {
-    if {![info exists ::clock_early_limit]} {
-        return {}
-    }
-    set mean [mean_clock_arrival clk func_ss]
-    set found {}
-    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-        set arrival [pin_clock_arrival $pin clk func_ss]
-        if {$arrival eq "" || $mean - $arrival <= $::clock_early_limit} continue
-        set short 0
-        foreach data [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"] {
-            foreach scene [layout_scenes] {
-                set needed [expr {[string match *_ff $scene] ? $::clock_delay_fast_slack : $::clock_delay_slack}]
-                if {[scene_hold_slack $data $scene] < $needed} {
-                    set short 1
-                }
-            }
-        }
-        set setup [lmap output [get_pins -of_objects $cell -filter "direction == output"] {
-            get_property $output slack_max
-        }]
-        if {$short || [tcl::mathfunc::min {*}$setup] < $::clock_delay_slack} {
-            puts [format "clock eco: %s leads by %.3f ns but has too little slack for a delay" [get_full_name $pin] \
-                [expr {$mean - $arrival}]]
-            continue
-        }
-        lappend found [list [expr {$mean - $arrival}] $pin]
-    }
-    return $found
-}
-
 read_extracted
 set upsized 0
 set twinned 0
 set moved_count 0
-set delayed 0
 set violations 0
 set antennas 0
 set strongest [lindex $clock_buffers end]
 
-# Three rounds, each routed and extracted again. The registers are judged after the buffer edits, because an
-# upsized buffer brings its whole branch forward. Registers that repair and legalization moved beyond the
-# spare cover's radius get spare groups of their own last, in free sites.
+# Two rounds, each routed and extracted again. Registers that repair and legalization moved beyond the spare
+# cover's radius get spare groups of their own last, in free sites.
 set spares_added 0
-foreach round {buffers registers spares} {
+foreach round {buffers spares} {
     set slow {}
-    set early {}
     set far {}
     if {$round eq "buffers"} {
         set slow [slow_clock_buffers $clock_eco_slew]
-    } elseif {$round eq "registers"} {
-        set early [early_registers]
     } elseif {[info exists spare_radius]} {
         set far [far_registers $spare_radius]
     }
-    if {![llength $slow] && ![llength $early] && ![llength $far]} continue
+    if {![llength $slow] && ![llength $far]} continue
     set changed_insts {}
     set changed_nets {}
     remove_fillers
@@ -123,41 +76,6 @@ foreach round {buffers registers spares} {
             }
         }
         incr spares_added [llength $cells]
-    }
-
-    # EARLY REGISTERS
-    # The early registers of one leaf share a clock buffer in front of their clock pins, placed at their centre
-    # and sized by the load that it will drive, estimated from the pins' span and count, so that their clock
-    # pins keep a sharp edge.
-    set groups [dict create]
-    foreach entry $early {
-        lassign $entry lead pin
-        dict lappend groups [[sta::sta_to_db_pin $pin] getNet] $pin
-    }
-    dict for {leaf pins} $groups {
-        set count [llength $pins]
-        set boxes [lmap pin $pins { [sta::sta_to_db_pin $pin] getBBox }]
-        set xs [lmap box $boxes { $box xCenter }]
-        set ys [lmap box $boxes { $box yCenter }]
-        set span [microns [expr {[::tcl::mathfunc::max {*}$xs] - [::tcl::mathfunc::min {*}$xs] + \
-            [::tcl::mathfunc::max {*}$ys] - [::tcl::mathfunc::min {*}$ys]}]]
-        set load [expr {$span * $clock_wire_load + $count * $clock_pin_load}]
-        set size 0
-        foreach limit $clock_delay_loads {
-            if {$load > $limit} {
-                incr size
-            }
-        }
-        set cell [lindex $clock_delay_buffers $size]
-        set x [expr {[::tcl::mathop::+ {*}$xs] / $count}]
-        set y [expr {[::tcl::mathop::+ {*}$ys] / $count}]
-        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pins \
-            -location [list [microns $x] [microns $y]] -buffer_name clkbuf_early -net_name clknet_early]]
-        [[$buffer findITerm X] getNet] setSigType CLOCK
-        lappend changed_insts $buffer
-        lappend changed_nets $leaf [[$buffer findITerm X] getNet]
-        incr delayed $count
-        puts [format "clock eco: %d early registers of %s get %s (%s)" $count [$leaf getName] [$buffer getName] $cell]
     }
 
     # CLOCK BUFFER EDITS
@@ -282,7 +200,6 @@ write_metrics 4_eco $started [dict create \
     clock_buffers_upsized $upsized \
     clock_buffers_twinned $twinned \
     clock_buffers_moved $moved_count \
-    registers_delayed $delayed \
     clock_slew_worst_ns [format %.3f $worst] \
     clock_buffers_over_eco_slew [llength $left] \
     spare_cells_added $spares_added \

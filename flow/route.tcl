@@ -76,14 +76,14 @@ stop_on_overflow $reports/4_congestion.rpt
 # CLOCK BUFFER SIZES
 # The tree was sized on placement estimates. A clock buffer whose edge at ss is slower than the tree's aim on
 # the global routes is taken to the largest size before timing repair, or twinned if it has that size. Each
-# pass can slow the stage above.
+# pass can slow the stage above. The trunk's buffers stay as they were built.
 estimate_parasitics -global_routing
 set strongest [lindex $clock_buffers end]
 for {set pass 0} {$pass < 3} {incr pass} {
     set slow {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {$master ni $clock_buffers || $master eq $strongest || ![is_clock_buffer $inst]} continue
+        if {$master ni $clock_buffers || $master eq $strongest || ![is_clock_buffer $inst] || [$inst isDoNotTouch]} continue
         set cell [sta::db_inst_to_sta $inst]
         if {[get_property [get_pins -of_objects $cell -filter "direction == output"] slew_max] > $clock_max_slew} {
             lappend slow $cell
@@ -92,7 +92,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set overloaded {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $strongest || [string match clkbuf_twin* [$inst getName]] ||
-            ![is_clock_buffer $inst]} continue
+            ![is_clock_buffer $inst] || [$inst isDoNotTouch]} continue
         # One twin a buffer; a buffer still over the limit after its twin is left to the next stages.
         if {[[ord::get_db_block] findInst clkbuf_twin_[$inst getName]] ne "NULL"} continue
         set cell [sta::db_inst_to_sta $inst]
@@ -140,28 +140,18 @@ if {[info exists ::env(CLOCK_REPAIR_HOOK)]} {
 }
 
 # PARTITION CLOCK PINS
-# The tree builder clocks each partition early by the insertion that its view states, yet on the global
-# routes a partition's registers can come out well ahead of the top's. A partition clock pin that leads by
-# more than the set margin gets a clock buffer of its own in front of it.
+# The timing repair below changes the trunk's load, so the pads of the trunk are set again on the global
+# routes.
 global_route -start_incremental
-foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == tsp_quadrant"] -filter is_clock] {
-    set arrival ""
-    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-        set arrival [pin_clock_arrival $pin $clock func_ss]
-        if {$arrival ne ""} break
-    }
-    if {$arrival eq ""} {
-        fail "no clock reaches [get_full_name $pin] at func_ss"
-    }
-    set insertion [block_insertion $quadrant_abstract/tsp_quadrant_ss.lib [get_property $pin lib_pin_name]]
-    set lead [expr {[mean_clock_arrival $clock func_ss] - $arrival - $insertion}]
-    if {$lead <= $partition_clock_lead} continue
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
-        -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
-        -buffer_name clkbuf_partition -net_name clknet_partition
-    puts [format "clock tree: %s led the top's registers by %.3f ns and gets a buffer of its own" \
-        [get_full_name $pin] $lead]
+# The fitted wire values of the platform overstate the trunk's met5 by up to half, so the pads are set on
+# estimates from the extraction rules of ss, and repair goes on with the fitted values.
+if {[info exists clock_trunk_port]} {
+    source flow/clock_trunk.tcl
+    set_extraction_rules_file [extraction_rules_file ss_100C_1v60]
+    estimate_parasitics -global_routing
+    balance_trunk $clock_trunk_port $quadrant_abstract/tsp_quadrant_ss.lib {estimate_parasitics -global_routing}
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -global_routing
 }
 estimate_parasitics -global_routing
 
@@ -185,6 +175,19 @@ file delete $reports/4_congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/4_congestion.rpt
 stop_on_overflow $reports/4_congestion.rpt
 estimate_parasitics -global_routing
+
+# CLOCK ESTIMATE
+# The arrivals on the final global routes, against which the clock tree check holds the extracted ones.
+# The arrivals at each corner are estimated from that corner's extraction rules.
+if {[info exists clock_trunk_port]} {
+    foreach {corner scene} {ss_100C_1v60 func_ss ff_n40C_1v95 func_ff} {
+        set_extraction_rules_file [extraction_rules_file $corner]
+        estimate_parasitics -global_routing
+        write_clock_estimate $reports/4_clock_estimate_$scene.txt $clock_trunk_port $scene
+    }
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -global_routing
+}
 set global_setup [sta::worst_slack -max -scene func_ss]
 
 # DETAILED ROUTE

@@ -272,32 +272,50 @@ endef
 
 $(foreach level,tsp_quadrant groundsel_tsp,$(eval $(call scan_rules,$(level))))
 
-# The partition copies have one scan input tied low, or two registers of chain 0 in each other's place. The
-# top copies have the outputs of two chains exchanged, or two registers of its chain 0 in each other's place.
-# An exchange keeps the chain's length, so only the order check can see it.
+# The partition copies have the scan input of one register of chain 1 tied low, two registers of chain 0 in
+# each other's place, or the lockup latch of chain 1 turned into a buffer. The top copies have the outputs of
+# two chains exchanged, two registers of its chain 0 in each other's place, or the lockup latch of its chain 1
+# turned into a buffer. An exchange keeps the chain's length, so only the order check can see it. A buffer in
+# place of a lockup latch lets clk, when ring_clk leads it by the tester's skew, take the bit that ring_clk
+# has just shifted, so the chain loses a bit there.
+scan_fault_run = $(call expect_failure,$(call scan_simulation,$(FAULTS_DIR)/scan,$(2),$(3)),$(FAULTS_DIR)/scan/$(1).log,$(4),$(FAULTS_DIR)/scan/$(1).expected)
+PARTITION_ORDER := $(CHECKS_DIR)/tsp_quadrant/stitched.order
+TOP_ORDER := $(CHECKS_DIR)/groundsel_tsp/stitched.order
+
 scan-shift-faults: $(SCAN_DIR)/tsp_quadrant/scan_shift_tb.sv $(SCAN_DIR)/groundsel_tsp/scan_shift_tb.sv \
-		$(SCAN_NETLISTS_groundsel_tsp) $(foreach level,tsp_quadrant groundsel_tsp,$(CHECKS_DIR)/$(level)/stitched.order) \
-		scripts/plant_netlist_fault.py | $(TOOLS_DEFINED)
+		$(SCAN_NETLISTS_groundsel_tsp) $(PARTITION_ORDER) $(TOP_ORDER) scripts/plant_netlist_fault.py | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)/scan
-	python3 scripts/plant_netlist_fault.py $(PARTITION_AT).v $(FAULTS_DIR)/scan/tsp_quadrant.v --tie-scan-input 1000
-	@echo "FAIL: scan chain 0" > $(FAULTS_DIR)/scan/tsp_quadrant.expected
-	$(call expect_failure,$(call scan_simulation,$(FAULTS_DIR)/scan,$(FAULTS_DIR)/scan/tsp_quadrant.v,$<),$(FAULTS_DIR)/scan/tsp_quadrant.log,scan shift of tsp_quadrant,$(FAULTS_DIR)/scan/tsp_quadrant.expected)
+	python3 scripts/plant_netlist_fault.py $(PARTITION_AT).v $(FAULTS_DIR)/scan/tsp_quadrant.v \
+		--tie-scan-register $(PARTITION_ORDER) 1 500
+	@echo "FAIL: scan chain 1" > $(FAULTS_DIR)/scan/tsp_quadrant.expected
+	$(call scan_fault_run,tsp_quadrant,$(FAULTS_DIR)/scan/tsp_quadrant.v,$<,scan shift of tsp_quadrant)
 	python3 scripts/plant_netlist_fault.py $(PARTITION_AT).v $(FAULTS_DIR)/scan/tsp_quadrant_order.v \
-		--swap-scan-registers $(CHECKS_DIR)/tsp_quadrant/stitched.order 0 700 1500
-	@printf 'FAIL: scan chain 0 position 700 (\nFAIL: scan chain 0 position 1500 (\n' > $(FAULTS_DIR)/scan/tsp_quadrant_order.expected
-	$(call expect_failure,$(call scan_simulation,$(FAULTS_DIR)/scan,$(FAULTS_DIR)/scan/tsp_quadrant_order.v,$<),$(FAULTS_DIR)/scan/tsp_quadrant_order.log,scan order of tsp_quadrant,$(FAULTS_DIR)/scan/tsp_quadrant_order.expected)
+		--swap-scan-registers $(PARTITION_ORDER) 0 300 900
+	@printf 'FAIL: scan chain 0 position 300 (\nFAIL: scan chain 0 position 900 (\n' > $(FAULTS_DIR)/scan/tsp_quadrant_order.expected
+	$(call scan_fault_run,tsp_quadrant_order,$(FAULTS_DIR)/scan/tsp_quadrant_order.v,$<,scan order of tsp_quadrant)
+	python3 scripts/plant_netlist_fault.py $(PARTITION_AT).v $(FAULTS_DIR)/scan/tsp_quadrant_lockup.v --bypass-latch scan_lockup_1
+	@echo "FAIL: scan chain 1" > $(FAULTS_DIR)/scan/tsp_quadrant_lockup.expected
+	$(call scan_fault_run,tsp_quadrant_lockup,$(FAULTS_DIR)/scan/tsp_quadrant_lockup.v,$<,lockup latch of tsp_quadrant)
 	python3 scripts/plant_netlist_fault.py $(TOP_AT).v $(FAULTS_DIR)/scan/groundsel_tsp.v --swap-drivers 'scan_out[2]' 'scan_out[4]'
 	@printf 'FAIL: scan chain 2\nFAIL: scan chain 4\n' > $(FAULTS_DIR)/scan/groundsel_tsp.expected
-	$(call expect_failure,$(call scan_simulation,$(FAULTS_DIR)/scan,$(PARTITION_AT).v $(FAULTS_DIR)/scan/groundsel_tsp.v,$(word 2,$^)),$(FAULTS_DIR)/scan/groundsel_tsp.log,scan shift of groundsel_tsp,$(FAULTS_DIR)/scan/groundsel_tsp.expected)
+	$(call scan_fault_run,groundsel_tsp,$(PARTITION_AT).v $(FAULTS_DIR)/scan/groundsel_tsp.v,$(word 2,$^),scan shift of groundsel_tsp)
 	python3 scripts/plant_netlist_fault.py $(TOP_AT).v $(FAULTS_DIR)/scan/groundsel_tsp_order.v \
-		--swap-scan-registers $(CHECKS_DIR)/groundsel_tsp/stitched.order 0 1000 3000
-	@printf 'FAIL: scan chain 0 position 1000 (\nFAIL: scan chain 0 position 3000 (\n' > $(FAULTS_DIR)/scan/groundsel_tsp_order.expected
-	$(call expect_failure,$(call scan_simulation,$(FAULTS_DIR)/scan,$(PARTITION_AT).v $(FAULTS_DIR)/scan/groundsel_tsp_order.v,$(word 2,$^)),$(FAULTS_DIR)/scan/groundsel_tsp_order.log,scan order of groundsel_tsp,$(FAULTS_DIR)/scan/groundsel_tsp_order.expected)
+		--swap-scan-registers $(TOP_ORDER) 0 300 1000
+	@printf 'FAIL: scan chain 0 position 300 (\nFAIL: scan chain 0 position 1000 (\n' > $(FAULTS_DIR)/scan/groundsel_tsp_order.expected
+	$(call scan_fault_run,groundsel_tsp_order,$(PARTITION_AT).v $(FAULTS_DIR)/scan/groundsel_tsp_order.v,$(word 2,$^),scan order of groundsel_tsp)
+	python3 scripts/plant_netlist_fault.py $(TOP_AT).v $(FAULTS_DIR)/scan/groundsel_tsp_lockup.v --bypass-latch scan_lockup_1
+	@echo "FAIL: scan chain 1" > $(FAULTS_DIR)/scan/groundsel_tsp_lockup.expected
+	$(call scan_fault_run,groundsel_tsp_lockup,$(PARTITION_AT).v $(FAULTS_DIR)/scan/groundsel_tsp_lockup.v,$(word 2,$^),lockup latch of groundsel_tsp)
 
 # CLOCK SKEW AND INSERTION
+# The top is judged on its final layout and on its first extraction, before the clock ECO stage, where the
+# extracted arrivals at each depth of the tree are also held to the estimate that the route stage built it on.
 CLOCK_DIR := $(CHECKS_DIR)/clock/$(CHECK_STAGE)
+CLOCK_FIRST_AT := $(CHECKS_DIR)/groundsel_tsp/4_route
+CLOCK_FIRST_LOGS := $(CHECKS_DIR)/logs/first_extraction
+CLOCK_ESTIMATE = $(BUILD)/groundsel_tsp/reports/4_clock_estimate_func_$(1).txt
 
-clock-tree: $(foreach corner,ss ff,$(LOGS_AT)/clock_tree_$(corner).log)
+clock-tree: $(foreach corner,ss ff,$(LOGS_AT)/clock_tree_$(corner).log $(CLOCK_FIRST_LOGS)/clock_tree_$(corner).log)
 
 # The partition's result is kept even when it fails its own bounds, so that the top is judged too.
 $(CLOCK_DIR)/tsp_quadrant_%.result: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(PARTITION_AT)_%.spef \
@@ -311,12 +329,25 @@ $(LOGS_AT)/clock_tree_%.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb $(TOP_AT)
 		$(if $(wildcard $(BUILD)/tsp_quadrant/abstract/tsp_quadrant_$*.lib),PARTITION_LIB=$(BUILD)/tsp_quadrant/abstract/tsp_quadrant_$*.lib) \
 		$(STA_RUN) scripts/clock_tree.tcl,$@,top clock tree at $*)
 
-# The copy of the partition has its largest clock leaf turned into a delay buffer.
-clock-tree-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(PARTITION_AT)_ss.spef scripts/plant_faults.tcl | $(TOOLS_DEFINED)
+$(CLOCK_FIRST_LOGS)/clock_tree_%.log: $(BUILD)/groundsel_tsp/4_route.odb $(CLOCK_FIRST_AT)_%.spef \
+		$(BUILD)/groundsel_tsp/reports/4_clock_estimate_func_%.txt $(CLOCK_DIR)/tsp_quadrant_%.result scripts/clock_tree.tcl | $(TOOLS_DEFINED)
+	$(call check_run,DATABASE=$< PARASITICS=$(CLOCK_FIRST_AT) CORNER=$* PARTITION_RESULT=$(CLOCK_DIR)/tsp_quadrant_$*.result \
+		PARTITION_LIB=$(BUILD)/tsp_quadrant/abstract/tsp_quadrant_$*.lib CLOCK_ESTIMATE=$(call CLOCK_ESTIMATE,$*) \
+		$(STA_RUN) scripts/clock_tree.tcl,$@,top clock tree on its first extraction at $*)
+
+# The copy of the partition has its largest clock leaf turned into a delay buffer, and the copy of the top's
+# estimate puts one depth of the tree 0.1 ns earlier.
+clock-tree-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(PARTITION_AT)_ss.spef scripts/plant_faults.tcl \
+		$(CLOCK_FIRST_AT)_ss.spef $(CLOCK_DIR)/tsp_quadrant_ss.result | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=clock DATABASE=$< OUTPUT=$(FAULTS_DIR)/clock.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/clock_plant.log 2>&1
 	$(call expect_failure,DATABASE=$(FAULTS_DIR)/clock.odb PARASITICS=$(PARTITION_AT) CORNER=ss OUTPUT=$(FAULTS_DIR)/clock_ss.result \
 		$(STA_RUN) scripts/clock_tree.tcl,$(FAULTS_DIR)/clock.log,clock tree,$(FAULTS_DIR)/clock.odb.expected)
+	awk '$$1 == 4 { $$4 -= 0.1 } { print }' $(call CLOCK_ESTIMATE,ss) > $(FAULTS_DIR)/clock_estimate.txt
+	@echo 'FAIL: depth 4 of the tree comes out' > $(FAULTS_DIR)/clock_estimate.expected
+	$(call expect_failure,DATABASE=$(BUILD)/groundsel_tsp/4_route.odb PARASITICS=$(CLOCK_FIRST_AT) CORNER=ss \
+		PARTITION_RESULT=$(CLOCK_DIR)/tsp_quadrant_ss.result PARTITION_LIB=$(BUILD)/tsp_quadrant/abstract/tsp_quadrant_ss.lib \
+		CLOCK_ESTIMATE=$(FAULTS_DIR)/clock_estimate.txt $(STA_RUN) scripts/clock_tree.tcl,$(FAULTS_DIR)/clock_estimate.log,clock estimate,$(FAULTS_DIR)/clock_estimate.expected)
 
 # HAND-OFF VIEWS
 # Each hand-off SDC and the project's SDC of its mode are timed in sessions of their own on the hand-off netlist

@@ -4,10 +4,13 @@ source scripts/checks.tcl
 # Every register is held to sign-off's port-register window of 0.30 ns about its level's mean arrival,
 # because the boundary budgets assume both sides are clocked at the mean. SRAM and serializer pins get the
 # macro window. The 5% derates on unshared clock branches cost up to a tenth of the insertion, and 5.0 ns
-# at ss keeps that loss under 0.5 ns.
+# at ss keeps that loss under 0.5 ns. The top's own registers are held 0.5 ns inside that bound, on the first
+# extraction too.
 set register_window 0.30
 set macro_window 0.50
 set insertion_limit 5.0
+set top_insertion_limit 4.5
+set estimate_error 0.05
 
 set corner $::env(CORNER)
 set parasitics $::env(PARASITICS)
@@ -65,9 +68,10 @@ foreach clock {clk ring_clk} {
     check {$highest - $mean <= $register_window && $mean - $lowest <= $register_window} \
         [format "%s registers of %s at %s reach from %.3f to %.3f ns, over %.2f ns from their mean of %.3f ns" \
             $clock $level $corner $lowest $highest $register_window $mean]
+    set limit [expr {$level eq "groundsel_tsp" ? $top_insertion_limit : $insertion_limit}]
     if {$corner eq "ss"} {
-        check {$highest <= $insertion_limit} [format "%s insertion in %s is %.3f ns at ss, over %.1f ns" \
-            $clock $level $highest $insertion_limit]
+        check {$highest <= $limit} [format "%s insertion in %s is %.3f ns at ss, over %.1f ns" \
+            $clock $level $highest $limit]
     }
 }
 
@@ -115,6 +119,37 @@ foreach inst [$block getInsts] {
         puts [format "clock tree: %-36s %+.3f ns from the registers' mean" [get_full_name $pin] $offset]
         check {abs($offset) <= $macro_window} [format "%s is clocked %+.3f ns from the registers' mean at %s, over %.2f ns" \
             [get_full_name $pin] $offset $corner $macro_window]
+    }
+}
+
+# ESTIMATE AGAINST EXTRACTION
+# The mean arrival at each depth of the tree on the global routes that the route stage built it on, against
+# the same pins extracted.
+if {[info exists ::env(CLOCK_ESTIMATE)]} {
+    set depths {}
+    set channel [open [required_file $::env(CLOCK_ESTIMATE)]]
+    while {[gets $channel line] >= 0} {
+        set inst [$block findInst [lindex $line 1]]
+        if {$inst eq "NULL" || [$inst findITerm [lindex $line 2]] eq "NULL"} {
+            fail_now "the estimate names [lindex $line 1]/[lindex $line 2], which $::env(DATABASE) does not have"
+        }
+        set pin [sta::db_to_sta_pin [$inst findITerm [lindex $line 2]]]
+        dict lappend depths [lindex $line 0] [list [lindex $line 3] [arrival $pin]]
+    }
+    close $channel
+    if {![dict size $depths]} {
+        fail_now "$::env(CLOCK_ESTIMATE) lists no pins"
+    }
+    puts [format "clock tree: %5s %6s %9s %9s %9s" depth pins estimate extracted error]
+    foreach depth [lsort -integer [dict keys $depths]] {
+        set pairs [dict get $depths $depth]
+        set estimated [expr {[tcl::mathop::+ {*}[lmap pair $pairs { lindex $pair 0 }]] / [llength $pairs]}]
+        set extracted [expr {[tcl::mathop::+ {*}[lmap pair $pairs { lindex $pair 1 }]] / [llength $pairs]}]
+        puts [format "clock tree: %5d %6d %9.3f %9.3f %+9.3f" $depth [llength $pairs] $estimated $extracted \
+            [expr {$extracted - $estimated}]]
+        check {abs($extracted - $estimated) <= $estimate_error} [format \
+            "depth %d of the tree comes out %+.3f ns from its estimate at %s, over %.2f ns" $depth \
+            [expr {$extracted - $estimated}] $corner $estimate_error]
     }
 }
 

@@ -77,6 +77,17 @@ set clock_cluster_size 24            ;# registers a leaf buffer drives
 # about a ninth of met3's resistance per micron. This took the registers' mean insertion from 4.68 to 4.11 ns
 # at placement.
 set min_clock_layer met4
+# The trunk and the H-tree to the partitions are built by script, so their buffers, layers and widths are
+# the plan's. A clkbuf_16 drives 0.8 mm of met5 with an edge under 0.3 ns at ss.
+set clock_trunk_port clk
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_reach 800.0
+set clock_trunk_inset 15.0           ;# first buffer from the clock pin
+set clock_branch_drop 20.0           ;# H-tree row below the partition clock pins
+set clock_trunk_layers met4-met5
+set clock_trunk_width {met4 *2 met5 *1}  ;# met5 is 1.6 um wide at its least
+set clock_trunk_spacing {met4 *2 met5 *1}
+set clock_pad_delay 0.22             ;# of a clkbuf_16 pad at ss
 set buffered_clock_macros {sky130_sram_* link_serializer}
 set macro_clock_reach 100.0          ;# longest wire from a leaf buffer to a macro clock pin
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_16  ;# drives the whole way to the macro pin
@@ -84,20 +95,6 @@ set leaf_clocked_macros {link_serializer sky130_sram_*} ;# kept off the tree, hu
 set gated_clock_macros {sky130_sram_*} ;# each clock pin behind a gate of its own
 set macro_clock_gate sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_avoided_sides {south} ;# the strip under the SRAM row
-# On extracted routes a partition's clock pin came out up to 0.19 ns further ahead of the top's registers
-# than on the global routes, so any lead there gets a clock buffer, whose delay at ss is about 0.2 ns.
-set partition_clock_lead 0.0
-# The trunk buffers' delay is overstated on the global routes, so some branches come out up to 0.3 ns ahead of
-# the mean on extracted routes, and their registers are delayed after extraction.
-set clock_early_limit 0.22           ;# at ss on extracted routes, inside the 0.30 ns window with room for the mean to move
-# A delay buffer is chosen by the load that it drives, in pF, up to each limit in turn. A clkbuf_4 on twelve
-# registers spread over 600 um gave them a 0.21 ns edge at tt, over sign-off's 0.15 ns.
-set clock_delay_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_delay_loads {0.015 0.03 0.05}
-set clock_wire_load 0.0002           ;# pF per um of the pins' span
-set clock_pin_load 0.002             ;# pF per register clock pin
-set clock_delay_slack 0.3            ;# hold and setup at ss that a delayed register must keep in hand
-set clock_delay_fast_slack 0.1       ;# hold at ff, where the buffer takes about a third of its ss delay
 
 # ROUTING
 set keepout_macros {u_serializer 25.0} ;# instance and keep-out width
@@ -106,8 +103,25 @@ set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # SCAN
-set scan_chains {clk 0 ring_clk 1}
-set scan_stripe 21.76
+# Each pass-through chain leaves its partition into the top's clk registers nearest to the partition's scan
+# pins. Chain 1 takes every ring_clk register, then a lockup latch and the clk registers nearest the ring
+# registers, and chain 0 the rest. Every chain ends on clk.
+set scan_chains {
+    0 {clk}
+    1 {ring_clk clk}
+    2 {u_quadrant0/scan_in[0] clk}
+    3 {u_quadrant0/scan_in[1] clk}
+    4 {u_quadrant1/scan_in[0] clk}
+    5 {u_quadrant1/scan_in[1] clk}
+    6 {u_quadrant2/scan_in[0] clk}
+    7 {u_quadrant2/scan_in[1] clk}
+    8 {u_quadrant3/scan_in[0] clk}
+    9 {u_quadrant3/scan_in[1] clk}
+}
+set scan_stripe 27.2                 ;# ten rows
+set scan_lockup_latch sky130_fd_sc_hd__dlxtn_1
+set scan_max_length 1400
+set scan_lockup_reach 20.0
 
 # DETAILED PLACEMENT
 # Masters padded by a site before every legalization, because they break the kit's npc.2 rule beside some
