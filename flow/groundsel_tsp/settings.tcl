@@ -34,7 +34,8 @@ set supply_pin_length 10.0           ;# top supply pins at the met5 strap ends
 # PLACEMENT
 set min_routing_layer met1
 set max_routing_layer met5
-set place_density 0.55
+# PLACE_DENSITY moves the placement for trials of the clock distribution's robustness.
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.55}]
 # Timing-driven placement keeps none of its own buffering. At the top it buffered for slew and timing at an
 # overflow of 0.35, before the cells had spread over the 4.4 mm die, and 9,600 buffers came from it.
 set placement_repair_overflow 0.0
