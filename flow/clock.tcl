@@ -96,10 +96,18 @@ proc block_insertion {library pin} {
 # the mean.
 proc report_macro_clock_pins {report} {
     global quadrant_abstract
-    set scenes [lmap scene [layout_scenes] { expr {[string match func_* $scene] ? $scene : [continue]} }]
-    set macros [lmap inst [[ord::get_db_block] getInsts] {
-        expr {[[$inst getMaster] isBlock] ? [sta::db_inst_to_sta $inst] : [continue]}
-    }]
+    set scenes {}
+    foreach scene [layout_scenes] {
+        if {[string match func_* $scene]} {
+            lappend scenes $scene
+        }
+    }
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [sta::db_inst_to_sta $inst]
+        }
+    }
     if {![llength $macros]} return
     set channel [open $report a]
     puts $channel [format "%-40s %-8s %6s %9s %9s %9s %9s" pin clock scene arrival insertion registers offset]

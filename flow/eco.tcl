@@ -87,7 +87,12 @@ foreach round {buffers spares} {
         lassign $entry slew inst
         set input [[$inst findITerm A] getNet]
         set output [[$inst findITerm X] getNet]
-        set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
         # A buffer left with no loads has nowhere to move or split to.
         if {![llength $loads]} {
             puts [format "clock eco: %s at %.3f ns drives no load and is left as it is" [$inst getName] $slew]

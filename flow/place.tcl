@@ -63,7 +63,12 @@ place_lockup_latches
 # for them.
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
-set locked [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]} }]
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend locked $inst
+    }
+}
 insert_spare_cells $spare_fraction $spare_radius $spare_radius_step
 foreach inst $locked {
     $inst setPlacementStatus LOCKED

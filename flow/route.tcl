@@ -25,9 +25,12 @@ proc in_keepout_opening {box nets} {
     foreach {region macro} $::keepout_regions {
         lassign $region region_left region_bottom region_right region_top
         if {$left < $region_left || $bottom < $region_bottom || $right > $region_right || $top > $region_top} continue
-        set pin_nets [lmap iterm [$macro getITerms] {
-            expr {[$iterm getNet] ne "NULL" ? [string map {\\ {}} [[$iterm getNet] getName]] : [continue]}
-        }]
+        set pin_nets {}
+        foreach iterm [$macro getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend pin_nets [string map {\\ {}} [[$iterm getNet] getName]]
+            }
+        }
         foreach net $nets {
             if {$net ni $pin_nets} {
                 return 0
@@ -48,7 +51,10 @@ proc overflow_edges {report} {
     close $channel
     set edges 0
     foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
-        set nets [lmap net [regexp -all -inline {net:(\S+)} $entry] { expr {[string match net:* $net] ? [continue] : [string map {\\ {}} $net]} }]
+        set nets {}
+        foreach {match net} [regexp -all -inline {net:(\S+)} $entry] {
+            lappend nets [string map {\\ {}} $net]
+        }
         if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $entry -> left bottom right top] ||
             ![in_keepout_opening [list $left $bottom $right $top] $nets]} {
             incr edges
@@ -108,7 +114,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
     # from the same net, which takes the half of its loads farthest east or north, so no stage is added.
     foreach inst $overloaded {
         set output [[$inst findITerm X] getNet]
-        set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
         if {[llength $loads] < 2} continue
         set keyed [lmap iterm $loads { list [expr {[[$iterm getBBox] xCenter] + [[$iterm getBBox] yCenter]}] $iterm }]
         set moved [lmap entry [lrange [lsort -integer -index 0 $keyed] [expr {[llength $keyed] / 2}] end] { lindex $entry 1 }]

@@ -33,9 +33,12 @@ set ::clock_tree_built 1
 read_sdc [required_file constraints/${level}_func.sdc]
 set_propagated_clock [all_clocks]
 
-set macros [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] isBlock] ? [get_full_name [sta::db_inst_to_sta $inst]] : [continue]}
-}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [get_full_name [sta::db_inst_to_sta $inst]]
+    }
+}
 
 # Clock arrival at a pin, midway between its early and late rising edge.
 proc arrival {pin} {
