@@ -391,14 +391,16 @@ The distribution is built by script before the tree builder runs:
   trunk's delay is that of its buffers.
 * From the hub, an H-tree of equal branches along the foot of the partition
   row reaches the partition pins. Each half has its first buffer at the hub,
-  which drives 1,110 um to a buffer midway between its two pins, and that
-  buffer drives the 555 um to each pin. Every pin is two stages and 1,665 um
-  from the hub.
+  which drives 1,110 um to a pair of buffers midway between its two pins,
+  and each of these drives the 555 um to its pin, so that every pin gets an
+  edge under 0.15 ns at tt. Every pin is two stages and 1,665 um from the hub.
 * Two root buffers at the hub feed the top's own sinks: one the registers, and
   one the clock gates. The tree builder grows the trees behind the 64 gates
   first, then the trees from both roots, so it balances each group on its own.
   The SRAM port gates and the serializer join the register tree's leaves as
-  before.
+  before. A sink more than 100 um from its leaf's driver gets a
+  ``clkbuf_16`` beside it on that leaf, because the leaves of the sparse
+  registers along the SRAM row span up to 1.4 mm.
 * Pads (``clkbuf_16``) in front of the register root, the gate root or the
   H-tree bring the three groups together. Each group gets the number of pads
   that puts its mean arrival nearest to that of the latest group without pads,

@@ -29,17 +29,20 @@ proc iterm_y {iterm} {
 }
 
 # One buffer for each node of a binary tree over pins sorted along x, at the middle of its pins' span. The
-# pins hang on the lowest buffers.
+# lowest nodes have a buffer for each of their two pins, so that each pin gets an edge under 0.15 ns at tt.
 proc build_branch {name input pins y} {
-    if {[llength $pins] == 1} {
-        set pin [lindex $pins 0]
-        $pin disconnect
-        $pin connect $input
-        return
-    }
     set left [iterm_x [lindex $pins 0]]
     set right [iterm_x [lindex $pins end]]
-    set net [trunk_buffer $name [expr {($left + $right) / 2}] $y $input]
+    set x [expr {($left + $right) / 2}]
+    if {[llength $pins] == 2} {
+        foreach pin $pins side {0 1} {
+            set net [trunk_buffer ${name}_$side $x $y $input]
+            $pin disconnect
+            $pin connect $net
+        }
+        return
+    }
+    set net [trunk_buffer $name $x $y $input]
     set half [expr {[llength $pins] / 2}]
     build_branch ${name}_0 $net [lrange $pins 0 [expr {$half - 1}]] $y
     build_branch ${name}_1 $net [lrange $pins $half end] $y

@@ -102,26 +102,17 @@ foreach iterm [macro_clock_sinks $buffered_clock_macros] {
     $iterm connect $feed
 }
 
-# A clock buffer that had to stand far from a macro clock sink gives it a slow edge, so such a sink gets a
-# buffer of its own. That buffer is fed from the input of the sink's driver, so the sink is clocked at the
-# same level rather than a stage later, and stands beside that input's driver, so the long wire is its own
-# and not a load on the tree.
+# A leaf that reaches a macro clock sink from far off gives it a slow edge, so such a sink gets a buffer of
+# its own beside it, on the same leaf. The leaves of the sparse registers along the SRAM row span up to
+# 1.4 mm, and a buffer beside the leaf's driver left the wire and the slow edge on the sink's side.
 foreach iterm [macro_clock_sinks $buffered_clock_macros] {
     set pin [sta::db_to_sta_pin $iterm]
     set driver [net_driver [$iterm getNet]]
     if {$driver eq "NULL" || [microns [distance $iterm $driver]] <= $macro_clock_reach} continue
-    set feed [[$driver findITerm A] getNet]
-    set feeder [net_driver $feed]
-    if {$feeder eq "NULL"} {
-        fail "no driver on [$feed getName], the input of [$driver getName]"
-    }
-    set box [$feeder getBBox]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
         -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
-        -buffer_name clkbuf_macro -net_name clknet_macro]]
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $feed
+        -buffer_name clkbuf_macro -net_name clknet_macro
     puts "clock tree: [get_full_name $pin] gets a buffer of its own"
 }
 

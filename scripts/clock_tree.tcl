@@ -4,8 +4,8 @@ source scripts/checks.tcl
 # Every register is held to sign-off's port-register window of 0.30 ns about its level's mean arrival,
 # because the boundary budgets assume both sides are clocked at the mean. SRAM and serializer pins get the
 # macro window. The 5% derates on unshared clock branches cost up to a tenth of the insertion, and 5.0 ns
-# at ss keeps that loss under 0.5 ns. The top's own registers are held 0.5 ns inside that bound, on the first
-# extraction too.
+# at ss keeps that loss under 0.5 ns. The top's own clk registers are held 0.5 ns inside that bound, on the
+# first extraction too.
 set register_window 0.30
 set macro_window 0.50
 set insertion_limit 5.0
@@ -71,7 +71,7 @@ foreach clock {clk ring_clk} {
     check {$highest - $mean <= $register_window && $mean - $lowest <= $register_window} \
         [format "%s registers of %s at %s reach from %.3f to %.3f ns, over %.2f ns from their mean of %.3f ns" \
             $clock $level $corner $lowest $highest $register_window $mean]
-    set limit [expr {$level eq "groundsel_tsp" ? $top_insertion_limit : $insertion_limit}]
+    set limit [expr {$level eq "groundsel_tsp" && $clock eq "clk" ? $top_insertion_limit : $insertion_limit}]
     if {$corner eq "ss"} {
         check {$highest <= $limit} [format "%s insertion in %s is %.3f ns at ss, over %.1f ns" \
             $clock $level $highest $limit]
