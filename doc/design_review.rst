@@ -470,3 +470,163 @@ named as the sign-off command reports them.
      - The interface gives the window (the core's and the ring's
        synchronizers), and the host sends a refused packet again.
      - ``close_delay`` core-reset sweep (ring cycles 26 to 33)
+
+Top clock distribution and scan chains
+--------------------------------------
+
+The designed clock distribution of the top (met5 trunk, H-tree to the
+partition pins, separate register and gate roots, pads set at the clock
+stage and on the global routes) and the restitched scan chains (ten chains
+of at most 1,310 registers, a lockup latch in chain 1 of each level) were
+taken through concrete cases in the same way, from the requirements, the
+changed plan sections, the interface, the integration notes, the flow
+scripts, the settings and the constraints. The findings are X1 to X4.
+
+We ran the project's clock tree check at ss and ff, and our own timer
+queries (``func`` and ``shift``, both corners, partitions by their timing
+views), on two layouts. Layout A is a routed top with the new distribution
+at its first extraction, routed before the scan restitch, so it serves as
+clock evidence only. Layout B is the final extraction of the full build of
+commit 3bb4372, which has both the new distribution and the restitched
+chains, with its partition check run at both corners. Sign-off, flat timing
+of both levels, the scan shift simulation and the clock check's comparison
+with the estimate table were not run for this review. The chain stitching,
+the latch placement, the trunk and pad scripts and the SDCs were read only.
+Commit 0a37645, which changed the H-tree and the insertion bound while this
+work ran, was not examined.
+
+Cases that found no fault, slack in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - case
+     - layout A
+     - layout B
+   * - 1. Serializer hold at ff, from ``u_frame.link_data[3]`` (launch
+       clock, serializer pin, delay stage)
+     - +0.179 (1.567, 1.725, 0.491)
+     - +0.125 (1.457, 1.696, 0.616)
+   * - 1. Serializer setup at ss
+     - +7.140
+     - +7.560
+   * - 2. Partition registers' mean against the top's at ss
+       (quadrants 0 and 1, 2 and 3)
+     - -0.058, -0.063 (top 4.556)
+     - +0.051, +0.108 (top 4.330)
+   * - 2. The same at ff
+     - +0.009, +0.008 (top 1.644)
+     - +0.042, +0.059 (top 1.583)
+   * - 2. ``hit_data`` hold at ff, setup at ss
+     - +0.431, +7.197
+     - +0.455, +6.405
+   * - 2. ``hit_ready`` hold at ff, setup at ss
+     - +0.569, +8.509
+     - +0.547, +8.646
+   * - 2. ``sample_ready`` to ``sampleQ_ready``, hold at ff, setup at ss
+     - +0.471, +4.413
+     - +0.432, +4.327
+   * - 2. ``sampleQ_*`` into the partitions, hold at ff, setup at ss
+     - +0.117, +4.255
+     - +0.082, +4.362
+   * - 3. Partition ``scan_out`` to the first top register in ``shift``,
+       hold at ff (worst of eight), hold and setup at ss
+     - not stitched
+     - +0.351, +1.297, +45.976
+   * - 4. Top lockup latch, ``ring_clk`` register to latch, hold at ff and
+       setup at ss
+     - not stitched
+     - +0.265, +23.613
+   * - 4. Top lockup latch to the first ``clk`` register, hold at ff and
+       setup at ss, with the 2 ns in the uncertainty
+     - not stitched
+     - +23.229, +20.681
+   * - 4. Chain ends at ff: ``scan_in[2]``, ``scan_in[3]``, ``scan_out[2]``
+       hold
+     - not stitched
+     - +0.372, +0.410, +0.322
+
+In case 3 the worst hop runs from ``u_quadrant2/scan_out[0]`` to
+``u_receiver[3].u_buffer.entry_data[169]``. The partition pin is clocked at
+0.891 ns, the data reaches the top register at 1.955 ns through the view's
+1.063 ns arc, and the top register is clocked at 1.685 ns, 0.10 ns after the
+top's mean. The hop therefore needs no latch, as the plan says. In case 4
+the latch opens half a period after its launch, so either order of the two
+clock pins within 2 ns leaves about 21 ns of setup and 23 ns of hold at the
+first ``clk`` register. The partition's own latch was not timed in this
+review. The top's register window holds with little room on both layouts at
+ss (B: 4.159 to 4.596 ns about 4.330 ns, +0.266 ns; A: +0.286 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The top's ``clk`` registers reach 4.596 ns at ss on layout B and
+       4.842 ns on layout A, over the plan's 4.5 ns, and the clock tree check
+       fails at ss on both ("clk insertion in groundsel_tsp is 4.596 ns at
+       ss, over 4.5 ns"). Layout B has no pad in front of the register root,
+       so the latest register comes from the tree builder's own tree. The
+       serializer's leaf, for example, lies seven buffers below the root
+       buffer, which follows the three trunk buffers.
+     - medium
+     - Open. The register tree needs fewer levels or less spread (B: 0.437
+       ns at ss), or the plan must derive a different bound. Commit 0a37645
+       keeps 4.5 ns for the ``clk`` registers, so it does not settle this.
+     - clock tree check at ss, on the first extraction and the final layout
+   * - X2
+     - ``scan_en`` is held by case analysis in both modes, so its changes
+       are never timed, and its 20 ns budget in ``shift`` binds nothing.
+       The partition view has no arc on ``scan_en``. With the case analysis
+       taken off on layout B, ``scan_en`` reaches the last pin (the
+       ``SCE`` of ``u_event[3]``'s write gate) 11.5 ns after the port at ss
+       (setup +16.734). A change at the ``clk`` registers' edge misses hold
+       at the ``ring_clk`` registers by 1.041 ns at ff
+       (``u_ring_node.hop[0]``), once the 2 ns between the clock pins is
+       counted. The interface does
+       not say when the tester may change ``scan_en``.
+     - medium
+     - Open. The interface should give the window in which ``scan_en``
+       changes (for example only while both clocks are low, away from both
+       rising edges). ``shift`` should time ``scan_en`` against it, with
+       the clock gating checks at the gates' ``SCE`` pins, rather than hold
+       it by case analysis.
+     - none yet; proposed ``shift`` timing of ``scan_en``
+   * - X3
+     - Neither the interface nor the integration notes say that the resets
+       must stay high while shifting. With ``test_mode`` high, ``rst_n``
+       reaches the asynchronously reset registers of the core domain
+       directly (648 in the top's final netlist, the synchronizer stages
+       among them), so a low pulse in ``shift`` clears them in every chain
+       that holds them, and ``ring_rst_n`` does the same to the ring
+       domain's 66. The ``shift`` SDC
+       gives both pins a 20 ns budget, as if they could move in step with
+       the clocks (recovery +12.721 at ss, removal +1.536 and +0.475 at ff),
+       and the scan check ties them high, so neither covers the case. The
+       clock gates are not affected, since ``SCE`` keeps them open. A fall
+       of ``test_mode`` hands each domain's reset to its synchronizer's
+       second stage, which holds shifted data, so a 0 there resets the
+       domain. The notes already require ``test_mode`` to be held.
+     - low
+     - Open. The interface should state that ``rst_n`` and ``ring_rst_n``
+       are high whenever ``scan_en`` is high, and that a core and a ring
+       reset follow any change of ``test_mode``.
+     - interface text; scan shift simulation as it stands
+   * - X4
+     - The pads count each partition at its pin arrival plus the view's
+       latest-register insertion for a zero input slew (1.896 ns at ss).
+       The pins see 0.32 to 0.34 ns, for which the same table gives about
+       2.04 ns, while the registers' mean lies about 0.1 ns below their
+       latest. The clock check counts the partition's own mean instead. On
+       layout B the route stage put the partitions 0.012 ns before the top
+       registers, and the final layout has them 0.051 and 0.108 ns after.
+     - low
+     - Open. The pads should read the view at the pin's slew and count the
+       partition at its registers' mean, as the check does.
+     - clock tree check (partition offsets at ss and ff)
