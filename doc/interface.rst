@@ -61,6 +61,16 @@ samples each ``scan_out`` bit with 40% of the 50 ns period outside, against
 the clock of the register at that end of the chain (table below). Until the
 chains are stitched, every ``scan_out`` bit is driven low.
 
+``rst_n`` and ``ring_rst_n`` must stay high while ``scan_en`` is high. With
+``test_mode`` high they reach every reset pin directly, the synchronizer
+stages included, so a pulse during shift clears the chain's contents in its
+domain. ``test_mode`` changes only while ``scan_en`` is low, and each change
+is followed by a reset of both domains, because a fall of ``test_mode`` hands
+each domain's reset to a synchronizer stage that holds shifted data. The
+shift constraints hold ``scan_en`` and ``test_mode`` by case analysis, so
+the tester changes ``scan_en`` only while both clocks are low, at least 5 ns
+after their falling edges and 15 ns before the next rising edges.
+
 Chain ``N`` runs from ``scan_in[N]`` to ``scan_out[N]``. A bit taken at
 ``scan_in[N]`` appears at ``scan_out[N]`` after as many rising edges as the
 chain has registers. The lockup latches add no cycle.
