@@ -161,6 +161,28 @@ if {[info exists clock_trunk_port]} {
     set_extraction_rules_file [extraction_rules_file ss_100C_1v60]
     estimate_parasitics -global_routing
     balance_trunk $clock_trunk_port $quadrant_abstract/tsp_quadrant_ss.lib {estimate_parasitics -global_routing}
+
+    # The tree builder clocks each partition early by the insertion that its view states, yet a partition's
+    # ring_clk registers came out up to 0.37 ns ahead of the top's. A partition clock pin off the trunk that
+    # leads by more than the set margin gets a clock buffer of its own in front of it.
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == tsp_quadrant"] -filter is_clock] {
+        set clock [get_property $pin lib_pin_name]
+        if {$clock eq $clock_trunk_port} continue
+        set arrival [pin_clock_arrival $pin $clock func_ss]
+        if {$arrival eq ""} {
+            fail "$clock does not reach [get_full_name $pin] at func_ss"
+        }
+        set insertion [block_insertion $quadrant_abstract/tsp_quadrant_ss.lib $clock]
+        set lead [expr {[mean_clock_arrival $clock func_ss] - $arrival - $insertion}]
+        if {$lead <= $partition_clock_lead} continue
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
+            -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+            -buffer_name clkbuf_partition -net_name clknet_partition
+        puts [format "clock tree: %s led the top's registers by %.3f ns and gets a buffer of its own" \
+            [get_full_name $pin] $lead]
+    }
+    estimate_parasitics -global_routing
     source $platform_dir/setRC.tcl
     estimate_parasitics -global_routing
 }

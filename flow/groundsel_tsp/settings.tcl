@@ -89,6 +89,7 @@ set clock_trunk_layers met4-met5
 set clock_trunk_width {met4 *2 met5 *1}  ;# met5 is 1.6 um wide at its least
 set clock_trunk_spacing {met4 *2 met5 *1}
 set clock_pad_delay 0.22             ;# of a clkbuf_16 pad at ss
+set partition_clock_lead 0.10        ;# ring_clk, at ss; a clock buffer in front of a pin takes about 0.2 ns
 set buffered_clock_macros {sky130_sram_* link_serializer}
 set macro_clock_reach 100.0          ;# longest wire from a leaf buffer to a macro clock pin
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_16  ;# drives the whole way to the macro pin
