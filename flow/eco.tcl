@@ -47,16 +47,16 @@ set violations 0
 set antennas 0
 set strongest [lindex $clock_buffers end]
 
-# Two rounds, each routed and extracted again. Registers that repair and legalization moved beyond the spare
-# cover's radius get spare groups of their own last, in free sites.
+# Two rounds, each routed and extracted again. Registers that repair and legalization moved beyond the level's
+# radius for routed layouts get spare groups of their own last, in free sites.
 set spares_added 0
 foreach round {buffers spares} {
     set slow {}
     set far {}
     if {$round eq "buffers"} {
         set slow [slow_clock_buffers $clock_eco_slew]
-    } elseif {[info exists spare_radius]} {
-        set far [far_registers $spare_radius]
+    } elseif {[info exists spare_eco_radius]} {
+        set far [far_registers $spare_eco_radius]
     }
     if {![llength $slow] && ![llength $far]} continue
     set changed_insts {}
@@ -66,7 +66,7 @@ foreach round {buffers spares} {
 
     # SPARE CELLS
     if {[llength $far]} {
-        set cells [cover_far_registers $spare_radius]
+        set cells [cover_far_registers $spare_eco_radius]
         lappend changed_insts {*}$cells
         foreach cell $cells {
             foreach iterm [$cell getITerms] {

@@ -55,6 +55,7 @@ set spare_fraction 0.015             ;# of the placed cells
 set spare_reach 150.0                ;# from every register to a complete group
 set spare_radius 120.0               ;# first cover radius, which leaves room for legalization and repair
 set spare_radius_step 10.0
+set spare_eco_radius 150.0           ;# after routing only the ECO stage's own cells move, so the reach alone
 
 # TIMING REPAIR
 set layout_corners {ss_100C_1v60 ff_n40C_1v95}
