@@ -576,9 +576,12 @@ ss (B: 4.159 to 4.596 ns about 4.330 ns, +0.266 ns; A: +0.286 ns).
        serializer's leaf, for example, lies seven buffers below the root
        buffer, which follows the three trunk buffers.
      - medium
-     - Open. The register tree needs fewer levels or less spread (B: 0.437
-       ns at ss), or the plan must derive a different bound. Commit 0a37645
-       keeps 4.5 ns for the ``clk`` registers, so it does not settle this.
+     - Made in 0a37645 and e1f963d: each partition pin got its own last
+       H-tree buffer and each far macro clock sink a buffer beside it, which
+       left the pads at the gate root alone. The release build's first
+       extraction has the top's ``clk`` registers at 4.045 to 4.408 ns at
+       ss. The bound is missed again in one of two trial placements
+       (4.539 ns at density 0.52), which stays open.
      - clock tree check at ss, on the first extraction and the final layout
    * - X2
      - ``scan_en`` is held by case analysis in both modes, so its changes
@@ -592,12 +595,12 @@ ss (B: 4.159 to 4.596 ns about 4.330 ns, +0.266 ns; A: +0.286 ns).
        counted. The interface does
        not say when the tester may change ``scan_en``.
      - medium
-     - Open. The interface should give the window in which ``scan_en``
-       changes (for example only while both clocks are low, away from both
-       rising edges). ``shift`` should time ``scan_en`` against it, with
-       the clock gating checks at the gates' ``SCE`` pins, rather than hold
-       it by case analysis.
-     - none yet; proposed ``shift`` timing of ``scan_en``
+     - Partly made (79e7d79): the interface now lets the tester change
+       ``scan_en`` only while both clocks are low, at least 5 ns after their
+       falling edges and 15 ns before the next rising edges. Timing
+       ``scan_en`` against that window in ``shift``, with the gating checks
+       at the gates' ``SCE`` pins, is open.
+     - interface text; no timing yet
    * - X3
      - Neither the interface nor the integration notes say that the resets
        must stay high while shifting. With ``test_mode`` high, ``rst_n``
@@ -614,9 +617,10 @@ ss (B: 4.159 to 4.596 ns about 4.330 ns, +0.266 ns; A: +0.286 ns).
        second stage, which holds shifted data, so a 0 there resets the
        domain. The notes already require ``test_mode`` to be held.
      - low
-     - Open. The interface should state that ``rst_n`` and ``ring_rst_n``
-       are high whenever ``scan_en`` is high, and that a core and a ring
-       reset follow any change of ``test_mode``.
+     - Made (79e7d79): the interface states that ``rst_n`` and
+       ``ring_rst_n`` stay high while ``scan_en`` is high, that
+       ``test_mode`` changes only with ``scan_en`` low, and that a reset of
+       both domains follows each change.
      - interface text; scan shift simulation as it stands
    * - X4
      - The pads count each partition at its pin arrival plus the view's
