@@ -410,6 +410,12 @@ The distribution is built by script before the tree builder runs:
   estimates that use the extraction rules of ss, because the platform's fitted
   wire values overstate met5 by up to half.
 
+``ring_clk`` keeps a tree of the tree builder's own, built in the same call
+as the top's ``clk`` trees, with no tree held back for another. On the global
+routes a partition ``ring_clk`` pin that leads the top's ``ring_clk``
+registers by more than 0.10 ns gets a ``clkbuf_16`` in front of it, because
+the partitions' ``ring_clk`` registers came out up to 0.52 ns early.
+
 The trunk and H-tree nets are kept to met4 and met5 with a non-default rule of
 double width and spacing on met4, and their buffers are not touched by repair.
 The tree builder's upper levels keep their own rule, but the trees behind the
