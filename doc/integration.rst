@@ -16,31 +16,31 @@ interface*, and the floorplan, clocking, budgets and power plan are derived in
 *Groundsel-TSP plan*, sections "Floorplan", "Clocking" and "Power". These
 notes give what the chip team needs to place, feed, time and test the block.
 
-Release 1.5, from the sign-off run of commit f62b758, is signed off at both
-levels. It is release 1.4 with one metal-only fix of the top, which clamps
-``CLOSE_DELAY`` writes below 12 to 12 (`Release 1.5`_). The partition's
-sign-off run ends in SIGNOFF PASS with 28 checks, and the top's in SIGNOFF
-PASS with 31, ``frozen`` and ``levels`` among them. The project's checks all
-pass. The hand-off views are those of this build. Both levels carry spare
-cells for metal-only fixes (`Spare cells and metal-only ECOs`_).
+Release 2.0, from the sign-off run of commit e1f963d, is signed off at both
+levels. Every mask is new: both levels are laid out again from the present
+RTL, with a designed clock distribution at the top and scan chains of at
+most 1,310 registers (`Release 2.0`_). The partition's sign-off run ends in
+SIGNOFF PASS with 27 checks and the top's with 29. The hand-off views are
+those of this build. Both levels carry spare cells for metal-only fixes
+(`Spare cells and metal-only ECOs`_).
 
 Sources
 -------
 
-The figures in these notes come from release 1.5, commit f62b758, built from
-a clean clone by ``make -j4 signoff RECORD=1``, except where a table is
-marked as an earlier release's, which was not read again. The top's layout
-is release 1.4's with the fix, so where a table names release 1.4 (commit
-1159d5f) its figures hold for the top of release 1.5 too, unless the fix's
-section says otherwise:
+The figures of `Release 2.0`_, `Tree structure`_, `Scan chains`_ and the
+release table of the README come from release 2.0, commit e1f963d, built
+from a clean clone by ``make -j4 signoff RECORD=1``. The other tables were
+written for release 1.5 (commit f62b758) or earlier and were not read again
+for release 2.0. Its floorplan, pin, supply and keep-out scripts and settings
+are release 1.5's, and its LEF pins were compared with release 1.5's (see
+`Release 2.0`_); its slack, IR and power figures are in the README. The
+sources are:
 
 * the whole sign-off run of each level (``signoff run``), named below as
   sign-off and its check, for example sign-off ``ir``
 * the project's checks (``make project-checks``) on the same databases,
   named by their log (for example ``clock_tree_ss.log``)
-* the layout logs of the top's clock tree, route and clock ECO stages, which
-  for release 1.5 are those of the base in ``build/base/source/build``, and
-  the fix's report in ``build/groundsel_tsp/eco/``
+* the layout logs of the top's clock tree, route and clock ECO stages
 * the hand-off views of that build in ``build/handoff/``, which
   ``build/handoff/MANIFEST`` lists, and the routed DEF of each level
 
@@ -49,7 +49,7 @@ the same build. With ``-j4`` the top's hand-off may be written after the
 partition's sign-off run has recorded its figures in ``runs/signoff.csv``
 (``RECORD=1``), so ``MANIFEST`` can name the commit as dirty for that file
 alone. ``signoff run --release`` of each level on the same build ended in
-SIGNOFF PASS (29 and 32 checks).
+SIGNOFF PASS, with 28 checks at the partition and 30 at the top.
 
 Slack is in ns, setup at ss (1.60 V, 100 C) and hold at ss and ff (1.95 V,
 -40 C), with 5% OCV and parasitics extracted from the routed layout.
@@ -380,67 +380,47 @@ The gates are placed as follows:
 * The gate's clock input takes the place of a leaf buffer on the input net
   of the register leaf nearest to it, so the SRAM pin is clocked at the
   level of the registers.
-* Where the buffer that drives that net stands far off, the gate gets a
-  ``clkbuf_16`` of its own beside that buffer's feeding buffer, fed from the
-  same net, which drives the long wire.
+* Where that leaf's buffer stands more than 100 um off, the gate gets a
+  ``clkbuf_16`` of its own beside it on the same leaf. The leaves of the
+  sparse wrapper registers along the SRAM row span up to 1.4 mm.
 
 Tree structure
 ~~~~~~~~~~~~~~
 
-Each clock enters at its west pin and drives one tree through the top.
+The top's ``clk`` distribution is built by script before the tree builder
+runs (*Groundsel-TSP plan*, "Top clock distribution"):
 
-* The top's trees are built from the west pin with ``clkbuf_8`` and
-  ``clkbuf_16`` only, routed on met4 and met5.
-* The serializer's clock pin and the clock inputs of the SRAM port gates are
-  kept off the tree while it is built. The serializer pin then joins the
-  register leaf nearest to it, and each gate is connected as described under
-  `SRAM port clocks`_.
-* The partitions stay in the tree as sinks, early by their own insertion, so
-  that the registers on both sides of a partition boundary are clocked
-  together. On the global routes, clock buffers with an edge slower than
-  0.25 ns at ss are upsized, and a ``clkbuf_16`` slower than 0.40 ns gets a
-  twin beside it, fed from the same net, that takes half its loads. The
-  router's tree repair then evens out the registers with the partition pins
-  held aside, and each partition clock pin that still leads the top's mean
-  register arrival gets a ``clkbuf_16`` in front of it, whatever its lead.
-* After detailed routing, a stage of its own judges the clock tree again on
-  extracted wires. A buffer whose net has a pin slower than 0.42 ns at ss is
-  upsized, moved towards loads that lie far off, or twinned. A ``clk``
-  register that leads the mean arrival by more than 0.25 ns at ss gets a
-  ``clkbuf_2`` of its own in front of its clock pin, where it keeps 0.3 ns
-  of hold slack and of setup slack to pay for the delay. Only the nets of
-  these edits are routed again, and none of them but the ``clkbuf_2`` adds a
-  stage.
+* A trunk of three ``clkbuf_16`` repeaters on met5 carries ``clk`` from its
+  west pin to a hub at x 2,041 um, midway between the outer partition clock
+  pins.
+* From the hub an H-tree of equal branches along the foot of the partition
+  row reaches the four partition clock pins: one ``clkbuf_16`` at the hub for
+  each half, 1,110 um to a pair of ``clkbuf_16`` midway between two pins, and
+  555 um from each to its pin. Every partition pin is two stages and
+  1,665 um from the hub, with an edge under 0.15 ns at tt.
+* Two root ``clkbuf_16`` at the hub feed the top's registers and the 64 slot
+  clock gates. The tree builder grows the trees behind the gates first and
+  then the trees from both roots, with ``clkbuf_8`` and ``clkbuf_16`` on met4
+  and met5.
+* ``clkbuf_16`` pads in front of a root or of the H-tree bring the mean
+  arrival of the top's registers, of the gated registers and of the
+  partitions' registers together. They are set at the clock stage and again
+  on the global routes. No delay buffer is added after extraction.
+* ``ring_clk`` keeps a tree of the tree builder's own from its west pin. A
+  partition ``ring_clk`` pin that leads the top's ``ring_clk`` registers by
+  more than 0.10 ns on the global routes gets a ``clkbuf_16`` in front of it.
+* After detailed routing the clock ECO stage upsizes, moves or twins a buffer
+  of the tree builder's whose net has a pin slower than 0.42 ns at ss. It
+  leaves the trunk, the H-tree, the roots and the pads as they are.
 
-These are the edits in the release 1.2 build (b467761), from the layout logs
-of the clock tree, route and clock ECO stages (``3_cts.log``,
-``4_route.log``, ``4_eco.log``). They were not read again for releases 1.3 and 1.4,
-whose tree also carries the SRAM port gates and the ``clkbuf_2`` edits
-above; they show the kind and size of the edits only.
-A slew in brackets is the slowest pin of the buffer's net at ss on extracted
-wires.
-
-=============================== ================================================================
-stage                           edit
-=============================== ================================================================
-clock tree                      9 of the 12 SRAM clock pins get a buffer of their own
-global routes                   6 clock buffers upsized to ``clkbuf_16``. ``clkbuf_3_1__f_clk``
-                                and ``clkbuf_8_8__f_clk`` twinned, their twins taking 2 of 3
-                                and 5 of 10 loads.
-global routes                   6 of the 8 partition clock pins get a buffer, having led by
-                                0.125 to 0.388 ns
-extracted routes (clock ECO)    ``clkbuf_7_0_0_clk`` (0.539 ns) and ``clkbuf_0__00634_``
-                                (0.432 ns) upsized to ``clkbuf_16``, the SRAM-pin buffer
-                                ``clkbuf_macro14215`` (0.461 ns) moved 734 um towards its
-                                loads, none twinned. The worst clock pin slew is then 0.399 ns.
-=============================== ================================================================
-
-``clkbuf_8_8__f_clk`` is the leaf-parent buffer that feeds five SRAM-pin
-buffers besides its own five leaves. Its twin takes half of these loads.
+The edits of the release build are in run record *Designed top clock
+distribution and balanced scan chains*.
 
 The project's clock-tree check holds every register of each level to
 0.30 ns about the top's mean arrival, the SRAM and serializer clock pins to
-0.50 ns, and the top's ``clk`` insertion to 5.0 ns at ss.
+0.50 ns, the insertion through either level to 5.0 ns and the top's own
+``clk`` registers to 4.5 ns at ss, on the first extraction and on the final
+layout.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -481,26 +461,25 @@ Offsets are from the mean of the top's registers on the same clock.
 ================================ ============================= ============================= ==========
 sinks                            ss                            ff                            limit (ns)
 ================================ ============================= ============================= ==========
-top registers on ``clk``         4.402 to 4.936 ns,            1.608 to 1.767 ns,            0.30
-                                 mean 4.642 ns                 mean 1.694 ns
-top registers on ``ring_clk``    3.615 to 3.680 ns,            1.321 to 1.342 ns,            0.30
-                                 mean 3.669 ns                 mean 1.336 ns
-partition registers on ``clk``   4.422 to 4.823 ns, means      1.649 to 1.771 ns, means      0.30
-                                 -0.149 to +0.065              -0.024 to +0.043
-partition registers on           3.564 to 3.652 ns, means      1.329 to 1.360 ns, means      0.30
-``ring_clk``                     -0.088 to -0.025              +0.001 to +0.021
-SRAM clock pins (12)             -0.369 to +0.167              -0.150 to +0.039              0.50
-serializer ``clk``               -0.213                        -0.069                        0.50
+top registers on ``clk``         4.045 to 4.408 ns,            1.490 to 1.621 ns,            0.30
+                                 mean 4.265 ns                 mean 1.566 ns
+top registers on ``ring_clk``    4.475 to 4.558 ns,            1.648 to 1.686 ns,            0.30
+                                 mean 4.538 ns                 mean 1.679 ns
+partition registers on ``clk``   4.189 to 4.410 ns, means      1.546 to 1.614 ns, means      0.30
+                                 +0.016 to +0.047              +0.015 to +0.023
+partition registers on           4.562 to 4.670 ns, means      1.706 to 1.749 ns, means      0.30
+``ring_clk``                     +0.030 to +0.126              +0.032 to +0.064
+SRAM clock pins (12)             -0.188 to +0.350              -0.088 to +0.109              0.50
+serializer ``clk``               +0.070                        +0.043                        0.50
 ================================ ============================= ============================= ==========
 
-The check passes at both corners (release 1.4 build, 1159d5f). At ss the
-top's ``clk`` registers lie from 0.240 ns before to 0.294 ns after their
-mean, and the insertion is at most 4.94 ns against 5.0 ns. The clock ECO
-stage gives 31 leaves whose registers came out early on extracted routes a
-delay buffer each (474 registers). The SRAM port clocks arrive up to
-0.369 ns before the registers' mean, through their
-clock gates, which the SRAMs' hold and setup at their pins absorb (sign-off
-``slack``). Each partition on its own passes at both corners.
+The check passes at both corners on the final layout of release 2.0
+(e1f963d), and on its first extraction too but for the estimate table (run
+record *Designed top clock distribution and balanced scan chains*). At ss
+the top's ``clk`` registers lie from 0.220 ns before to 0.143 ns after their
+mean, and the latest at 4.408 ns against 4.5 ns. No delay buffer was added
+after extraction. Each partition on its own passes at both corners (``clk``
+1.806 to 1.997 ns at ss, 0.669 to 0.729 ns at ff, from its pin).
 
 The hand-off timing views of the release 1.2 build stated these clock-tree
 paths at zero input transition (not read again for releases 1.3 and 1.4):
@@ -938,37 +917,29 @@ estimates until that view is replaced:
 * The workload power rests on the SRAM Liberty's clock-pin energy, and the
   workload carries hits for about 10.2 us of its 384.8 us.
 
-Release 1.5
+Release 2.0
 -----------
 
-The top of release 1.5 is the routed top of release 1.4 (commit 57ef734,
-rebuilt from that commit with the same DEF and GDS checksums as its release
-run) with a metal-only fix. The partitions' layout, LEF, GDS and timing
-views are those of release 1.4 (same checksums).
+Release 2.0 replaces release 1.5 whole. The function and the ports are
+unchanged, and the ``CLOSE_DELAY`` floor of 12 is now in the RTL.
 
-* Function: a ``CLOSE_DELAY`` write (top register 0x010) takes bits 5:0 of
-  its data. Values below 12 store 12, which reads back, and 12 to 63 are
-  stored as written. The reset value stays 16 (*Groundsel-TSP interface*,
-  top registers and slot rules).
-* Layout: ten spare cells of groups 57 and 58 form the clamp on bits 3 to 0
-  of the register's write data, and 18 nets are routed again on met1 to
-  met3. No cell, fill or tap moved, and the pins and outline are unchanged.
-* Masks: li1, mcon, met1, via, met2, via2 and met3 change (``make
-  mask-layers``: 186 via placements added and 62 removed, 171 met3, 323
-  met2 and 191 met1 shapes differ). Every other layer, met4, via3, met5 and
-  via4 among them, is release 1.4's, which sign-off's ``frozen`` check
-  confirms against the base's DEF.
-* Views renewed for the top: GDS, netlists with and without supplies, SPEF
-  at each corner, the timing views and the resolved SDCs. The top's LEF has
-  release 1.4's pins, obstructions and outline; only the places of the
-  ``vdda`` and ``vssa`` pin entries in the file differ. The partition's
-  LEF, GDS and timing views are byte for byte release 1.4's.
-* Timing: the clamp lies on the ring-to-core write paths, bounded by one
-  core period and excepted from hold; its paths keep 6.74 ns of setup slack
-  at ss. The top's worst slacks are release 1.4's (setup +0.865 ns at ss,
-  hold +0.117 ns at ff, sign-off ``slack``).
-* Spares left: 61 complete groups at the top, every register within
-  125.2 um of one; 20 in the partition.
+* Masks: every layer of both levels is new. The partition is laid out again
+  with its restitched chains, and the top with its new clock distribution
+  and chains.
+* Pins and outlines: unchanged. The LEF of each level has release 1.5's
+  outline and the same pins (255 at the top, 115 in the partition) with the
+  same layers, shapes and directions; only their antenna figures differ.
+* Clocks: the top's ``clk`` reaches the partitions through an H-tree of
+  equal branches, and the partitions' registers are clocked with the top's
+  (`Tree structure`_). In ``shift`` the tester drives ``clk`` and
+  ``ring_clk`` with one 20 MHz waveform, rising edges within 2 ns
+  (*Groundsel-TSP interface*, "Scan shift"), and ``rst_n`` and
+  ``ring_rst_n`` stay high while ``scan_en`` is high.
+* Scan: ten chains of 1,302 to 1,310 registers in place of one of 4,515, on
+  the same pins (`Scan chains`_). One pattern shifts in 65.5 us at 20 MHz.
+* Views renewed for both levels: GDS, LEF, netlists with and without
+  supplies, SPEF at each corner, the timing views, each written in a session
+  with its own corner alone, and the resolved SDCs.
 
 Spare cells and metal-only ECOs
 -------------------------------

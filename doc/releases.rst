@@ -1,7 +1,7 @@
 Groundsel-TSP releases
 ======================
 
-We name each release by its commit, and take its figures from one whole
+Each release is named by its commit, and its figures come from one whole
 ``make signoff`` run of the earlier commit named beside it. The repository
 holds no tags.
 
@@ -17,14 +17,64 @@ release commit  sign-off run of   ``tsp_quadrant``    ``groundsel_tsp``
 1.4     57ef734 1159d5f           PASS                PASS
 1.5     ecbcc5a f62b758           PASS                PASS (metal-only
                                                       fix of 1.4's top)
+2.0     RELEASE e1f963d           PASS                PASS
 ======= ======= ================= =================== ===================
+
+Release 2.0
+-----------
+
+Release 2.0 changes every mask of both levels and none of the function. Both
+levels are laid out again on all layers from the present RTL, so the
+``CLOSE_DELAY`` floor of release 1.5 is in the layout from synthesis, and
+``make signoff`` no longer rebuilds release 1.4's base. The top's ``clk`` is
+carried by a designed distribution (met5 trunk, H-tree to the partitions,
+separate roots for the registers and the clock gates, pads set before
+routing) in place of one tree from the west pin, and no delay buffer is added
+after extraction. The scan chains are restitched from one top chain of 4,515
+registers to ten of 1,302 to 1,310, with lockup latches where a chain passes
+from ``ring_clk`` to ``clk`` (run record *Designed top clock distribution
+and balanced scan chains*).
+
+Its figures come from one ``make -j4 signoff RECORD=1`` of commit e1f963d
+from a clean clone with an empty build folder (27 minutes), then ``make -k
+checks`` on the same build, because ``make signoff`` stops at the first
+failing project check.
+
+- ``tsp_quadrant`` ends in SIGNOFF PASS with 27 checks, and
+  ``groundsel_tsp`` in SIGNOFF PASS with 29, DRC, LVS, slack, clocks,
+  electrical, IR, gate simulation, coverage, mutants and ``levels`` among
+  them. ``signoff run --release`` of each level on the same build ends in
+  SIGNOFF PASS, with 28 checks at the partition and 30 at the top.
+- Every project check passes but one part of the clock tree check: on the
+  top's first extraction the arrival at each depth of the tree lies up to
+  0.168 ns at ss and 0.061 ns at ff from the route stage's estimate, against
+  0.05 ns. The window, the bounds and the macro pins pass there and on the
+  final layout.
+- The top has 21,000 placed cells with its 550 spares, which closes the
+  target that release 1.4 missed.
+- The clock distribution did not pass the clock tree check on two further
+  placements, and two further designs of the top's trees passed in one of
+  eight builds (run record *Designed top clock distribution and balanced
+  scan chains*, "Robustness").
+
+====================================================== ========================= ==============================
+release 2.0 target                                     release 1.5               release 2.0 (e1f963d)
+====================================================== ========================= ==============================
+both levels SIGNOFF PASS, also with ``--release``      PASS                      PASS
+top ``clk`` window 0.30 ns, first extraction           after 31 delay buffers    -0.220 / +0.143 ns at ss
+latest top ``clk`` register <= 4.5 ns at ss            4.936 ns                  4.408 ns
+estimate within 0.05 ns at each depth                  0.1 to 0.35 ns            up to 0.168 ns (missed)
+two further placements pass the clock check            \-                        missed
+longest scan chain <= 1,400                            4,515                     1,310
+top placed cells <= 21,000                             21,192                    21,000
+====================================================== ========================= ==============================
 
 Release 1.5
 -----------
 
 Release 1.5 gives ``CLOSE_DELAY`` a floor: a write whose bits 5:0 are below
 12 stores 12, which reads back, and 12 to 63 are stored as written
-(*Groundsel-TSP interface*, top registers). We made the change after the
+(*Groundsel-TSP interface*, top registers). The change came after the
 top's masks, as a metal-only fix of release 1.4's routed top. At commit
 ecbcc5a, ``make`` rebuilds release 1.4 from its own commit (57ef734) in
 ``build/base``, and the fix ``eco/groundsel_tsp/close_delay.tcl`` connects
@@ -122,7 +172,7 @@ Rebuilding it
 
 The present flow builds the top on all layers from the present RTL, so it
 no longer rebuilds release 1.4's base, and the fix and ``make mask-layers``
-have left it. We rebuild release 1.5 from its own commit::
+have left it. Release 1.5 is rebuilt from its own commit::
 
     git checkout ecbcc5a && make signoff
 

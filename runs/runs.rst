@@ -17,7 +17,13 @@ starts from (three builds with the same DEF and GDS; figures of its clock
 ECO stage). Run 22 is the all-layer build of release 1.5's RTL through
 routing, timed by sign-off's ``slack`` and not released. Run 23 is the
 release run of 1.5, whose top is run 21's with the metal-only fix, and run
-24 the rehearsal fix on its routed partition (nine sign-off checks).
+24 the rehearsal fix on its routed partition (nine sign-off checks). Run 25
+is the last clock trial of release 2.0 on a copy of one placed top (flow
+figures), run 26 the sign-off run of f8aaba0, which passed at both levels
+with 21,100 top cells, run 27 the release run of 2.0, runs 28a and 28b the
+placement-density trials at 0.52 and 0.50 to their final stage, and run 29
+the rehearsal fixes on the release layouts (sign-off checks named in the
+record).
 Workload power is the power that the design controls
 on the workload (``make power-groups``: the top's standard cells, the SRAMs
 by their Liberty and four partitions), in mW, on the top's sign-off rows
@@ -77,6 +83,15 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 23  f62b758 tsp_quadrant  sign-off     +0.749    0.000     +0.128  0         0         144584  12120  `close delay`_      \-
 23  f62b758 groundsel_tsp sign-off     +0.865    0.000     +0.117  0         0         275244  21192  `close delay`_      55.01
 24  f62b758 tsp_quadrant  ECO sign-off +0.749    0.000     +0.128  0         0         144584  12120  `close delay`_      \-
+25  f8aaba0 groundsel_tsp route        +0.532    0.000     +0.065  0         0         334191  21000  `release 2.0`_      \-
+26  f8aaba0 tsp_quadrant  sign-off     +0.597    0.000     +0.129  0         0         144640  12140  `release 2.0`_      \-
+26  f8aaba0 groundsel_tsp sign-off     +0.616    0.000     +0.090  0         0         275840  21100  `release 2.0`_      \-
+27  e1f963d tsp_quadrant  sign-off     +0.597    0.000     +0.129  0         0         144640  12140  `release 2.0`_      \-
+27  e1f963d groundsel_tsp sign-off     +0.616    0.000     +0.090  0         0         274738  21000  `release 2.0`_      54.57
+28a f8aaba0 groundsel_tsp final        +0.681    0.000     +0.110  0         0         330446  21438  `release 2.0`_      \-
+28b f8aaba0 groundsel_tsp final        +0.656    0.000     +0.108  0         0         329481  21288  `release 2.0`_      \-
+29  e1f963d tsp_quadrant  ECO sign-off \-        \-        \-      0         0         \-       12140  `release 2.0`_      \-
+29  e1f963d groundsel_tsp ECO sign-off +0.616    0.000     +0.090  0         \-        \-       21000  `release 2.0`_      \-
 === ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== =================== ========
 
 .. _first placement: 01_first_placement.rst
@@ -91,3 +106,4 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 .. _power and area: 10_power_area.rst
 .. _spares: 11_spares_sram_inputs.rst
 .. _close delay: 12_close_delay_eco.rst
+.. _release 2.0: 13_release_2_0.rst
