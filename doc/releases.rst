@@ -38,7 +38,11 @@ and balanced scan chains*).
 Its figures come from one ``make -j4 signoff RECORD=1`` of commit e1f963d
 from a clean clone with an empty build folder (27 minutes), then ``make -k
 checks`` on the same build, because ``make signoff`` stops at the first
-failing project check.
+failing project check. A second build of e1f963d from a clean clone on a
+replaced build machine wrote the same ``runs/signoff.csv``, with the same
+verdicts, and its ``make -k checks-faults`` found all 25 planted faults (run
+record *Designed top clock distribution and balanced scan chains*, "Second
+build").
 
 - ``tsp_quadrant`` ends in SIGNOFF PASS with 27 checks, and
   ``groundsel_tsp`` in SIGNOFF PASS with 29, DRC, LVS, slack, clocks,
@@ -53,8 +57,8 @@ failing project check.
 - The top has 21,000 placed cells with its 550 spares, which closes the
   target that release 1.4 missed.
 - The clock distribution did not pass the clock tree check on two further
-  placements, and two further designs of the top's trees passed in one of
-  eight builds (run record *Designed top clock distribution and balanced
+  placements, and four further designs of the top's trees passed in two
+  of ten builds (run record *Designed top clock distribution and balanced
   scan chains*, "Robustness").
 
 ====================================================== ========================= ==============================

@@ -136,7 +136,7 @@ density commit     result
 Builds at 6 and 8 threads gave the same placement and the same clock as the
 release build, so they are no trial.
 
-Two further designs of the top's own trees were then tried on the same three
+Four further designs of the top's own trees were then tried on the same three
 placements (densities 0.55, the release's, 0.52 and 0.50). Each is a patch in
 ``runs/13_trials/`` that ``git apply`` puts on e1f963d; each build ran
 ``PLACE_DENSITY=D make final-groundsel_tsp clock-tree`` from the release
@@ -153,6 +153,9 @@ f8aaba0 above by up to 0.03 ns, and its verdicts are the same.
   every 800 um, and pads in front of each region's head at the hub.
 - ``regions_hub``: the same regions, with each root at the hub and the tree
   builder's own long-wire buffering.
+- ``regions_floor``: ``regions_hub`` with each branch's pads rounded down, so
+  that no branch comes later than the latest branch without pads, which was
+  the partitions' in every build.
 
 Top ``clk`` registers at ss on the first extraction, from the clock tree
 check (the estimate's depth table, which no design meets, left out):
@@ -172,6 +175,9 @@ regions_chain 0.50    4.132 to 4.648, 4.418     bound
 regions_hub   0.55    \-                        stops at global route, one edge over capacity
 regions_hub   0.52    4.046 to 4.379, 4.272     pass
 regions_hub   0.50    3.988 to 4.504, 4.331     window (-0.343 ns), bound by 0.004 ns
+regions_floor 0.55    3.741 to 4.321, 4.133     window (-0.392 ns); 21,352 placed cells
+regions_floor 0.52    3.995 to 4.358, 4.147     pass
+regions_floor 0.50    \-                        stops at global route, one edge over capacity
 ============= ======= ========================= =============================================
 
 At ff every build keeps its window. What limits the designs is the tree
@@ -185,10 +191,15 @@ above that spread ran from 0.33 to 0.84 ns, against the 0.60 ns that the
 window allows, while the pads that bring the groups together come in steps of
 0.22 ns. The partitions' registers, at 4.19 to 4.41 ns through the fixed
 trunk, H-tree and their own trees, leave the top's registers about 0.1 ns
-under the 4.5 ns bound. The clock distribution is therefore not shown to be
-robust; of the nine trial builds that reached the check, one (``regions_hub``
-at 0.52) passes, and that design does not route at the release's density.
-This stays in ``signoff/pending``.
+under the 4.5 ns bound. Rounding the pads down (``regions_floor``) kept the
+latest register at 4.358 ns at most, but at the release's density the route
+stage twinned three of the centre tree's buffers, the registers behind one of
+them came 0.39 ns before the mean, and the build came to 21,352 placed
+cells; at 0.50 one global-route edge at the mouth above the serializer
+overflowed. The clock distribution is therefore not shown to be robust: of
+the twelve trial builds of the further designs, ten reached the check and two
+passed it, both at density 0.52, and no further design meets all targets at
+the release's density. This stays in ``signoff/pending``.
 
 Scan chains
 -----------
@@ -300,6 +311,28 @@ top control mutants                      95%                      100%
 The top's shift setup fell because every scan path between the clocks is
 now timed, with 2 ns of uncertainty between them.
 
+Second build
+------------
+
+The build machine was replaced after the release run, and e1f963d was built
+again there from a clean clone with an empty build folder: ``make -j4
+signoff RECORD=1`` (34 minutes, with trial builds running beside it), then
+``make -k checks``, ``signoff run --release`` of each level, ``make -k
+checks-faults``, and the two rehearsal fixes with their sign-off checks.
+
+- ``runs/signoff.csv`` came out identical to the release run's, and the
+  verdicts were the same: SIGNOFF PASS with 27 checks at the partition and
+  29 at the top, and with ``--release`` 28 and 30.
+- Every project check passed but the estimate's depth table, whose errors
+  were those of the release run to the picosecond (up to +0.168 ns at ss
+  and +0.061 ns at ff).
+- ``make -k checks-faults`` found all 25 planted faults.
+- The rehearsal fixes passed ``frozen``, ``equiv``, ``routing``,
+  ``antenna``, ``parasitics``, ``slack`` and ``placement`` at both levels,
+  and ``drc`` and ``lvs`` at the partition, with no cell added, removed,
+  resized or moved: setup +0.597 ns and hold at ff +0.128 ns at the
+  partition, setup +0.616 ns and hold at ff +0.090 ns at the top (run 30).
+
 Not done
 --------
 
@@ -309,9 +342,9 @@ Not done
 - ``scan_en`` is held by case analysis in ``shift``, so the tester's window
   for it is not timed (review X2); the pads read each partition's view at a
   sharp edge (review X4).
-- The planted faults of the project's checks (``make checks-faults``) were
-  not run on the release build. The scan faults ran on the restitched
-  build, the clock estimate's fault was seen to fail on trial builds.
+- ``make -k checks-faults`` ran on a second build of e1f963d, from a clean
+  clone on another build machine (see "Second build"), and found all 25
+  planted faults; it was not run on the release run's own build.
 - The rehearsal ECOs ran through sign-off's ``frozen``, ``equiv``, routing,
   antenna, parasitics, slack and placement, and DRC and LVS at the
   partition only.

@@ -23,7 +23,12 @@ figures), run 26 the sign-off run of f8aaba0, which passed at both levels
 with 21,100 top cells, run 27 the release run of 2.0, runs 28a and 28b the
 placement-density trials at 0.52 and 0.50 to their final stage, and run 29
 the rehearsal fixes on the release layouts (sign-off checks named in the
-record).
+record). Run 30 is a second ``make signoff`` of e1f963d from a clean clone on
+another build machine, which wrote the same ``runs/signoff.csv``, with its
+rehearsal fixes, and runs 31a to 31l the trial builds of the four further
+clock designs of the record (``rules_tree``, ``regions_chain``,
+``regions_hub`` and ``regions_floor``, each at densities 0.55, 0.52 and
+0.50; flow figures).
 Workload power is the power that the design controls
 on the workload (``make power-groups``: the top's standard cells, the SRAMs
 by their Liberty and four partitions), in mW, on the top's sign-off rows
@@ -92,6 +97,22 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 28b f8aaba0 groundsel_tsp final        +0.656    0.000     +0.108  0         0         329481  21288  `release 2.0`_      \-
 29  e1f963d tsp_quadrant  ECO sign-off \-        \-        \-      0         0         \-       12140  `release 2.0`_      \-
 29  e1f963d groundsel_tsp ECO sign-off +0.616    0.000     +0.090  0         \-        \-       21000  `release 2.0`_      \-
+30  e1f963d tsp_quadrant  sign-off     +0.597    0.000     +0.129  0         0         144640  12140  `release 2.0`_      \-
+30  e1f963d groundsel_tsp sign-off     +0.616    0.000     +0.090  0         0         274738  21000  `release 2.0`_      54.57
+30  e1f963d tsp_quadrant  ECO sign-off +0.597    0.000     +0.128  0         0         \-      12140  `release 2.0`_      \-
+30  e1f963d groundsel_tsp ECO sign-off +0.616    0.000     +0.090  0         \-        \-      21000  `release 2.0`_      \-
+31a e1f963d groundsel_tsp final        +0.404    0.000     +0.114  0         \-        332264  21101  `release 2.0`_      \-
+31b e1f963d groundsel_tsp final        +0.708    0.000     +0.091  0         \-        339185  21285  `release 2.0`_      \-
+31c e1f963d groundsel_tsp final        +0.583    0.000     +0.073  0         \-        330904  21108  `release 2.0`_      \-
+31d e1f963d groundsel_tsp final        +0.549    0.000     +0.090  0         \-        334598  21004  `release 2.0`_      \-
+31e e1f963d groundsel_tsp final        +0.595    0.000     +0.092  0         \-        331234  20812  `release 2.0`_      \-
+31f e1f963d groundsel_tsp final        +0.640    0.000     +0.106  0         \-        328988  21228  `release 2.0`_      \-
+31g e1f963d groundsel_tsp global route \-        \-        \-      1 edge    \-        \-      \-     `release 2.0`_      \-
+31h e1f963d groundsel_tsp final        +0.349    0.000     +0.119  0         \-        327793  20766  `release 2.0`_      \-
+31i e1f963d groundsel_tsp final        +0.503    0.000     +0.094  0         \-        332239  20979  `release 2.0`_      \-
+31j e1f963d groundsel_tsp final        +0.785    0.000     +0.108  0         \-        335837  21352  `release 2.0`_      \-
+31k e1f963d groundsel_tsp final        +0.646    0.000     +0.084  0         \-        333525  20794  `release 2.0`_      \-
+31l e1f963d groundsel_tsp global route \-        \-        \-      1 edge    \-        \-      \-     `release 2.0`_      \-
 === ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== =================== ========
 
 .. _first placement: 01_first_placement.rst
