@@ -17,7 +17,7 @@ release commit  sign-off run of   ``tsp_quadrant``    ``groundsel_tsp``
 1.4     57ef734 1159d5f           PASS                PASS
 1.5     ecbcc5a f62b758           PASS                PASS (metal-only
                                                       fix of 1.4's top)
-2.0     RELEASE e1f963d           PASS                PASS
+2.0     be98129 e1f963d           PASS                PASS
 ======= ======= ================= =================== ===================
 
 Release 2.0
