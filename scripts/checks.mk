@@ -113,20 +113,33 @@ equivalence-faults: $(CHECKS_DIR)/tsp_quadrant/$(EQUIVALENCE_STAGE).noscan.v $(B
 # FLAT TIMING ACROSS BOTH LEVELS
 FLAT_INPUTS := $(foreach prefix,$(PARTITION_AT) $(TOP_AT),$(prefix).v $(prefix).state $(prefix)_ss.spef $(prefix)_ff.spef)
 
-flat-timing: $(LOGS_AT)/flat_timing_func.log $(LOGS_AT)/flat_timing_shift.log
+flat-timing: $(LOGS_AT)/flat_timing_func.log $(LOGS_AT)/flat_timing_shift.log $(LOGS_AT)/flat_timing_scan_enable.log
 
 $(LOGS_AT)/flat_timing_%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl $(CHECK_SCRIPTS) constraints/groundsel_tsp_%.sdc | $(TOOLS_DEFINED)
 	$(call check_run,MODE=$* TOP=$(TOP_AT) PARTITION=$(PARTITION_AT) REPORT=$(LOGS_AT)/flat_timing_$*.rpt \
 		$(STA_RUN) scripts/flat_timing.tcl,$@,flat timing in mode $*)
 
-# The copy of the partition has twelve delay cells on its hit_valid output.
-flat-timing-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(FLAT_INPUTS) scripts/plant_faults.tcl | $(TOOLS_DEFINED)
+# The scan enable constraints take in the shift constraints.
+$(LOGS_AT)/flat_timing_scan_enable.log: constraints/groundsel_tsp_shift.sdc
+
+# The copy of the partition has twelve delay cells on its hit_valid output. The copy of the scan enable
+# constraints lets the tester change scan_en from the rising edge to 2 ns before the next one, and holds the
+# scan enable of one partition constant.
+flat-timing-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(FLAT_INPUTS) scripts/plant_faults.tcl \
+		constraints/groundsel_tsp_scan_enable.sdc constraints/groundsel_tsp_shift.sdc | $(TOOLS_DEFINED)
 	@mkdir -p $(FAULTS_DIR)
 	FAULT=timing DATABASE=$< OUTPUT=$(FAULTS_DIR)/timing.odb $(PNR_RUN) scripts/plant_faults.tcl > $(FAULTS_DIR)/timing_plant.log 2>&1
 	DATABASE=$(FAULTS_DIR)/timing.odb OUTPUT=$(FAULTS_DIR)/timing $(PNR_RUN) scripts/write_netlist.tcl > $(FAULTS_DIR)/timing_netlist.log 2>&1
 	DATABASE=$(FAULTS_DIR)/timing.odb OUTPUT=$(FAULTS_DIR)/timing $(PNR_RUN) scripts/write_parasitics.tcl > $(FAULTS_DIR)/timing_parasitics.log 2>&1
 	$(call expect_failure,MODE=func TOP=$(TOP_AT) PARTITION=$(FAULTS_DIR)/timing REPORT=$(FAULTS_DIR)/timing.rpt \
 		$(STA_RUN) scripts/flat_timing.tcl,$(FAULTS_DIR)/timing.log,flat timing,$(FAULTS_DIR)/timing.odb.expected)
+	sed -e 's/-max 35.0/-max 48.0/' -e 's/-min 30.0/-min 0.0/' constraints/groundsel_tsp_scan_enable.sdc \
+		> $(FAULTS_DIR)/scan_enable.sdc
+	echo 'set_case_analysis 1 [get_pins u_quadrant2/scan_en]' >> $(FAULTS_DIR)/scan_enable.sdc
+	@printf '%s\n' 'scan_en setup at ss' 'scan_en hold at ff' 'scan enable pins are not timed from scan_en' \
+		> $(FAULTS_DIR)/scan_enable.expected
+	$(call expect_failure,MODE=scan_enable SDC=$(FAULTS_DIR)/scan_enable.sdc TOP=$(TOP_AT) PARTITION=$(PARTITION_AT) \
+		REPORT=$(FAULTS_DIR)/scan_enable.rpt $(STA_RUN) scripts/flat_timing.tcl,$(FAULTS_DIR)/scan_enable.log,scan enable timing,$(FAULTS_DIR)/scan_enable.expected)
 
 # KEEP-OUT
 keepout-check: $(LOGS_AT)/keepout.log

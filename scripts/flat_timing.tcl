@@ -77,7 +77,8 @@ if {[dict get $partition_state clock_tree] != $tree} {
     fail_now "the clock tree is built at one level only ([dict get $top_state database], [dict get $partition_state database])"
 }
 set ::clock_tree_built $tree
-read_sdc [required_file constraints/groundsel_tsp_$mode.sdc]
+# A copy with planted faults names its own constraints.
+read_sdc [required_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/groundsel_tsp_$mode.sdc"}]]
 if {$tree} {
     set_propagated_clock [all_clocks]
 }
@@ -102,6 +103,60 @@ foreach {check scene} {setup ss hold ss hold ff} {
     puts [format "  %-5s %s  worst %8.3f ns  total %9.3f ns" $check $scene $worst $total]
     check {$worst >= 0} [format "$mode $check at $scene: worst slack %.3f ns, total %.3f ns" $worst $total]
     puts $report [format "%s %s worst slack %.3f ns, total %.3f ns" $check $scene $worst $total]
+}
+
+# SCAN ENABLE
+# In the scan enable constraints scan_en is free and changes only inside the tester's window. Every scan
+# enable pin of both levels, the scan flops' and the clock gates' test enables, must be reached from the port
+# and met, but for those of the spare cells, which a tie cell holds.
+if {$mode eq "scan_enable"} {
+    set port [get_ports scan_en]
+    set targets {}
+    set tied 0
+    foreach pin [get_pins -hierarchical */SCE] {
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] && [string match *__conb_* [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name]]} {
+            incr tied
+            continue
+        }
+        dict set targets [get_full_name $pin] 1
+    }
+    if {![dict size $targets]} {
+        fail_now "no scan enable pins in the design"
+    }
+    puts "  scan enable: [dict size $targets] pins, $tied tied pins of spare cells left out"
+    foreach {check scene} {setup ss hold ss hold ff} {
+        set delay [expr {$check eq "setup" ? "max" : "min"}]
+        set paths [find_timing_paths -from $port -path_delay $delay -scenes $scene -group_path_count 1000000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set reached {}
+        set worst ""
+        foreach path $paths {
+            dict set reached [get_full_name [get_property $path endpoint]] 1
+            if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+                set worst $path
+            }
+        }
+        set missing {}
+        foreach pin [dict keys $targets] {
+            if {![dict exists $reached $pin]} {
+                lappend missing $pin
+            }
+        }
+        check {![llength $missing]} "$check at $scene: [llength $missing] scan enable pins are not timed from scan_en, the first [lrange $missing 0 2]"
+        if {$worst eq ""} {
+            fail_now "no $check path from scan_en at $scene"
+        }
+        set slack [get_property $worst slack]
+        set to [get_full_name [get_property $worst endpoint]]
+        puts [format "  scan enable %-5s %s  worst %8.3f ns at %s, %d pins" $check $scene $slack $to [dict size $reached]]
+        check {$slack >= 0} [format "scan_en $check at $scene: %.3f ns at $to" $slack]
+        with_output_to_variable text {
+            report_checks -from $port -path_delay $delay -scenes $scene -group_path_count 1 -digits 3
+        }
+        puts $report [format "\nscan_en, %s at %s, %d pins reached" $check $scene [dict size $reached]]
+        puts $report $text
+    }
 }
 
 # PATHS ACROSS THE BOUNDARY
