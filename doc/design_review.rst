@@ -595,12 +595,18 @@ ss (B: 4.159 to 4.596 ns about 4.330 ns, +0.266 ns; A: +0.286 ns).
        counted. The interface does
        not say when the tester may change ``scan_en``.
      - medium
-     - Partly made (79e7d79): the interface now lets the tester change
+     - Made (79e7d79, c583c18): the interface lets the tester change
        ``scan_en`` only while both clocks are low, at least 5 ns after their
-       falling edges and 15 ns before the next rising edges. Timing
-       ``scan_en`` against that window in ``shift``, with the gating checks
-       at the gates' ``SCE`` pins, is open.
-     - interface text; no timing yet
+       falling edges and 15 ns before the next rising edges. The scan enable
+       constraints take the shift constraints with ``scan_en`` free and
+       changing 30 to 35 ns after the ``clk`` pin's edge, and flat timing
+       times it at every scan enable pin of both levels, the clock gates'
+       ``SCE`` among them. On the release layout 13,468 pins are reached
+       (the spares' 254 are tied); setup is +0.705 ns at ss at
+       ``u_quadrant3``'s ring node, a ``ring_clk`` register, and hold
+       +26.689 ns at ss and +27.433 ns at ff. ``test_mode`` stays held: it
+       changes only with ``scan_en`` low and a reset after it.
+     - flat-timing check, mode ``scan_enable``, and its planted fault
    * - X3
      - Neither the interface nor the integration notes say that the resets
        must stay high while shifting. With ``test_mode`` high, ``rst_n``

@@ -765,22 +765,29 @@ partition. Its planted faults (``make scan-shift-faults``) are all found,
 among them each level's lockup latch turned into a buffer, which fails at
 the first ``clk`` register after it when ``ring_clk`` is early.
 
-Shift timing of the restitched chains on the routed layouts of both levels
-(sign-off ``slack`` in ``shift``, and the project's flat timing), in ns:
+Shift timing of the release layouts of both levels (sign-off ``slack`` in
+``shift``, and the project's flat timing), in ns:
 
 =================== ========= ========= =========
 level               setup ss  hold ss   hold ff
 =================== ========= ========= =========
 partition           +2.097    +0.526    +0.129
-top                 +0.799    +0.316    +0.059
-flat, both levels   +0.695    +0.381    +0.083
+top                 +1.358    +0.449    +0.090
+flat, both levels   +1.241    +0.459    +0.116
 =================== ========= ========= =========
 
 The lockup latch paths have about 21 ns of setup and 24 ns of hold slack at
-placement, since each latch opens half a period after its launch. Sign-off's
-``structure``, ``crossings``, ``constrained``, ``sdc`` and ``exceptions``
-passed at both levels on the same layouts. The other sign-off checks were not
-run on them.
+placement, since each latch opens half a period after its launch.
+
+The tester changes ``scan_en`` only while both clocks are low, 30 to 35 ns
+after the ``clk`` pin's rising edge (*Groundsel-TSP interface*, "Scan
+shift"). Flat timing with the scan enable constraints, run on the second
+build of the release commit (identical sign-off figures), reaches all
+13,468 scan enable pins of both levels that no tie cell holds, with setup
++0.705 ns at ss at a partition's ``ring_clk`` register, about 15.7 ns after
+the port, and hold +27.433 ns at ff. A chip that buffers ``scan_en`` on its
+way to the block takes that delay from the 0.705 ns, or moves the window
+earlier.
 
 Hand-off files
 --------------

@@ -67,9 +67,11 @@ stages included, so a pulse during shift clears the chain's contents in its
 domain. ``test_mode`` changes only while ``scan_en`` is low, and each change
 is followed by a reset of both domains, because a fall of ``test_mode`` hands
 each domain's reset to a synchronizer stage that holds shifted data. The
-shift constraints hold ``scan_en`` and ``test_mode`` by case analysis, so
-the tester changes ``scan_en`` only while both clocks are low, at least 5 ns
-after their falling edges and 15 ns before the next rising edges.
+tester changes ``scan_en`` only while both clocks are low, at least 5 ns
+after their falling edges and 15 ns before the next rising edges. The shift
+constraints hold ``scan_en`` and ``test_mode`` by case analysis; the scan
+enable constraints time each change of ``scan_en`` inside that window at
+every scan enable pin of both levels, and leave ``test_mode`` held.
 
 Chain ``N`` runs from ``scan_in[N]`` to ``scan_out[N]``. A bit taken at
 ``scan_in[N]`` appears at ``scan_out[N]`` after as many rising edges as the

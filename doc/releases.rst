@@ -56,6 +56,9 @@ build").
   final layout.
 - The top has 21,000 placed cells with its 550 spares, which closes the
   target that release 1.4 missed.
+- ``scan_en`` is timed inside the tester's window at every scan enable pin
+  of both levels by the flat timing of c583c18, run on the second build:
+  setup +0.705 ns at ss, hold +26.689 ns (review X2).
 - The clock distribution did not pass the clock tree check on two further
   placements, and four further designs of the top's trees passed in two
   of ten builds (run record *Designed top clock distribution and balanced

@@ -253,6 +253,29 @@ registers swapped, two chain outputs swapped, and a bypassed lockup latch
 (``make scan-shift-faults``, run on the restitched build before the release
 run, not in it).
 
+``scan_en`` itself was held by case analysis in both modes (review X2). The
+scan enable constraints (c583c18) take the shift constraints with
+``scan_en`` free and changing 30 to 35 ns after the ``clk`` pin's rising
+edge, the interface's window, and flat timing holds every scan enable pin
+of both levels to it. On the second build of e1f963d:
+
+=============================== ================= ======================================
+check                           slack             worst pin
+=============================== ================= ======================================
+setup at ss                     +0.705 ns         ``u_quadrant3/u_ring_node.field[23]``
+hold at ss                      +26.689 ns        ``u_ring_node.in_frame``
+hold at ff                      +27.433 ns        ``u_ring_node.in_frame``
+=============================== ================= ======================================
+
+13,468 scan enable pins are reached, the clock gates' test enables among
+them, and the 254 of the spare flops, which tie cells hold, are left out.
+``scan_en`` reaches the last partition register about 15.7 ns after the port
+at ss, so the window's 15 ns before the rising edges leaves 0.7 ns at a
+``ring_clk`` register with the 2.35 ns between the clocks. The planted fault,
+a window from the rising edge to 2 ns before the next with one partition's
+scan enable held constant, fails on setup (-12.295 ns), hold (-2.567 ns at
+ff, at a ``ring_clk`` register) and 2,196 untimed pins.
+
 Rebuilds after a whole sign-off run
 -----------------------------------
 
@@ -339,9 +362,7 @@ Not done
 - The estimate of arrival at each depth misses its 0.05 ns goal, and the
   clock distribution is not shown robust over placements (above, and
   ``signoff/pending``).
-- ``scan_en`` is held by case analysis in ``shift``, so the tester's window
-  for it is not timed (review X2); the pads read each partition's view at a
-  sharp edge (review X4).
+- The pads read each partition's view at a sharp edge (review X4).
 - ``make -k checks-faults`` ran on a second build of e1f963d, from a clean
   clone on another build machine (see "Second build"), and found all 25
   planted faults; it was not run on the release run's own build.
