@@ -60,8 +60,8 @@ build").
   of both levels by the flat timing of c583c18, run on the second build:
   setup +0.705 ns at ss, hold +26.689 ns (review X2).
 - The clock distribution did not pass the clock tree check on two further
-  placements, and four further designs of the top's trees passed in two
-  of ten builds (run record *Designed top clock distribution and balanced
+  placements; of five further designs of the top's trees, the one that
+  passed on all three placements misses the cell target and is not released (run record *Designed top clock distribution and balanced
   scan chains*, "Robustness").
 
 ====================================================== ========================= ==============================

@@ -136,7 +136,7 @@ density commit     result
 Builds at 6 and 8 threads gave the same placement and the same clock as the
 release build, so they are no trial.
 
-Four further designs of the top's own trees were then tried on the same three
+Five further designs of the top's own trees were then tried on the same three
 placements (densities 0.55, the release's, 0.52 and 0.50). Each is a patch in
 ``runs/13_trials/`` that ``git apply`` puts on e1f963d; each build ran
 ``PLACE_DENSITY=D make final-groundsel_tsp clock-tree`` from the release
@@ -156,6 +156,11 @@ f8aaba0 above by up to 0.03 ns, and its verdicts are the same.
 - ``regions_floor``: ``regions_hub`` with each branch's pads rounded down, so
   that no branch comes later than the latest branch without pads, which was
   the partitions' in every build.
+- ``rules_regions``: ``regions_floor`` with the trees built, and the route
+  stage's clock buffers sized, on estimates from the extraction rules of ss,
+  so that the tree builder and the sizing balance on what extraction will
+  see, and a partition ``ring_clk`` pin buffered only where it leads by over
+  0.20 ns, since a buffer there moved a pin by 0.42 ns once extracted.
 
 Top ``clk`` registers at ss on the first extraction, from the clock tree
 check (the estimate's depth table, which no design meets, left out):
@@ -178,6 +183,9 @@ regions_hub   0.50    3.988 to 4.504, 4.331     window (-0.343 ns), bound by 0.0
 regions_floor 0.55    3.741 to 4.321, 4.133     window (-0.392 ns); 21,352 placed cells
 regions_floor 0.52    3.995 to 4.358, 4.147     pass
 regions_floor 0.50    \-                        stops at global route, one edge over capacity
+rules_regions 0.55    3.856 to 4.407, 4.153     pass (-0.297 ns); 21,217 placed cells
+rules_regions 0.52    3.980 to 4.430, 4.201     pass
+rules_regions 0.50    3.996 to 4.481, 4.185     pass (+0.296 ns)
 ============= ======= ========================= =============================================
 
 At ff every build keeps its window. What limits the designs is the tree
@@ -196,10 +204,39 @@ latest register at 4.358 ns at most, but at the release's density the route
 stage twinned three of the centre tree's buffers, the registers behind one of
 them came 0.39 ns before the mean, and the build came to 21,352 placed
 cells; at 0.50 one global-route edge at the mouth above the serializer
-overflowed. The clock distribution is therefore not shown to be robust: of
-the twelve trial builds of the further designs, ten reached the check and two
-passed it, both at density 0.52, and no further design meets all targets at
-the release's density. This stays in ``signoff/pending``.
+overflowed.
+
+``rules_regions`` passes the clock tree check on all three placements, but
+for the estimate's depth table, with no setting changed between them. It is
+not released, because it misses other targets: the window holds by 3 ps at
+the release's density and by 4 ps at 0.50, and the release's density comes
+to 21,217 placed cells, over the 21,000 that release 2.0 meets. On the
+rules' higher leaf loads the tree builder made 299 leaf buffers and 31 above
+them, against the release tree's 185 and 39, and repair took 120 more
+buffers. Three variants of it were built too (runs 31p to 31x, each
+``rules_regions.diff`` with ``partition_clock_lead``, with
+``clock_buffers``, or with ``clock_buffers`` and the pad rounding of the
+release changed): with the ring threshold at the
+release's 0.10 ns, the 0.52 build put a partition's ``ring_clk`` registers
+0.310 ns after the top's; with ``clkbuf_16`` alone in the trees, the top's
+registers came within 0.31 to 0.35 ns of each other, but the pads rounded
+down left their mean 0.19 to 0.24 ns before the partitions' at 0.55 and
+0.52, and the partitions' last registers outside the window; with those
+pads rounded to the nearest, the latest register reached 4.538 and 4.518 ns
+at 0.55 and 0.50.
+
+What limits the distribution is the room between the bounds. The
+partitions' registers, through the fixed trunk, H-tree and their own trees,
+lie about 0.11 ns either side of their mean of about 4.30 ns at ss, so the
+top's mean must lie from about 4.11 ns (the window) to 4.5 ns less the top's
+own late spread of 0.2 ns: a range of about 0.19 ns, while a pad moves a
+branch by 0.22 ns. Finer pad steps, and room in the cell count for a tree
+built on the rules' loads, are what a design that meets every target would
+need. The clock distribution is therefore not shown to be robust in the
+released design: of the fifteen trial builds of the five further designs
+(the variants aside), thirteen reached the check and five passed it, three
+of them those of ``rules_regions``, which misses the cell target. This stays
+in ``signoff/pending``.
 
 Scan chains
 -----------

@@ -25,10 +25,12 @@ placement-density trials at 0.52 and 0.50 to their final stage, and run 29
 the rehearsal fixes on the release layouts (sign-off checks named in the
 record). Run 30 is a second ``make signoff`` of e1f963d from a clean clone on
 another build machine, which wrote the same ``runs/signoff.csv``, with its
-rehearsal fixes, and runs 31a to 31l the trial builds of the four further
+rehearsal fixes, and runs 31a to 31o the trial builds of the five further
 clock designs of the record (``rules_tree``, ``regions_chain``,
-``regions_hub`` and ``regions_floor``, each at densities 0.55, 0.52 and
-0.50; flow figures).
+``regions_hub``, ``regions_floor`` and ``rules_regions``, each at densities
+0.55, 0.52 and 0.50), and 31p to 31x those of its three variants of
+``rules_regions`` (ring threshold 0.10 ns, ``clkbuf_16`` alone, and then
+pads rounded to the nearest); flow figures.
 Workload power is the power that the design controls
 on the workload (``make power-groups``: the top's standard cells, the SRAMs
 by their Liberty and four partitions), in mW, on the top's sign-off rows
@@ -113,6 +115,18 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 31j e1f963d groundsel_tsp final        +0.785    0.000     +0.108  0         \-        335837  21352  `release 2.0`_      \-
 31k e1f963d groundsel_tsp final        +0.646    0.000     +0.084  0         \-        333525  20794  `release 2.0`_      \-
 31l e1f963d groundsel_tsp global route \-        \-        \-      1 edge    \-        \-      \-     `release 2.0`_      \-
+31m e1f963d groundsel_tsp final        +0.596    0.000     +0.140  0         \-        335641  21217  `release 2.0`_      \-
+31n e1f963d groundsel_tsp final        +0.525    0.000     +0.116  0         \-        332514  21596  `release 2.0`_      \-
+31o e1f963d groundsel_tsp final        +0.513    0.000     +0.109  0         \-        330053  21439  `release 2.0`_      \-
+31p e1f963d groundsel_tsp final        +0.628    0.000     +0.131  0         \-        335529  21209  `release 2.0`_      \-
+31q e1f963d groundsel_tsp final        +0.686    0.000     +0.117  0         \-        332687  21665  `release 2.0`_      \-
+31r e1f963d groundsel_tsp final        +0.513    0.000     +0.109  0         \-        330053  21439  `release 2.0`_      \-
+31s e1f963d groundsel_tsp final        +0.656    0.000     +0.135  0         \-        337623  21093  `release 2.0`_      \-
+31t e1f963d groundsel_tsp final        +0.800    0.000     +0.123  0         \-        336688  21044  `release 2.0`_      \-
+31u e1f963d groundsel_tsp final        +0.547    0.000     +0.131  0         \-        334299  21469  `release 2.0`_      \-
+31v e1f963d groundsel_tsp final        +0.803    0.000     +0.136  0         \-        335264  21245  `release 2.0`_      \-
+31w e1f963d groundsel_tsp final        +0.673    0.000     +0.120  0         \-        335452  20828  `release 2.0`_      \-
+31x e1f963d groundsel_tsp final        +0.619    0.000     +0.125  0         \-        333811  20832  `release 2.0`_      \-
 === ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== =================== ========
 
 .. _first placement: 01_first_placement.rst
