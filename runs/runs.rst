@@ -30,7 +30,8 @@ clock designs of the record (``rules_tree``, ``regions_chain``,
 ``regions_hub``, ``regions_floor`` and ``rules_regions``, each at densities
 0.55, 0.52 and 0.50), and 31p to 31x those of its three variants of
 ``rules_regions`` (ring threshold 0.10 ns, ``clkbuf_16`` alone, and then
-pads rounded to the nearest); flow figures.
+pads rounded to the nearest), and 32a to 32c ``rules_regions`` with its
+trees built on the platform's fitted values again; flow figures.
 Workload power is the power that the design controls
 on the workload (``make power-groups``: the top's standard cells, the SRAMs
 by their Liberty and four partitions), in mW, on the top's sign-off rows
@@ -127,6 +128,9 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 31v e1f963d groundsel_tsp final        +0.803    0.000     +0.136  0         \-        335264  21245  `release 2.0`_      \-
 31w e1f963d groundsel_tsp final        +0.673    0.000     +0.120  0         \-        335452  20828  `release 2.0`_      \-
 31x e1f963d groundsel_tsp final        +0.619    0.000     +0.125  0         \-        333811  20832  `release 2.0`_      \-
+32a e1f963d groundsel_tsp final        +0.632    0.000     +0.108  0         \-        334045  21068  `release 2.0`_      \-
+32b e1f963d groundsel_tsp final        +0.819    0.000     +0.111  0         \-        332150  21016  `release 2.0`_      \-
+32c e1f963d groundsel_tsp global route \-        \-        \-      1 edge    \-        \-      \-     `release 2.0`_      \-
 === ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== =================== ========
 
 .. _first placement: 01_first_placement.rst
