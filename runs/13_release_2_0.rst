@@ -225,9 +225,10 @@ down left their mean 0.19 to 0.24 ns before the partitions' at 0.55 and
 pads rounded to the nearest, the latest register reached 4.538 and 4.518 ns
 at 0.55 and 0.50. With its trees built on the platform's fitted values again
 and only the sizing on the rules (runs 32a to 32c, ``cts.tcl`` as released),
-the release's density came to 21,068 cells, the top's registers spread over
-0.47 and 0.56 ns at 0.55 and 0.52 and missed the window there, and one
-global-route edge overflowed at 0.50.
+the release's density came to 21,068 cells, the window was missed at 0.55
+by two partitions' ``clk`` and two partitions' ``ring_clk`` registers and at
+0.52 by the top's own (0.56 ns of spread), and one global-route edge
+overflowed at 0.50.
 
 What limits the distribution is the room between the bounds. The
 partitions' registers, through the fixed trunk, H-tree and their own trees,
