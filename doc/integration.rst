@@ -27,9 +27,10 @@ those of this build. Both levels carry spare cells for metal-only fixes
 Sources
 -------
 
-The figures of `Release 2.0`_, `Tree structure`_, `Scan chains`_ and the
-release table of the README come from release 2.0, commit e1f963d, built
-from a clean clone by ``make -j4 signoff RECORD=1``. The other tables were
+The figures of `Release 2.0`_, `Tree structure`_, `Insertion and skew`_,
+`Scan chains`_ and the release table of the README come from release 2.0,
+commit e1f963d, built from a clean clone by ``make -j4 signoff RECORD=1``,
+or from its second build where they say so. The other tables were
 written for release 1.5 (commit f62b758) or earlier and were not read again
 for release 2.0. Its floorplan, pin, supply and keep-out scripts and settings
 are release 1.5's, and its LEF pins were compared with release 1.5's (see
@@ -425,33 +426,15 @@ layout.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-Arrival of the clock at the register clock pins, from the clock pin of each
-level, in ``func`` with extracted parasitics (sign-off ``slack`` timing
-tables of the release 1.2 build, b467761; not read again for releases 1.3
-and 1.4, whose figures are in the project's check below). Sign-off's
-``clocks`` check of release 1.4 gives a mean ``clk`` arrival of 4.638 ns at
-ss at the top, port registers within 0.295 ns of it, and a clock-pin slew at
-tt of at most 120.3 ps at the top and 109.0 ps in the partition, against
-150 ps.
-
-================================ ======== ================= ======= ================= =======
-sinks                            count    ss range (ns)     ss mean ff range (ns)     ff mean
-================================ ======== ================= ======= ================= =======
-top registers on ``clk``         4,386    4.218 to 4.507    4.344   1.549 to 1.679    1.611
-top registers on ``ring_clk``    93       3.567 to 3.659    3.626   1.323 to 1.354    1.343
-partition registers on ``clk``,  2,030    1.971 to 2.123    2.058   0.745 to 0.804    0.774
-from the partition's pin
-partition registers on           91       1.130 to 1.136    1.134   0.436 to 0.440    0.438
-``ring_clk``, from its pin
-================================ ======== ================= ======= ================= =======
-
-In these tables the top's ``clk`` registers lie from 0.126 ns before to
-0.163 ns after their mean at ss, and the latest at 4.507 ns. Sign-off's
-``clocks`` check holds the port registers of the top within 0.163 ns of the
-mean at ss and 0.067 ns at ff (its bar is 0.5 ns with macros), and those of
-the partition within 0.084 ns and 0.024 ns (bar 0.3 ns). The clock-pin slew
-at tt is at most 119.6 ps at the top and 113.7 ps in the partition, against
-150 ps.
+Sign-off's ``clocks`` check of the second build of release 2.0 (e1f963d,
+whose recorded sign-off figures and clock slews equal the release run's)
+gives a mean ``clk``
+arrival at the registers of 4.189 ns at ss and 1.553 ns at ff at the top,
+and 1.905 ns and 0.717 ns from the pin in the partition; ``ring_clk`` comes
+at 4.588 ns at ss at the top and 1.540 ns in the partition. The port
+registers lie within 0.218 ns of the mean at the top and 0.086 ns in the
+partition, and the clock-pin slew at tt is at most 112.4 ps at the top and
+119.0 ps in the partition, against 150 ps.
 
 The project's clock-tree check measures the whole tree of the top, with the
 partitions' registers reached through the top's tree and the SRAM and
@@ -481,19 +464,26 @@ mean, and the latest at 4.408 ns against 4.5 ns. No delay buffer was added
 after extraction. Each partition on its own passes at both corners (``clk``
 1.806 to 1.997 ns at ss, 0.669 to 0.729 ns at ff, from its pin).
 
-The hand-off timing views of the release 1.2 build stated these clock-tree
-paths at zero input transition (not read again for releases 1.3 and 1.4):
+The hand-off timing views of release 2.0 state these clock-tree paths at
+zero input transition, read from the views of the second build of e1f963d,
+whose sign-off figures are those of the release run:
 
 ======================== ================= ================= ====================== ======================
 view                     ``clk`` min (ns)  ``clk`` max (ns)  ``ring_clk`` min (ns)  ``ring_clk`` max (ns)
 ======================== ================= ================= ====================== ======================
-``groundsel_tsp_ss.lib`` 3.848             4.974             2.998                  3.383
-``groundsel_tsp_tt.lib`` 2.138             3.116             1.689                  1.859
-``groundsel_tsp_ff.lib`` 1.437             2.354             1.149                  1.247
-``tsp_quadrant_ss.lib``  1.744             1.958             1.025                  1.039
-``tsp_quadrant_tt.lib``  0.975             1.083             0.575                  0.586
-``tsp_quadrant_ff.lib``  0.659             0.726             0.391                  0.398
+``groundsel_tsp_ss.lib`` 3.917             5.008             4.256                  4.466
+``groundsel_tsp_tt.lib`` 2.163             3.128             2.370                  2.490
+``groundsel_tsp_ff.lib`` 1.433             2.364             1.588                  1.672
+``tsp_quadrant_ss.lib``  1.705             1.896             1.322                  1.436
+``tsp_quadrant_tt.lib``  0.947             1.036             0.736                  0.807
+``tsp_quadrant_ff.lib``  0.632             0.693             0.496                  0.548
 ======================== ================= ================= ====================== ======================
+
+The views' ``clk`` maximum at the top, 5.008 ns at ss, lies above the
+registers' latest arrival of 4.408 ns that the clock-tree check gives, and
+above the latest clock pin in the func constraints' late timing of the same
+layout, ``u_coef_hi.u_sram/clk0`` at 4.845 ns; which path of the view
+writer's sets it was not traced.
 
 Serializer clock
 ~~~~~~~~~~~~~~~~
@@ -986,6 +976,15 @@ drives ``test_mode``, the resets and ``bunch_reset`` from module processes.
 The project's gate-level check (``make gate-ring-reset``) also runs that
 test on both partition netlists in the four-state simulator, and passes on
 this build.
+
+Two targets of the revision stay open in the project's pending list: the
+route stage's estimate of the clock's arrival at each depth of the top's tree
+comes out up to 0.168 ns early at ss against the first extraction, where the
+goal is 0.05 ns, and the clock distribution passes the clock tree check at
+the released placement only, not at two further ones. Neither touches the
+delivered layout, whose clock figures come from its own extraction
+(`Insertion and skew`_), but a later all-layer revision may need its clock
+pads set again.
 
 Not checked
 ~~~~~~~~~~~
