@@ -492,24 +492,25 @@ The serializer latches ``data[31:0]`` and ``enable`` on its ``clk`` pin with
 1.5 ns setup and 0.5 ns hold at the pin at all corners. Its view states a
 0.8 ns internal insertion, which does not move those checks, and its clock
 pin is kept off the tree while it is built, so the insertion does not
-advance the pin either. The project's clock-tree check puts it 0.213 ns
-before the registers' mean at ss and 0.069 ns before it at ff. Hold
-repair on the routed skew sizes a delay stage between the launch bank of the
-frame builder and the data pins.
+advance the pin either. In release 2.0 the project's clock-tree check puts
+it 0.070 ns after the registers' mean at ss and 0.043 ns after it at ff.
+Hold repair on the routed skew sizes a delay stage between the launch bank
+of the frame builder and the data pins.
 
 =================== ======================== =============
 check               ``serializer_slack.log`` at pin
 =================== ======================== =============
-setup at ss         +7.371                   ``data[4]``
-setup at ff         +9.490                   ``data[4]``
-hold at ss          +1.511                   ``enable``
-hold at ff          +0.177                   ``enable``
+setup at ss         +7.395                   ``data[3]``
+setup at ff         +9.611                   ``data[3]``
+hold at ss          +1.625                   ``data[18]``
+hold at ff          +0.153                   ``data[2]``
 =================== ======================== =============
 
-Slack is in ns. The project's serializer slack check holds these four
-slacks to zero and passes. At release 1.2 sign-off's timing tables of
-``func`` found the same worst pins within about 0.05 ns of the check; they
-were not read again for releases 1.3 and 1.4.
+Slack is in ns, from the release run of e1f963d (the pins from its second
+build, which gave the same slacks). The project's serializer slack check
+holds these four slacks to zero and passes. At release 1.2 sign-off's timing
+tables of ``func`` found the same worst pins within about 0.05 ns of the
+check; they were not read again since.
 
 Scan shift clocks
 ~~~~~~~~~~~~~~~~~
@@ -579,40 +580,33 @@ uncertainty, derates (5%, and 10% on the SRAMs), input and output delays,
 drivers and loads are no easier than the specification's in both modes at
 ss, tt and ff.
 
-Worst slack over each level (sign-off ``slack`` figures of release 1.4; the
-output columns are release 1.3's, 1ee0d42, not read again):
+Worst slack over each level (sign-off ``slack`` figures of release 2.0, from
+its second build, whose recorded figures equal the release run's):
 
-=========== ========= ========== =============== ========= ========= ==============
-level       mode      setup ss   output setup ss hold ss   hold ff   output hold ff
-=========== ========= ========== =============== ========= ========= ==============
-top         ``func``  +0.865     +2.689 (1.3)    +0.481    +0.117    +0.439 (1.3)
-top         ``shift`` +4.661     +25.204 (1.3)   +0.481    +0.117    +0.439 (1.3)
-partition   ``func``  +0.749     +2.219 (1.3)    +0.416    +0.128    +0.274 (1.3)
-partition   ``shift`` +2.417     +27.726 (1.3)   +0.426    +0.128    +0.274 (1.3)
-=========== ========= ========== =============== ========= ========= ==============
+=========== ========= ========== ========= =========
+level       mode      setup ss   hold ss   hold ff
+=========== ========= ========== ========= =========
+top         ``func``  +0.616     +0.449    +0.090
+top         ``shift`` +1.358     +0.449    +0.090
+partition   ``func``  +0.597     +0.526    +0.129
+partition   ``shift`` +2.097     +0.526    +0.129
+=========== ========= ========== ========= =========
 
-At release 1.3 the worst setup path of the top ran from the ``bunch_reset``
-input to a slot register (``u_slots.slot_open[14]``), and its worst hold was
-at a scan input of the slot table. The worst output setup ran from ``u_quadrant3``'s
-``scan_out[0]`` to ``scan_out[8]``, and the worst output hold was at
-``sample0_ready``. In the partition the worst hold at ff was at the
-``sample_pixel[4]`` input. Recovery and removal of the resets passed with at
-least +0.255 ns at the top and +0.137 ns in the partition. These paths were
-not read again for release 1.4.
+The outputs of the top by group, hold in ``func``, from the project's own
+timer on the same final layout with the partitions' views (its worst over
+all endpoints reads
++0.541, +0.459 and +0.116 ns in ``func``, where sign-off reads +0.616,
++0.449 and +0.090 ns, so these rank the groups and are no sign-off figures):
 
-The outputs of the top by group, in ``func`` (sign-off ``slack`` timing
-tables of the release 1.2 build, b467761; not read again for releases
-1.3 and 1.4):
-
-======================= =========== ========= =========
-ports                   setup ss    hold ss   hold ff
-======================= =========== ========= =========
-``sampleQ_ready``       +4.681      +1.561    +0.527
-``status_*``            +3.593      +1.830    +0.617
-``ring_out_*``          +57.107     +2.107    +0.698
-even ``scan_out``       +2.468      +2.444    +0.760
-odd ``scan_out``        +55.353     +1.914    +0.614
-======================= =========== ========= =========
+======================= ============== =============== ========= =========
+ports                   setup ss func  setup ss shift  hold ss   hold ff
+======================= ============== =============== ========= =========
+``sampleQ_ready``       +4.422         +26.947         +1.331    +0.387
+``status_*``            +3.875         +26.400         +1.752    +0.560
+``ring_out_*``          +57.243        +27.243         +1.668    +0.510
+even ``scan_out``       +2.550         +25.065         +1.292    +0.326
+odd ``scan_out``        +3.932         +26.447         +1.203    +0.372
+======================= ============== =============== ========= =========
 
 These figures are estimates, because the SRAMs are timed by their typical
 view and the top times the partitions by their timing views.
