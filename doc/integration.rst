@@ -28,7 +28,8 @@ Sources
 -------
 
 The figures of `Release 2.0`_, `Tree structure`_, `Insertion and skew`_,
-`Scan chains`_ and the release table of the README come from release 2.0,
+`Serializer clock`_, `Measured slack`_, `Scan chains`_ and the release table
+of the README come from release 2.0,
 commit e1f963d, built from a clean clone by ``make -j4 signoff RECORD=1``,
 or from its second build where they say so. The other tables were
 written for release 1.5 (commit f62b758) or earlier and were not read again
