@@ -398,6 +398,15 @@ checks-faults``, and the two rehearsal fixes with their sign-off checks.
   resized or moved: setup +0.597 ns and hold at ff +0.128 ns at the
   partition, setup +0.616 ns and hold at ff +0.090 ns at the top (run 30).
 
+A whole ``make -j4 signoff`` of b9d9ba1 (the release's flow with the scan
+enable check and documents after it) from a clean clone, without
+``RECORD=1``, then ``make -k checks-faults`` (run 33, 33 minutes): SIGNOFF
+PASS with 28 checks at the partition and 30 at the top, its ``record`` check
+among them, which finds the figures of ``runs/signoff.csv`` again; every
+project check passes but the estimate's depth table, the scan enable timing
+with the figures above; and all 26 planted faults are found, the scan enable
+check's among them.
+
 Not done
 --------
 

@@ -31,7 +31,9 @@ clock designs of the record (``rules_tree``, ``regions_chain``,
 0.55, 0.52 and 0.50), and 31p to 31x those of its three variants of
 ``rules_regions`` (ring threshold 0.10 ns, ``clkbuf_16`` alone, and then
 pads rounded to the nearest), and 32a to 32c ``rules_regions`` with its
-trees built on the platform's fitted values again; flow figures.
+trees built on the platform's fitted values again; flow figures. Run 33 is
+a whole ``make signoff`` of b9d9ba1, with the scan enable check, from a clean
+clone.
 Workload power is the power that the design controls
 on the workload (``make power-groups``: the top's standard cells, the SRAMs
 by their Liberty and four partitions), in mW, on the top's sign-off rows
@@ -131,6 +133,8 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 32a e1f963d groundsel_tsp final        +0.632    0.000     +0.108  0         \-        334045  21068  `release 2.0`_      \-
 32b e1f963d groundsel_tsp final        +0.819    0.000     +0.111  0         \-        332150  21016  `release 2.0`_      \-
 32c e1f963d groundsel_tsp global route \-        \-        \-      1 edge    \-        \-      \-     `release 2.0`_      \-
+33  b9d9ba1 tsp_quadrant  sign-off     +0.597    0.000     +0.129  0         0         144640  12140  `release 2.0`_      \-
+33  b9d9ba1 groundsel_tsp sign-off     +0.616    0.000     +0.090  0         0         274738  21000  `release 2.0`_      54.57
 === ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== =================== ========
 
 .. _first placement: 01_first_placement.rst
