@@ -15,14 +15,17 @@ export CHECK_SRAM_VIEWS := $(or $(BUILD),build)/views
 	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults \
 	power-groups-faults sram-gates-faults sram-slew-faults spare-cells-faults
 
-checks: equivalence flat-timing keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views \
-	gate-ring-reset power-groups sram-gates sram-slew spare-cells
+# Each check names its logs in CHECK_LOGS_<check>, which the sign-off summary reads.
+PROJECT_CHECKS := equivalence flat-timing keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree \
+	check-views gate-ring-reset power-groups sram-gates sram-slew spare-cells
+
+checks: $(PROJECT_CHECKS)
 
 project-checks: checks
 
 checks-faults: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
 	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults power-groups-faults \
-	sram-gates-faults sram-slew-faults spare-cells-faults
+	sram-gates-faults sram-slew-faults spare-cells-faults signoff-summary-faults
 
 include tools/checks.mk
 
@@ -87,17 +90,20 @@ TOP_AT := $(CHECKS_DIR)/groundsel_tsp/$(CHECK_STAGE)
 LOGS_AT := $(CHECKS_DIR)/logs/$(CHECK_STAGE)
 
 # EQUIVALENCE
-equivalence: equivalence-tsp_quadrant equivalence-groundsel_tsp
-
 EQUIVALENCE_STAGE_tsp_quadrant := $(EQUIVALENCE_STAGE)
 EQUIVALENCE_STAGE_groundsel_tsp := $(EQUIVALENCE_STAGE)
+CHECK_LOGS_equivalence := $(foreach level,tsp_quadrant groundsel_tsp,\
+	$(CHECKS_DIR)/logs/$(EQUIVALENCE_STAGE_$(level))/equivalence_$(level).log)
+
+equivalence: equivalence-tsp_quadrant equivalence-groundsel_tsp
 
 define equivalence_rules
 equivalence-$(1): $(CHECKS_DIR)/logs/$(EQUIVALENCE_STAGE_$(1))/equivalence_$(1).log
 
 $(CHECKS_DIR)/logs/$(EQUIVALENCE_STAGE_$(1))/equivalence_$(1).log: $(CHECKS_DIR)/$(1)/$(EQUIVALENCE_STAGE_$(1)).noscan.v \
 		$(BUILD)/$(1)/synth/$(1).v | $(TOOLS_DEFINED)
-	$$(call check_run,$$(call equivalence_check,$(1),$$<,$(CHECKS_DIR)/equivalence/$(1)),$$@,equivalence of $(1))
+	$$(call check_run,( $$(call equivalence_check,$(1),$$<,$(CHECKS_DIR)/equivalence/$(1)) && \
+		echo "PASS: $(1) $(EQUIVALENCE_STAGE_$(1)) netlist equal to the RTL" ),$$@,equivalence of $(1))
 endef
 
 $(foreach level,tsp_quadrant groundsel_tsp,$(eval $(call equivalence_rules,$(level))))
@@ -113,7 +119,9 @@ equivalence-faults: $(CHECKS_DIR)/tsp_quadrant/$(EQUIVALENCE_STAGE).noscan.v $(B
 # FLAT TIMING ACROSS BOTH LEVELS
 FLAT_INPUTS := $(foreach prefix,$(PARTITION_AT) $(TOP_AT),$(prefix).v $(prefix).state $(prefix)_ss.spef $(prefix)_ff.spef)
 
-flat-timing: $(LOGS_AT)/flat_timing_func.log $(LOGS_AT)/flat_timing_shift.log $(LOGS_AT)/flat_timing_scan_enable.log
+CHECK_LOGS_flat-timing := $(LOGS_AT)/flat_timing_func.log $(LOGS_AT)/flat_timing_shift.log $(LOGS_AT)/flat_timing_scan_enable.log
+
+flat-timing: $(CHECK_LOGS_flat-timing)
 
 $(LOGS_AT)/flat_timing_%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl $(CHECK_SCRIPTS) constraints/groundsel_tsp_%.sdc | $(TOOLS_DEFINED)
 	$(call check_run,MODE=$* TOP=$(TOP_AT) PARTITION=$(PARTITION_AT) REPORT=$(LOGS_AT)/flat_timing_$*.rpt \
@@ -142,7 +150,9 @@ flat-timing-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(FLAT_INPUTS) scri
 		REPORT=$(FAULTS_DIR)/scan_enable.rpt $(STA_RUN) scripts/flat_timing.tcl,$(FAULTS_DIR)/scan_enable.log,scan enable timing,$(FAULTS_DIR)/scan_enable.expected)
 
 # KEEP-OUT
-keepout-check: $(LOGS_AT)/keepout.log
+CHECK_LOGS_keepout-check := $(LOGS_AT)/keepout.log
+
+keepout-check: $(CHECK_LOGS_keepout-check)
 
 $(LOGS_AT)/keepout.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/check_keepout.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	$(call check_run,DATABASE=$< $(PNR_RUN) scripts/check_keepout.tcl,$@,keep-out check)
@@ -159,7 +169,9 @@ SIGNOFF_DIR ?= $(or $(BUILD),build)/signoff
 WORKLOAD_POWER_tsp_quadrant := $(SIGNOFF_DIR)/tsp_quadrant/power/instances.tsv
 WORKLOAD_POWER_groundsel_tsp := $(SIGNOFF_DIR)/groundsel_tsp/power/instances.tsv
 
-ir-drop: $(LOGS_AT)/ir_drop.log
+CHECK_LOGS_ir-drop := $(LOGS_AT)/ir_drop.log
+
+ir-drop: $(CHECK_LOGS_ir-drop)
 
 $(IR_DIR)/tsp_quadrant.result: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(WORKLOAD_POWER_tsp_quadrant) scripts/ir_drop.tcl \
 		$(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
@@ -183,7 +195,9 @@ ir-drop-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(BUILD)/groundsel_tsp/
 		$(PNR_RUN) scripts/ir_drop.tcl,$(FAULTS_DIR)/ir.log,summed IR drop,$(FAULTS_DIR)/ir.odb.expected)
 
 # SERIALIZER SLACK
-serializer-slack: $(LOGS_AT)/serializer_slack.log
+CHECK_LOGS_serializer-slack := $(LOGS_AT)/serializer_slack.log
+
+serializer-slack: $(CHECK_LOGS_serializer-slack)
 
 $(LOGS_AT)/serializer_slack.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb $(TOP_AT)_ss.spef $(TOP_AT)_ff.spef \
 		scripts/serializer_slack.tcl $(CHECK_SCRIPTS) constraints/groundsel_tsp_func.sdc | $(TOOLS_DEFINED)
@@ -200,7 +214,9 @@ serializer-slack-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant
 		$(STA_RUN) scripts/serializer_slack.tcl,$(FAULTS_DIR)/serializer.log,serializer slack,$(FAULTS_DIR)/serializer.odb.expected)
 
 # SRAM INPUT SLEW
-sram-slew: $(LOGS_AT)/sram_slew.log
+CHECK_LOGS_sram-slew := $(LOGS_AT)/sram_slew.log
+
+sram-slew: $(CHECK_LOGS_sram-slew)
 
 $(LOGS_AT)/sram_slew.log: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb $(TOP_AT)_ss.spef scripts/sram_slew.tcl $(CHECK_SCRIPTS) \
 		constraints/groundsel_tsp_func.sdc | $(TOOLS_DEFINED)
@@ -219,7 +235,9 @@ sram-slew-faults: $(BUILD)/groundsel_tsp/$(CHECK_STAGE).odb scripts/plant_faults
 		$(FAULTS_DIR)/sram_slew.odb.expected)
 
 # SPARE CELLS
-spare-cells: $(LOGS_AT)/spare_cells_tsp_quadrant.log $(LOGS_AT)/spare_cells_groundsel_tsp.log
+CHECK_LOGS_spare-cells := $(LOGS_AT)/spare_cells_tsp_quadrant.log $(LOGS_AT)/spare_cells_groundsel_tsp.log
+
+spare-cells: $(CHECK_LOGS_spare-cells)
 
 $(LOGS_AT)/spare_cells_%.log: $(BUILD)/%/$(CHECK_STAGE).odb scripts/spare_cells.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	$(call check_run,DATABASE=$< REPORT=$(LOGS_AT)/spare_cells_$*.rpt $(PNR_RUN) scripts/spare_cells.tcl,$@,spare cells of $*)
@@ -247,7 +265,9 @@ endef
 $(foreach edits,$(ECO_EDITS),$(eval $(call spare_cells_eco_rule,$(notdir $(patsubst %/,%,$(dir $(edits)))),$(basename $(notdir $(edits))))))
 
 # PARTITION UTILIZATION AND CHANNELS
-partition-fit: $(LOGS_AT)/utilization.log $(LOGS_AT)/channels.log
+CHECK_LOGS_partition-fit := $(LOGS_AT)/utilization.log $(LOGS_AT)/channels.log
+
+partition-fit: $(CHECK_LOGS_partition-fit)
 
 $(LOGS_AT)/utilization.log: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb scripts/check_partition_fit.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
 	$(call check_run,DATABASE=$< $(PNR_RUN) scripts/check_partition_fit.tcl,$@,partition utilization)
@@ -267,7 +287,9 @@ SCAN_DIR := $(CHECKS_DIR)/scan/$(CHECK_STAGE)
 SCAN_NETLISTS_tsp_quadrant := $(PARTITION_AT).v
 SCAN_NETLISTS_groundsel_tsp := $(PARTITION_AT).v $(TOP_AT).v
 
-scan-shift: $(LOGS_AT)/scan_shift_tsp_quadrant.log $(LOGS_AT)/scan_shift_groundsel_tsp.log
+CHECK_LOGS_scan-shift := $(LOGS_AT)/scan_shift_tsp_quadrant.log $(LOGS_AT)/scan_shift_groundsel_tsp.log
+
+scan-shift: $(CHECK_LOGS_scan-shift)
 
 SCAN_ORDERS_tsp_quadrant := --order $(CHECKS_DIR)/tsp_quadrant/stitched.order
 SCAN_ORDERS_groundsel_tsp := --order $(CHECKS_DIR)/groundsel_tsp/stitched.order \
@@ -328,7 +350,11 @@ CLOCK_FIRST_AT := $(CHECKS_DIR)/groundsel_tsp/4_route
 CLOCK_FIRST_LOGS := $(CHECKS_DIR)/logs/first_extraction
 CLOCK_ESTIMATE = $(BUILD)/groundsel_tsp/reports/4_clock_estimate_func_$(1).txt
 
-clock-tree: $(foreach corner,ss ff,$(LOGS_AT)/clock_tree_$(corner).log $(CLOCK_FIRST_LOGS)/clock_tree_$(corner).log)
+CHECK_LOGS_clock-tree := $(foreach corner,ss ff,$(CLOCK_DIR)/tsp_quadrant_$(corner).log $(LOGS_AT)/clock_tree_$(corner).log \
+	$(CLOCK_FIRST_LOGS)/clock_tree_$(corner).log)
+
+# The partition's logs come with its results, which the top's logs need.
+clock-tree: $(filter-out $(CLOCK_DIR)/%,$(CHECK_LOGS_clock-tree))
 
 # The partition's result is kept even when it fails its own bounds, so that the top is judged too.
 $(CLOCK_DIR)/tsp_quadrant_%.result: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(PARTITION_AT)_%.spef \
@@ -369,7 +395,9 @@ VIEWS_LOGS := $(CHECKS_DIR)/logs/handoff
 VIEWS_SLACK := $(CHECKS_DIR)/handoff_slack
 views_slack = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_SLACK)/$(1)_$(mode)_$(corner).$(2)))
 
-check-views: $(VIEWS_LOGS)/views_tsp_quadrant.log $(VIEWS_LOGS)/views_groundsel_tsp.log
+CHECK_LOGS_check-views := $(VIEWS_LOGS)/views_tsp_quadrant.log $(VIEWS_LOGS)/views_groundsel_tsp.log
+
+check-views: $(CHECK_LOGS_check-views)
 
 define views_slack_rule
 $(VIEWS_SLACK)/$(1)_$(2)_$(3).project: $(HANDOFF)/MANIFEST $(call mode_sdc,$(1),$(2)) scripts/handoff_slack.tcl $(CHECK_SCRIPTS) \
@@ -459,7 +487,9 @@ else \
 fi )
 endef
 
-gate-ring-reset: $(GATE_LOGS)/ring_reset_synth.log $(GATE_LOGS)/ring_reset_final.log
+CHECK_LOGS_gate-ring-reset := $(GATE_LOGS)/ring_reset_synth.log $(GATE_LOGS)/ring_reset_final.log
+
+gate-ring-reset: $(CHECK_LOGS_gate-ring-reset)
 
 $(GATE_LOGS)/ring_reset_synth.log: $(BUILD)/tsp_quadrant/synth/tsp_quadrant.v $(GATE_BENCH_INPUTS) | $(TOOLS_DEFINED)
 	$(call check_run,$(call gate_ring_reset,$(GATE_DIR)/synth,$<),$@,gate-level ring reset of the synthesized partition)
@@ -486,7 +516,9 @@ power_groups = python3 scripts/power_groups.py --top $(1) --top-netlist $(BUILD)
 	$(foreach sram,$(SRAMS),--sram $(sram)) --ignore link_serializer --clock clk --clock ring_clk --srams 6 \
 	--limit $(POWER_LIMIT_MW)
 
-power-groups: $(LOGS_AT)/power_groups.log
+CHECK_LOGS_power-groups := $(LOGS_AT)/power_groups.log
+
+power-groups: $(CHECK_LOGS_power-groups)
 
 $(LOGS_AT)/power_groups.log: $(WORKLOAD_POWER_tsp_quadrant) $(WORKLOAD_POWER_groundsel_tsp) scripts/power_groups.py \
 		$(BUILD)/tsp_quadrant/final.v $(BUILD)/groundsel_tsp/final.v
@@ -509,7 +541,9 @@ SRAM_GATES_RTL := rtl/clock_gate.sv rtl/event_sram.sv rtl/coef_sram.sv
 SRAM_GATES_FAULTS := $(FAULTS_DIR)/sram_gates
 sram_gates = python3 scripts/sram_gates.py --work $(1) $(2) scripts/sram_gates.sv
 
-sram-gates: $(CHECKS_DIR)/logs/sram_gates.log
+CHECK_LOGS_sram-gates := $(CHECKS_DIR)/logs/sram_gates.log
+
+sram-gates: $(CHECK_LOGS_sram-gates)
 
 $(CHECKS_DIR)/logs/sram_gates.log: $(SRAM_GATES_RTL) scripts/sram_gates.sv scripts/sram_gates.py
 	$(call check_run,$(call sram_gates,$(CHECKS_DIR)/sram_gates,$(SRAM_GATES_RTL)),$@,SRAM clock gate proof)
@@ -532,3 +566,51 @@ sram-gates-faults: $(SRAM_GATES_RTL) scripts/sram_gates.sv scripts/sram_gates.py
 	@printf '%s\n' 'FAIL: coef_sram port 0 (port0_select) idle_cycle' > $(SRAM_GATES_FAULTS)/power.expected
 	$(call expect_failure,$(call sram_gates,$(SRAM_GATES_FAULTS)/power,rtl/clock_gate.sv rtl/event_sram.sv \
 		$(SRAM_GATES_FAULTS)/power/coef_sram.sv),$(SRAM_GATES_FAULTS)/power.log,SRAM clock gate proof,$(SRAM_GATES_FAULTS)/power.expected)
+
+# SIGN-OFF SUMMARY
+# One verdict for both levels' sign-off runs and every project check, from their reports and logs as they stand.
+# A failure that a row of the pending list covers is named as pending, and still fails the summary.
+SUMMARY_LOGS = $(foreach check,$(PROJECT_CHECKS),$(CHECK_LOGS_$(check)))
+SUMMARY_REPORTS = $(foreach level,$(LEVELS),$(SIGNOFF_DIR)/$(level)/report.json)
+SUMMARY_FAULTS := $(FAULTS_DIR)/summary
+PENDING_LISTS := signoff/pending $(wildcard tb/pending)
+
+# Reports and logs that make signoff removes before it starts, with the partition's clock tree results, which
+# carry its logs.
+SUMMARY_STALE = $(SUMMARY_REPORTS) $(SUMMARY_LOGS) $(addsuffix .part,$(SUMMARY_LOGS)) \
+	$(foreach corner,ss ff,$(CLOCK_DIR)/tsp_quadrant_$(corner).result)
+
+# Project rows of the pending list, each with a log and the FAIL lines in it that the row covers
+pending_covers = $(foreach corner,ss ff,--covers top_clock_estimate \
+	$(patsubst $(CHECKS_DIR)/%,$(1)/%,$(CLOCK_FIRST_LOGS))/clock_tree_$(corner).log \
+	'^FAIL: depth [0-9]+ of the tree comes out')
+
+# Sign-off reports under $(1), and check logs under $(2) in place of $(CHECKS_DIR)
+signoff_summary = python3 scripts/signoff_summary.py $(addprefix --pending ,$(PENDING_LISTS)) \
+	$(foreach level,$(LEVELS),--signoff $(level) $(1)/$(level)/report.json) \
+	$(foreach check,$(PROJECT_CHECKS),$(foreach log,$(CHECK_LOGS_$(check)),--check $(check) $(patsubst $(CHECKS_DIR)/%,$(2)/%,$(log)))) \
+	$(call pending_covers,$(2)) --notes '$(TOOL_NOTES)'
+
+.PHONY: signoff-summary signoff-summary-faults
+signoff-summary:
+	@mkdir -p $(SIGNOFF_DIR)
+	@$(call signoff_summary,$(SIGNOFF_DIR),$(CHECKS_DIR)) | tee $(SIGNOFF_DIR)/summary.txt
+
+# The copy has the keep-out log without its verdict, no functional flat timing log, and the partition's sign-off
+# report cut short.
+signoff-summary-faults: scripts/signoff_summary.py
+	rm -rf $(SUMMARY_FAULTS)
+	mkdir -p $(SUMMARY_FAULTS)/checks $(addprefix $(SUMMARY_FAULTS)/signoff/,$(LEVELS))
+	for log in $(SUMMARY_LOGS); do for file in $$log $$log.part; do \
+		if [ -e $$file ]; then \
+			mkdir -p $(SUMMARY_FAULTS)/checks/$$(dirname $${file#$(CHECKS_DIR)/}); \
+			cp $$file $(SUMMARY_FAULTS)/checks/$${file#$(CHECKS_DIR)/}; \
+		fi; \
+	done; done
+	$(foreach level,$(LEVELS),cp $(SIGNOFF_DIR)/$(level)/report.json $(SUMMARY_FAULTS)/signoff/$(level)/;)
+	grep -v '^PASS' $(LOGS_AT)/keepout.log > $(SUMMARY_FAULTS)/checks/$(patsubst $(CHECKS_DIR)/%,%,$(LOGS_AT))/keepout.log
+	rm -f $(SUMMARY_FAULTS)/checks/$(patsubst $(CHECKS_DIR)/%,%,$(LOGS_AT))/flat_timing_func.log*
+	head -c 200 $(SIGNOFF_DIR)/tsp_quadrant/report.json > $(SUMMARY_FAULTS)/signoff/tsp_quadrant/report.json
+	@printf '%s\n' 'keepout.log: does not end in a verdict' 'flat_timing_func.log: no log' \
+		'tsp_quadrant/report.json: the sign-off report holds no verdict' > $(SUMMARY_FAULTS).expected
+	$(call expect_failure,$(call signoff_summary,$(SUMMARY_FAULTS)/signoff,$(SUMMARY_FAULTS)/checks),$(SUMMARY_FAULTS).log,sign-off summary,$(SUMMARY_FAULTS).expected)

@@ -15,10 +15,18 @@ cases-check:
 # RECORD=1 writes each run's figures to runs/signoff.csv, for a layout whose figures have moved.
 SIGNOFF_FLAGS = -j $(THREADS) $(if $(RECORD),--record)
 
-# The project's checks read the sign-off runs' power tables, so they start only once both runs have ended,
-# also under make -j.
-signoff: signoff-groundsel_tsp
-	$(MAKE) project-checks
+# No failure stops the rest: each step goes on past a failed target, the top's run follows the partition's
+# whatever its verdict, and the summary of all runs and checks sets the exit status. The reports and check
+# logs of earlier runs are removed first, so that the summary reads this run's alone. The project's checks
+# read the sign-off runs' power tables, so they start only once both runs have ended, also under make -j.
+signoff:
+	rm -f $(SUMMARY_STALE)
+	status=0; \
+	$(MAKE) -k signoff-tsp_quadrant handoff-groundsel_tsp $(BUILD)/groundsel_tsp/synth/groundsel_tsp.v || status=1; \
+	$(MAKE) -k -o signoff-tsp_quadrant signoff-groundsel_tsp || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-summary || status=1; \
+	exit $$status
 
 # The partition is tested in the top's testbench, so its run reads the SRAM views too.
 signoff-tsp_quadrant: handoff-tsp_quadrant views
