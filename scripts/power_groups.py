@@ -10,6 +10,7 @@ CELL_PREFIX = "sky130_fd_sc_hd__"
 REGISTER = re.compile(r"^sky130_fd_sc_hd__((sedf|sdf|edf|df)[a-z]+|dl[rx][a-z]+)_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 REPEATER = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|bufinv|bufbuf)_\d+$")
+PHYSICAL = re.compile(r"^sky130_fd_sc_hd__(fill|tap|decap|lpflow_decapkapwr)[a-z0-9]*_\d+$")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*;\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
@@ -90,6 +91,8 @@ def clock_tree(path, clock_ports):
     return tree
 
 
+# Placed cells are counted as sign-off's placement check counts them: standard cells without fill, taps and
+# decaps, antenna diodes included. Macros and partitions are no placed cells.
 def groups(rows, tree, macros):
     sums = defaultdict(float)
     counts = defaultdict(int)
@@ -107,7 +110,8 @@ def groups(rows, tree, macros):
         else:
             fail(f"the power table has a cell of no known kind: {cell} ({instance})")
         sums[group] += milliwatts
-        counts[group] += 1
+        if cell.startswith(CELL_PREFIX) and not PHYSICAL.match(cell):
+            counts[group] += 1
     return sums, counts
 
 
@@ -144,20 +148,23 @@ def main():
     if not partition_rows:
         fail(f"the top's table holds no {options.partition_cell}")
 
-    print(f"{'group':44} {'cells':>7} {'mW':>8}")
+    cell_groups = ("clock tree", "registers", "other standard cells")
+    print(f"{'group':44} {'placed':>7} {'mW':>8}")
     cells_total = 0.0
-    for group in ("clock tree", "registers", "other standard cells"):
+    for group in cell_groups:
         print(f"{'top ' + group:44} {top_counts[group]:7d} {top[group]:8.3f}")
         cells_total += top[group]
-    print(f"{'top standard cells':44} {'':7} {cells_total:8.3f}")
+    top_placed = sum(top_counts[group] for group in cell_groups)
+    print(f"{'top standard cells':44} {top_placed:7d} {cells_total:8.3f}")
     srams = 0.0
     for group in sram_rows:
-        print(f"{group:44} {1:7d} {top[group]:8.3f}")
+        print(f"{group:44} {'':7} {top[group]:8.3f}")
         srams += top[group]
     print(f"{'SRAMs':44} {'':7} {srams:8.3f}")
-    for group in ("clock tree", "registers", "other standard cells"):
+    for group in cell_groups:
         print(f"{'partition ' + group:44} {partition_counts[group]:7d} {partition[group]:8.3f}")
-    print(f"{'partition':44} {'':7} {partition_total:8.3f}")
+    partition_placed = sum(partition_counts[group] for group in cell_groups)
+    print(f"{'partition':44} {partition_placed:7d} {partition_total:8.3f}")
     partitions = partition_total * len(partition_rows)
     print(f"{f'{len(partition_rows)} partitions':44} {'':7} {partitions:8.3f}")
     total = cells_total + srams + partitions
