@@ -10,14 +10,14 @@ export CHECK_SRAM_VIEWS := $(or $(BUILD),build)/views
 
 .PHONY: checks project-checks checks-faults equivalence equivalence-tsp_quadrant equivalence-groundsel_tsp flat-timing \
 	keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree check-views gate-ring-reset power-groups \
-	sram-gates sram-slew spare-cells
+	sram-gates sram-slew spare-cells cell-kinds
 .PHONY: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
 	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults \
-	power-groups-faults sram-gates-faults sram-slew-faults spare-cells-faults
+	power-groups-faults sram-gates-faults sram-slew-faults spare-cells-faults cell-kinds-faults
 
 # Each check names its logs in CHECK_LOGS_<check>, which the sign-off summary reads.
 PROJECT_CHECKS := equivalence flat-timing keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree \
-	check-views gate-ring-reset power-groups sram-gates sram-slew spare-cells
+	check-views gate-ring-reset power-groups sram-gates sram-slew spare-cells cell-kinds
 
 checks: $(PROJECT_CHECKS)
 
@@ -25,7 +25,7 @@ project-checks: checks
 
 checks-faults: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
 	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults power-groups-faults \
-	sram-gates-faults sram-slew-faults spare-cells-faults signoff-summary-faults
+	sram-gates-faults sram-slew-faults spare-cells-faults cell-kinds-faults signoff-summary-faults
 
 include tools/checks.mk
 
@@ -263,6 +263,22 @@ $(CHECKS_DIR)/logs/eco/spare_cells_$(1)_$(2).log: $(BUILD)/$(1)/eco/$(2).odb scr
 endef
 
 $(foreach edits,$(ECO_EDITS),$(eval $(call spare_cells_eco_rule,$(notdir $(patsubst %/,%,$(dir $(edits)))),$(basename $(notdir $(edits))))))
+
+# PLACED CELLS BY KIND
+CHECK_LOGS_cell-kinds := $(LOGS_AT)/cell_kinds_tsp_quadrant.log $(LOGS_AT)/cell_kinds_groundsel_tsp.log
+
+cell-kinds: $(CHECK_LOGS_cell-kinds)
+
+$(LOGS_AT)/cell_kinds_%.log: $(BUILD)/%/$(CHECK_STAGE).odb scripts/cell_kinds.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
+	$(call check_run,DATABASE=$< REPORT=$(LOGS_AT)/cell_kinds_$*.rpt $(PNR_RUN) scripts/cell_kinds.tcl,$@,cell kinds of $*)
+
+# The copy of the partition has a buffer of no known name, and a buffer named as a hold cell on the clk port.
+cell-kinds-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb scripts/plant_faults.tcl scripts/cell_kinds.tcl | $(TOOLS_DEFINED)
+	@mkdir -p $(FAULTS_DIR)
+	FAULT=cell_kinds DATABASE=$< OUTPUT=$(FAULTS_DIR)/cell_kinds.odb $(PNR_RUN) scripts/plant_faults.tcl \
+		> $(FAULTS_DIR)/cell_kinds_plant.log 2>&1
+	$(call expect_failure,DATABASE=$(FAULTS_DIR)/cell_kinds.odb REPORT=$(FAULTS_DIR)/cell_kinds.rpt \
+		$(PNR_RUN) scripts/cell_kinds.tcl,$(FAULTS_DIR)/cell_kinds.log,cell kinds,$(FAULTS_DIR)/cell_kinds.odb.expected)
 
 # PARTITION UTILIZATION AND CHANNELS
 CHECK_LOGS_partition-fit := $(LOGS_AT)/utilization.log $(LOGS_AT)/channels.log

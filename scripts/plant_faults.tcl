@@ -379,6 +379,29 @@ switch $fault {
         lappend expected "register [$register getName] lies"
         lappend expected "over 150 um from every complete spare group, the farthest"
     }
+    cell_kinds {
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+        lassign [[lindex [$block getInsts] 0] getLocation] x y
+
+        # BUFFER OF NO KIND
+        set stray [odb::dbInst_create $block $master planted_stray]
+        $stray setLocation $x $y
+        $stray setPlacementStatus PLACED
+        lappend expected "cell planted_stray (sky130_fd_sc_hd__buf_2) is of no kind"
+
+        # HOLD CELLS ON A CLOCK NET
+        # A buffer named as hold repair names its cells, loading the clk port, is a hold cell and a clock buffer.
+        # Two of them count twice more than the stray buffer counts less, so the sum breaks too.
+        foreach name {hold999998 hold999999} {
+            set hold [odb::dbInst_create $block $master $name]
+            $hold setLocation $x $y
+            $hold setPlacementStatus PLACED
+            [$hold findITerm A] connect [[$block findBTerm clk] getNet]
+            [$hold findITerm X] connect [odb::dbNet_create $block planted_${name}_clock]
+            lappend expected "cell $name (sky130_fd_sc_hd__buf_2) as clock, hold is counted more than once"
+        }
+        lappend expected "the kinds add up to"
+    }
     default {
         fail_now "unknown fault $fault"
     }
