@@ -1,8 +1,9 @@
 # PROJECT CHECKS
-# The layout checks read the databases of CHECK_STAGE, and the equivalence check the last netlist that CI builds.
+# The layout checks read the databases of CHECK_STAGE, and the equivalence check the final netlists that ship.
+# CI builds only to placement and checks that netlist.
 CHECKS_DIR := $(or $(BUILD),build)/checks
 CHECK_STAGE ?= final
-EQUIVALENCE_STAGE ?= 2_place
+EQUIVALENCE_STAGE ?= final
 CHECK_STAGES := 2_place 3_cts 4_route 4_eco final
 CHECK_SCRIPTS := scripts/checks.tcl
 FAULTS_DIR := $(CHECKS_DIR)/faults

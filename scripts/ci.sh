@@ -73,7 +73,7 @@ layout_lane() {
     step early-groundsel_tsp signoff_run 2 signoff/groundsel_tsp.toml --early build/groundsel_tsp/2_place.def \
         --out build/ci/early_groundsel_tsp &
 
-    step equivalence-tsp_quadrant make_run 1 equivalence-tsp_quadrant
+    step equivalence-tsp_quadrant make_run 1 EQUIVALENCE_STAGE=2_place equivalence-tsp_quadrant
     step floorplan-tsp_quadrant make_run 1 check-tsp_quadrant check-faults-tsp_quadrant
     step floorplan-groundsel_tsp make_run 1 check-groundsel_tsp check-faults-groundsel_tsp
     wait
