@@ -111,6 +111,7 @@ module tsp_quadrant #(
   quadrant_input u_input (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .sample_valid (sample_valid),
     .sample_ready (sample_ready),
     .sample_data  (sample_data),
@@ -199,6 +200,7 @@ module tsp_quadrant #(
   pulse_finder u_pulse (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .filtered_valid     (filtered_valid),
     .filtered_first     (filtered_first),
     .filtered_end       (filtered_end),
