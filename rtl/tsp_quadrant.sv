@@ -247,6 +247,13 @@ module tsp_quadrant #(
 
   // HIT OUTPUT, EDGE 7
 
+  logic [2:0] entry_write;
+  logic [2:0] entry_clk;
+  logic       output_load;
+  logic       output_clk;
+  logic       count_update;
+  logic       count_clk;
+
   hit_output u_output (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -258,7 +265,36 @@ module tsp_quadrant #(
     .hit_valid     (hit_valid),
     .hit_data      (hit_data),
     .hit_sent      (hit_sent),
-    .sample_ready  (sample_ready)
+    .sample_ready  (sample_ready),
+    .entry_write   (entry_write),
+    .entry_clk     (entry_clk),
+    .output_load   (output_load),
+    .output_clk    (output_clk),
+    .count_update  (count_update),
+    .count_clk     (count_clk)
+  );
+
+  for (genvar entry = 0; entry < 3; entry++) begin : g_hit_entry
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_write[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[entry])
+    );
+  end
+
+  clock_gate u_hit_data_gate (
+    .clk       (clk),
+    .enable    (output_load),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  clock_gate u_hit_count_gate (
+    .clk       (clk),
+    .enable    (count_update),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
   );
 
   // SCAN
