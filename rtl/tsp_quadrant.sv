@@ -44,6 +44,23 @@ module tsp_quadrant #(
     .rst_n_out (ring_core_rst_n)
   );
 
+  // PIPELINE FLUSH
+
+  // The gates of the pipeline stages without reset are held open during the core reset and for four edges
+  // after it, so those stages reload from their settled inputs, as they did when they loaded every cycle.
+  logic [3:0] flush_stages;
+  logic       flush;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      flush_stages <= '1;
+    end else begin
+      flush_stages <= {flush_stages[2:0], 1'b0};
+    end
+  end
+
+  assign flush = flush_stages[3];
+
   // REGISTER RING
 
   logic                        reg_valid;
@@ -165,6 +182,7 @@ module tsp_quadrant #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
+    .flush              (flush),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
     .beat_first         (beat_first),
@@ -229,6 +247,10 @@ module tsp_quadrant #(
   crossing_divider u_divider (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .flush             (flush),
+    .pulse_loading     (filtered_valid),
+    .hit_loading       (beat_valid && beat_good),
     .pulse_done        (pulse_done),
     .pulse_good        (pulse_good),
     .pulse_found       (pulse_found),
