@@ -150,15 +150,53 @@ if {[info exists ::env(CLOCK_REPAIR_HOOK)]} {
     source $::env(CLOCK_REPAIR_HOOK)
 }
 
+# TRUNK ESTIMATES
+# The fitted wire values of the platform overstate the trunk's met5 by up to half, and the extraction rules
+# understate it by about a fifth. In release 2.0's first extraction the nine met5 nets of the trunk and the
+# H-tree came to 1.2645 pF at ss, against 1.0830 pF estimated from the rules on its global routes, 0.9909 pF of
+# it on met5. Met5's capacitance in the rules of the clock estimates is scaled by 1 + (1.2645 - 1.0830) / 0.9909
+# = 1.183 at ss, and by 1 + (1.0301 - 0.8748) / 0.8037 = 1.193 at ff. Their extracted resistance came out 4%
+# under the estimate, so resistance is left as the rules give it.
+set met5_capacitance_scale {ss_100C_1v60 1.183 ff_n40C_1v95 1.193}
+
+# A met5 value given by set_layer_rc would end the rules' estimate for every layer, so the estimates read a copy
+# of the kit's rules with met5's coupling and fringe terms scaled.
+proc estimate_rules_file {corner} {
+    set rules [extraction_rules_file $corner]
+    set factor [dict get $::met5_capacitance_scale $corner]
+    set metal [[[ord::get_db_tech] findLayer met5] getRoutingLevel]
+    set copy $::level_dir/estimate_rules_$corner.calibre
+    set input [open $rules]
+    set output [open $copy w]
+    set scaled 0
+    set count 0
+    while {[gets $input line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[lindex $fields 0] eq "Metal"} {
+            set scaled [expr {[lindex $fields 1] == $metal && [lindex $fields 2] ne "RESOVER"}]
+        } elseif {$scaled && [llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+            lassign $fields distance coupling fringe resistance
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance]
+            incr count
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {!$count} {
+        fail "no met5 capacitance in $rules"
+    }
+    puts [format "estimate: met5 capacitance scaled by %.3f in %d lines of %s" $factor $count [file tail $rules]]
+    return $copy
+}
+
 # PARTITION CLOCK PINS
 # The timing repair below changes the trunk's load, so the pads of the trunk are set again on the global
-# routes.
+# routes. They are set on estimates from the scaled rules of ss, and repair goes on with the fitted values.
 global_route -start_incremental
-# The fitted wire values of the platform overstate the trunk's met5 by up to half, so the pads are set on
-# estimates from the extraction rules of ss, and repair goes on with the fitted values.
 if {[info exists clock_trunk_port]} {
     source flow/clock_trunk.tcl
-    set_extraction_rules_file [extraction_rules_file ss_100C_1v60]
+    set_extraction_rules_file [estimate_rules_file ss_100C_1v60]
     estimate_parasitics -global_routing
     balance_trunk $clock_trunk_port $quadrant_abstract/tsp_quadrant_ss.lib {estimate_parasitics -global_routing}
 
@@ -211,10 +249,10 @@ estimate_parasitics -global_routing
 
 # CLOCK ESTIMATE
 # The arrivals on the final global routes, against which the clock tree check holds the extracted ones.
-# The arrivals at each corner are estimated from that corner's extraction rules.
+# The arrivals at each corner are estimated from that corner's scaled extraction rules.
 if {[info exists clock_trunk_port]} {
     foreach {corner scene} {ss_100C_1v60 func_ss ff_n40C_1v95 func_ff} {
-        set_extraction_rules_file [extraction_rules_file $corner]
+        set_extraction_rules_file [estimate_rules_file $corner]
         estimate_parasitics -global_routing
         write_clock_estimate $reports/4_clock_estimate_$scene.txt $clock_trunk_port $scene
     }
