@@ -74,3 +74,14 @@ endef
 # Lines of the tools' own logs that the checks' console output leaves out: laypnr's notes and file records,
 # Poppy's warnings and the SRAM models' access messages.
 TOOL_NOTES := ^(\[(INFO|WARNING)|read |wrote |generated-by|/opt/|poppy: warning| *[0-9]+ (Reading|Writing|WARNING: Writing) )
+
+# WIRE ESTIMATES OF THE TRUNK
+# The route stage's estimates of the top's trunk nets at ss in each way of giving met5 to laypnr, against the
+# first extraction. A report, not a check.
+.PHONY: estimate-rc
+estimate-rc: $(BUILD)/groundsel_tsp/4_route.odb $(CHECKS_DIR)/groundsel_tsp/4_route_ss.spef | $(TOOLS_DEFINED)
+	LEVEL=groundsel_tsp BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_groundsel_tsp) SHIFT_SDC=$(SHIFT_SDC_groundsel_tsp) \
+	DATABASE=$< PARASITICS=$(CHECKS_DIR)/groundsel_tsp/4_route \
+	$(PNR_RUN) tools/estimate_rc.tcl > $(BUILD)/groundsel_tsp/reports/4_estimate_rc.txt 2>&1 \
+		|| { echo "FAIL: estimate-rc could not run, see $(BUILD)/groundsel_tsp/reports/4_estimate_rc.txt"; exit 1; }
+	@grep -Ev '$(TOOL_NOTES)' $(BUILD)/groundsel_tsp/reports/4_estimate_rc.txt
