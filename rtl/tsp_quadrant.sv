@@ -296,7 +296,7 @@ module tsp_quadrant #(
     .count_clk     (count_clk)
   );
 
-  for (genvar entry = 0; entry < 3; entry++) begin : g_hit_entry
+  for (genvar entry = 0; entry < 3; entry++) begin : g_output_entry
     clock_gate u_gate (
       .clk       (clk),
       .enable    (entry_write[entry]),
@@ -305,14 +305,14 @@ module tsp_quadrant #(
     );
   end
 
-  clock_gate u_hit_data_gate (
+  clock_gate u_output_data_gate (
     .clk       (clk),
     .enable    (output_load),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
-  clock_gate u_hit_count_gate (
+  clock_gate u_output_count_gate (
     .clk       (clk),
     .enable    (count_update),
     .scan_en   (scan_en),
