@@ -187,7 +187,12 @@ module groundsel_tsp (
   logic [4:0]       merge_tot;
   logic             merge_saturated;
 
+  logic             merge_clk;
+
   for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : u_receiver
+    logic [3:0] entry_load;
+    logic [3:0] entry_clk;
+
     hit_receiver u_buffer (
       .clk        (clk),
       .rst_n      (core_rst_n),
@@ -196,9 +201,27 @@ module groundsel_tsp (
       .hit_data   (hit_data[quadrant]),
       .head_valid (head_valid[quadrant]),
       .head_data  (head_data[quadrant]),
-      .head_taken (head_taken[quadrant])
+      .head_taken (head_taken[quadrant]),
+      .entry_load (entry_load),
+      .entry_clk  (entry_clk)
     );
+
+    for (genvar entry = 0; entry < 4; entry++) begin : u_entry
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (entry_load[entry]),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk[entry])
+      );
+    end
   end
+
+  clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (next_valid),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clk)
+  );
 
   hit_merge u_merge (
     .clk             (clk),
@@ -214,7 +237,8 @@ module groundsel_tsp (
     .merge_time      (merge_time),
     .merge_peak      (merge_peak),
     .merge_tot       (merge_tot),
-    .merge_saturated (merge_saturated)
+    .merge_saturated (merge_saturated),
+    .merge_clk       (merge_clk)
   );
 
   // COEFFICIENT MEMORIES

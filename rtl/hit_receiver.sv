@@ -7,7 +7,9 @@ module hit_receiver (
   input  logic [43:0] hit_data,
   output logic        head_valid,
   output logic [43:0] head_data,
-  input  logic        head_taken
+  input  logic        head_taken,
+  output logic [3:0]  entry_load,       // enables of the entry clocks below
+  input  logic [3:0]  entry_clk
 );
 
   localparam int DEPTH = 4;
@@ -54,14 +56,21 @@ module hit_receiver (
   end
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (write_entry[i]) begin
-        entry_data[i] <= hit_data;
-      end else if (head_taken) begin
-        entry_data[i] <= shifted_data[i];
-      end
+  // The gates sit in the parent, so that the unit still elaborates alone
+  // in the hit_ready proof. The last entry takes no shift, since it would
+  // only load itself.
+  for (genvar i = 0; i < DEPTH - 1; i++) begin : u_entry
+    assign entry_load[i] = write_entry[i] || head_taken;
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry_data[i] <= write_entry[i] ? hit_data : shifted_data[i];
     end
+  end
+
+  assign entry_load[DEPTH-1] = write_entry[DEPTH-1];
+
+  always_ff @(posedge entry_clk[DEPTH-1]) begin
+    entry_data[DEPTH-1] <= hit_data;
   end
 
 endmodule
