@@ -23,6 +23,9 @@ module event_sram (
   logic        read_clk;
   logic        write_closing;
   logic        read_closing;
+  logic        write_data_clk;
+  logic        read_address_clk;
+  logic        read_data_clk;
 
   // WRITE REGISTER
   // This register is placed beside the macro, so the record has a whole
@@ -35,11 +38,16 @@ module event_sram (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      address_q <= write_address;
-      data_q <= write_data;
-    end
+  clock_gate u_write_data_gate (
+    .clk       (clk),
+    .enable    (write_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    address_q <= write_address;
+    data_q <= write_data;
   end
 
   // READ REGISTER
@@ -54,10 +62,15 @@ module event_sram (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      read_address_q <= read_address;
-    end
+  clock_gate u_read_address_gate (
+    .clk       (clk),
+    .enable    (read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    read_address_q <= read_address;
   end
 
   // PORT CLOCKS
@@ -113,10 +126,15 @@ module event_sram (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reading) begin
-      read_data <= port1_dout;
-    end
+  clock_gate u_read_data_gate (
+    .clk       (clk),
+    .enable    (reading),
+    .scan_en   (scan_en),
+    .gated_clk (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= port1_dout;
   end
 
 endmodule
