@@ -2,6 +2,7 @@
 module cluster_builder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        synced,
   input  logic        hit_valid,
   input  logic [11:0] hit_bunch,
@@ -177,20 +178,17 @@ module cluster_builder (
   // TABLE UPDATE
   // Entries of a closing slot are invalidated at the closing edge, including
   // one written at that edge by a hit that the slot still accepted.
+  logic                      order_clk;
+  logic [ENTRIES-1:0]        entry_clk;
+  logic                      record_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      older <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (opens && victim[entry]) begin
           entry_valid[entry] <= !(closing && close_slot == accept_slot);
-          for (int other = 0; other < ENTRIES; other++) begin
-            older[entry][other] <= 1'b0;
-            if (other != entry) begin
-              older[other][entry] <= 1'b1;
-            end
-          end
         end else if (entry_valid[entry] && closing && close_slot == entry_slot[entry]) begin
           entry_valid[entry] <= 1'b0;
         end
@@ -198,9 +196,43 @@ module cluster_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (opens && victim[entry]) begin
+  // The order gate also runs during the core reset, so that a reset that is
+  // low from the start still clears the order in simulation.
+  clock_gate u_order_gate (
+    .clk       (clk),
+    .enable    (opens || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (victim[entry]) begin
+          for (int other = 0; other < ENTRIES; other++) begin
+            older[entry][other] <= 1'b0;
+            if (other != entry) begin
+              older[other][entry] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // The slot and index of an entry change only when it opens.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : u_entry
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((opens && victim[entry]) || (joins && first[entry])),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if (opens) begin
         entry_slot[entry] <= accept_slot;
         entry_index[entry] <= base_count[4:0];
         entry_row[entry] <= hit_row;
@@ -209,7 +241,7 @@ module cluster_builder (
         entry_time[entry] <= hit_time;
         entry_flag[entry] <= hit_flag;
         entry_sum[entry] <= 12'(hit_peak);
-      end else if (joins && first[entry]) begin
+      end else begin
         entry_row[entry] <= update_row[entry];
         entry_column[entry] <= update_column[entry];
         entry_mask[entry] <= update_mask[entry];
@@ -229,12 +261,19 @@ module cluster_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (joins || opens),
+    .scan_en   (scan_en),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (joins) begin
       record_slot <= found_slot;
       record_index <= join_index;
       record_data <= {join_row, join_column, join_mask, join_time, join_flag, join_sum[11:4]};
-    end else if (opens) begin
+    end else begin
       record_slot <= accept_slot;
       record_index <= base_count[4:0];
       record_data <= {hit_row, hit_column, 4'b0001, hit_time, hit_flag, 2'b00, hit_peak[9:4]};

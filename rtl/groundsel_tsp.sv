@@ -425,6 +425,7 @@ module groundsel_tsp (
   cluster_builder u_cluster (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .synced       (synced),
     .hit_valid    (corrected_valid),
     .hit_bunch    (corrected_bunch),
