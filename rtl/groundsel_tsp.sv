@@ -320,6 +320,7 @@ module groundsel_tsp (
   walk_correction u_walk (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .pileup_tot      (pileup_tot),
     .merge_valid     (merge_valid),
     .merge_bunch     (merge_bunch),

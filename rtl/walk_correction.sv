@@ -2,6 +2,7 @@
 module walk_correction (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [4:0]  pileup_tot,
   input  logic        merge_valid,
   input  logic [11:0] merge_bunch,
@@ -94,39 +95,63 @@ module walk_correction (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_valid) begin
-      bunch[10] <= merge_bunch;
-      pixel[10] <= merge_pixel;
-      crossing[10] <= merge_time;
-      peak[10] <= merge_peak;
-      flag[10] <= merge_saturated || merge_tot > pileup_tot;
-    end
-    for (int stage = 11; stage <= 14; stage++) begin
-      if (valid[stage-1]) begin
-        bunch[stage] <= bunch[stage-1];
-        pixel[stage] <= pixel[stage-1];
-        peak[stage] <= peak[stage-1];
-        flag[stage] <= flag[stage-1];
-      end
-    end
-    for (int stage = 11; stage <= 12; stage++) begin
-      if (valid[stage-1]) begin
-        crossing[stage] <= crossing[stage-1];
-      end
-    end
-    if (valid[11]) begin
-      w1_q <= $signed(low_coef[31:16]);
-      w0_q <= $signed(low_coef[15:0]);
-      p1_q <= p1_next;
-    end
-    if (valid[12]) begin
-      difference_q <= $signed({7'd0, crossing[12]}) - w0_q;
-      p2_q <= p2_next;
-    end
-    if (valid[13]) begin
-      hit_time <= time_next;
-    end
+  // Each stage is clocked only by the valid of the hit that enters it.
+  logic [14:10] stage_load;
+  logic [14:10] stage_clk;
+
+  assign stage_load = {valid[13:10], merge_valid};
+
+  for (genvar stage = 10; stage <= 14; stage++) begin : u_stage
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_load[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[10]) begin
+    bunch[10] <= merge_bunch;
+    pixel[10] <= merge_pixel;
+    crossing[10] <= merge_time;
+    peak[10] <= merge_peak;
+    flag[10] <= merge_saturated || merge_tot > pileup_tot;
+  end
+
+  always_ff @(posedge stage_clk[11]) begin
+    bunch[11] <= bunch[10];
+    pixel[11] <= pixel[10];
+    crossing[11] <= crossing[10];
+    peak[11] <= peak[10];
+    flag[11] <= flag[10];
+  end
+
+  always_ff @(posedge stage_clk[12]) begin
+    bunch[12] <= bunch[11];
+    pixel[12] <= pixel[11];
+    crossing[12] <= crossing[11];
+    peak[12] <= peak[11];
+    flag[12] <= flag[11];
+    w1_q <= $signed(low_coef[31:16]);
+    w0_q <= $signed(low_coef[15:0]);
+    p1_q <= p1_next;
+  end
+
+  always_ff @(posedge stage_clk[13]) begin
+    bunch[13] <= bunch[12];
+    pixel[13] <= pixel[12];
+    peak[13] <= peak[12];
+    flag[13] <= flag[12];
+    difference_q <= $signed({7'd0, crossing[12]}) - w0_q;
+    p2_q <= p2_next;
+  end
+
+  always_ff @(posedge stage_clk[14]) begin
+    bunch[14] <= bunch[13];
+    pixel[14] <= pixel[13];
+    peak[14] <= peak[13];
+    flag[14] <= flag[13];
+    hit_time <= time_next;
   end
 
   assign lookup_valid = valid[13];
