@@ -260,6 +260,7 @@ module groundsel_tsp (
   coef_store u_coef_store (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .commit_request  (coef_commit),
     .read_request    (coef_read),
     .request_pixel   (coef_pixel),
