@@ -2,6 +2,7 @@
 module frame_builder (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             scan_valid,
   input  logic [5:0]       scan_slot,
   input  logic [11:0]      scan_tag,
@@ -49,13 +50,20 @@ module frame_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scan_take) begin
-      next_slot <= scan_slot;
-      next_tag <= scan_tag;
-      next_count <= scan_count;
-      next_overflow <= scan_overflow;
-    end
+  logic next_clk;
+
+  clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (scan_take),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_slot <= scan_slot;
+    next_tag <= scan_tag;
+    next_count <= scan_count;
+    next_overflow <= scan_overflow;
   end
 
   // CURRENT FRAME
@@ -84,13 +92,20 @@ module frame_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_next) begin
-      frame_slot <= next_slot;
-      frame_tag <= next_tag;
-      frame_count <= next_count;
-      frame_overflow <= next_overflow;
-    end
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (take_next),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_slot <= next_slot;
+    frame_tag <= next_tag;
+    frame_count <= next_count;
+    frame_overflow <= next_overflow;
   end
 
   // WORD PIPELINE
@@ -119,7 +134,28 @@ module frame_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The frame fields change only when a frame is taken, so the three token
+  // stages are clocked for three edges after each take and hold equal values
+  // otherwise. A core reset sets the flush, since the fields have no reset.
+  logic [2:0] token_flush;
+  logic       token_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_flush <= '1;
+    end else begin
+      token_flush <= {token_flush[1:0], take_next};
+    end
+  end
+
+  clock_gate u_token_gate (
+    .clk       (clk),
+    .enable    (|token_flush),
+    .scan_en   (scan_en),
+    .gated_clk (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
     token_slot <= {token_slot[1:0], frame_slot};
     token_tag <= {token_tag[1:0], frame_tag};
     token_count <= {token_count[1:0], frame_count};
@@ -152,17 +188,53 @@ module frame_builder (
   assign sent_free = kind == TRAILER;
   assign sent_slot = token_slot[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic crc_clk;
+  logic link_busy;
+  logic link_clk;
+
+  // Gates in front of registers with a reset also run during the core reset,
+  // so that a reset held low from the start still clears them in simulation.
+  clock_gate u_crc_gate (
+    .clk       (clk),
+    .enable    (kind == HEADER || kind == RECORD || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc <= 16'hFFFF;
-      link_data <= '0;
+    end else begin
+      crc <= crc_next;
+    end
+  end
+
+  // An idle word loads the same constant again, so the launch register is
+  // clocked only for a frame's words and the idle word after them. It is
+  // also clocked at the first edge after reset, which replaces the reset
+  // value with the idle word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_busy <= 1'b1;
       link_enable <= 1'b0;
     end else begin
-      if (kind == HEADER || kind == RECORD) begin
-        crc <= crc_next;
-      end
-      link_data <= word;
+      link_busy <= kind != IDLE;
       link_enable <= 1'b1;
+    end
+  end
+
+  clock_gate u_link_gate (
+    .clk       (clk),
+    .enable    (kind != IDLE || link_busy || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (link_clk)
+  );
+
+  always_ff @(posedge link_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_data <= '0;
+    end else begin
+      link_data <= word;
     end
   end
 

@@ -485,6 +485,7 @@ module groundsel_tsp (
   frame_builder u_frame (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .scan_valid    (scan_valid),
     .scan_slot     (scan_slot),
     .scan_tag      (scan_tag),
