@@ -53,7 +53,7 @@ module quadrant_input (
 
   clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (beat_valid),
+    .enable    (beat_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );

@@ -103,21 +103,21 @@ module quadrant_regs #(
 
   clock_gate u_hit_count_gate (
     .clk       (clk),
-    .enable    (count_hit),
+    .enable    (count_hit || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (hit_count_clk)
   );
 
   clock_gate u_below_count_gate (
     .clk       (clk),
-    .enable    (count_below),
+    .enable    (count_below || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (below_count_clk)
   );
 
   clock_gate u_framing_count_gate (
     .clk       (clk),
-    .enable    (count_framing),
+    .enable    (count_framing || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (framing_count_clk)
   );

@@ -314,7 +314,7 @@ module tsp_quadrant #(
 
   clock_gate u_output_count_gate (
     .clk       (clk),
-    .enable    (count_update),
+    .enable    (count_update || !core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );
