@@ -79,7 +79,27 @@ foreach inst $locked {
 }
 
 # DETAILED PLACEMENT
+# The improvement moves some registers, and one of a gated group's came to lie 179 um from the groups placed
+# for it. Registers left within 15 um of the reach get groups of their own, placed with every other cell locked,
+# which leaves the margin to later repair.
 improve_placement
+set far_cells [cover_far_registers [expr {$spare_reach - 15.0}]]
+if {[llength $far_cells]} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $far_cells} {
+            lappend locked $inst
+        }
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "spares: [llength $far_cells] cells added for registers that the improvement moved away"
+}
 check_placement
 
 # SPARE CELL REACH
