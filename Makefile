@@ -379,4 +379,5 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) views handoff)
 
 include scripts/checks.mk
+include scripts/gate_checks.mk
 include scripts/project.mk

@@ -74,6 +74,32 @@ switch $fault {
         global_connect
         lappend expected "setup at ss across u_quadrant"
     }
+    gate_enable {
+        # DELAY CHAIN AND OPEN INPUT ON CLOCK GATE ENABLES
+        # Twelve delay cells before the enable of the first gate by name make it miss setup, and the enable of
+        # the second is left on a net without a driver.
+        source scripts/clock_gates.tcl
+        drop_all_wires
+        set gates [clock_gates $block]
+        if {[llength $gates] < 2} {
+            fail_now "[llength $gates] clock gates in [$block getName], two are needed"
+        }
+        lassign $gates delayed open
+        set pin [$delayed findITerm GATE]
+        set net [$pin getNet]
+        lassign [$delayed getLocation] x y
+        set end [odb::dbNet_create $block planted_enable_delay_end]
+        $pin disconnect
+        $pin connect $end
+        delay_chain $net $end 12 planted_enable_delay $x $y
+        lappend expected "setup slack"
+        lappend expected "at [plain_name $delayed]/GATE at ss"
+        set pin [$open findITerm GATE]
+        $pin disconnect
+        $pin connect [odb::dbNet_create $block planted_enable_open]
+        global_connect
+        lappend expected "[plain_name $open]/GATE is untimed for setup at ss"
+    }
     keepout {
         set serializer [$block findInst u_serializer]
         lassign [box_list [$serializer getBBox]] left bottom right top
