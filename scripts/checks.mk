@@ -18,7 +18,7 @@ export CHECK_SRAM_VIEWS := $(or $(BUILD),build)/views
 
 # Each check names its logs in CHECK_LOGS_<check>, which the sign-off summary reads.
 PROJECT_CHECKS := equivalence flat-timing keepout-check ir-drop serializer-slack partition-fit scan-shift clock-tree \
-	check-views gate-ring-reset power-groups sram-gates sram-slew spare-cells cell-kinds gate-enables
+	check-views gate-ring-reset power-groups sram-gates sram-slew spare-cells cell-kinds gate-enables gate-activity
 
 checks: $(PROJECT_CHECKS)
 
@@ -26,7 +26,7 @@ project-checks: checks
 
 checks-faults: equivalence-faults flat-timing-faults keepout-check-faults ir-drop-faults serializer-slack-faults \
 	partition-fit-faults scan-shift-faults clock-tree-faults check-views-faults gate-ring-reset-faults power-groups-faults \
-	sram-gates-faults sram-slew-faults spare-cells-faults cell-kinds-faults gate-enables-faults \
+	sram-gates-faults sram-slew-faults spare-cells-faults cell-kinds-faults gate-enables-faults gate-activity-faults \
 	signoff-summary-faults
 
 include tools/checks.mk

@@ -1,7 +1,7 @@
 # CLOCK GATE ENABLES
 # Every clock gate's enable is timed against the gate's own clock pin, setup at ss and hold at ff, on the
 # level's database with its extracted parasitics. The top reads the partition's timing views.
-.PHONY: gate-enables gate-enables-faults
+.PHONY: gate-enables gate-enables-faults gate-activity gate-activity-faults
 
 GATE_VIEWS_tsp_quadrant :=
 GATE_VIEWS_groundsel_tsp := $(BUILD)/tsp_quadrant/abstract/tsp_quadrant_ss.lib $(BUILD)/tsp_quadrant/abstract/tsp_quadrant_ff.lib
@@ -40,3 +40,31 @@ gate-enables-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(PARTITION_AT).v 
 		'in the netlist $(GATE_FAULTS).v' >> $(GATE_FAULTS).expected
 	$(call expect_failure,DATABASE=$(GATE_FAULTS).odb PARASITICS=$(GATE_FAULTS) SDC=$(GATE_FAULTS).sdc NETLIST=$(GATE_FAULTS).v \
 		REPORT=$(GATE_FAULTS).rpt $(STA_RUN) scripts/gate_enables.tcl,$(GATE_FAULTS).log,clock gate enables,$(GATE_FAULTS).expected)
+
+# CLOCK GATE ACTIVITY
+# The share of clock edges that each gate passes on the workload, from the pin activity that each level's
+# sign-off power run used. A report with no limit, which fails only where the activity is incomplete.
+GATE_ACTIVITY_tsp_quadrant := $(SIGNOFF_DIR)/tsp_quadrant/activity/activity.tcl
+GATE_ACTIVITY_groundsel_tsp := $(SIGNOFF_DIR)/groundsel_tsp/activity/activity.tcl
+
+CHECK_LOGS_gate-activity := $(LOGS_AT)/gate_activity_tsp_quadrant.log $(LOGS_AT)/gate_activity_groundsel_tsp.log
+
+gate-activity: $(CHECK_LOGS_gate-activity)
+
+$(LOGS_AT)/gate_activity_%.log: $(BUILD)/%/$(CHECK_STAGE).odb $(SIGNOFF_DIR)/%/activity/activity.tcl scripts/gate_activity.tcl \
+		scripts/clock_gates.tcl flow/clock.tcl $(CHECK_SCRIPTS) | $(TOOLS_DEFINED)
+	$(call check_run,DATABASE=$< ACTIVITY=$(GATE_ACTIVITY_$*) REPORT=$(LOGS_AT)/gate_activity_$*.rpt \
+		$(PNR_RUN) scripts/gate_activity.tcl,$@,clock gate activity of $*)
+
+# The copy of the partition's activity has the output of one gate left out and one line cut short.
+GATE_ACTIVITY_FAULTS := $(FAULTS_DIR)/gate_activity
+
+gate-activity-faults: $(BUILD)/tsp_quadrant/$(CHECK_STAGE).odb $(GATE_ACTIVITY_tsp_quadrant) scripts/gate_activity.tcl \
+		scripts/clock_gates.tcl | $(TOOLS_DEFINED)
+	@mkdir -p $(FAULTS_DIR)
+	sed -e '/^set "::so::activity(u_regs\.u_threshold_gate\.u_cell\.GCLK)"/d' -e '100s/ [^ ]*}$$//' \
+		$(GATE_ACTIVITY_tsp_quadrant) > $(GATE_ACTIVITY_FAULTS).tcl
+	@printf '%s\n' 'no activity at u_regs.u_threshold_gate.u_cell/GCLK' 'that hold no pin activity: 100' \
+		> $(GATE_ACTIVITY_FAULTS).expected
+	$(call expect_failure,DATABASE=$< ACTIVITY=$(GATE_ACTIVITY_FAULTS).tcl REPORT=$(GATE_ACTIVITY_FAULTS).rpt \
+		$(PNR_RUN) scripts/gate_activity.tcl,$(GATE_ACTIVITY_FAULTS).log,clock gate activity,$(GATE_ACTIVITY_FAULTS).expected)
