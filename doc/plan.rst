@@ -439,7 +439,10 @@ time before the rising edge at the gate's own clock pin. That pin lies above
 its registers by the tree behind the gate, 0.2 to 0.6 ns at ss, which the
 enable path loses against a path into the registers. Hold is checked at ff at
 the same pin. Both are ordinary timing checks of the gate cell, with no
-exception.
+exception. ``make gate-enables`` reports both for every gate of each level,
+with the gate's clock pin arrival and the mean arrival of the registers
+behind it. It fails on a negative slack, on an enable without a setup or hold
+check, and on a gate count that differs from the netlist's.
 
 Scan. ``scan_en`` drives every gate's test enable, so every register shifts
 at every edge in ``shift``. In capture each gate follows its enable, which
