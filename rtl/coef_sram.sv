@@ -30,8 +30,8 @@ module coef_sram (
   logic             port0_address_clk;
   logic [1:0]       stage_clk;
   logic             port1_address_clk;
-  logic             port0_rdata_clk;
-  logic             port1_rdata_clk;
+  logic [1:0]       port0_rdata_clk;
+  logic [1:0]       port1_rdata_clk;
 
   // PORT REGISTERS
   // These registers are placed beside the macro, so its address, data and
@@ -147,26 +147,30 @@ module coef_sram (
     end
   end
 
-  clock_gate u_port0_rdata_gate (
-    .clk       (clk),
-    .enable    (port0_reading),
-    .scan_en   (scan_en),
-    .gated_clk (port0_rdata_clk)
-  );
+  for (genvar part = 0; part < 2; part++) begin : u_port0_rdata_gate
+    clock_gate u_part (
+      .clk       (clk),
+      .enable    (port0_reading),
+      .scan_en   (scan_en),
+      .gated_clk (port0_rdata_clk[part])
+    );
 
-  clock_gate u_port1_rdata_gate (
-    .clk       (clk),
-    .enable    (port1_reading),
-    .scan_en   (scan_en),
-    .gated_clk (port1_rdata_clk)
-  );
-
-  always_ff @(posedge port0_rdata_clk) begin
-    port0_rdata <= port0_dout;
+    always_ff @(posedge port0_rdata_clk[part]) begin
+      port0_rdata[16*part +: 16] <= port0_dout[16*part +: 16];
+    end
   end
 
-  always_ff @(posedge port1_rdata_clk) begin
-    port1_rdata <= port1_dout;
+  for (genvar part = 0; part < 2; part++) begin : u_port1_rdata_gate
+    clock_gate u_part (
+      .clk       (clk),
+      .enable    (port1_reading),
+      .scan_en   (scan_en),
+      .gated_clk (port1_rdata_clk[part])
+    );
+
+    always_ff @(posedge port1_rdata_clk[part]) begin
+      port1_rdata[16*part +: 16] <= port1_dout[16*part +: 16];
+    end
   end
 
 endmodule

@@ -29,7 +29,7 @@ module coef_store (
   logic       read_returned;
   logic       commit_pixel_clk;
   logic       read_pixel_clk;
-  logic       coef_data_clk;
+  logic [2:0] coef_data_clk;
 
   // ISSUE
   // The port 0 pins come straight from registers in the memory wrappers, so a
@@ -91,20 +91,43 @@ module coef_store (
     end
   end
 
-  // The read-back gate also runs during the core reset,
+  // The read-back gates also run during the core reset,
   // so that a reset held low from the start still clears coef_data in simulation.
-  clock_gate u_coef_data_gate (
-    .clk       (clk),
-    .enable    (read_returned || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (coef_data_clk)
-  );
+  // Three gates of 24, 24 and 16 bits split the word on byte boundaries.
+  for (genvar part = 0; part < 3; part++) begin : u_coef_data_gate
+    clock_gate u_part (
+      .clk       (clk),
+      .enable    (read_returned || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (coef_data_clk[part])
+    );
+  end
 
-  always_ff @(posedge coef_data_clk or negedge rst_n) begin
+  always_ff @(posedge coef_data_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      coef_data <= '0;
+      coef_data[0] <= '0;
+      coef_data[1][7:0] <= '0;
     end else begin
-      coef_data <= {high_rdata, low_rdata};
+      coef_data[0] <= low_rdata[15:0];
+      coef_data[1][7:0] <= low_rdata[23:16];
+    end
+  end
+
+  always_ff @(posedge coef_data_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_data[1][15:8] <= '0;
+      coef_data[2] <= '0;
+    end else begin
+      coef_data[1][15:8] <= low_rdata[31:24];
+      coef_data[2] <= high_rdata[15:0];
+    end
+  end
+
+  always_ff @(posedge coef_data_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_data[3] <= '0;
+    end else begin
+      coef_data[3] <= high_rdata[31:16];
     end
   end
 

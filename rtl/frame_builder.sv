@@ -50,18 +50,23 @@ module frame_builder (
     end
   end
 
-  logic next_clk;
+  logic [1:0] next_clk;
 
-  clock_gate u_next_gate (
-    .clk       (clk),
-    .enable    (scan_take),
-    .scan_en   (scan_en),
-    .gated_clk (next_clk)
-  );
+  for (genvar part = 0; part < 2; part++) begin : u_next_gate
+    clock_gate u_part (
+      .clk       (clk),
+      .enable    (scan_take),
+      .scan_en   (scan_en),
+      .gated_clk (next_clk[part])
+    );
+  end
 
-  always_ff @(posedge next_clk) begin
-    next_slot <= scan_slot;
+  always_ff @(posedge next_clk[0]) begin
     next_tag <= scan_tag;
+  end
+
+  always_ff @(posedge next_clk[1]) begin
+    next_slot <= scan_slot;
     next_count <= scan_count;
     next_overflow <= scan_overflow;
   end
@@ -92,18 +97,23 @@ module frame_builder (
     end
   end
 
-  logic frame_clk;
+  logic [1:0] frame_clk;
 
-  clock_gate u_frame_gate (
-    .clk       (clk),
-    .enable    (take_next),
-    .scan_en   (scan_en),
-    .gated_clk (frame_clk)
-  );
+  for (genvar part = 0; part < 2; part++) begin : u_frame_gate
+    clock_gate u_part (
+      .clk       (clk),
+      .enable    (take_next),
+      .scan_en   (scan_en),
+      .gated_clk (frame_clk[part])
+    );
+  end
 
-  always_ff @(posedge frame_clk) begin
-    frame_slot <= next_slot;
+  always_ff @(posedge frame_clk[0]) begin
     frame_tag <= next_tag;
+  end
+
+  always_ff @(posedge frame_clk[1]) begin
+    frame_slot <= next_slot;
     frame_count <= next_count;
     frame_overflow <= next_overflow;
   end
@@ -138,7 +148,7 @@ module frame_builder (
   // stages are clocked for three edges after each take and hold equal values
   // otherwise. A core reset sets the flush, since the fields have no reset.
   logic [2:0] token_flush;
-  logic       token_clk;
+  logic [3:0] token_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,17 +158,32 @@ module frame_builder (
     end
   end
 
-  clock_gate u_token_gate (
-    .clk       (clk),
-    .enable    (|token_flush),
-    .scan_en   (scan_en),
-    .gated_clk (token_clk)
-  );
+  // One gate per stage for slot, tag and count, and one for the three
+  // overflow flags.
+  for (genvar part = 0; part < 4; part++) begin : u_token_gate
+    clock_gate u_part (
+      .clk       (clk),
+      .enable    (|token_flush),
+      .scan_en   (scan_en),
+      .gated_clk (token_clk[part])
+    );
+  end
 
-  always_ff @(posedge token_clk) begin
-    token_slot <= {token_slot[1:0], frame_slot};
-    token_tag <= {token_tag[1:0], frame_tag};
-    token_count <= {token_count[1:0], frame_count};
+  always_ff @(posedge token_clk[0]) begin
+    token_slot[0] <= frame_slot;
+    token_tag[0] <= frame_tag;
+    token_count[0] <= frame_count;
+  end
+
+  for (genvar stage = 1; stage < 3; stage++) begin : u_token
+    always_ff @(posedge token_clk[stage]) begin
+      token_slot[stage] <= token_slot[stage-1];
+      token_tag[stage] <= token_tag[stage-1];
+      token_count[stage] <= token_count[stage-1];
+    end
+  end
+
+  always_ff @(posedge token_clk[3]) begin
     token_overflow <= {token_overflow[1:0], frame_overflow};
   end
 
@@ -189,8 +214,8 @@ module frame_builder (
   assign sent_slot = token_slot[2];
 
   logic crc_clk;
-  logic link_busy;
-  logic link_clk;
+  logic       link_busy;
+  logic [1:0] link_clk;
 
   // Gates in front of registers with a reset also run during the core reset,
   // so that a reset held low from the start still clears them in simulation.
@@ -223,18 +248,20 @@ module frame_builder (
     end
   end
 
-  clock_gate u_link_gate (
-    .clk       (clk),
-    .enable    (kind != IDLE || link_busy || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (link_clk)
-  );
+  for (genvar part = 0; part < 2; part++) begin : u_link_gate
+    clock_gate u_part (
+      .clk       (clk),
+      .enable    (kind != IDLE || link_busy || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (link_clk[part])
+    );
 
-  always_ff @(posedge link_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      link_data <= '0;
-    end else begin
-      link_data <= word;
+    always_ff @(posedge link_clk[part] or negedge rst_n) begin
+      if (!rst_n) begin
+        link_data[16*part +: 16] <= '0;
+      end else begin
+        link_data[16*part +: 16] <= word[16*part +: 16];
+      end
     end
   end
 

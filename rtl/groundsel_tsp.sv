@@ -187,11 +187,11 @@ module groundsel_tsp (
   logic [4:0]       merge_tot;
   logic             merge_saturated;
 
-  logic             merge_clk;
+  logic [1:0]       merge_clk;
 
   for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : u_receiver
-    logic [3:0] entry_load;
-    logic [3:0] entry_clk;
+    logic [3:0]      entry_load;
+    logic [3:0][1:0] entry_clk;
 
     hit_receiver u_buffer (
       .clk        (clk),
@@ -206,22 +206,28 @@ module groundsel_tsp (
       .entry_clk  (entry_clk)
     );
 
+    // Two gates per entry, one for each half of the word, so that no gate
+    // clocks more registers than a leaf buffer of the clock tree.
     for (genvar entry = 0; entry < 4; entry++) begin : u_entry
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (entry_load[entry]),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk[entry])
-      );
+      for (genvar part = 0; part < 2; part++) begin : u_gate
+        clock_gate u_part (
+          .clk       (clk),
+          .enable    (entry_load[entry]),
+          .scan_en   (scan_en),
+          .gated_clk (entry_clk[entry][part])
+        );
+      end
     end
   end
 
-  clock_gate u_merge_gate (
-    .clk       (clk),
-    .enable    (next_valid),
-    .scan_en   (scan_en),
-    .gated_clk (merge_clk)
-  );
+  for (genvar part = 0; part < 2; part++) begin : u_merge_gate
+    clock_gate u_part (
+      .clk       (clk),
+      .enable    (next_valid),
+      .scan_en   (scan_en),
+      .gated_clk (merge_clk[part])
+    );
+  end
 
   hit_merge u_merge (
     .clk             (clk),

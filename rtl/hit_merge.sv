@@ -14,7 +14,7 @@ module hit_merge (
   output logic [9:0]       merge_peak,
   output logic [4:0]       merge_tot,
   output logic             merge_saturated,
-  input  logic             merge_clk         // gated by next_valid in the parent
+  input  logic [1:0]       merge_clk         // gated by next_valid in the parent
 );
 
   logic [1:0]  last_grant;
@@ -50,10 +50,13 @@ module hit_merge (
     end
   end
 
-  always_ff @(posedge merge_clk) begin
+  always_ff @(posedge merge_clk[0]) begin
     merge_bunch <= granted[43:32];
-    merge_pixel <= next_pixel;
     merge_time <= granted[25:16];
+  end
+
+  always_ff @(posedge merge_clk[1]) begin
+    merge_pixel <= next_pixel;
     merge_peak <= granted[15:6];
     merge_tot <= granted[5:1];
     merge_saturated <= granted[0];

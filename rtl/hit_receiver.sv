@@ -1,15 +1,15 @@
 // Input register and buffer for the hit bus of one partition.
 module hit_receiver (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        hit_valid,
-  output logic        hit_ready,
-  input  logic [43:0] hit_data,
-  output logic        head_valid,
-  output logic [43:0] head_data,
-  input  logic        head_taken,
-  output logic [3:0]  entry_load,       // enables of the entry clocks below
-  input  logic [3:0]  entry_clk
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            hit_valid,
+  output logic            hit_ready,
+  input  logic [43:0]     hit_data,
+  output logic            head_valid,
+  output logic [43:0]     head_data,
+  input  logic            head_taken,
+  output logic [3:0]      entry_load,   // enables of the entry clocks below
+  input  logic [3:0][1:0] entry_clk     // bits 43:22 and 21:0 of each entry
 );
 
   localparam int DEPTH = 4;
@@ -62,15 +62,23 @@ module hit_receiver (
   for (genvar i = 0; i < DEPTH - 1; i++) begin : u_entry
     assign entry_load[i] = write_entry[i] || head_taken;
 
-    always_ff @(posedge entry_clk[i]) begin
-      entry_data[i] <= write_entry[i] ? hit_data : shifted_data[i];
+    always_ff @(posedge entry_clk[i][1]) begin
+      entry_data[i][43:22] <= write_entry[i] ? hit_data[43:22] : shifted_data[i][43:22];
+    end
+
+    always_ff @(posedge entry_clk[i][0]) begin
+      entry_data[i][21:0] <= write_entry[i] ? hit_data[21:0] : shifted_data[i][21:0];
     end
   end
 
   assign entry_load[DEPTH-1] = write_entry[DEPTH-1];
 
-  always_ff @(posedge entry_clk[DEPTH-1]) begin
-    entry_data[DEPTH-1] <= hit_data;
+  always_ff @(posedge entry_clk[DEPTH-1][1]) begin
+    entry_data[DEPTH-1][43:22] <= hit_data[43:22];
+  end
+
+  always_ff @(posedge entry_clk[DEPTH-1][0]) begin
+    entry_data[DEPTH-1][21:0] <= hit_data[21:0];
   end
 
 endmodule

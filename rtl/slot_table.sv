@@ -230,24 +230,30 @@ module slot_table (
   end
 
   // FRAME QUEUE FLAGS
-  logic waiting_clk;
+  // Three gates clock slots 0 to 21, 22 to 42 and 43 to 63.
+  for (genvar part = 0; part < 3; part++) begin : u_waiting_gate
+    localparam int FIRST = part == 0 ? 0 : 21 * part + 1;
+    localparam int LAST = 21 * part + 21;
 
-  clock_gate u_waiting_gate (
-    .clk       (clk),
-    .enable    (scan_take || queue_settled || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (waiting_clk)
-  );
+    logic waiting_clk;
 
-  always_ff @(posedge waiting_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      waiting <= '0;
-    end else begin
-      for (int slot = 0; slot < 64; slot++) begin
-        if (scan_take && scan_slot == 6'(slot)) begin
-          waiting[slot] <= 1'b0;
-        end else if (queue_settled && settled_slot == 6'(slot)) begin
-          waiting[slot] <= 1'b1;
+    clock_gate u_part (
+      .clk       (clk),
+      .enable    (scan_take || queue_settled || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (waiting_clk)
+    );
+
+    always_ff @(posedge waiting_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        waiting[LAST:FIRST] <= '0;
+      end else begin
+        for (int slot = FIRST; slot <= LAST; slot++) begin
+          if (scan_take && scan_slot == 6'(slot)) begin
+            waiting[slot] <= 1'b0;
+          end else if (queue_settled && settled_slot == 6'(slot)) begin
+            waiting[slot] <= 1'b1;
+          end
         end
       end
     end
