@@ -79,10 +79,13 @@ foreach inst $locked {
 }
 
 # DETAILED PLACEMENT
-# The improvement moves some registers, and one of a gated group's came to lie 179 um from the groups placed
+# The improvement moves registers, so each lockup latch is set beside its launching register again. It also
+# moves some registers, and one of a gated group's came to lie 179 um from the groups placed
 # for it. Registers left within 15 um of the reach get groups of their own, placed with every other cell locked,
 # which leaves the margin to later repair.
 improve_placement
+place_lockup_latches
+detailed_placement
 set far_cells [cover_far_registers [expr {$spare_reach - 15.0}]]
 if {[llength $far_cells]} {
     set locked {}
