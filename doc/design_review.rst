@@ -640,3 +640,106 @@ ss (B: 4.159 to 4.596 ns about 4.330 ns, +0.266 ns; A: +0.286 ns).
      - Open. The pads should read the view at the pin's slew and count the
        partition at its registers' mean, as the check does.
      - clock tree check (partition offsets at ss and ff)
+
+Clock gating of the register groups
+-----------------------------------
+
+The plan's clock gating (section *Clock gating* as first written, with
+*Resets and modes*, *Scan chains*, *Clocking*, *Top clock distribution* and
+*Power*) was taken through concrete cases by a reviewer who had no part in
+it, from the requirements, those sections and release 2.0's RTL, before the
+gated RTL was merged. Release 2.0's timing and clock figures came from a
+rebuild of 212506e. Cases that found no fault: the first beat after a long
+idle at each partition stage, a gap in mid-hit at the filter, ``bunch_reset``
+during idle with the clears in the enables, scan shift, the ring reset (no
+``ring_clk`` register is gated), an access in the first cycle after either
+reset, and hold at ff, where the launching registers are clocked after the
+gate pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - A hit of two or more beats. The pulse registers load at every
+       ``filtered_valid``, and release 2.0 copies them into the divider's
+       stage 5 at every edge. Gated by ``pulse_done``, stage 5 holds the
+       previous hit's values where release 2.0 held the running ones, and
+       ``record`` gated by ``valid_5`` differs the same way after a hit below
+       threshold.
+     - high
+     - Made in the gated RTL: stage 5 is enabled by a register loaded from
+       ``filtered_valid`` or a good beat, the record by that register one
+       edge later, both also in the flush.
+     - bench; random comparison against release 2.0 (caught the plan's
+       enable); the proof did not run
+   * - Y2
+     - The walk stages loaded only under their valid in release 2.0, so a
+       flush term in front of them would load them in reset where release
+       2.0 held them (``bunch`` of stage 13 feeds the slot lookup).
+     - medium
+     - Made: the flush stands only in front of stages that loaded in every
+       cycle (filter products and outputs, divider stage 5 and record, frame
+       builder tokens). The walk stages are gated by their valid alone.
+     - bench; random comparison
+   * - Y3
+     - The coefficient wrappers' enables named "the port's select", which
+       rises an edge before the address register must load, and the store's
+       "ring access", two cycles before the read returns.
+     - medium
+     - Made: each register keeps its own load condition (``port0_valid``,
+       ``port1_valid``, ``stage_load``, ``port0_reading``,
+       ``port1_reading``, ``read_returned``, ``commit_request``,
+       ``read_request``).
+     - bench runs workload and config
+   * - Y4
+     - The proof as planned starts from reset and is bounded in effect: the
+       16-bit counters' saturation, the tick and bunch wraps are out of
+       reach, and scan, X at power-up and enable timing are outside it.
+     - high
+     - Open. The proof must be unbounded (PDR), start from any equal state,
+       keep the flush inside the miter, and count an undecided result as a
+       failure. Scan is covered by the scan check, X by the four-state run,
+       timing by sign-off.
+     - ``make clock-gates`` (not landed)
+   * - Y5
+     - The plan gave the gate's clock pin 0.2 to 0.6 ns above its
+       registers. Release 2.0 measures 0.38 to 0.93 ns in the partition and
+       0.30 to 1.35 ns at the top, where the slot gates' enables (0.83 ns of
+       slack from ``bunch_reset``) would end near zero.
+     - high
+     - The enable check ``make gate-enables`` reports every gate's setup at
+       ss and hold at ff with its advance, and fails on a negative slack.
+       Release 2.0: partition +1.792 / +0.910 ns, top +0.762 / +0.301 ns.
+       The plan gives the measured advance.
+     - gate enable check
+   * - Y6
+     - About 140 new top gates all hang on the gate root, which was laid out
+       for the 64 slot gates near x = 1,700 um. With their trees the gated
+       registers come after the top's 4.5 ns bound.
+     - high
+     - Open. Trial builds (run record *Clock gating of the register
+       groups*) put the gated registers at 5.36 ns on the gate root and the
+       whole top at 5.07 to 5.72 ns with the gates on the register tree,
+       also as leaves of at most 24 registers.
+     - clock tree check on trial builds
+   * - Y7
+     - An enable stuck open changes only power, so the proof, the bench and
+       the mutants pass it.
+     - medium
+     - ``make gate-activity`` reports each gate's share of open edges on the
+       workload (release 2.0: partition 0.009%, top 0.811%). It has no
+       limit.
+     - gate activity report
+   * - Y8
+     - The rule "two or more registers under half the cycles" disagrees with
+       its own 4.8 uW threshold, which two registers pass only below a load
+       share of 25%.
+     - low
+     - Made: the plan states the rule by its formula.
+     - plan
