@@ -33,7 +33,10 @@ clock designs of the record (``rules_tree``, ``regions_chain``,
 pads rounded to the nearest), and 32a to 32c ``rules_regions`` with its
 trees built on the platform's fitted values again; flow figures. Run 33 is
 a whole ``make signoff`` of b9d9ba1, with the scan enable check, from a clean
-clone.
+clone. Run 34 is the gated partition's flow build, and runs 35a to 35e the
+gated top's trials a to e of the clock gating record (flow figures; 35a ran
+with release 2.0's route stage, 35e on a working tree with the partition RTL of
+5837389 and release 2.0's top RTL and clock settings).
 Workload power is the power that the design controls
 on the workload (``make power-groups``: the top's standard cells, the SRAMs
 by their Liberty and four partitions), in mW, on the top's sign-off rows
@@ -135,6 +138,12 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 32c e1f963d groundsel_tsp global route \-        \-        \-      1 edge    \-        \-      \-     `release 2.0`_      \-
 33  b9d9ba1 tsp_quadrant  sign-off     +0.597    0.000     +0.129  0         0         144640  12140  `release 2.0`_      \-
 33  b9d9ba1 groundsel_tsp sign-off     +0.616    0.000     +0.090  0         0         274738  21000  `release 2.0`_      54.57
+34  6af456c tsp_quadrant  final        +0.537    0.000     +0.135  0         \-        145897  12052  `clock gating`_     \-
+35a ee05660 groundsel_tsp global route \-        \-        \-      1 edge    \-        \-      20495  `clock gating`_     \-
+35b 0967768 groundsel_tsp final        \-        \-        \-      0         \-        \-      \-     `clock gating`_     \-
+35c da9c2e1 groundsel_tsp final        \-        \-        \-      0         \-        \-      \-     `clock gating`_     \-
+35d 37c249e groundsel_tsp global route \-        \-        \-      2 edges   \-        \-      19922  `clock gating`_     \-
+35e \-      groundsel_tsp final        +0.047    0.000     +0.087  0         \-        338785  21336  `clock gating`_     \-
 === ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== =================== ========
 
 .. _first placement: 01_first_placement.rst
@@ -150,3 +159,4 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 .. _spares: 11_spares_sram_inputs.rst
 .. _close delay: 12_close_delay_eco.rst
 .. _release 2.0: 13_release_2_0.rst
+.. _clock gating: 14_clock_gating.rst
