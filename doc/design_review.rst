@@ -706,7 +706,7 @@ gate pin.
        keep the flush inside the miter, and count an undecided result as a
        failure. Scan is covered by the scan check, X by the four-state run,
        timing by sign-off.
-     - ``make clock-gates`` (not landed)
+     - none yet; the proof is not in the repository
    * - Y5
      - The plan gave the gate's clock pin 0.2 to 0.6 ns above its
        registers. Release 2.0 measures 0.38 to 0.93 ns in the partition and

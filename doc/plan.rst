@@ -469,7 +469,8 @@ of the unit, gated or not, and every output hold the same value in every
 cycle. A gate that missed a load would show as a register that differs. The
 gate is modelled as a latch open while ``clk`` is low and an AND, with
 ``scan_en`` low. An undecided result is a failure. The scan check covers
-shift, the four-state run the power-up state and sign-off the enable timing.
+shift, the four-state run the power-up state and sign-off the enable timing. This proof is
+not yet written.
 
 The gated partition closes in layout, and its clock tree check passes. The
 top's distribution below does not yet take the gated design: every trial

@@ -37,7 +37,7 @@ proofs passed. A random-stimulus comparison against release 2.0, register
 for register from one shared random state, found no difference in 30 seeds
 of 60,000 cycles (partition) and 200,000 cycles per unit (top), and found
 the planted enable faults; it is not a proof and was not committed. The
-formal proof of the plan (``make clock-gates``) did not reach a result in
+formal proof of the plan did not reach a result in
 this work.
 
 Partition layout
