@@ -644,6 +644,11 @@ ss (B: 4.159 to 4.596 ns about 4.330 ns, +0.266 ns; A: +0.286 ns).
 Clock gating of the register groups
 -----------------------------------
 
+The clock gating of the register groups is not in this release's RTL. Its
+plan, RTL and trial layouts stand at commit 1b9377a, where the gated top
+missed its clock targets (run record *Clock gating of the register groups*),
+and the findings below apply to that design.
+
 The plan's clock gating (section *Clock gating* as first written, with
 *Resets and modes*, *Scan chains*, *Clocking*, *Top clock distribution* and
 *Power*) was taken through concrete cases by a reviewer who had no part in

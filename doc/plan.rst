@@ -371,113 +371,6 @@ at ff. The top's tree reaches each partition's clock pin earlier by that
 partition's measured insertion delay. The port registers on both sides of a
 boundary are then clocked together.
 
-Clock gating
-~~~~~~~~~~~~
-
-Release 2.0 drew 51.2 of its 54.6 mW on the workload in registers and their
-clock trees (sign-off power tables at tt of a rebuild of 212506e). A register
-on the free clock costs 3.2 to 3.9 uW there whether it loads or not, a
-register behind a closed gate 0.06 uW, and a gate (``sdlclkp``) 2.2 to
-2.4 uW. The workload carries hits in 10.2 of its 384.8 us, so most datapath
-registers load in a few percent of the cycles.
-
-We gate every group that pays for its gate. A group is the set of registers
-of one unit that load under one condition. Its saving is its measured power
-on the free clock times the share of cycles in which it does not load. A
-group is gated when the saving exceeds twice the power of a gate (4.8 uW),
-which leaves room for the gate's own leaf of the tree. The share of a stage
-that loaded in every cycle is that of its valid. At 3.2 uW a register, two
-registers pay below a load share of 25% and four below 62%. The valid and
-state registers of the pipelines stay on the free clock.
-
-Each gated group holds, in every cycle, exactly the value that it held in
-release 2.0. The enable therefore takes one of two forms.
-
-* A group that loaded under a condition (``if (load) q <= d``) is gated by
-  that condition, and its hold multiplexer goes. This covers the hit and
-  record buffers behind their writes, the cluster entries, the slot records,
-  the SRAM wrappers' address, data and read registers and the pulse
-  finder's registers.
-* A pipeline stage that loaded in every cycle is gated by the valid of the
-  data that reaches it. Its inputs come from registers that change only
-  with that valid, so on the free clock it loaded the same value again in
-  every other cycle. A stage whose inputs can change without a valid, such
-  as the partition's input stage, which samples the ``sample_*`` ports in
-  every cycle, keeps the free clock.
-
-Registers without a reset settle during reset on the free clock. A gate in
-front of a stage that loaded in every cycle is therefore also enabled during
-the core reset and for the first four edges after it (``flush``, a register
-set by the reset and shifted out), which covers the deepest chain of such
-stages. Gates of groups that loaded under a condition get no flush, since
-release 2.0 held those groups in reset. Gates in front of asynchronously
-reset registers also open during the core reset, so that a reset held from
-power-up reaches them in simulation as on the free clock.
-
-============================ ================================== ==============================================
-unit                         gated groups                       enable
-============================ ================================== ==============================================
-``matched_filter``           ``current``, ``history``           ``beat_valid``
-``matched_filter``           ``product``                        ``valid_1`` or flush
-``matched_filter``           ``filtered_y``, ``filtered_above`` ``valid_2`` or flush
-``pulse_finder``             peak, crossing, sums               its existing load conditions
-``crossing_divider``         stage 5 and the record             a pulse or good beat, then an edge later, or flush
-``hit_output``               ``buffer`` entries, ``hit_data``   push at the entry, load
-``hit_receiver``             ``entry_data``                     write or shift of the entry
-``slot_table``               ``record_count``, ``overflow``     open, record and overflow at the slot
-``cluster_builder``          entry fields, record               open or join at the entry, ``joins`` or ``opens``
-``event_sram``               address, data, read data           ``write_valid``, ``read_valid``, ``reading``
-``coef_sram``                port registers                     ``port0_valid``, ``port1_valid``, reading
-``coef_store``               ``coef_data``                      ``read_returned``
-``walk_correction``          pipeline stages                    the stage's valid
-``top_regs``                 counters, staged coefficients      count or clear, the ring's write
-============================ ================================== ==============================================
-
-The RTL gives the exact list (every ``clock_gate`` instance), and the
-proof below covers every instance.
-
-Enable timing. Each enable is formed in the cycle before the edge it opens,
-from registers of its own level through a few gates at most (a valid and a
-ready, a pointer compare). The gate's latch is open while ``clk`` is low and
-holds the enable through the high phase, so the enable must arrive a setup
-time before the rising edge at the gate's own clock pin. That pin lies above
-its registers by the tree behind the gate, which the enable path loses
-against a path into the registers. Release 2.0 measures 0.38 to 0.93 ns in
-the partition and 0.30 to 1.35 ns at the top, where the slot gates stand
-above three levels of buffers. Hold is checked at ff at
-the same pin. Both are ordinary timing checks of the gate cell, with no
-exception. ``make gate-enables`` reports both for every gate of each level,
-with the gate's clock pin arrival and the mean arrival of the registers
-behind it. It fails on a negative slack, on an enable without a setup or hold
-check, and on a gate count that differs from the netlist's.
-
-Scan. ``scan_en`` drives every gate's test enable, so every register shifts
-at every edge in ``shift``. In capture each gate follows its enable, which
-comes from scanned registers.
-
-Resets and writes. A register with an asynchronous reset is cleared without
-a clock, behind a gate as on the free clock. A synchronous clear (a counter
-at ``bunch_reset``, a slot record at its open, a counter cleared by a ring
-access) is part of its gate's enable, so the edge that clears it is
-clocked. A register written over the ring has the ring's write strobe for
-its address in its enable.
-
-Proof. For each unit with new gates, an unbounded miter of the unit against its
-release 2.0 RTL starts both from one arbitrary state with the core reset
-asserted, drives them with the same inputs, and shows that every register
-of the unit, gated or not, and every output hold the same value in every
-cycle. A gate that missed a load would show as a register that differs. The
-gate is modelled as a latch open while ``clk`` is low and an AND, with
-``scan_en`` low. An undecided result is a failure. The scan check covers
-shift, the four-state run the power-up state and sign-off the enable timing. This proof is
-not yet written.
-
-The gated partition closes in layout, and its clock tree check passes. The
-top's distribution below does not yet take the gated design: every trial
-build put the top's registers or the partitions outside the window and the
-4.5 ns bound, and the gated partition's timing view states no clock insertion
-behind its gates (run record *Clock gating of the register groups*).
-
 Top clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -92,19 +92,15 @@ proc build_clock_trunk {port} {
     }
 
     # ROOTS OF THE TOP'S TREES
-    # The slot gates, which stand together, get a tree of their own, so that the registers behind them can be
-    # brought to the others by pads in front of one root rather than inside the tree builder's tree. Every other
-    # gate is a sink of the register tree beside the registers around it, since a tree of gates spread over
-    # the die, with a tree behind each gate, came out 1.1 ns later than the registers' own.
+    # The clock gates get a tree of their own, so that the registers behind them can be brought to the others
+    # by pads in front of one root rather than inside the tree builder's tree.
     set root [trunk_buffer clkbuf_top_root $hub_x $pin_y $hub]
     set gate_root [trunk_buffer clkbuf_gate_root $hub_x $pin_y $hub]
     set roots [list $root $gate_root]
     foreach iterm [$source getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || $inst in $::trunk_cells} continue
+        if {![$iterm isInputSignal] || [$iterm getInst] in $::trunk_cells} continue
         $iterm disconnect
-        set rooted [expr {[is_clock_gate $inst] && [string match $::clock_gate_root_cells [string map {\\ {}} [$inst getName]]]}]
-        $iterm connect [expr {$rooted ? $gate_root : $root}]
+        $iterm connect [expr {[is_clock_gate [$iterm getInst]] ? $gate_root : $root}]
     }
 
     # LAYERS AND WIDTHS

@@ -64,31 +64,11 @@ if {[info exists clock_trunk_port]} {
 # CLOCK TREES
 # A tree builder with skew and slew limits of its own takes them in a hook. The trees behind the clock gates
 # are built first, so that the trees above them allow for their delay.
-# Where the level names the gates of the gate root, every other gate drives its registers straight, as a leaf
-# buffer does, and takes the strongest gate cell. A tree behind each of the top's datapath gates put their
-# registers 1.1 ns after the others.
 set gated_nets {}
-set leaf_gates 0
 foreach inst [$block getInsts] {
-    if {![is_clock_gate $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} continue
-    set net [[$inst findITerm GCLK] getNet]
-    set macro_gate 0
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set macro_gate 1
-        }
+    if {[is_clock_gate $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
-    if {[info exists clock_gate_root_cells] && !$macro_gate
-        && ![string match $clock_gate_root_cells [string map {\\ {}} [$inst getName]]]} {
-        $inst swapMaster [[ord::get_db] findMaster $leaf_clock_gate]
-        incr leaf_gates
-        continue
-    }
-    lappend gated_nets [$net getName]
-}
-if {$leaf_gates} {
-    detailed_placement
-    puts "clock tree: $leaf_gates clock gates drive their registers as leaves"
 }
 # The small trees behind the gates get no non-default rule, because the gates stand close together in the
 # middle band's centre, where their rules overflowed global routing.

@@ -2,7 +2,6 @@
 module cluster_builder (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        synced,
   input  logic        hit_valid,
   input  logic [11:0] hit_bunch,
@@ -178,17 +177,20 @@ module cluster_builder (
   // TABLE UPDATE
   // Entries of a closing slot are invalidated at the closing edge, including
   // one written at that edge by a hit that the slot still accepted.
-  logic [2:0]                order_clk;
-  logic [ENTRIES-1:0][1:0]   entry_clk;
-  logic [1:0]                record_clk;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      older <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (opens && victim[entry]) begin
           entry_valid[entry] <= !(closing && close_slot == accept_slot);
+          for (int other = 0; other < ENTRIES; other++) begin
+            older[entry][other] <= 1'b0;
+            if (other != entry) begin
+              older[other][entry] <= 1'b1;
+            end
+          end
         end else if (entry_valid[entry] && closing && close_slot == entry_slot[entry]) begin
           entry_valid[entry] <= 1'b0;
         end
@@ -196,72 +198,21 @@ module cluster_builder (
     end
   end
 
-  // The order gates also run during the core reset, so that a reset that is
-  // low from the start still clears the order in simulation. They clock rows
-  // 0 to 2, 3 to 5 and 6 to 7, and each row takes the writes of the victims
-  // in the same order as before the split.
-  for (genvar part = 0; part < 3; part++) begin : u_order_gate
-    localparam int FIRST = 3 * part;
-    localparam int LAST = part == 2 ? ENTRIES - 1 : 3 * part + 2;
-
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (opens || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (order_clk[part])
-    );
-
-    always_ff @(posedge order_clk[part] or negedge rst_n) begin
-      if (!rst_n) begin
-        older[LAST:FIRST] <= '0;
-      end else begin
-        for (int row = FIRST; row <= LAST; row++) begin
-          for (int entry = 0; entry < ENTRIES; entry++) begin
-            if (victim[entry] && entry == row) begin
-              older[row] <= '0;
-            end
-            if (victim[entry] && entry != row) begin
-              older[row][entry] <= 1'b1;
-            end
-          end
-        end
-      end
-    end
-  end
-
-  // The slot and index of an entry change only when it opens. Each entry
-  // has one gate for its slot, index and position, and one for its time,
-  // flag and sum.
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : u_entry
-    for (genvar part = 0; part < 2; part++) begin : u_gate
-      clock_gate u_part (
-        .clk       (clk),
-        .enable    ((opens && victim[entry]) || (joins && first[entry])),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk[entry][part])
-      );
-    end
-
-    always_ff @(posedge entry_clk[entry][0]) begin
-      if (opens) begin
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (opens && victim[entry]) begin
         entry_slot[entry] <= accept_slot;
         entry_index[entry] <= base_count[4:0];
         entry_row[entry] <= hit_row;
         entry_column[entry] <= hit_column;
         entry_mask[entry] <= 4'b0001;
-      end else begin
-        entry_row[entry] <= update_row[entry];
-        entry_column[entry] <= update_column[entry];
-        entry_mask[entry] <= update_mask[entry];
-      end
-    end
-
-    always_ff @(posedge entry_clk[entry][1]) begin
-      if (opens) begin
         entry_time[entry] <= hit_time;
         entry_flag[entry] <= hit_flag;
         entry_sum[entry] <= 12'(hit_peak);
-      end else begin
+      end else if (joins && first[entry]) begin
+        entry_row[entry] <= update_row[entry];
+        entry_column[entry] <= update_column[entry];
+        entry_mask[entry] <= update_mask[entry];
         entry_time[entry] <= update_time[entry];
         entry_flag[entry] <= entry_flag[entry] || hit_flag;
         entry_sum[entry] <= update_sum[entry];
@@ -278,34 +229,15 @@ module cluster_builder (
     end
   end
 
-  // One gate for the slot, index and position of the record, one for its
-  // time, flag and sum.
-  for (genvar part = 0; part < 2; part++) begin : u_record_gate
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (joins || opens),
-      .scan_en   (scan_en),
-      .gated_clk (record_clk[part])
-    );
-  end
-
-  always_ff @(posedge record_clk[0]) begin
+  always_ff @(posedge clk) begin
     if (joins) begin
       record_slot <= found_slot;
       record_index <= join_index;
-      record_data[31:20] <= {join_row, join_column, join_mask};
-    end else begin
+      record_data <= {join_row, join_column, join_mask, join_time, join_flag, join_sum[11:4]};
+    end else if (opens) begin
       record_slot <= accept_slot;
       record_index <= base_count[4:0];
-      record_data[31:20] <= {hit_row, hit_column, 4'b0001};
-    end
-  end
-
-  always_ff @(posedge record_clk[1]) begin
-    if (joins) begin
-      record_data[19:0] <= {join_time, join_flag, join_sum[11:4]};
-    end else begin
-      record_data[19:0] <= {hit_time, hit_flag, 2'b00, hit_peak[9:4]};
+      record_data <= {hit_row, hit_column, 4'b0001, hit_time, hit_flag, 2'b00, hit_peak[9:4]};
     end
   end
 

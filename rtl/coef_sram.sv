@@ -27,11 +27,6 @@ module coef_sram (
   logic             port1_clk;
   logic             port0_closing;
   logic             port1_closing;
-  logic             port0_address_clk;
-  logic [1:0]       stage_clk;
-  logic             port1_address_clk;
-  logic [1:0]       port0_rdata_clk;
-  logic [1:0]       port1_rdata_clk;
 
   // PORT REGISTERS
   // These registers are placed beside the macro, so its address, data and
@@ -43,51 +38,25 @@ module coef_sram (
   // both memories, so a commit writes both or neither from any state.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      port0_address_q <= '0;
       port1_select <= 1'b0;
     end else begin
+      if (port0_valid) begin
+        port0_address_q <= port0_address;
+      end
       port1_select <= port1_valid;
     end
   end
 
-  // The address gate also runs during the core reset, so that a reset held
-  // low from the start still clears the address in simulation.
-  clock_gate u_port0_address_gate (
-    .clk       (clk),
-    .enable    (port0_valid || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (port0_address_clk)
-  );
-
-  always_ff @(posedge port0_address_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port0_address_q <= '0;
-    end else begin
-      port0_address_q <= port0_address;
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < 2; word++) begin
+      if (stage_load[word]) begin
+        stage_q[word] <= stage_data;
+      end
     end
-  end
-
-  for (genvar word = 0; word < 2; word++) begin : u_stage
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (stage_load[word]),
-      .scan_en   (scan_en),
-      .gated_clk (stage_clk[word])
-    );
-
-    always_ff @(posedge stage_clk[word]) begin
-      stage_q[word] <= stage_data;
+    if (port1_valid) begin
+      port1_address_q <= port1_address;
     end
-  end
-
-  clock_gate u_port1_address_gate (
-    .clk       (clk),
-    .enable    (port1_valid),
-    .scan_en   (scan_en),
-    .gated_clk (port1_address_clk)
-  );
-
-  always_ff @(posedge port1_address_clk) begin
-    port1_address_q <= port1_address;
   end
 
   // PORT CLOCKS
@@ -147,29 +116,12 @@ module coef_sram (
     end
   end
 
-  for (genvar part = 0; part < 2; part++) begin : u_port0_rdata_gate
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (port0_reading),
-      .scan_en   (scan_en),
-      .gated_clk (port0_rdata_clk[part])
-    );
-
-    always_ff @(posedge port0_rdata_clk[part]) begin
-      port0_rdata[16*part +: 16] <= port0_dout[16*part +: 16];
+  always_ff @(posedge clk) begin
+    if (port0_reading) begin
+      port0_rdata <= port0_dout;
     end
-  end
-
-  for (genvar part = 0; part < 2; part++) begin : u_port1_rdata_gate
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (port1_reading),
-      .scan_en   (scan_en),
-      .gated_clk (port1_rdata_clk[part])
-    );
-
-    always_ff @(posedge port1_rdata_clk[part]) begin
-      port1_rdata[16*part +: 16] <= port1_dout[16*part +: 16];
+    if (port1_reading) begin
+      port1_rdata <= port1_dout;
     end
   end
 

@@ -2,7 +2,6 @@
 module coef_store (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             commit_request,
   input  logic             read_request,
   input  logic [7:0]       request_pixel,
@@ -27,9 +26,6 @@ module coef_store (
   logic       port0_write;
   logic       read_latched;
   logic       read_returned;
-  logic       commit_pixel_clk;
-  logic       read_pixel_clk;
-  logic [2:0] coef_data_clk;
 
   // ISSUE
   // The port 0 pins come straight from registers in the memory wrappers, so a
@@ -58,26 +54,13 @@ module coef_store (
     end
   end
 
-  clock_gate u_commit_pixel_gate (
-    .clk       (clk),
-    .enable    (commit_request),
-    .scan_en   (scan_en),
-    .gated_clk (commit_pixel_clk)
-  );
-
-  clock_gate u_read_pixel_gate (
-    .clk       (clk),
-    .enable    (read_request),
-    .scan_en   (scan_en),
-    .gated_clk (read_pixel_clk)
-  );
-
-  always_ff @(posedge commit_pixel_clk) begin
-    commit_pixel <= request_pixel;
-  end
-
-  always_ff @(posedge read_pixel_clk) begin
-    read_pixel <= request_pixel;
+  always_ff @(posedge clk) begin
+    if (commit_request) begin
+      commit_pixel <= request_pixel;
+    end
+    if (read_request) begin
+      read_pixel <= request_pixel;
+    end
   end
 
   // READ BACK
@@ -85,49 +68,13 @@ module coef_store (
     if (!rst_n) begin
       read_latched <= 1'b0;
       read_returned <= 1'b0;
+      coef_data <= '0;
     end else begin
       read_latched <= port0_select && !port0_writing;
       read_returned <= read_latched;
-    end
-  end
-
-  // The read-back gates also run during the core reset,
-  // so that a reset held low from the start still clears coef_data in simulation.
-  // Three gates of 24, 24 and 16 bits split the word on byte boundaries.
-  for (genvar part = 0; part < 3; part++) begin : u_coef_data_gate
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (read_returned || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (coef_data_clk[part])
-    );
-  end
-
-  always_ff @(posedge coef_data_clk[0] or negedge rst_n) begin
-    if (!rst_n) begin
-      coef_data[0] <= '0;
-      coef_data[1][7:0] <= '0;
-    end else begin
-      coef_data[0] <= low_rdata[15:0];
-      coef_data[1][7:0] <= low_rdata[23:16];
-    end
-  end
-
-  always_ff @(posedge coef_data_clk[1] or negedge rst_n) begin
-    if (!rst_n) begin
-      coef_data[1][15:8] <= '0;
-      coef_data[2] <= '0;
-    end else begin
-      coef_data[1][15:8] <= low_rdata[31:24];
-      coef_data[2] <= high_rdata[15:0];
-    end
-  end
-
-  always_ff @(posedge coef_data_clk[2] or negedge rst_n) begin
-    if (!rst_n) begin
-      coef_data[3] <= '0;
-    end else begin
-      coef_data[3] <= high_rdata[31:16];
+      if (read_returned) begin
+        coef_data <= {high_rdata, low_rdata};
+      end
     end
   end
 

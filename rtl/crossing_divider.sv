@@ -2,10 +2,6 @@
 module crossing_divider (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        flush,
-  input  logic        pulse_loading,    // the pulse finder loads at the coming edge
-  input  logic        hit_loading,      // hit_pixel and hit_bunch load at the coming edge
   input  logic        pulse_done,
   input  logic        pulse_good,
   input  logic        pulse_found,
@@ -40,11 +36,6 @@ module crossing_divider (
   logic [14:0] partial_5;
   logic [5:0]  quotient;
   logic [9:0]  crossing_time;
-  logic        stage_5_update;
-  logic        stage_5_enable;
-  logic        stage_5_clk;
-  logic        record_update;
-  logic        record_clk;
 
   // One restoring step: the next quotient bit and the remainder that follows it.
   function automatic logic [15:0] divide_step(input logic [14:0] partial, input logic [14:0] denominator);
@@ -57,22 +48,6 @@ module crossing_divider (
   endfunction
 
   assign below = pulse_done && pulse_good && !pulse_found;
-
-  // STAGE ENABLES
-
-  // Stage 5 and the record have no load condition. Their inputs change only at an edge where the pulse finder
-  // or the hit address loads, so each stage is clocked at the edge after that, and by the flush after a reset.
-  assign stage_5_enable = stage_5_update || flush;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_5_update <= 1'b0;
-      record_update  <= 1'b0;
-    end else begin
-      stage_5_update <= pulse_loading || hit_loading;
-      record_update  <= stage_5_enable;
-    end
-  end
 
   // STAGE 5
 
@@ -89,14 +64,7 @@ module crossing_divider (
     end
   end
 
-  clock_gate u_stage_5_gate (
-    .clk       (clk),
-    .enable    (stage_5_enable),
-    .scan_en   (scan_en),
-    .gated_clk (stage_5_clk)
-  );
-
-  always_ff @(posedge stage_5_clk) begin
+  always_ff @(posedge clk) begin
     remainder_5   <= partial_3;
     quotient_5    <= quotient[5:3];
     denominator_5 <= pulse_denominator;
@@ -123,14 +91,7 @@ module crossing_divider (
     end
   end
 
-  clock_gate u_record_gate (
-    .clk       (clk),
-    .enable    (record_update || flush),
-    .scan_en   (scan_en),
-    .gated_clk (record_clk)
-  );
-
-  always_ff @(posedge record_clk) begin
+  always_ff @(posedge clk) begin
     record <= {bunch_5, pixel_5, crossing_time, peak_5, over_5, saturated_5};
   end
 

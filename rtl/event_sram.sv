@@ -23,9 +23,6 @@ module event_sram (
   logic        read_clk;
   logic        write_closing;
   logic        read_closing;
-  logic [1:0]  write_data_clk;
-  logic        read_address_clk;
-  logic [1:0]  read_data_clk;
 
   // WRITE REGISTER
   // This register is placed beside the macro, so the record has a whole
@@ -38,22 +35,11 @@ module event_sram (
     end
   end
 
-  for (genvar part = 0; part < 2; part++) begin : u_write_data_gate
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (write_valid),
-      .scan_en   (scan_en),
-      .gated_clk (write_data_clk[part])
-    );
-  end
-
-  always_ff @(posedge write_data_clk[0]) begin
-    address_q <= write_address;
-    data_q[11:0] <= write_data[11:0];
-  end
-
-  always_ff @(posedge write_data_clk[1]) begin
-    data_q[31:12] <= write_data[31:12];
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      address_q <= write_address;
+      data_q <= write_data;
+    end
   end
 
   // READ REGISTER
@@ -68,15 +54,10 @@ module event_sram (
     end
   end
 
-  clock_gate u_read_address_gate (
-    .clk       (clk),
-    .enable    (read_valid),
-    .scan_en   (scan_en),
-    .gated_clk (read_address_clk)
-  );
-
-  always_ff @(posedge read_address_clk) begin
-    read_address_q <= read_address;
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      read_address_q <= read_address;
+    end
   end
 
   // PORT CLOCKS
@@ -132,16 +113,9 @@ module event_sram (
     end
   end
 
-  for (genvar part = 0; part < 2; part++) begin : u_read_data_gate
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (reading),
-      .scan_en   (scan_en),
-      .gated_clk (read_data_clk[part])
-    );
-
-    always_ff @(posedge read_data_clk[part]) begin
-      read_data[16*part +: 16] <= port1_dout[16*part +: 16];
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      read_data <= port1_dout;
     end
   end
 

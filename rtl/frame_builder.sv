@@ -2,7 +2,6 @@
 module frame_builder (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             scan_valid,
   input  logic [5:0]       scan_slot,
   input  logic [11:0]      scan_tag,
@@ -50,25 +49,13 @@ module frame_builder (
     end
   end
 
-  logic [1:0] next_clk;
-
-  for (genvar part = 0; part < 2; part++) begin : u_next_gate
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (scan_take),
-      .scan_en   (scan_en),
-      .gated_clk (next_clk[part])
-    );
-  end
-
-  always_ff @(posedge next_clk[0]) begin
-    next_tag <= scan_tag;
-  end
-
-  always_ff @(posedge next_clk[1]) begin
-    next_slot <= scan_slot;
-    next_count <= scan_count;
-    next_overflow <= scan_overflow;
+  always_ff @(posedge clk) begin
+    if (scan_take) begin
+      next_slot <= scan_slot;
+      next_tag <= scan_tag;
+      next_count <= scan_count;
+      next_overflow <= scan_overflow;
+    end
   end
 
   // CURRENT FRAME
@@ -97,25 +84,13 @@ module frame_builder (
     end
   end
 
-  logic [1:0] frame_clk;
-
-  for (genvar part = 0; part < 2; part++) begin : u_frame_gate
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (take_next),
-      .scan_en   (scan_en),
-      .gated_clk (frame_clk[part])
-    );
-  end
-
-  always_ff @(posedge frame_clk[0]) begin
-    frame_tag <= next_tag;
-  end
-
-  always_ff @(posedge frame_clk[1]) begin
-    frame_slot <= next_slot;
-    frame_count <= next_count;
-    frame_overflow <= next_overflow;
+  always_ff @(posedge clk) begin
+    if (take_next) begin
+      frame_slot <= next_slot;
+      frame_tag <= next_tag;
+      frame_count <= next_count;
+      frame_overflow <= next_overflow;
+    end
   end
 
   // WORD PIPELINE
@@ -144,46 +119,10 @@ module frame_builder (
     end
   end
 
-  // The frame fields change only when a frame is taken, so the three token
-  // stages are clocked for three edges after each take and hold equal values
-  // otherwise. A core reset sets the flush, since the fields have no reset.
-  logic [2:0] token_flush;
-  logic [3:0] token_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      token_flush <= '1;
-    end else begin
-      token_flush <= {token_flush[1:0], take_next};
-    end
-  end
-
-  // One gate per stage for slot, tag and count, and one for the three
-  // overflow flags.
-  for (genvar part = 0; part < 4; part++) begin : u_token_gate
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (|token_flush),
-      .scan_en   (scan_en),
-      .gated_clk (token_clk[part])
-    );
-  end
-
-  always_ff @(posedge token_clk[0]) begin
-    token_slot[0] <= frame_slot;
-    token_tag[0] <= frame_tag;
-    token_count[0] <= frame_count;
-  end
-
-  for (genvar stage = 1; stage < 3; stage++) begin : u_token
-    always_ff @(posedge token_clk[stage]) begin
-      token_slot[stage] <= token_slot[stage-1];
-      token_tag[stage] <= token_tag[stage-1];
-      token_count[stage] <= token_count[stage-1];
-    end
-  end
-
-  always_ff @(posedge token_clk[3]) begin
+  always_ff @(posedge clk) begin
+    token_slot <= {token_slot[1:0], frame_slot};
+    token_tag <= {token_tag[1:0], frame_tag};
+    token_count <= {token_count[1:0], frame_count};
     token_overflow <= {token_overflow[1:0], frame_overflow};
   end
 
@@ -213,55 +152,17 @@ module frame_builder (
   assign sent_free = kind == TRAILER;
   assign sent_slot = token_slot[2];
 
-  logic crc_clk;
-  logic       link_busy;
-  logic [1:0] link_clk;
-
-  // Gates in front of registers with a reset also run during the core reset,
-  // so that a reset held low from the start still clears them in simulation.
-  clock_gate u_crc_gate (
-    .clk       (clk),
-    .enable    (kind == HEADER || kind == RECORD || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (crc_clk)
-  );
-
-  always_ff @(posedge crc_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      crc <= 16'hFFFF;
-    end else begin
-      crc <= crc_next;
-    end
-  end
-
-  // An idle word loads the same constant again, so the launch register is
-  // clocked only for a frame's words and the idle word after them. It is
-  // also clocked at the first edge after reset, which replaces the reset
-  // value with the idle word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_busy <= 1'b1;
+      crc <= 16'hFFFF;
+      link_data <= '0;
       link_enable <= 1'b0;
     end else begin
-      link_busy <= kind != IDLE;
-      link_enable <= 1'b1;
-    end
-  end
-
-  for (genvar part = 0; part < 2; part++) begin : u_link_gate
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (kind != IDLE || link_busy || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (link_clk[part])
-    );
-
-    always_ff @(posedge link_clk[part] or negedge rst_n) begin
-      if (!rst_n) begin
-        link_data[16*part +: 16] <= '0;
-      end else begin
-        link_data[16*part +: 16] <= word[16*part +: 16];
+      if (kind == HEADER || kind == RECORD) begin
+        crc <= crc_next;
       end
+      link_data <= word;
+      link_enable <= 1'b1;
     end
   end
 

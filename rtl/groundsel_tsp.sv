@@ -187,12 +187,7 @@ module groundsel_tsp (
   logic [4:0]       merge_tot;
   logic             merge_saturated;
 
-  logic [1:0]       merge_clk;
-
   for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : u_receiver
-    logic [3:0]      entry_load;
-    logic [3:0][1:0] entry_clk;
-
     hit_receiver u_buffer (
       .clk        (clk),
       .rst_n      (core_rst_n),
@@ -201,31 +196,7 @@ module groundsel_tsp (
       .hit_data   (hit_data[quadrant]),
       .head_valid (head_valid[quadrant]),
       .head_data  (head_data[quadrant]),
-      .head_taken (head_taken[quadrant]),
-      .entry_load (entry_load),
-      .entry_clk  (entry_clk)
-    );
-
-    // Two gates per entry, one for each half of the word, so that no gate
-    // clocks more registers than a leaf buffer of the clock tree.
-    for (genvar entry = 0; entry < 4; entry++) begin : u_entry
-      for (genvar part = 0; part < 2; part++) begin : u_gate
-        clock_gate u_part (
-          .clk       (clk),
-          .enable    (entry_load[entry]),
-          .scan_en   (scan_en),
-          .gated_clk (entry_clk[entry][part])
-        );
-      end
-    end
-  end
-
-  for (genvar part = 0; part < 2; part++) begin : u_merge_gate
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (next_valid),
-      .scan_en   (scan_en),
-      .gated_clk (merge_clk[part])
+      .head_taken (head_taken[quadrant])
     );
   end
 
@@ -243,8 +214,7 @@ module groundsel_tsp (
     .merge_time      (merge_time),
     .merge_peak      (merge_peak),
     .merge_tot       (merge_tot),
-    .merge_saturated (merge_saturated),
-    .merge_clk       (merge_clk)
+    .merge_saturated (merge_saturated)
   );
 
   // COEFFICIENT MEMORIES
@@ -266,7 +236,6 @@ module groundsel_tsp (
   coef_store u_coef_store (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
     .commit_request  (coef_commit),
     .read_request    (coef_read),
     .request_pixel   (coef_pixel),
@@ -327,7 +296,6 @@ module groundsel_tsp (
   walk_correction u_walk (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
     .pileup_tot      (pileup_tot),
     .merge_valid     (merge_valid),
     .merge_bunch     (merge_bunch),
@@ -433,7 +401,6 @@ module groundsel_tsp (
   cluster_builder u_cluster (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .synced       (synced),
     .hit_valid    (corrected_valid),
     .hit_bunch    (corrected_bunch),
@@ -491,7 +458,6 @@ module groundsel_tsp (
   frame_builder u_frame (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
     .scan_valid    (scan_valid),
     .scan_slot     (scan_slot),
     .scan_tag      (scan_tag),
@@ -535,7 +501,6 @@ module groundsel_tsp (
   top_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

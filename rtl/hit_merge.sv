@@ -13,8 +13,7 @@ module hit_merge (
   output logic [9:0]       merge_time,
   output logic [9:0]       merge_peak,
   output logic [4:0]       merge_tot,
-  output logic             merge_saturated,
-  input  logic [1:0]       merge_clk         // gated by next_valid in the parent
+  output logic             merge_saturated
 );
 
   logic [1:0]  last_grant;
@@ -50,16 +49,15 @@ module hit_merge (
     end
   end
 
-  always_ff @(posedge merge_clk[0]) begin
-    merge_bunch <= granted[43:32];
-    merge_time <= granted[25:16];
-  end
-
-  always_ff @(posedge merge_clk[1]) begin
-    merge_pixel <= next_pixel;
-    merge_peak <= granted[15:6];
-    merge_tot <= granted[5:1];
-    merge_saturated <= granted[0];
+  always_ff @(posedge clk) begin
+    if (next_valid) begin
+      merge_bunch <= granted[43:32];
+      merge_pixel <= next_pixel;
+      merge_time <= granted[25:16];
+      merge_peak <= granted[15:6];
+      merge_tot <= granted[5:1];
+      merge_saturated <= granted[0];
+    end
   end
 
 endmodule

@@ -10,17 +10,10 @@ module hit_output (
   output logic        hit_valid,
   output logic [43:0] hit_data,
   output logic        hit_sent,
-  output logic        sample_ready,
-  output logic [2:0]  entry_write,      // enables of the clocks below, one per buffer entry
-  input  logic [2:0]  entry_clk,
-  output logic        output_load,
-  input  logic        output_clk,
-  output logic        count_update,
-  input  logic        count_clk
+  output logic        sample_ready
 );
 
-  // Output register plus three entries hold every hit that sample_ready let in. The gated clocks come from
-  // gates in the partition, so that the unit also elaborates alone without the gate cell.
+  // Output register plus three entries hold every hit that sample_ready let in.
   localparam int ENTRIES = 3;
 
   logic                       hit_ready_seen;
@@ -79,26 +72,25 @@ module hit_output (
     end
   end
 
-  assign output_load = load_buffered || load_record;
-
-  always_ff @(posedge output_clk) begin
-    hit_data <= load_buffered ? buffer_head : record;
+  always_ff @(posedge clk) begin
+    if (load_buffered) begin
+      hit_data <= buffer_head;
+    end else if (load_record) begin
+      hit_data <= record;
+    end
   end
 
   // BUFFER
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    assign entry_write[entry] = push && (write_pointer == 2'(entry));
-
-    always_ff @(posedge entry_clk[entry]) begin
-      buffer[entry] <= record;
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (push && write_pointer == 2'(entry)) begin
+        buffer[entry] <= record;
+      end
     end
   end
 
-  // Pointers, fill level and claim count
-  assign count_update = push || load_buffered || hit_claimed || hit_discarded || hit_sent;
-
-  always_ff @(posedge count_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer  <= 2'd0;
       write_pointer <= 2'd0;
@@ -120,18 +112,12 @@ module hit_output (
   // a hit ending in this cycle and one more in the next would still find room.
   assign claimed_next = claimed + 3'(hit_claimed) - 3'(hit_discarded) - 3'(hit_sent);
 
-  always_ff @(posedge count_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      claimed <= 3'd0;
-    end else begin
-      claimed <= claimed_next;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      claimed      <= 3'd0;
       sample_ready <= 1'b0;
     end else begin
+      claimed      <= claimed_next;
       sample_ready <= (claimed_next + 3'(sample_ready)) <= 3'(ENTRIES);
     end
   end

@@ -1,15 +1,13 @@
 // Input register and buffer for the hit bus of one partition.
 module hit_receiver (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            hit_valid,
-  output logic            hit_ready,
-  input  logic [43:0]     hit_data,
-  output logic            head_valid,
-  output logic [43:0]     head_data,
-  input  logic            head_taken,
-  output logic [3:0]      entry_load,   // enables of the entry clocks below
-  input  logic [3:0][1:0] entry_clk     // bits 43:22 and 21:0 of each entry
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        hit_valid,
+  output logic        hit_ready,
+  input  logic [43:0] hit_data,
+  output logic        head_valid,
+  output logic [43:0] head_data,
+  input  logic        head_taken
 );
 
   localparam int DEPTH = 4;
@@ -56,29 +54,14 @@ module hit_receiver (
   end
 
   // ENTRIES
-  // The gates sit in the parent, so that the unit still elaborates alone
-  // in the hit_ready proof. The last entry takes no shift, since it would
-  // only load itself.
-  for (genvar i = 0; i < DEPTH - 1; i++) begin : u_entry
-    assign entry_load[i] = write_entry[i] || head_taken;
-
-    always_ff @(posedge entry_clk[i][1]) begin
-      entry_data[i][43:22] <= write_entry[i] ? hit_data[43:22] : shifted_data[i][43:22];
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (write_entry[i]) begin
+        entry_data[i] <= hit_data;
+      end else if (head_taken) begin
+        entry_data[i] <= shifted_data[i];
+      end
     end
-
-    always_ff @(posedge entry_clk[i][0]) begin
-      entry_data[i][21:0] <= write_entry[i] ? hit_data[21:0] : shifted_data[i][21:0];
-    end
-  end
-
-  assign entry_load[DEPTH-1] = write_entry[DEPTH-1];
-
-  always_ff @(posedge entry_clk[DEPTH-1][1]) begin
-    entry_data[DEPTH-1][43:22] <= hit_data[43:22];
-  end
-
-  always_ff @(posedge entry_clk[DEPTH-1][0]) begin
-    entry_data[DEPTH-1][21:0] <= hit_data[21:0];
   end
 
 endmodule

@@ -5,7 +5,6 @@ module matched_filter #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  input  logic                  flush,              // opens the stage gates during and just after the core reset
   input  logic                  beat_valid,
   input  logic [31:0]           beat_data,
   input  logic                  beat_first,
@@ -47,7 +46,6 @@ module matched_filter #(
   logic                       load_hit_set;
   logic                       hit_set_clk;
   logic                       beat_saturated;
-  logic                       beat_clk;
 
   // STAGE 2
 
@@ -59,15 +57,11 @@ module matched_filter #(
   logic                       saturated_2;
   logic [9:0]                 threshold_2;
   logic [3:0][TAPS-1:0][16:0] product;
-  logic                       product_clk;
-  logic                       threshold_clk;
 
   // STAGE 3
 
   logic [3:0][19:0]           sum;
   logic [3:0]                 above;
-  logic                       filtered_clk;
-  logic                       filtered_threshold_clk;
 
   // SIDEBAND
 
@@ -112,25 +106,20 @@ module matched_filter #(
     end
   end
 
-  always_ff @(posedge hit_set_clk) begin
-    held_pedestal <= pedestal;
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_first) begin
+      held_pedestal <= pedestal;
+    end
   end
 
-  // WINDOW
-
-  clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (beat_valid),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clk)
-  );
-
   // History restarts from zero with each hit
-  always_ff @(posedge beat_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      current[i] <= {1'b0, beat_data[8*i +: 8]} - {1'b0, used_pedestal};
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      for (int i = 0; i < 4; i++) begin
+        current[i] <= {1'b0, beat_data[8*i +: 8]} - {1'b0, used_pedestal};
+      end
+      history <= beat_first ? '0 : window[WINDOW-1:4];
     end
-    history <= beat_first ? '0 : window[WINDOW-1:4];
   end
 
   assign window = {current, history};
@@ -154,17 +143,7 @@ module matched_filter #(
 
   // PRODUCTS
 
-  // The window and the tap set change only at an edge with beat_valid, so the products need the edge after it.
-  // The flush also clocks them during and after the core reset, until the stages without reset agree with
-  // their inputs.
-  clock_gate u_product_gate (
-    .clk       (clk),
-    .enable    (valid_1 || flush),
-    .scan_en   (scan_en),
-    .gated_clk (product_clk)
-  );
-
-  always_ff @(posedge product_clk) begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       for (int k = 0; k < TAPS; k++) begin
         product[i][k] <= 17'($signed(hit_taps[k]) * $signed(window[HISTORY + i - k]));
@@ -173,26 +152,13 @@ module matched_filter #(
   end
 
   // The threshold follows the first beat of each hit down the pipeline
-  clock_gate u_threshold_gate (
-    .clk       (clk),
-    .enable    (valid_1 && first_1),
-    .scan_en   (scan_en),
-    .gated_clk (threshold_clk)
-  );
-
-  always_ff @(posedge threshold_clk) begin
-    threshold_2 <= hit_threshold;
-  end
-
-  clock_gate u_filtered_threshold_gate (
-    .clk       (clk),
-    .enable    (valid_2 && first_2),
-    .scan_en   (scan_en),
-    .gated_clk (filtered_threshold_clk)
-  );
-
-  always_ff @(posedge filtered_threshold_clk) begin
-    filtered_threshold <= threshold_2;
+  always_ff @(posedge clk) begin
+    if (valid_1 && first_1) begin
+      threshold_2 <= hit_threshold;
+    end
+    if (valid_2 && first_2) begin
+      filtered_threshold <= threshold_2;
+    end
   end
 
   // SUMS AND COMPARE
@@ -208,15 +174,7 @@ module matched_filter #(
     end
   end
 
-  // The products and threshold_2 change only at an edge with valid_1
-  clock_gate u_filtered_gate (
-    .clk       (clk),
-    .enable    (valid_2 || flush),
-    .scan_en   (scan_en),
-    .gated_clk (filtered_clk)
-  );
-
-  always_ff @(posedge filtered_clk) begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       filtered_y[i] <= sum[i][19:4];
     end

@@ -2,7 +2,6 @@
 module pulse_finder (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             filtered_valid,
   input  logic             filtered_first,
   input  logic             filtered_end,
@@ -37,9 +36,6 @@ module pulse_finder (
   logic [14:0]       numerator;
   logic [14:0]       denominator;
   logic [2:0]        above_count;
-  logic              beat_clk;
-  logic              load_crossing;
-  logic              crossing_clk;
 
   // PER SAMPLE
 
@@ -108,39 +104,23 @@ module pulse_finder (
     end
   end
 
-  clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (filtered_valid),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clk)
-  );
+  always_ff @(posedge clk) begin
+    if (filtered_valid) begin
+      pulse_good      <= filtered_good;
+      last_y          <= filtered_y[3];
+      pulse_peak      <= next_peak;
+      pulse_saturated <= (pulse_saturated && !filtered_first) || filtered_saturated || (too_high != 4'd0);
+      pulse_over      <= (filtered_first ? 5'd0 : pulse_over) + 5'(above_count);
 
-  always_ff @(posedge beat_clk) begin
-    pulse_good      <= filtered_good;
-    last_y          <= filtered_y[3];
-    pulse_peak      <= next_peak;
-    pulse_saturated <= (pulse_saturated && !filtered_first) || filtered_saturated || (too_high != 4'd0);
-    pulse_over      <= (filtered_first ? 5'd0 : pulse_over) + 5'(above_count);
-    if (!found_before) begin
-      pulse_found <= (filtered_above != 4'd0);
+      if (!found_before) begin
+        pulse_found <= (filtered_above != 4'd0);
+        if (filtered_above != 4'd0) begin
+          pulse_crossing    <= {filtered_index, first_above};
+          pulse_numerator   <= numerator;
+          pulse_denominator <= denominator;
+        end
+      end
     end
-  end
-
-  // FIRST CROSSING STATE
-
-  assign load_crossing = filtered_valid && !found_before && (filtered_above != 4'd0);
-
-  clock_gate u_crossing_gate (
-    .clk       (clk),
-    .enable    (load_crossing),
-    .scan_en   (scan_en),
-    .gated_clk (crossing_clk)
-  );
-
-  always_ff @(posedge crossing_clk) begin
-    pulse_crossing    <= {filtered_index, first_above};
-    pulse_numerator   <= numerator;
-    pulse_denominator <= denominator;
   end
 
 endmodule

@@ -2,7 +2,6 @@
 module quadrant_input (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        sample_valid,
   input  logic        sample_ready,
   input  logic [31:0] sample_data,
@@ -23,9 +22,6 @@ module quadrant_input (
   logic        last;
   logic [11:0] bunch;
   logic [2:0]  beat_count;           // beats of the current hit before this one
-  logic        beat_clk;
-  logic        load_hit;
-  logic        hit_clk;
 
   // INPUT REGISTER
 
@@ -51,35 +47,21 @@ module quadrant_input (
   assign beat_good  = last && (beat_count == 3'd3);
   assign beat_index = beat_count[1:0];
 
-  clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (beat_valid || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= 3'd0;
-    end else begin
+    end else if (beat_valid) begin
       beat_count <= beat_end ? 3'd0 : beat_count + 3'd1;
     end
   end
 
   // HIT ADDRESS AND BUNCH
 
-  assign load_hit = beat_valid && beat_good;
-
-  clock_gate u_hit_gate (
-    .clk       (clk),
-    .enable    (load_hit),
-    .scan_en   (scan_en),
-    .gated_clk (hit_clk)
-  );
-
-  always_ff @(posedge hit_clk) begin
-    hit_pixel <= beat_pixel;
-    hit_bunch <= bunch;
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_good) begin
+      hit_pixel <= beat_pixel;
+      hit_bunch <= bunch;
+    end
   end
 
 endmodule

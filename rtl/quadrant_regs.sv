@@ -37,13 +37,6 @@ module quadrant_regs #(
   logic [15:0]           below_count;
   logic [15:0]           framing_count;
   logic [15:0]           read_value;
-  logic                  count_hit;
-  logic                  count_below;
-  logic                  count_framing;
-  logic                  hit_count_clk;
-  logic                  below_count_clk;
-  logic                  framing_count_clk;
-  logic                  read_clk;
 
   assign write_access   = reg_valid && reg_write;
   assign pedestal_write = write_access && (reg_addr[9:6] == 4'd0);
@@ -97,52 +90,21 @@ module quadrant_regs #(
   // COUNTERS
 
   // HIT_COUNT wraps, the discard counters stop at 0xFFFF
-  assign count_hit     = hit_sent;
-  assign count_below   = hit_below && (below_count != 16'hFFFF);
-  assign count_framing = hit_framing && (framing_count != 16'hFFFF);
-
-  clock_gate u_hit_count_gate (
-    .clk       (clk),
-    .enable    (count_hit || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (hit_count_clk)
-  );
-
-  clock_gate u_below_count_gate (
-    .clk       (clk),
-    .enable    (count_below || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (below_count_clk)
-  );
-
-  clock_gate u_framing_count_gate (
-    .clk       (clk),
-    .enable    (count_framing || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (framing_count_clk)
-  );
-
-  always_ff @(posedge hit_count_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_count <= '0;
-    end else begin
-      hit_count <= hit_count + 16'd1;
-    end
-  end
-
-  always_ff @(posedge below_count_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      below_count <= '0;
-    end else begin
-      below_count <= below_count + 16'd1;
-    end
-  end
-
-  always_ff @(posedge framing_count_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      hit_count     <= '0;
+      below_count   <= '0;
       framing_count <= '0;
     end else begin
-      framing_count <= framing_count + 16'd1;
+      if (hit_sent) begin
+        hit_count <= hit_count + 16'd1;
+      end
+      if (hit_below && below_count != 16'hFFFF) begin
+        below_count <= below_count + 16'd1;
+      end
+      if (hit_framing && framing_count != 16'hFFFF) begin
+        framing_count <= framing_count + 16'd1;
+      end
     end
   end
 
@@ -170,15 +132,10 @@ module quadrant_regs #(
     end
   end
 
-  clock_gate u_read_gate (
-    .clk       (clk),
-    .enable    (reg_valid),
-    .scan_en   (scan_en),
-    .gated_clk (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    reg_rdata <= read_value;
+  always_ff @(posedge clk) begin
+    if (reg_valid) begin
+      reg_rdata <= read_value;
+    end
   end
 
 endmodule

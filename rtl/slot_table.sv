@@ -146,6 +146,8 @@ module slot_table (
       open_pointer <= '0;
       close_pointer <= '0;
       tick <= '0;
+      busy <= '0;
+      slot_open <= '0;
       opened <= 1'b0;
       opened_slot <= '0;
       opened_tag <= '0;
@@ -155,6 +157,7 @@ module slot_table (
       found_slot <= '0;
       settle_valid <= '0;
       settle_slot <= '0;
+      waiting <= '0;
     end else begin
       if (count_change) begin
         tick <= tick + 7'd1;
@@ -164,6 +167,23 @@ module slot_table (
       end
       if (closing) begin
         close_pointer <= close_pointer + 6'd1;
+      end
+      for (int slot = 0; slot < 64; slot++) begin
+        if (open_fire && open_pointer == 6'(slot)) begin
+          busy[slot] <= 1'b1;
+        end else if ((release_empty && settled_slot == 6'(slot)) || (sent_free && sent_slot == 6'(slot))) begin
+          busy[slot] <= 1'b0;
+        end
+        if (scan_take && scan_slot == 6'(slot)) begin
+          waiting[slot] <= 1'b0;
+        end else if (queue_settled && settled_slot == 6'(slot)) begin
+          waiting[slot] <= 1'b1;
+        end
+        if (open_fire && open_pointer == 6'(slot)) begin
+          slot_open[slot] <= 1'b1;
+        end else if (closing && close_pointer == 6'(slot)) begin
+          slot_open[slot] <= 1'b0;
+        end
       end
       opened <= open_fire;
       opened_slot <= open_pointer;
@@ -177,101 +197,16 @@ module slot_table (
     end
   end
 
-  // SLOT STATES
-  // The open, busy and overflow flags of eight slots share a clock, which
-  // runs when an open, close, release or overflow names one of them. Every
-  // gate in front of registers with a reset also runs during the core reset,
-  // so that a reset that is low from the start still clears them in
-  // simulation.
-  for (genvar group = 0; group < 8; group++) begin : u_state
-    logic [2:0] index;
-    logic       state_clk;
-
-    assign index = 3'(group);
-
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    ((open_fire && open_pointer[5:3] == index) || (closing && close_pointer[5:3] == index)
-                  || (release_empty && settled_slot[5:3] == index) || (sent_free && sent_slot[5:3] == index)
-                  || (overflow_set && accept_slot[5:3] == index) || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (state_clk)
-    );
-
-    always_ff @(posedge state_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        busy[8*group +: 8] <= '0;
-        slot_open[8*group +: 8] <= '0;
-      end else begin
-        for (int slot = 8 * group; slot < 8 * group + 8; slot++) begin
-          if (open_fire && open_pointer == 6'(slot)) begin
-            busy[slot] <= 1'b1;
-          end else if ((release_empty && settled_slot == 6'(slot)) || (sent_free && sent_slot == 6'(slot))) begin
-            busy[slot] <= 1'b0;
-          end
-          if (open_fire && open_pointer == 6'(slot)) begin
-            slot_open[slot] <= 1'b1;
-          end else if (closing && close_pointer == 6'(slot)) begin
-            slot_open[slot] <= 1'b0;
-          end
-        end
-      end
-    end
-
-    always_ff @(posedge state_clk) begin
-      for (int slot = 8 * group; slot < 8 * group + 8; slot++) begin
-        if (open_fire && open_pointer == 6'(slot)) begin
-          overflow[slot] <= 1'b0;
-        end else if (overflow_set && accept_slot == 6'(slot)) begin
-          overflow[slot] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // FRAME QUEUE FLAGS
-  // Three gates clock slots 0 to 21, 22 to 42 and 43 to 63.
-  for (genvar part = 0; part < 3; part++) begin : u_waiting_gate
-    localparam int FIRST = part == 0 ? 0 : 21 * part + 1;
-    localparam int LAST = 21 * part + 21;
-
-    logic waiting_clk;
-
-    clock_gate u_part (
-      .clk       (clk),
-      .enable    (scan_take || queue_settled || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (waiting_clk)
-    );
-
-    always_ff @(posedge waiting_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        waiting[LAST:FIRST] <= '0;
-      end else begin
-        for (int slot = FIRST; slot <= LAST; slot++) begin
-          if (scan_take && scan_slot == 6'(slot)) begin
-            waiting[slot] <= 1'b0;
-          end else if (queue_settled && settled_slot == 6'(slot)) begin
-            waiting[slot] <= 1'b1;
-          end
-        end
-      end
-    end
-  end
-
   // SLOT CONTENTS
   // Tag and stamp change only when their slot opens, so each slot gets its
   // own clock gate in place of 19 enable multiplexers.
   for (genvar slot = 0; slot < 64; slot++) begin : u_slot
     logic        open_here;
-    logic        record_here;
     logic        slot_clk;
-    logic        count_clk;
     logic [11:0] slot_tag;
     logic [6:0]  slot_stamp;
 
     assign open_here = open_fire && open_pointer == 6'(slot);
-    assign record_here = record_open && accept_slot == 6'(slot);
     assign tag[slot] = slot_tag;
     assign stamp[slot] = slot_stamp;
 
@@ -287,15 +222,18 @@ module slot_table (
       slot_stamp <= tick;
     end
 
-    clock_gate u_count_gate (
-      .clk       (clk),
-      .enable    (open_here || record_here),
-      .scan_en   (scan_en),
-      .gated_clk (count_clk)
-    );
-
-    always_ff @(posedge count_clk) begin
-      record_count[slot] <= open_here ? '0 : accept_count;
+    always_ff @(posedge clk) begin
+      if (open_here) begin
+        record_count[slot] <= '0;
+        overflow[slot] <= 1'b0;
+      end else begin
+        if (record_open && accept_slot == 6'(slot)) begin
+          record_count[slot] <= accept_count;
+        end
+        if (overflow_set && accept_slot == 6'(slot)) begin
+          overflow[slot] <= 1'b1;
+        end
+      end
     end
   end
 

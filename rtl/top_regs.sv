@@ -2,7 +2,6 @@
 module top_regs (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             reg_valid,
   input  logic             reg_write,
   input  logic [9:0]       reg_addr,
@@ -46,12 +45,6 @@ module top_regs (
   logic [3:0][15:0] counters;       // lost, late, overflow, unsynced
   logic             locked_before;
   logic [3:0][15:0] coef_stage;
-  logic [3:0]       stage_clk;
-  logic             control_load;
-  logic             control_clk;
-  logic [3:0]       counter_load;
-  logic [3:0]       counter_clk;
-  logic             rdata_clk;
 
   assign write = reg_valid && reg_write;
   assign clear = write && reg_addr == CONTROL && reg_wdata[0];
@@ -72,32 +65,16 @@ module top_regs (
 
   assign coef_stage_data = reg_wdata;
 
-  for (genvar word = 0; word < 4; word++) begin : u_stage
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (coef_stage_load[word]),
-      .scan_en   (scan_en),
-      .gated_clk (stage_clk[word])
-    );
-
-    always_ff @(posedge stage_clk[word]) begin
-      coef_stage[word] <= reg_wdata;
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < 4; word++) begin
+      if (coef_stage_load[word]) begin
+        coef_stage[word] <= reg_wdata;
+      end
     end
   end
 
   // CONTROL REGISTERS
-  // Gates in front of registers with a reset also run during the core reset,
-  // so that a reset held low from the start still clears them in simulation.
-  assign control_load = (write && (reg_addr == CLOSE_DELAY || reg_addr == PILEUP_TOT)) || !rst_n;
-
-  clock_gate u_control_gate (
-    .clk       (clk),
-    .enable    (control_load),
-    .scan_en   (scan_en),
-    .gated_clk (control_clk)
-  );
-
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_delay <= 6'd16;
       pileup_tot <= 5'd16;
@@ -114,33 +91,20 @@ module top_regs (
 
   // COUNTERS AND STICKY STATUS
   // An event in the cycle of a clear is counted after the clear.
-  for (genvar index = 0; index < 4; index++) begin : u_counter
-    assign counter_load[index] = clear || events[index] || !rst_n;
-
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (counter_load[index]),
-      .scan_en   (scan_en),
-      .gated_clk (counter_clk[index])
-    );
-
-    always_ff @(posedge counter_clk[index] or negedge rst_n) begin
-      if (!rst_n) begin
-        counters[index] <= '0;
-      end else if (clear) begin
-        counters[index] <= 16'(events[index]);
-      end else if (counters[index] != 16'hFFFF) begin
-        counters[index] <= counters[index] + 16'd1;
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      counters <= '0;
       locked_before <= 1'b0;
       link_lost <= 1'b0;
       drop <= 1'b0;
     end else begin
+      for (int index = 0; index < 4; index++) begin
+        if (clear) begin
+          counters[index] <= 16'(events[index]);
+        end else if (events[index] && counters[index] != 16'hFFFF) begin
+          counters[index] <= counters[index] + 16'd1;
+        end
+      end
       locked_before <= locked;
       link_lost <= (locked_before && !locked) || (link_lost && !clear);
       drop <= (|events) || (drop && !clear);
@@ -148,31 +112,26 @@ module top_regs (
   end
 
   // READ DATA
-  clock_gate u_rdata_gate (
-    .clk       (clk),
-    .enable    (reg_valid || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (rdata_clk)
-  );
-
-  always_ff @(posedge rdata_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
-    end else if (reg_addr[9:2] == COEF_STAGE[9:2]) begin
-      reg_rdata <= coef_stage[reg_addr[1:0]];
-    end else if (reg_addr[9:2] == COEF_DATA[9:2]) begin
-      reg_rdata <= coef_data[reg_addr[1:0]];
-    end else if (reg_addr[9:2] == LOST_COUNT[9:2]) begin
-      reg_rdata <= counters[reg_addr[1:0]];
-    end else begin
-      case (reg_addr)
-        CLOSE_DELAY: reg_rdata <= 16'(close_delay);
-        PILEUP_TOT: reg_rdata <= 16'(pileup_tot);
-        STATUS: reg_rdata <= {12'd0, drop, link_lost, locked, synced};
-        BUNCH: reg_rdata <= 16'(bunch_count);
-        INFO: reg_rdata <= 16'h7000;
-        default: reg_rdata <= '0;
-      endcase
+    end else if (reg_valid) begin
+      if (reg_addr[9:2] == COEF_STAGE[9:2]) begin
+        reg_rdata <= coef_stage[reg_addr[1:0]];
+      end else if (reg_addr[9:2] == COEF_DATA[9:2]) begin
+        reg_rdata <= coef_data[reg_addr[1:0]];
+      end else if (reg_addr[9:2] == LOST_COUNT[9:2]) begin
+        reg_rdata <= counters[reg_addr[1:0]];
+      end else begin
+        case (reg_addr)
+          CLOSE_DELAY: reg_rdata <= 16'(close_delay);
+          PILEUP_TOT: reg_rdata <= 16'(pileup_tot);
+          STATUS: reg_rdata <= {12'd0, drop, link_lost, locked, synced};
+          BUNCH: reg_rdata <= 16'(bunch_count);
+          INFO: reg_rdata <= 16'h7000;
+          default: reg_rdata <= '0;
+        endcase
+      end
     end
   end
 

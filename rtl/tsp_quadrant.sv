@@ -44,23 +44,6 @@ module tsp_quadrant #(
     .rst_n_out (ring_core_rst_n)
   );
 
-  // PIPELINE FLUSH
-
-  // The gates of the pipeline stages without reset are held open during the core reset and for four edges
-  // after it, so those stages reload from their settled inputs, as they did when they loaded every cycle.
-  logic [3:0] flush_stages;
-  logic       flush;
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      flush_stages <= '1;
-    end else begin
-      flush_stages <= {flush_stages[2:0], 1'b0};
-    end
-  end
-
-  assign flush = flush_stages[3];
-
   // REGISTER RING
 
   logic                        reg_valid;
@@ -128,7 +111,6 @@ module tsp_quadrant #(
   quadrant_input u_input (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .sample_valid (sample_valid),
     .sample_ready (sample_ready),
     .sample_data  (sample_data),
@@ -182,7 +164,6 @@ module tsp_quadrant #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .flush              (flush),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
     .beat_first         (beat_first),
@@ -218,7 +199,6 @@ module tsp_quadrant #(
   pulse_finder u_pulse (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .scan_en            (scan_en),
     .filtered_valid     (filtered_valid),
     .filtered_first     (filtered_first),
     .filtered_end       (filtered_end),
@@ -247,10 +227,6 @@ module tsp_quadrant #(
   crossing_divider u_divider (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .flush             (flush),
-    .pulse_loading     (filtered_valid),
-    .hit_loading       (beat_valid && beat_good),
     .pulse_done        (pulse_done),
     .pulse_good        (pulse_good),
     .pulse_found       (pulse_found),
@@ -269,13 +245,6 @@ module tsp_quadrant #(
 
   // HIT OUTPUT, EDGE 7
 
-  logic [2:0] entry_write;
-  logic [2:0] entry_clk;
-  logic       output_load;
-  logic       output_clk;
-  logic       count_update;
-  logic       count_clk;
-
   hit_output u_output (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -287,36 +256,7 @@ module tsp_quadrant #(
     .hit_valid     (hit_valid),
     .hit_data      (hit_data),
     .hit_sent      (hit_sent),
-    .sample_ready  (sample_ready),
-    .entry_write   (entry_write),
-    .entry_clk     (entry_clk),
-    .output_load   (output_load),
-    .output_clk    (output_clk),
-    .count_update  (count_update),
-    .count_clk     (count_clk)
-  );
-
-  for (genvar entry = 0; entry < 3; entry++) begin : g_output_entry
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (entry_write[entry]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk[entry])
-    );
-  end
-
-  clock_gate u_output_data_gate (
-    .clk       (clk),
-    .enable    (output_load),
-    .scan_en   (scan_en),
-    .gated_clk (output_clk)
-  );
-
-  clock_gate u_output_count_gate (
-    .clk       (clk),
-    .enable    (count_update || !core_rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (count_clk)
+    .sample_ready  (sample_ready)
   );
 
   // SCAN

@@ -2,7 +2,6 @@
 module walk_correction (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic [4:0]  pileup_tot,
   input  logic        merge_valid,
   input  logic [11:0] merge_bunch,
@@ -95,98 +94,39 @@ module walk_correction (
     end
   end
 
-  // Each stage is clocked only by the valid of the hit that enters it. A
-  // stage takes two to four gates, so that no gate clocks more registers
-  // than a leaf buffer of the clock tree.
-  logic [14:10]      stage_load;
-  logic [14:10][3:0] stage_clk;
-
-  assign stage_load = {valid[13:10], merge_valid};
-
-  for (genvar stage = 10; stage <= 14; stage++) begin : u_stage
-    localparam int PARTS = stage == 12 ? 4 : stage == 13 ? 3 : 2;
-
-    for (genvar part = 0; part < 4; part++) begin : u_gate
-      if (part < PARTS) begin : u_used
-        clock_gate u_part (
-          .clk       (clk),
-          .enable    (stage_load[stage]),
-          .scan_en   (scan_en),
-          .gated_clk (stage_clk[stage][part])
-        );
-      end else begin : u_unused
-        assign stage_clk[stage][part] = 1'b0;
+  always_ff @(posedge clk) begin
+    if (merge_valid) begin
+      bunch[10] <= merge_bunch;
+      pixel[10] <= merge_pixel;
+      crossing[10] <= merge_time;
+      peak[10] <= merge_peak;
+      flag[10] <= merge_saturated || merge_tot > pileup_tot;
+    end
+    for (int stage = 11; stage <= 14; stage++) begin
+      if (valid[stage-1]) begin
+        bunch[stage] <= bunch[stage-1];
+        pixel[stage] <= pixel[stage-1];
+        peak[stage] <= peak[stage-1];
+        flag[stage] <= flag[stage-1];
       end
     end
-  end
-
-  always_ff @(posedge stage_clk[10][0]) begin
-    bunch[10] <= merge_bunch;
-    pixel[10] <= merge_pixel;
-  end
-
-  always_ff @(posedge stage_clk[10][1]) begin
-    crossing[10] <= merge_time;
-    peak[10] <= merge_peak;
-    flag[10] <= merge_saturated || merge_tot > pileup_tot;
-  end
-
-  always_ff @(posedge stage_clk[11][0]) begin
-    bunch[11] <= bunch[10];
-    pixel[11] <= pixel[10];
-  end
-
-  always_ff @(posedge stage_clk[11][1]) begin
-    crossing[11] <= crossing[10];
-    peak[11] <= peak[10];
-    flag[11] <= flag[10];
-  end
-
-  always_ff @(posedge stage_clk[12][0]) begin
-    bunch[12] <= bunch[11];
-    pixel[12] <= pixel[11];
-    flag[12] <= flag[11];
-  end
-
-  always_ff @(posedge stage_clk[12][1]) begin
-    crossing[12] <= crossing[11];
-    peak[12] <= peak[11];
-  end
-
-  always_ff @(posedge stage_clk[12][2]) begin
-    w1_q <= $signed(low_coef[31:16]);
-    w0_q[15:8] <= low_coef[15:8];
-  end
-
-  always_ff @(posedge stage_clk[12][3]) begin
-    w0_q[7:0] <= low_coef[7:0];
-    p1_q <= p1_next;
-  end
-
-  always_ff @(posedge stage_clk[13][0]) begin
-    bunch[13] <= bunch[12];
-    peak[13] <= peak[12];
-  end
-
-  always_ff @(posedge stage_clk[13][1]) begin
-    pixel[13] <= pixel[12];
-    p2_q <= p2_next;
-  end
-
-  always_ff @(posedge stage_clk[13][2]) begin
-    flag[13] <= flag[12];
-    difference_q <= $signed({7'd0, crossing[12]}) - w0_q;
-  end
-
-  always_ff @(posedge stage_clk[14][0]) begin
-    bunch[14] <= bunch[13];
-    pixel[14] <= pixel[13];
-  end
-
-  always_ff @(posedge stage_clk[14][1]) begin
-    peak[14] <= peak[13];
-    flag[14] <= flag[13];
-    hit_time <= time_next;
+    for (int stage = 11; stage <= 12; stage++) begin
+      if (valid[stage-1]) begin
+        crossing[stage] <= crossing[stage-1];
+      end
+    end
+    if (valid[11]) begin
+      w1_q <= $signed(low_coef[31:16]);
+      w0_q <= $signed(low_coef[15:0]);
+      p1_q <= p1_next;
+    end
+    if (valid[12]) begin
+      difference_q <= $signed({7'd0, crossing[12]}) - w0_q;
+      p2_q <= p2_next;
+    end
+    if (valid[13]) begin
+      hit_time <= time_next;
+    end
   end
 
   assign lookup_valid = valid[13];

@@ -89,8 +89,6 @@ set clock_branch_drop 20.0           ;# H-tree row below the partition clock pin
 set clock_trunk_layers met4-met5
 set clock_trunk_width {met4 *2 met5 *1}  ;# met5 is 1.6 um wide at its least
 set clock_trunk_spacing {met4 *2 met5 *1}
-set leaf_clock_gate sky130_fd_sc_hd__sdlclkp_4  ;# every other gate, driving its registers as a leaf
-set clock_gate_root_cells {u_slots.u_slot\[*\].u_gate.u_cell}  ;# gates on a root of their own
 set clock_pad_delay 0.22             ;# of a clkbuf_16 pad at ss
 set partition_clock_lead 0.10        ;# ring_clk, at ss; a clock buffer in front of a pin takes about 0.2 ns
 set buffered_clock_macros {sky130_sram_* link_serializer}
