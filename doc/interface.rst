@@ -150,9 +150,10 @@ Partition processing
 --------------------
 
 The partition processes one hit at a time in a pipeline and sends at most one
-hit every four cycles. Let ``s[n]`` (``n`` = 0 to 15) be the samples of the
-hit, ``P`` the pedestal of its pixel, ``h[k]`` the active taps
-(``k`` = 0 to ``FILTER_TAPS - 1``) and ``T`` the active threshold.
+hit every four cycles while ``hit_ready`` stays high. Hits buffered while
+``hit_ready`` was low leave one every two cycles. Let ``s[n]`` (``n`` = 0 to
+15) be the samples of the hit, ``P`` the pedestal of its pixel, ``h[k]`` the
+active taps (``k`` = 0 to ``FILTER_TAPS - 1``) and ``T`` the active threshold.
 
 * Pedestal: ``x[n] = s[n] - P``, a signed 9-bit value. The pedestal is read
   once for each hit, when beat 0 is accepted, and used for all four beats.
@@ -271,7 +272,9 @@ Bunch counter and slots
 The bunch counter is 12 bits and advances every second core cycle. When
 ``bunch_reset`` is high at a rising edge of ``clk``, the counter becomes 0 at
 that edge, its two-cycle phase starts again, and the synchronized flag is set.
-``bunch_reset`` changes nothing else.
+``bunch_reset`` changes nothing else. Each edge at which ``bunch_reset`` is
+high is a change of the counter, also when it is already 0. After a core reset
+the counter is 0, and its phase is free until the first ``bunch_reset``.
 
 The event buffer has 64 slots of 32 records. Slots are used in a fixed
 circular order by a 6-bit pointer that no reset of the count moves. Slot ``s``
@@ -306,20 +309,21 @@ lies in ``u_event[s % 4]`` at addresses ``32 * (s / 4)`` to
   sends nothing and is freed three cycles after it closes, also while another
   frame is being sent.
 
-``CLOSE_DELAY`` holds 12 to 63. A write takes bits 5:0 of the data and
-ignores bits 15:6. Bits 5:0 below 12 store 12, which reads back, and 12 to
-63 are stored as written. The slot rules below hold for every stored value,
-and 12 to 40 is the range for normal operation. A hit whose beat 0 is
-offered ``d`` cycles after its bunch began reaches the compare ``d + 18``
-cycles after it, so it finds its slot open while
-``d <= 2 * CLOSE_DELAY - 18``; at 12 that leaves six cycles. The pointer returns to a slot 128 cycles after it opened
-when no bunch is lost. The slot closes ``2 * CLOSE_DELAY`` cycles after it
-opened, and its frame of up to 34 words starts three cycles later, so at 40
-the frame ends 11 cycles before the slot is needed again. Those cycles are the
-backlog that a frame can wait behind another. An empty slot is free again
+``CLOSE_DELAY`` holds 12 to 63. A write takes bits 5:0 of the data and ignores
+bits 15:6. Bits 5:0 below 12 store 12, which reads back, and 12 to 63 are
+stored as written. The slot rules below hold for every stored value, and 12 to
+40 is the range for normal operation. A hit whose beats follow each other and
+whose beat 0 is offered ``d`` cycles after its bunch began reaches the compare
+``d + 18`` cycles after it, 15 cycles after its last beat, so it finds its
+slot open while ``d <= 2 * CLOSE_DELAY - 18``; at 12 that leaves six cycles.
+The pointer returns to a slot 128 cycles after it opened when no bunch is
+lost. The slot closes ``2 * CLOSE_DELAY`` cycles after it opened, and its
+frame of up to 34 words starts three cycles later, so at 40 the frame ends 11
+cycles before the slot is needed again. Those cycles are the backlog that a
+frame can wait behind another. An empty slot is free again
 ``2 * CLOSE_DELAY + 3`` cycles after it opened, and a slot with records when
-its frame has been sent, so larger values lose bunches: with full slots
-from 46, with one record a slot from 62, and with no hits at all at 63.
+its frame has been sent, so larger values lose bunches: with full slots from
+46, with one record a slot from 62, and with no hits at all at 63.
 
 Frames and the link
 ~~~~~~~~~~~~~~~~~~~
@@ -457,18 +461,18 @@ low. Registers have no read side effects.
 A write posted just before a core reset may or may not take effect, and the
 host reads it back.
 
+At every node, unlisted addresses read 0, writes to them and to read-only
+registers are taken and ignored, and reads of write-only registers return 0.
+
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
-
-Unlisted addresses read 0, and writes to them are taken and ignored. Reads
-of write-only registers return 0.
 
 =============== ============= ====== ============ =============================================
 address         name          access reset        content
 =============== ============= ====== ============ =============================================
 0x000 to 0x03F  PEDESTAL      RW     none         pedestal of local pixel (address), bits 7:0
 0x040 to 0x047  TAP           RW     none         shadow tap k = address - 0x040, signed, bits 7:0
-0x048           THRESHOLD     RW     none         shadow threshold, bits 9:0
+0x048           THRESHOLD     RW     none         shadow threshold, bits 9:0, unsigned
 0x049           COMMIT        W      --           any write makes the shadow set active
 0x050           HIT_COUNT     R      0            hits sent, bits 15:0
 0x051           BELOW_COUNT   R      0            hits discarded below threshold
