@@ -19,6 +19,13 @@ sdc = ["constraints/groundsel_tsp_func.sdc"]
 name = "shift"
 sdc = ["constraints/groundsel_tsp_shift.sdc"]
 
+# POWER
+# Power, and the IR drop at that power, are taken over the workload's sustained traffic, from the first hit of
+# the saturated bunches to the last beat on the sample buses, as the testbench prints the two times.
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 # MACROS
 # The SRAM LEFs are run-time copies with ANTENNAGATEAREA 0.06 on every input pin.
 [[macro]]

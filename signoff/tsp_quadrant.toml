@@ -10,6 +10,13 @@ synth = "build/tsp_quadrant/synth/tsp_quadrant.v"
 def = "build/tsp_quadrant/$layout.def"
 gds = "build/tsp_quadrant/$layout.gds"
 
+# POWER
+# Power, and the IR drop at that power, are taken over the workload's sustained traffic, from the first hit of
+# the saturated bunches to the last beat on the sample buses, as the testbench prints the two times.
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 # MACROS
 # The partition is tested where it stands, in the top's testbench, so the top's macros need their models here.
 [[macro]]
