@@ -84,8 +84,8 @@ set_false_path -hold -from $ring_handshake -to [get_clocks clk]
 set_false_path -hold -from $core_handshake -to [get_clocks ring_clk]
 
 # SERIALIZER LOCK
-# locked is asynchronous to every clock and enters the core through a two-flop synchronizer, so it is bounded
-# by one core period.
-set_max_delay 12.475 -ignore_clock_latency -through [get_pins u_serializer/locked]
-# Hold is judged after the synchronizer.
-set_false_path -hold -through [get_pins u_serializer/locked]
+# locked is asynchronous to every clock, and the serializer's view gives it no timing arc. The path to the
+# synchronizer's first stage therefore starts unclocked at the macro pin, and is bounded by one core period. It
+# has no hold check, which an asynchronous input does not need, since the synchronizer may take either the old
+# or the new value.
+set_max_delay 12.475 -ignore_clock_latency -from [get_pins u_serializer/locked] -to [get_pins {u_locked_sync.meta$*/D}]

@@ -534,9 +534,20 @@ constraints of ``func`` bound all paths between the two clocks to one core
 period (12.475 ns) without clock latency and check no hold between them. In
 ``shift`` only the ring nodes' handshake registers keep that bound, and the
 scan paths between the clocks are timed in full. The same
-bound applies to ``rst_n`` and ``ring_rst_n`` from their pins and to
-``locked`` from the serializer, which enters the core through a two-flop
-synchronizer. The chip needs no phase relation between the two clocks.
+bound applies to ``rst_n`` and ``ring_rst_n`` from their pins. The chip
+needs no phase relation between the two clocks.
+
+``locked`` from the serializer is asynchronous to every clock and enters
+the core through the two-flop synchronizer ``u_locked_sync``. The
+serializer's views give the pin no timing arc, so the chip must not time it
+against ``clk``. In both modes the SDCs bound the path from
+``u_serializer/locked`` to the D pin of the synchronizer's first stage
+(``u_locked_sync.meta``) to one core period, with no hold check. That path
+starts unclocked at the macro pin. OpenSTA warns on reading the SDC that the
+pin is not a valid start point, and its ``check_setup`` lists the path's end
+as an unconstrained endpoint, although ``report_checks`` times the path
+against the bound. Sign-off's crossing check holds ``u_locked_sync`` to the
+structure of a synchronizer.
 
 Timing at the top ports
 -----------------------
@@ -810,9 +821,9 @@ file                             built from
                                  (``ss``, ``tt`` or ``ff``) alone, with that corner's extracted
                                  parasitics and the clock tree built, and writes them out
 ``link_serializer.lef``,         LEF, Liberty at ss, tt and ff, behavioural model and its
-``link_serializer_*.lib``,       package, written by the project from the link team's figures
-``link_serializer_model.sv``,
-``link_serializer_pkg.sv``
+``link_serializer_*.lib``,       package, written by the project from the link team's figures.
+``link_serializer_model.sv``,    The Liberty has no timing arc on ``locked``, which is
+``link_serializer_pkg.sv``       asynchronous.
 ================================ ================================================================
 
 Points to note when reading them:

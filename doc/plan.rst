@@ -438,7 +438,9 @@ the top's own registers to 4.5 ns. A project script checks these bounds at ss
 and ff, on the first extraction and on the final layout.
 
 Each crossing has a synchronizer and a maximum delay of one core period
-(12.475 ns).
+(12.475 ns). The serializer's views give ``locked`` no timing arc, so its
+bound runs unclocked from the macro pin to the first stage of
+``u_locked_sync``, with no hold check.
 
 ============================= ================ ================ =================================
 signal                        from             to               scheme
@@ -848,7 +850,8 @@ We read the figures at the pins. ``data[31:0]`` and ``enable`` latch on
 internal insertion is stated on the clock pin of the view and does not move
 those checks. The serializer is kept off the tree while it is built, so the
 insertion does not advance its clock pin either. ``locked`` is asynchronous
-to both clocks.
+to both clocks, and the views give it no timing arc. It enters the core
+through the two-flop synchronizer ``u_locked_sync``.
 
 Setup has ample margin at ss. The path from the launch bank has
 12.475 - 0.35 - 1.5 = 10.6 ns, and about 8 ns remain after the delay stage

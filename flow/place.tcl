@@ -17,14 +17,17 @@ if {[llength $unmatched]} {
     fail "[llength $unmatched] constraints match nothing, the first: [lindex $unmatched 0]"
 }
 
-# check_setup lists each untimed pin on a line of its own below its warning.
+# check_setup lists each untimed pin on a line of its own below its warning. It counts only arrivals launched by
+# a clock, so it also lists an endpoint that a set_max_delay bounds from an unclocked inner pin (the
+# serializer's locked). A pin that a timed path reaches is left out.
 with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock }
 set untimed {}
 foreach line [split $report \n] {
     set name [string trim $line]
-    if {$name ne "" && ![string match Warning:* $name] && $name ni $analog_ports} {
-        lappend untimed $name
-    }
+    if {$name eq "" || [string match Warning:* $name] || $name in $analog_ports} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && [llength [find_timing_paths -to $pin -path_delay max]]} continue
+    lappend untimed $name
 }
 if {[llength $untimed]} {
     puts $report

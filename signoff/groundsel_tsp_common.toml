@@ -89,8 +89,12 @@ scheme = "qualified"
 from = ["u_ring_node.access_write", "u_ring_node.access_address", "u_ring_node.access_data", "u_ring_node.read_data"]
 reason = "held by the handshake, since the core reads the access only after the synchronized request and the ring reads the read data only after the synchronized acknowledge"
 
-# The serializer's view times locked from clk, so sign-off finds no crossing there. The two-flop synchronizer
-# on it stays, because the link team gives no output delay for the flag.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_serializer/locked"]
+to = ["u_locked_sync.meta"]
+stages = 2
+reason = "the serializer's lock flag, asynchronous to every clock, enters the core through the two-flop synchronizer u_locked_sync"
 
 # SCAN
 [[inserted]]

@@ -130,22 +130,13 @@ library (link_serializer_tt_025C_1v80) {
             }
         }
 
-        /* The lock detector runs on the reference clock, so locked changes just after a rising clk edge.
-           The arc lets timing bound the path into the core's synchronizer, which stays in place because
-           the link team gives no output delay for it. */
+        /* locked is asynchronous to every clock, so it has no timing arc. The core takes it through a
+           two-flop synchronizer, and the constraints bound the path to its first stage. */
         pin (locked) {
             direction : output;
             max_capacitance : 0.1;
             related_power_pin : vccd1;
             related_ground_pin : vssd1;
-            timing () {
-                related_pin : "clk";
-                timing_type : rising_edge;
-                cell_rise (scalar) { values ("0.8"); }
-                cell_fall (scalar) { values ("0.8"); }
-                rise_transition (scalar) { values ("0.2"); }
-                fall_transition (scalar) { values ("0.2"); }
-            }
         }
 
         /* Analog lanes, wired straight to the top ports: no arc. */
