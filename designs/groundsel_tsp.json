@@ -69,7 +69,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=slot_return_sparse,slot_return_full,slot_return_backlog",
       "+test=basic",
       "+test=clusters",
       "+test=overflow",

@@ -300,14 +300,20 @@ lies in ``u_event[s % 4]`` at addresses ``32 * (s / 4)`` to
   Slots close in the order they opened, at most one a cycle, so after
   ``CLOSE_DELAY`` is lowered several slots close on consecutive cycles.
 * Send: the frame builder starts on a closed slot three cycles after it
-  closed, takes its record count then, and frees the slot when the slot's
-  trailer enters the launch register. Slots with records or overflow wait
-  for the frame builder, which takes them in the order they closed, also
-  across the wrap from slot 63 to slot 0. A slot that becomes ready while
-  others wait is sent after them, and the next frame's header follows the
-  trailer in the next cycle. A slot with no records and no overflow
-  sends nothing and is freed three cycles after it closes, also while another
-  frame is being sent.
+  closed, or in the last cycle of the frame before if that is later, and
+  takes its record count then. It reads the ``n`` records one a cycle from
+  the next cycle on, and frees the slot at the edge at which it reads the
+  last one, ``n + 1`` cycles after it started, since the frame carries the
+  tag, count and overflow flag from then on. A slot that closed at edge ``C``
+  and waited for no other frame is therefore free at ``C + 4 + n``. The
+  header enters the launch register four cycles after the frame started, and
+  the records and the trailer follow one a cycle. Slots with records or
+  overflow wait for the frame builder, which takes them in the order they
+  closed, also across the wrap from slot 63 to slot 0. A slot that becomes
+  ready while others wait is sent after them, and the next frame's header
+  follows the trailer in the next cycle. A slot with no records and no
+  overflow sends nothing and is freed three cycles after it closes, also
+  while another frame is being sent.
 
 ``CLOSE_DELAY`` holds 12 to 63. A write takes bits 5:0 of the data and ignores
 bits 15:6. Bits 5:0 below 12 store 12, which reads back, and 12 to 63 are
@@ -321,9 +327,10 @@ lost. The slot closes ``2 * CLOSE_DELAY`` cycles after it opened, and its
 frame of up to 34 words starts three cycles later, so at 40 the frame ends 11
 cycles before the slot is needed again. Those cycles are the backlog that a
 frame can wait behind another. An empty slot is free again
-``2 * CLOSE_DELAY + 3`` cycles after it opened, and a slot with records when
-its frame has been sent, so larger values lose bunches: with full slots from
-46, with one record a slot from 62, and with no hits at all at 63.
+``2 * CLOSE_DELAY + 3`` cycles after it opened, and a slot with ``n`` records
+``2 * CLOSE_DELAY + 4 + n`` cycles after it opened when its frame waited for
+no other, so larger values lose bunches: with full slots from 46, with one
+record a slot from 62, and with no hits at all at 63.
 
 Frames and the link
 ~~~~~~~~~~~~~~~~~~~
@@ -522,6 +529,8 @@ requests                                          outcome
 ================================================= ===========================================================
 coefficient commit and a hit read, same pixel      commit waits a cycle; the hit gets the whole old set
 record write and frame read, same slot             never at once: the frame builder starts 3 cycles after close
+frame read of a freed slot and a write after it    never at once: the write reaches the memory two edges after
+reopens                                            the last read at the earliest
 two hits of one bunch, adjacent, in one cycle      impossible: the merge passes one hit a cycle
 hits of one cluster in consecutive cycles          the second sees the first's update
 full cluster table and a new cluster               the oldest entry is replaced

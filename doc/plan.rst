@@ -95,7 +95,8 @@ a 6-bit pointer:
   leave a hit six cycles of lateness, and below 9 every hit would reach the
   compare after its slot had closed.
 * The frame builder starts on a closed slot three cycles after it closed,
-  takes its record count then, and frees it when its trailer is sent.
+  or when the frame before ends, takes its record count then, and frees the
+  slot at the edge at which it reads the slot's last record.
 
 The pointer is never moved by ``bunch_reset``, and the age of a slot is counted
 in bunch periods, not from the counter. A bunch-count reset at any count
@@ -107,6 +108,15 @@ The three-cycle wait follows from the pipeline. A hit that passes the compare
 in the cycle before a close still needs the record register and the SRAM
 latch, two edges, to land. Starting the frame three cycles after the close
 means that a read and a write of one address never meet on the two ports.
+
+The slot is freed once its records are read, not once its trailer leaves,
+because the frame builder holds the slot's tag, count and overflow flag from
+the start of the frame and the word pipeline behind the read takes four more
+edges. A slot with ``n`` records that closes at edge C is then free at
+C + 4 + n. At ``CLOSE_DELAY`` 40 the pointer returns to it at C + 48, so a
+full slot leaves 11 cycles of backlog behind another frame. A slot that
+reopens at once is written no sooner than two edges after its last read has
+reached the macro.
 
 Each event SRAM's wrapper holds a write register and a read register, both
 placed beside the macro. The cluster builder presents the record, and the
@@ -127,7 +137,7 @@ Frames
 
 The frame builder sends closed slots in the order they closed, one 32-bit
 word per cycle: a header, the records in index order and a CRC-16 trailer. It
-fetches the next closed slot while it sends the current frame, and frames
+takes the next closed slot in the last cycle of the current frame, and frames
 follow each other without gaps while a backlog exists. Empty bunches send
 nothing, and idle words fill the link otherwise. Lane 0 carries bits 15:0 and
 lane 1 bits 31:16. When the serializer drops ``locked``, sending goes on, the
@@ -933,6 +943,10 @@ workload, latency, basic, clusters, overflow, core_reset, ring_reset, ring,
 slots, config, link and close_edge.
 The slots run also drives the counterexamples of the slot lookup and the
 frame queue at the pointer wrap, and ``+test=wrap`` runs that part alone.
+The latency run goes on with the slot release schedule
+(``slot_return_sparse``, ``slot_return_full`` and ``slot_return_backlog``):
+``LOST_COUNT`` on each side of the limits that *Groundsel-TSP interface*
+gives for one record a slot, full slots and 11 cycles of backlog.
 
 The top takes a hit every cycle and never lowers ``hit_ready`` after its
 reset, so the partition's hit buffer and the fall of ``sample_ready`` cannot

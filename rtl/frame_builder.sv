@@ -23,43 +23,19 @@ module frame_builder (
   localparam logic [1:0] TRAILER = 2'd3;
 
   // STATE
-  logic        take_next;
-  logic        next_valid;
-  logic [5:0]  next_slot;
-  logic [11:0] next_tag;
-  logic [5:0]  next_count;
-  logic        next_overflow;
   logic [1:0]  phase;
   logic [5:0]  frame_slot;
   logic [11:0] frame_tag;
   logic [5:0]  frame_count;
   logic        frame_overflow;
   logic [4:0]  record_index;
+  logic        last_read;
 
   // NEXT FRAME
-  // The slot table offers only slots with records or overflow. The next one
-  // is fetched while the current frame is sent, so frames follow without a gap.
-  assign scan_take = scan_valid && (!next_valid || take_next);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_valid <= 1'b0;
-    end else begin
-      next_valid <= scan_take || (next_valid && !take_next);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (scan_take) begin
-      next_slot <= scan_slot;
-      next_tag <= scan_tag;
-      next_count <= scan_count;
-      next_overflow <= scan_overflow;
-    end
-  end
-
-  // CURRENT FRAME
-  assign take_next = next_valid && (phase == IDLE || phase == TRAILER);
+  // The slot table offers only slots with records or overflow. A slot is taken
+  // in the last cycle of the frame before, so frames follow without a gap and
+  // the first record is read in the cycle after the header.
+  assign scan_take = scan_valid && (phase == IDLE || phase == TRAILER);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,20 +54,30 @@ module frame_builder (
           end
         end
         default: begin
-          phase <= take_next ? HEADER : IDLE;
+          phase <= scan_take ? HEADER : IDLE;
         end
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_next) begin
-      frame_slot <= next_slot;
-      frame_tag <= next_tag;
-      frame_count <= next_count;
-      frame_overflow <= next_overflow;
+    if (scan_take) begin
+      frame_slot <= scan_slot;
+      frame_tag <= scan_tag;
+      frame_count <= scan_count;
+      frame_overflow <= scan_overflow;
     end
   end
+
+  // SLOT RELEASE
+  // The slot is freed at the edge that takes its last record into the read
+  // register, since the frame carries its tag, count and overflow flag from
+  // then on. A reopened slot's first record reaches the macro two edges after
+  // that read at the earliest, so the two ports never meet on one address.
+  assign last_read = phase == RECORD ? 6'(record_index) == frame_count - 6'd1
+                                     : phase == HEADER && frame_count == 6'd0;
+  assign sent_free = last_read;
+  assign sent_slot = frame_slot;
 
   // WORD PIPELINE
   // A record word takes three edges: the read register in the memory's
@@ -148,9 +134,6 @@ module frame_builder (
     .data    (word),
     .crc_out (crc_next)
   );
-
-  assign sent_free = kind == TRAILER;
-  assign sent_slot = token_slot[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

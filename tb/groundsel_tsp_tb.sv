@@ -1404,6 +1404,9 @@ module groundsel_tsp_tb;
       "record_reset": bench.test_record_reset();
       "close_edge_floor": bench.test_close_edge_floor();
       "close_delay_range": bench.test_close_delay_range();
+      "slot_return_sparse": bench.test_slot_return_sparse();
+      "slot_return_full": bench.test_slot_return_full();
+      "slot_return_backlog": bench.test_slot_return_backlog();
       default:      fail($sformatf("no test named %s", test_name));
     endcase
     begin

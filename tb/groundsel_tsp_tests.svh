@@ -1869,8 +1869,134 @@
           "record_reset": test_record_reset();
           "close_edge_floor": test_close_edge_floor();
           "close_delay_range": test_close_delay_range();
+          "slot_return_sparse": test_slot_return_sparse();
+          "slot_return_full": test_slot_return_full();
+          "slot_return_backlog": test_slot_return_backlog();
           default:        fail($sformatf("no test named %s", name));
         endcase
         name = "";
       end
+    endtask
+
+    // SLOT RETURN
+    // All taps and the threshold are 0, so every hit crosses at sample 0 and passes. The hits of one bunch lie on
+    // even rows of local column 0, so no two of them are adjacent, even across quadrants. Each simulation writes
+    // the set-up once and in full, because the register model's unwritten values read as known in two states.
+    bit slot_return_ready = 1'b0;
+
+    task slot_return_setup();
+      logic [31:0] packets[$];
+      if (slot_return_ready)
+        return;
+      if (taps_used == 0)
+        read_filter_size();
+      for (int q = 0; q < 4; q++) begin
+        for (int k = 0; k < taps_used; k++)
+          packets.push_back(ring_packet(q + 1, 1'b1, QUAD_TAP + 10'(k), 16'h0000));
+        packets.push_back(ring_packet(q + 1, 1'b1, QUAD_THRESHOLD, 16'h0000));
+        packets.push_back(ring_packet(q + 1, 1'b1, QUAD_COMMIT, 16'h0001));
+        for (int k = 0; k < 8; k++)
+          packets.push_back(ring_packet(q + 1, 1'b1, QUAD_PEDESTAL + 10'(pixel_at(2 * k, 0)), 16'(random_range(8, 40))));
+      end
+      for (int i = 0; i < 4; i++)
+        packets.push_back(ring_packet(0, 1'b1, TOP_COEF_STAGE + 10'(i), 16'(random_range(-300, 300))));
+      for (int q = 0; q < 4; q++)
+        for (int k = 0; k < 8; k++)
+          packets.push_back(ring_packet(0, 1'b1, TOP_COEF_COMMIT, {8'h00, global_pixel(q, 6'(pixel_at(2 * k, 0)))}));
+      ring_writes(packets);
+      pulse_bunch_reset();
+      slot_return_ready = 1'b1;
+    endtask
+
+    // Isolated hits of one bunch, dealt to the partitions in turn. The k-th hit of partition q is offered first + 4k
+    // + q cycles after the bunch began, so each bus carries them back to back.
+    function void add_isolated_hits(int steps, int count, int first);
+      for (int i = 0; i < count; i++)
+        void'(add_hit(i % 4, pixel_at(2 * (i / 4), 0), steps, first + 4 * (i / 4) + i % 4));
+    endfunction
+
+    // The slots opened before the write hold no records, so none of them costs a bunch at any value up to 62, and
+    // LOST_COUNT counts the new setting from the clear on. The count restarts on an advance. A bunch_reset between
+    // two advances adds a change, which at 62 brings the pointer back to an empty slot 127 cycles after it opened
+    // and costs a bunch of its own.
+    task slot_return_start(int value);
+      logic [31:0] packets[$];
+      longint sent_edge;
+      slot_return_setup();
+      wait_buses_idle();
+      sent_edge = cycle;
+      packets.push_back(ring_packet(0, 1'b1, TOP_CLOSE_DELAY, 16'(value)));
+      packets.push_back(ring_packet(0, 1'b1, TOP_CONTROL, 16'h0001));
+      ring_writes(packets);
+      delay_changes.push_back('{sent_edge, cycle, stored_delay(value)});
+      bunch_reset_at(bunch_edge(steps_now() + 2));
+    endtask
+
+    // A bunch lost for the slot of bunch last_steps is counted 128 cycles after that slot opened.
+    task expect_lost(int last_steps, int expected, string what);
+      logic [15:0] lost;
+      wait_buses_idle();
+      wait_edge(bunch_edge(last_steps) + 2 * 64 + 48);
+      ring_read(0, TOP_LOST_COUNT, lost);
+      note($sformatf("%s: LOST_COUNT %0d, expected %0d", what, lost, expected));
+      if (lost !== 16'(expected))
+        fail($sformatf("%s: LOST_COUNT is %0d, expected %0d", what, lost, expected));
+    endtask
+
+    // One record every third bunch, from bunch 1 to bunch 199.
+    task sparse_case(int value, int expected);
+      slot_return_start(value);
+      for (int b = 1; b < 200; b += 3)
+        void'(add_hit(b % 4, pixel_at(2 * ((b / 4) % 8), 0), b, 4));
+      expect_lost(199, expected, $sformatf("one record every third bunch at CLOSE_DELAY %0d", value));
+    endtask
+
+    // A slot with one record is free 2 * CLOSE_DELAY + 5 cycles after it opened, so at 61 nothing is lost. At 62 the
+    // first such slot that the pointer reaches 128 cycles after its open costs the bunch at the pointer, and the
+    // pointer stays. That gives every slot opened before the loss 130 cycles, so one bunch is lost a turn while
+    // records last: 65, 131, 197 and 263, none of them with a hit.
+    task test_slot_return_sparse();
+      sparse_case(61, 0);
+      sparse_case(62, 4);
+      finish_predicted(1'b1);
+    endtask
+
+    // Full slots of bunches 3, 3 + spacing and 3 + 2 * spacing.
+    task full_case(int value, int spacing, int expected);
+      slot_return_start(value);
+      for (int b = 3; b <= 3 + 2 * spacing; b += spacing)
+        add_isolated_hits(b, 32, 2);
+      expect_lost(3 + 2 * spacing, expected, $sformatf("full slots of bunches 3, %0d and %0d at CLOSE_DELAY %0d",
+                                                       3 + spacing, 3 + 2 * spacing, value));
+    endtask
+
+    // A full slot is free 2 * CLOSE_DELAY + 36 cycles after it opened. At 46 that is as the pointer comes back, so
+    // bunch 3 costs bunch 67 and the pointer stays. It then reaches the slot of bunch 40, opened before that loss,
+    // after 130 cycles and finds it free, while bunch 77 opens after the loss and costs bunch 141: two bunches.
+    // Bunches 3, 77 and 151 each open after the loss that the one before caused, so each costs one bunch: three.
+    task test_slot_return_full();
+      full_case(45, 37, 0);
+      full_case(46, 37, 2);
+      full_case(46, 74, 3);
+      finish_predicted(1'b1);
+    endtask
+
+    // Bunch 4's slot closes two cycles after bunch 3's, and its frame waits for the trailer of bunch 3's frame of
+    // first + 2 words, so it starts first cycles late. The slot is then free 2 * 40 + 4 + second + first cycles
+    // after it opened, and the pointer needs it 128 cycles after the open.
+    task backlog_case(int first, int second);
+      slot_return_start(40);
+      add_isolated_hits(3, first, 2);
+      add_isolated_hits(4, second, 4 * ((first + 3) / 4));
+      expect_lost(4, 2 * 40 + 4 + second + first >= 128 ? 1 : 0,
+                  $sformatf("bunch 4 with %0d records behind bunch 3 with %0d at CLOSE_DELAY 40", second, first));
+    endtask
+
+    // A full slot may wait 11 cycles behind another frame and lose nothing. After 12 cycles it loses the bunch that
+    // the pointer brings back.
+    task test_slot_return_backlog();
+      backlog_case(20, 20);
+      backlog_case(11, 32);
+      backlog_case(12, 32);
+      finish_predicted(1'b1);
     endtask
