@@ -127,11 +127,50 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 PLACE_INPUTS_tsp_quadrant :=
 PLACE_INPUTS_groundsel_tsp := $(BUILD)/tsp_quadrant/scan_chains.txt
 
+# RELEASED LAYOUT
+# Both levels are released as the routed layouts of release 2.0, with a metal-only fix on the top. The base
+# is rebuilt from that release's commit, with its own RTL, flow and settings, in a tree of its own under
+# build/base, at the thread count of its release run. TOP_FIX names the fix, eco/groundsel_tsp/TOP_FIX.tcl,
+# and final.odb of the top is the patched layout. The stages of both levels up to the clock ECO stage are
+# the base's. TOP_BASE= builds both levels from the present RTL and flow on all layers instead, as
+# continuous integration does.
+TOP_BASE ?= be9812926d3fdd91fe68fdeed0162040eb443773
+TOP_FIX := slot_release
+BASE_THREADS := 4
+BASE_TREE := $(BUILD)/base/source
+BASE_LEVELS := $(if $(TOP_BASE),$(LEVELS))
+FINAL_FROM_tsp_quadrant := $(BUILD)/tsp_quadrant/4_eco.odb
+FINAL_FROM_groundsel_tsp := $(if $(TOP_BASE),$(BUILD)/groundsel_tsp/eco/$(TOP_FIX).odb,$(BUILD)/groundsel_tsp/4_eco.odb)
+ECO_START_groundsel_tsp_$(TOP_FIX) := $(if $(TOP_BASE),$(BASE_TREE)/build/groundsel_tsp/final.odb)
+
+ifneq ($(TOP_BASE),)
+$(BUILD)/base/commit: FORCE
+	@mkdir -p $(@D)
+	@echo $(TOP_BASE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE_TREE)/build/groundsel_tsp/final.odb: $(BUILD)/base/commit
+	@git cat-file -e $(TOP_BASE)^{commit} 2>/dev/null || \
+		{ echo "ERROR: the base commit $(TOP_BASE) is not in this clone's history" >&2; exit 1; }
+	rm -rf $(BASE_TREE)
+	mkdir -p $(BASE_TREE)
+	git archive $(TOP_BASE) | tar -x -C $(BASE_TREE)
+	$(MAKE) -C $(BASE_TREE) BUILD=build THREADS=$(BASE_THREADS) PNR_THREADS=$(BASE_THREADS) \
+		SIM_THREADS=$(BASE_THREADS) final-groundsel_tsp
+	sha256sum $(foreach level,$(LEVELS),$(BASE_TREE)/build/$(level)/final.def) | tee $(BUILD)/base/checksums
+
+# Each stage database, with the stage's reports, is the base's.
+$(foreach level,$(BASE_LEVELS),$(foreach stage,1_floorplan 2_place 3_cts 4_route 4_eco,$(eval \
+$(BUILD)/$(level)/$(stage).odb: $(BASE_TREE)/build/groundsel_tsp/final.odb ; \
+	@mkdir -p $$(@D)/logs $$(@D)/reports && cp $(BASE_TREE)/build/$(level)/$(stage).odb $$@ && \
+	cp -r $(BASE_TREE)/build/$(level)/reports/. $$(@D)/reports/)))
+
+$(BUILD)/tsp_quadrant/scan_chains.txt: $(BUILD)/tsp_quadrant/2_place.odb
+	cp $(BASE_TREE)/build/tsp_quadrant/scan_chains.txt $@
+else
 $(BUILD)/tsp_quadrant/scan_chains.txt: $(BUILD)/tsp_quadrant/2_place.odb
 	@test -s $@
-
-FINAL_FROM_tsp_quadrant := $(BUILD)/tsp_quadrant/4_eco.odb
-FINAL_FROM_groundsel_tsp := $(BUILD)/groundsel_tsp/4_eco.odb
+endif
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1)
@@ -157,6 +196,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(call content,$(RTL) $(SDC_$(1)) tools/synth.tcl $(
 	SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_$(1)) SYNTH_RESETS="rst_n ring_rst_n" \
 	$$(SYNTH_RUN) tools/synth.tcl 2>&1 | tee $$(@D)/synth.log
 
+ifeq ($(filter $(1),$(BASE_LEVELS)),)
 $(BUILD)/$(1)/1_floorplan.odb: $(call content,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $(INPUTS_$(1))) | $(TOOLS_DEFINED)
 	@mkdir -p $$(@D)/logs
 	LEVEL=$(1) BUILD_DIR=$(BUILD) $$(PNR_RUN) flow/$(1)/floorplan.tcl 2>&1 | tee $$(@D)/logs/1_floorplan.log
@@ -179,6 +219,8 @@ $(BUILD)/$(1)/4_route.odb: $(call content,$(BUILD)/$(1)/3_cts.odb flow/route.tcl
 $(BUILD)/$(1)/4_eco.odb: $(call content,$(BUILD)/$(1)/4_route.odb flow/eco.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | $(TOOLS_DEFINED)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	$$(PNR_RUN) flow/eco.tcl 2>&1 | tee $$(@D)/logs/4_eco.log
+
+endif
 
 $(BUILD)/$(1)/final.odb: $(call content,$(FINAL_FROM_$(1)) flow/final.tcl flow/clock.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | $(TOOLS_DEFINED)
 	@mkdir -p $$(@D)/logs $$(@D)/reports
@@ -235,12 +277,12 @@ define eco_rule
 .PHONY: eco-$(1)-$(2) signoff-eco-$(1)-$(2)
 eco-$(1)-$(2): $(BUILD)/$(1)/eco/$(2).odb
 
-$(BUILD)/$(1)/eco/$(2).odb: $(call content,$(BUILD)/$(1)/final.odb flow/metal_eco.tcl \
+$(BUILD)/$(1)/eco/$(2).odb: $(call content,$(or $(ECO_START_$(1)_$(2)),$(BUILD)/$(1)/final.odb) flow/metal_eco.tcl \
 		flow/metal_route.tcl flow/splice_def.py flow/metal_finish.tcl eco/$(1)/$(2).tcl $(TOOL_HOOKS) \
 		flow/$(1)/settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(FLOW_COMMON) $(INPUTS_$(1))) | $(TOOLS_DEFINED)
 	@mkdir -p $$(@D)
 	export LEVEL=$(1) BUILD_DIR=$(BUILD) FUNC_SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
-		DATABASE=$(BUILD)/$(1)/final.odb ECO_EDITS=eco/$(1)/$(2).tcl \
+		DATABASE=$(or $(ECO_START_$(1)_$(2)),$(BUILD)/$(1)/final.odb) ECO_EDITS=eco/$(1)/$(2).tcl \
 		OUTPUT=$(BUILD)/$(1)/eco/$(2); \
 	$$(PNR_RUN) flow/metal_eco.tcl 2>&1 | tee $$(@D)/$(2).log; \
 	$$(PNR_RUN) flow/metal_route.tcl 2>&1 | tee -a $$(@D)/$(2).log; \

@@ -40,11 +40,12 @@ signoff_run() {
     signoff run "$@" -j "$cores"
 }
 
-# The layout steps place the present RTL on all layers, as make signoff does.
+# The layout steps place the present RTL on all layers (TOP_BASE empty), where make signoff takes the released
+# layouts and their fix.
 make_run() {
     local threads=$1
     shift
-    make THREADS="$threads" PNR_THREADS="$threads" SIM_THREADS="$threads" EQUIVALENCE_THREADS="$threads" "$@"
+    make TOP_BASE= THREADS="$threads" PNR_THREADS="$threads" SIM_THREADS="$threads" EQUIVALENCE_THREADS="$threads" "$@"
 }
 
 # THREE LANES ON 15 CORES
