@@ -19,7 +19,8 @@ type
   Delay: SHORT_DELAY..LONG_DELAY;
   Age: 0..LONG_DELAY;
   Stage: 0..SETTLE_EDGES-1;
-  SlotState: enum { Free, Open, Closed, Waiting, Queued, Sending };
+  SlotState: enum { Free, Open, Closed, Waiting, Sending };
+  Phase: enum { Idle, Header, Reading, Trailer };
 
   Slot: record
     state: SlotState;
@@ -40,16 +41,16 @@ type
   end;
 
   Builder: record
-    busy: boolean;
+    phase: Phase;
     slot: SlotId;
     count: RecordCount;
-    word: RecordCount;       -- last word sent, 0 for the header
+    index: RecordId;         -- record read in this cycle
   end;
 
-  Queue: record              -- next frame, fetched while the current one is sent
+  Read: record
     valid: boolean;
     slot: SlotId;
-    count: RecordCount;
+    index: RecordId;
   end;
 
   Hit: record
@@ -70,7 +71,7 @@ type
     stage1: Write;           -- record and address register
     stage2: Write;           -- SRAM write port
     builder: Builder;
-    queued: Queue;
+    fetch: Read;             -- read register beside the SRAM
     next_open: Seq;
     next_close: Seq;
   end;
@@ -233,6 +234,17 @@ begin
   w.valid := false;
 end;
 
+procedure ClearRead(var r: Read);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+function Framing(): boolean;
+begin
+  return d.builder.phase = Header | d.builder.phase = Reading;
+end;
+
 -- Slot numbers are rotated after every edge so that the close pointer is
 -- slot 0. Only the lookup and the frame queue compare slot numbers, and they
 -- are tried at every position of the close pointer, so this merges only
@@ -272,11 +284,11 @@ begin
   if d.stage2.valid then
     d.stage2.slot := (d.stage2.slot + SLOTS - 1) % SLOTS;
   end;
-  if d.builder.busy then
+  if Framing() then
     d.builder.slot := (d.builder.slot + SLOTS - 1) % SLOTS;
   end;
-  if d.queued.valid then
-    d.queued.slot := (d.queued.slot + SLOTS - 1) % SLOTS;
+  if d.fetch.valid then
+    d.fetch.slot := (d.fetch.slot + SLOTS - 1) % SLOTS;
   end;
 end;
 
@@ -372,7 +384,7 @@ begin
     else
       assert w.index < d.slot[w.slot].landed "update landed before its record";
     end;
-  case Waiting, Queued, Sending:
+  case Waiting, Sending:
     error "record write to a slot whose count was taken";
   case Free:
     error "record write to a free slot";
@@ -385,6 +397,9 @@ begin
     error "record read from a slot that is not being sent";
   end;
   assert index < d.slot[s].landed "record read before it was written";
+  d.fetch.valid := true;
+  d.fetch.slot := s;
+  d.fetch.index := index;
 end;
 
 procedure SettleSlot(s: SlotId);
@@ -409,45 +424,32 @@ begin
   end;
 end;
 
+-- The header goes out in the cycle after the take, and the records are read
+-- one a cycle from the cycle after the header.
 procedure TakeSlot(s: SlotId);
 begin
   if d.slot[s].state != Waiting then
     error "frame builder took a slot that is not waiting";
   end;
   CheckOldest(s);
-  d.slot[s].state := Queued;
-  undefine d.slot[s].overflow;
-  d.queued.valid := true;
-  d.queued.slot := s;
-  d.queued.count := d.slot[s].count;
-end;
-
--- A frame sends one word per edge (header, records, trailer), and each
--- record is read at the edge before its word, so record 0 with the header.
-procedure StartFrame(s: SlotId);
-begin
-  if d.slot[s].state != Queued then
-    error "frame start on a slot that is not queued";
-  end;
   d.slot[s].state := Sending;
-  d.builder.busy := true;
+  undefine d.slot[s].overflow;
+  d.builder.phase := Header;
   d.builder.slot := s;
-  d.builder.count := d.queued.count;
-  d.builder.word := 0;
-  undefine d.queued;
-  d.queued.valid := false;
-  ReadRecord(s, 0);
+  d.builder.count := d.slot[s].count;
 end;
 
-procedure SendTrailer(s: SlotId);
+-- The slot is freed at the edge that takes its last record into the read
+-- register, and the trailer follows in the next cycle.
+procedure FreeSent(s: SlotId);
 begin
   if d.slot[s].state != Sending then
-    error "trailer for a slot that is not being sent";
+    error "free of a slot that is not being sent";
   end;
   assert d.builder.count = d.slot[s].landed "frame record count differs from records written";
   FreeSlot(s, false);
   undefine d.builder;
-  d.builder.busy := false;
+  d.builder.phase := Trailer;
 end;
 
 -- ONE CLOCK EDGE
@@ -457,12 +459,10 @@ end;
 procedure Edge(hit: Hit; reset: boolean; write: boolean);
 var
   land: Write;
+  latch: Read;
   target: SlotRef;
   choice: SlotRef;
   count: RecordCount;
-  reading: boolean;
-  trailer: boolean;
-  starting: boolean;
   settled: SlotRef;
   offer: SlotRef;
   taking: boolean;
@@ -470,13 +470,12 @@ var
   opening: boolean;
   fresh_free: boolean;
   new_bunch: boolean;
-  written: SlotRef;
-  read: SlotRef;
 begin
   new_bunch := reset | d.phase = 1;
 
   -- decisions
   land := d.stage2;
+  latch := d.fetch;
   target := NONE;
   if d.synced then
     target := Target(hit.bunch);
@@ -495,16 +494,9 @@ begin
       count := d.slot[target].count;
     end;
   end;
-  reading := false;
-  trailer := false;
-  if d.builder.busy then
-    reading := d.builder.word + 1 < d.builder.count;
-    trailer := d.builder.word = d.builder.count;
-  end;
-  starting := d.queued.valid & !d.builder.busy;
   settled := d.settle[SETTLE_EDGES-1];
   offer := NONE;
-  if !d.queued.valid | starting then
+  if d.builder.phase = Idle | d.builder.phase = Trailer then
     offer := Scan(0);
     if offer != NONE then
       CheckOldest(offer);
@@ -531,15 +523,23 @@ begin
   fresh_free := exists other: SlotId do
     d.slot[other].state = Free & d.slot[other].fresh
   end;
+  if latch.valid then
+    cover opening & latch.slot = d.open_ptr "freed slot reopens as its last read reaches the SRAM";
+  end;
 
-  -- event buffer write port
-  written := NONE;
+  -- event buffer ports
+  -- The SRAM latches a read one edge after the read register takes it, so
+  -- the read register's content before the edge meets the write landing now.
   if land.valid then
     LandWrite(land);
-    written := land.slot;
+    if latch.valid then
+      assert land.slot != latch.slot | land.index != latch.index "one record written and read at the SRAM in one edge";
+      assert land.slot != latch.slot "record write and frame read of one slot at the SRAM in one edge";
+    end;
   end;
   d.stage2 := d.stage1;
   ClearWrite(d.stage1);
+  ClearRead(d.fetch);
 
   -- cluster compare
   if target != NONE then
@@ -547,19 +547,21 @@ begin
   end;
 
   -- frame builder
-  read := NONE;
-  if trailer then
-    SendTrailer(d.builder.slot);
-  elsif d.builder.busy then
-    if reading then
-      read := d.builder.slot;
-      ReadRecord(d.builder.slot, d.builder.word + 1);
+  switch d.builder.phase
+  case Header:
+    assert d.builder.count > 0 "frame of a slot without records";
+    d.builder.phase := Reading;
+    d.builder.index := 0;
+  case Reading:
+    ReadRecord(d.builder.slot, d.builder.index);
+    if d.builder.index + 1 = d.builder.count then
+      FreeSent(d.builder.slot);
+    else
+      d.builder.index := d.builder.index + 1;
     end;
-    d.builder.word := d.builder.word + 1;
-  end;
-  if starting then
-    read := d.queued.slot;
-    StartFrame(d.queued.slot);
+  else
+    undefine d.builder;
+    d.builder.phase := Idle;
   end;
 
   -- release and frame queue
@@ -607,9 +609,6 @@ begin
     d.delay := d.delay = SHORT_DELAY ? LONG_DELAY : SHORT_DELAY;
   end;
 
-  if written != NONE & written = read then
-    error "record write and frame read of one slot in one cycle";
-  end;
   Normalize();
 end;
 
@@ -632,8 +631,8 @@ ruleset long: boolean do
     end;
     ClearWrite(d.stage1);
     ClearWrite(d.stage2);
-    d.builder.busy := false;
-    d.queued.valid := false;
+    ClearRead(d.fetch);
+    d.builder.phase := Idle;
     d.next_open := 0;
     d.next_close := 0;
   end;
@@ -691,7 +690,7 @@ begin
   switch d.slot[s].state
   case Waiting:
     return !HasFrame(s);
-  case Queued, Sending:
+  case Sending:
     return d.slot[s].count = 0;
   else
     return false;
@@ -731,33 +730,20 @@ begin
   end;
 end;
 
-function BuilderHoldsItsSlots(): boolean;
+function BuilderHoldsItsSlot(): boolean;
 var
   sending: 0..SLOTS;
-  queued: 0..SLOTS;
 begin
   sending := 0;
-  queued := 0;
   for s: SlotId do
-    switch d.slot[s].state
-    case Sending:
+    if d.slot[s].state = Sending then
       sending := sending + 1;
-    case Queued:
-      queued := queued + 1;
-    else
     end;
   end;
-  if d.builder.busy then
-    if sending != 1 | d.slot[d.builder.slot].state != Sending then
-      return false;
-    end;
-  elsif sending != 0 then
-    return false;
+  if Framing() then
+    return sending = 1 & d.slot[d.builder.slot].state = Sending;
   end;
-  if d.queued.valid then
-    return queued = 1 & d.slot[d.queued.slot].state = Queued;
-  end;
-  return queued = 0;
+  return sending = 0;
 end;
 
 function WaitingInCloseOrder(): boolean;
@@ -803,8 +789,8 @@ invariant "oldest open slot is the next to close"
 invariant "oldest waiting slot is the next for the frame builder"
   WaitingInCloseOrder();
 
-invariant "frame builder holds exactly the slots being sent or queued"
-  BuilderHoldsItsSlots();
+invariant "frame builder holds exactly the slot being sent"
+  BuilderHoldsItsSlot();
 
 -- REACHED CASES
 
@@ -823,10 +809,10 @@ cover "write in flight to a closed slot"
   d.stage2.valid & d.settle[1] = d.stage2.slot;
 
 cover "next frame waits for the trailer of the one before"
-  d.builder.busy & d.builder.word = d.builder.count & d.queued.valid;
+  d.builder.phase = Trailer & exists s: SlotId do d.slot[s].state = Waiting end;
 
 cover "empty slot released behind a backlog"
-  d.settle[SETTLE_EDGES-1] != NONE & d.builder.busy & d.queued.valid
+  d.settle[SETTLE_EDGES-1] != NONE & Framing()
   & exists s: SlotId do d.slot[s].state = Waiting end
   & !HasFrame(d.settle[SETTLE_EDGES-1]);
 
@@ -841,7 +827,7 @@ cover "two open slots past a lowered CLOSE_DELAY"
   end end;
 
 cover "frame builder takes one of two waiting slots"
-  (!d.queued.valid | !d.builder.busy)
+  !Framing()
   & exists s: SlotId do exists t: SlotId do
     s != t & d.slot[s].state = Waiting & d.slot[t].state = Waiting
   end end;
