@@ -93,15 +93,35 @@ foreach {frame next} $pairs {
     if {[[$frame findITerm D] getNet] ne $next_output} {
         fail "[$frame getName] does not load from [$next getName]"
     }
-    foreach iterm [[[$frame findITerm Q] getNet] getITerms] {
+    set frame_output [[$frame findITerm Q] getNet]
+    foreach iterm [$frame_output getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
         if {[$iterm getInst] eq $frame} continue
-        eco_connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] $next_output
+        set load [$iterm getInst]
+        eco_connect [$load getName] [[$iterm getMTerm] getName] $next_output
         incr moved
+        # A repair buffer that also carries the scan chain on to the next register leaves that scan input on
+        # the old frame register, so the chains keep their order.
+        if {[[$load getMaster] isSequential]} continue
+        foreach output [$load getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach scan [[$output getNet] getITerms] {
+                if {[[$scan getMTerm] getName] ne "SCD"} continue
+                if {![string match *__buf_* [[$load getMaster] getName]]} {
+                    fail "[$load getName] carries a scan input and is no plain buffer"
+                }
+                eco_connect [[$scan getInst] getName] SCD $frame_output
+            }
+        }
     }
 }
 if {$moved != 49} {
     fail "the frame registers drive $moved pins outside the scan chain, not 49"
+}
+# The old frame registers hold their own value, so the next-frame registers drive no load that is left
+# without use.
+foreach {frame next} $pairs {
+    eco_connect [$frame getName] D [[$frame findITerm Q] getNet]
 }
 
 # TAKE AND PHASE
@@ -178,6 +198,35 @@ lassign $chosen near far
 proc spare {group cell} {
     return [spare_group_name $group $cell]
 }
+
+# SLOT BITS 0 AND 2
+# Two next-frame registers of the smallest size now drive the frame's far loads, over the slew and load limits
+# at ss. Bit 0's read address gates and word pipeline register, 220 um south, take a pair of spare inverters
+# halfway. Bit 2 already drives an inverter of its own, whose output a spare inverter turns back for the read
+# address buffer and the word pipeline register.
+set slot0_register [register "u_frame.next_slot\\\[0\\\]*"]
+set slot0_output [[$slot0_register findITerm Q] getNet]
+set slot0_inverse [eco_net u_frame.slot0_far_n]
+set slot0_far [eco_net u_frame.slot0_far]
+eco_connect [spare $near inv_0] A $slot0_output
+eco_connect [spare $near inv_0] Y $slot0_inverse
+eco_connect [spare $near inv_1] A $slot0_inverse
+eco_connect [spare $near inv_1] Y $slot0_far
+foreach {gate pin} {_14080_ C_N _21570_ A _21572_ C _21574_ A} {
+    expect_pin $gate $pin [$slot0_output getName]
+    eco_connect $gate $pin $slot0_far
+}
+eco_connect [[register "u_frame.token_slot\\\[0\\\]*"] getName] D $slot0_far
+
+set slot2_output [[[register "u_frame.next_slot\\\[2\\\]*"] findITerm Q] getNet]
+expect_driver [[pin_net rebuffer21647 Y] getName] rebuffer21647 inv_4
+expect_pin rebuffer21647 A [$slot2_output getName]
+set slot2_far [eco_net u_frame.slot2_far]
+eco_connect [spare $far inv_1] A [pin_net rebuffer21647 Y]
+eco_connect [spare $far inv_1] Y $slot2_far
+expect_pin load_slew20386 A [$slot2_output getName]
+eco_connect load_slew20386 A $slot2_far
+eco_connect [[register "u_frame.token_slot\\\[2\\\]*"] getName] D $slot2_far
 
 # SLOT RELEASE
 # The release decoder's four gates that took the trailer of the word pipeline take the new release. The phase
