@@ -167,6 +167,10 @@ $(BUILD)/$(level)/$(stage).odb: $(BASE_TREE)/build/groundsel_tsp/final.odb ; \
 
 $(BUILD)/tsp_quadrant/scan_chains.txt: $(BUILD)/tsp_quadrant/2_place.odb
 	cp $(BASE_TREE)/build/tsp_quadrant/scan_chains.txt $@
+
+# The route stage's clock estimates come with its reports.
+$(BUILD)/groundsel_tsp/reports/4_clock_estimate_func_%.txt: $(BUILD)/groundsel_tsp/4_route.odb
+	@test -s $@
 else
 $(BUILD)/tsp_quadrant/scan_chains.txt: $(BUILD)/tsp_quadrant/2_place.odb
 	@test -s $@

@@ -28,8 +28,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-summary || status=1; \
 	exit $$status
 
-# The partition is tested in the top's testbench, so its run reads the SRAM views too.
-signoff-tsp_quadrant: handoff-tsp_quadrant views
+# The partition is tested in the top's testbench, so its run reads the SRAM views too. Its synthesized netlist
+# is built for the run's equivalence and gate-level checks, also where its layout is the released base's.
+signoff-tsp_quadrant: handoff-tsp_quadrant views $(BUILD)/tsp_quadrant/synth/tsp_quadrant.v
 	signoff run signoff/tsp_quadrant.toml $(SIGNOFF_FLAGS)
 
 signoff-groundsel_tsp: signoff-tsp_quadrant handoff-groundsel_tsp $(BUILD)/groundsel_tsp/synth/groundsel_tsp.v
