@@ -529,8 +529,8 @@ requests                                          outcome
 ================================================= ===========================================================
 coefficient commit and a hit read, same pixel      commit waits a cycle; the hit gets the whole old set
 record write and frame read, same slot             never at once: the frame builder starts 3 cycles after close
-frame read of a freed slot and a write after it    never at once: the write reaches the memory two edges after
-reopens                                            the last read at the earliest
+frame read of a freed slot and a write after it    never at once: the write reaches the memory three edges
+reopens                                            after the last read at the earliest
 two hits of one bunch, adjacent, in one cycle      impossible: the merge passes one hit a cycle
 hits of one cluster in consecutive cycles          the second sees the first's update
 full cluster table and a new cluster               the oldest entry is replaced

@@ -115,8 +115,8 @@ the start of the frame and the word pipeline behind the read takes four more
 edges. A slot with ``n`` records that closes at edge C is then free at
 C + 4 + n. At ``CLOSE_DELAY`` 40 the pointer returns to it at C + 48, so a
 full slot leaves 11 cycles of backlog behind another frame. A slot that
-reopens at once is written no sooner than two edges after its last read has
-reached the macro.
+reopens at once is written no sooner than three edges after its last read
+has reached the macro.
 
 Each event SRAM's wrapper holds a write register and a read register, both
 placed beside the macro. The cluster builder presents the record, and the

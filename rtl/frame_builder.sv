@@ -72,8 +72,8 @@ module frame_builder (
   // SLOT RELEASE
   // The slot is freed at the edge that takes its last record into the read
   // register, since the frame carries its tag, count and overflow flag from
-  // then on. A reopened slot's first record reaches the macro two edges after
-  // that read at the earliest, so the two ports never meet on one address.
+  // then on. A reopened slot's first record reaches the macro three edges
+  // after that read does, so the two ports never meet on one address.
   assign last_read = phase == RECORD ? 6'(record_index) == frame_count - 6'd1
                                      : phase == HEADER && frame_count == 6'd0;
   assign sent_free = last_read;
