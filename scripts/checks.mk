@@ -601,7 +601,9 @@ SUMMARY_STALE = $(SUMMARY_REPORTS) $(SUMMARY_LOGS) $(addsuffix .part,$(SUMMARY_L
 # Project rows of the pending list, each with a log and the FAIL lines in it that the row covers
 pending_covers = $(foreach corner,ss ff,--covers top_clock_estimate \
 	$(patsubst $(CHECKS_DIR)/%,$(1)/%,$(CLOCK_FIRST_LOGS))/clock_tree_$(corner).log \
-	'^FAIL: depth [0-9]+ of the tree comes out')
+	'^FAIL: depth [0-9]+ of the tree comes out') \
+	--covers workload_power $(patsubst $(CHECKS_DIR)/%,$(1)/%,$(CHECK_LOGS_power-groups)) \
+	'^FAIL: [0-9.]+ mW is over the limit of'
 
 # Sign-off reports under $(1), and check logs under $(2) in place of $(CHECKS_DIR)
 signoff_summary = python3 scripts/signoff_summary.py $(addprefix --pending ,$(PENDING_LISTS)) \
