@@ -6,6 +6,7 @@
 # set in the job.
 EQUIVALENCE_BUDGET_S ?= 600
 EQUIVALENCE_DIFFERS := Verdict: NOT-EQUIVALENT
+EQUIVALENCE_UNDECIDED_STATUS := 2
 EQUIVALENCE_THREADS ?= 4
 equivalence_empty :=
 equivalence_space := $(equivalence_empty) $(equivalence_empty)
