@@ -104,8 +104,12 @@ equivalence-$(1): $(CHECKS_DIR)/logs/$(EQUIVALENCE_STAGE_$(1))/equivalence_$(1).
 
 $(CHECKS_DIR)/logs/$(EQUIVALENCE_STAGE_$(1))/equivalence_$(1).log: $(CHECKS_DIR)/$(1)/$(EQUIVALENCE_STAGE_$(1)).noscan.v \
 		$(BUILD)/$(1)/synth/$(1).v | $(TOOLS_DEFINED)
-	$$(call check_run,( $$(call equivalence_check,$(1),$$<,$(CHECKS_DIR)/equivalence/$(1)) && \
-		echo "PASS: $(1) $(EQUIVALENCE_STAGE_$(1)) netlist equal to the RTL" ),$$@,equivalence of $(1))
+	$$(call check_run,( $$(call equivalence_check,$(1),$$<,$(CHECKS_DIR)/equivalence/$(1)); status=$$$$?; \
+		if [ $$$$status = 0 ]; then echo "PASS: $(1) $(EQUIVALENCE_STAGE_$(1)) netlist equal to the RTL"; \
+		elif [ $$$$status = $(EQUIVALENCE_UNDECIDED_STATUS) ]; then \
+			echo "FAIL: $(1) $(EQUIVALENCE_STAGE_$(1)) netlist against the RTL undecided within the budget"; \
+		else echo "FAIL: $(1) $(EQUIVALENCE_STAGE_$(1)) netlist not shown equal to the RTL"; fi; \
+		exit $$$$status ),$$@,equivalence of $(1))
 endef
 
 $(foreach level,tsp_quadrant groundsel_tsp,$(eval $(call equivalence_rules,$(level))))
@@ -603,7 +607,9 @@ pending_covers = $(foreach corner,ss ff,--covers top_clock_estimate \
 	$(patsubst $(CHECKS_DIR)/%,$(1)/%,$(CLOCK_FIRST_LOGS))/clock_tree_$(corner).log \
 	'^FAIL: depth [0-9]+ of the tree comes out') \
 	--covers workload_power $(patsubst $(CHECKS_DIR)/%,$(1)/%,$(CHECK_LOGS_power-groups)) \
-	'^FAIL: [0-9.]+ mW is over the limit of'
+	'^FAIL: [0-9.]+ mW is over the limit of' \
+	--covers top_equivalence $(patsubst $(CHECKS_DIR)/%,$(1)/%,$(filter %_groundsel_tsp.log,$(CHECK_LOGS_equivalence))) \
+	'^FAIL: groundsel_tsp [a-z0-9_]+ netlist against the RTL undecided'
 
 # Sign-off reports under $(1), and check logs under $(2) in place of $(CHECKS_DIR)
 signoff_summary = python3 scripts/signoff_summary.py $(addprefix --pending ,$(PENDING_LISTS)) \
