@@ -16,22 +16,24 @@ interface*, and the floorplan, clocking, budgets and power plan are derived in
 *Groundsel-TSP plan*, sections "Floorplan", "Clocking" and "Power". These
 notes give what the chip team needs to place, feed, time and test the block.
 
-Release 2.0, from the sign-off run of commit e1f963d, is signed off at both
-levels. Every mask is new: both levels are laid out again from the present
-RTL, with a designed clock distribution at the top and scan chains of at
-most 1,310 registers (`Release 2.0`_). The partition's sign-off run ends in
-SIGNOFF PASS with 27 checks and the top's with 29. The hand-off views are
-those of this build. Both levels carry spare cells for metal-only fixes
+Release 2.1, from the sign-off run of commit bfd09c2, is signed off at both
+levels. It keeps release 2.0's layouts and mends the slot release by a
+metal-only fix of the top, and the serializer's views give ``locked`` no
+timing arc (`Release 2.1`_). The partition's sign-off run ends in SIGNOFF
+PASS with 27 checks and the top's with 30. The hand-off views are those of
+this build. Both levels carry spare cells for metal-only fixes
 (`Spare cells and metal-only ECOs`_).
 
 Sources
 -------
 
-The figures of `Release 2.0`_, `Tree structure`_, `Insertion and skew`_,
-`Serializer clock`_, `Measured slack`_, `Scan chains`_ and the release table
-of the README come from release 2.0,
-commit e1f963d, built from a clean clone by ``make -j4 signoff RECORD=1``,
-or from its second build where they say so. The other tables were
+The figures of `Release 2.1`_, `Currents and IR drop`_ and the release
+table of the README come from release 2.1, commit bfd09c2, built from a
+clean clone by ``make -j4 signoff RECORD=1``. The figures of `Release 2.0`_,
+`Tree structure`_, `Insertion and skew`_, `Serializer clock`_, `Measured
+slack`_ and `Scan chains`_ come from release 2.0, commit e1f963d, or from its
+second build where they say so. Release 2.1's run gave the same clock, scan
+and serializer figures to within 2 ps, and the top's slack of the README. The other tables were
 written for release 1.5 (commit f62b758) or earlier and were not read again
 for release 2.0. Its floorplan, pin, supply and keep-out scripts and settings
 are release 1.5's, and its LEF pins were compared with release 1.5's (see
@@ -265,8 +267,9 @@ Currents and IR drop
 
 The macros are taken at fixed currents, which are estimates. The logic of
 each level is taken at the power of the testbench's workload run in that
-level's sign-off run. Sign-off gives 141.4 mW for the top, of which 118.3 mW
-in the macros and partitions, and 7.88 mW for one partition, both at tt.
+level's sign-off run, over the workload's sustained traffic (293.5 to 303.7 us
+of the run). Sign-off gives 175.5 mW for the top, of which 144.7 mW in the
+macros and partitions, and 12.72 mW for one partition, both at tt.
 
 ============================= ===================== ============== ============================ ============================
 load                          nets                  specification  booked by sign-off           booked by the summed check
@@ -292,17 +295,20 @@ not judged.
 =========== ====== ======= ================================ =================================
 level       share  limit   sign-off ``ir``, workload        summed check (``ir_drop.log``)
 =========== ====== ======= ================================ =================================
-partition   0.5%   9 mV    0.111 mV ``vccd1``,              0.11 mV ``vccd1``, 0.12 mV
-                           0.127 mV ``vssd1``               ``vssd1``
-top         1.5%   27 mV   15.4 mV (0.85%) ``vccd1`` and    3.80 mV ``vccd1`` and 4.07 mV
-                           18.1 mV (1.00%) ``vssd1``, both  ``vssd1`` at the partitions'
-                           at the serializer's pins,        pins (``u_quadrant1``), at most
-                           1.88 mV on ``vdda`` and ``vssa`` 10.40 mV anywhere (at an SRAM)
-sum         2.0%   36 mV   18.2 mV (1.01%) ``vssd1``, the   3.91 mV ``vccd1``, 4.20 mV
-                           worst of both levels added       (0.23%) ``vssd1``, and 20.95 mV
-                                                            and 23.06 mV (1.28%) at default
+partition   0.5%   9 mV    0.151 mV ``vccd1``,              0.14 mV ``vccd1``, 0.13 mV
+                           0.134 mV ``vssd1``               ``vssd1``
+top         1.5%   27 mV   16.3 mV (0.90%) ``vccd1`` and    5.74 mV ``vccd1`` and 6.20 mV
+                           19.1 mV (1.06%) ``vssd1``, both  ``vssd1`` at the partitions'
+                           at the serializer's pins,        pins, at most 10.68 mV anywhere
+                           1.86 mV on ``vdda`` and ``vssa`` (at an SRAM)
+sum         2.0%   36 mV   19.2 mV (1.07%) ``vssd1``, the   5.88 mV ``vccd1``, 6.33 mV
+                           worst of both levels added       (0.35%) ``vssd1``, and 21.87 mV
+                                                            and 23.87 mV (1.33%) at default
                                                             activity
 =========== ====== ======= ================================ =================================
+
+Over the whole workload run, most of which is idle, release 2.0 gave
+18.1 mV at the top's ``vssd1`` and 4.20 mV summed.
 
 The summed check passes. It books the serializer at the specification's
 3 mA, so its top drop is lower than sign-off's.
@@ -917,8 +923,32 @@ estimates until that view is replaced:
 * Every SRAM input is driven by a register beside its macro and held to
   0.5 ns (at most 0.388 ns at ss, ``sram_slew.rpt``), while the SRAM tables
   stop at 0.04 ns, so setup and hold at those pins are still extrapolated.
-* The workload power rests on the SRAM Liberty's clock-pin energy, and the
-  workload carries hits for about 10.2 us of its 384.8 us.
+* The workload power rests on the SRAM Liberty's clock-pin energy, and is
+  taken over the 10.2 us of the workload's sustained traffic.
+
+Release 2.1
+-----------
+
+Release 2.1 frees a bunch slot with records at the edge at which the frame
+builder reads its last record, ``C + 4 + n`` for a slot with ``n`` records
+that closed at edge ``C`` (*Groundsel-TSP interface*, "Bunch counter and
+slots"), where release 2.0 freed it five edges later and lost bunches at
+settings that the interface calls safe. Frames carry the same words in the
+same order, and each leaves for the serializer one cycle earlier after its
+slot closes. The serializer's views state no arc on ``locked``.
+
+* Masks: the partition is release 2.0's, every layer. The top is release
+  2.0's routed layout with a metal-only fix: its cells, fill, taps, pins and
+  outline are unchanged (sign-off ``frozen``), eleven spare cells of groups
+  26 and 18 are connected, and the nets whose pins changed are routed again
+  (see `Spare cells and metal-only ECOs`_). The masks from li1 to met4
+  change; met5 and via4 keep release 2.0's shapes.
+* Pins, outlines and clocks: unchanged from release 2.0.
+* Views renewed: the top's GDS, netlists, SPEF, timing views and SDCs, and
+  the serializer's Liberty views, which give ``locked`` no timing arc. The
+  partition's views are those of release 2.0's layout, written again.
+* Power and IR are taken over the workload's sustained traffic (`Currents
+  and IR drop`_).
 
 Release 2.0
 -----------
@@ -973,6 +1003,13 @@ passed ``frozen``, ``equiv``, routing, antenna, DRC, LVS and slack in release
 edited nets alone, holding every other wire, on the layers that the fix
 allows.
 
+Release 2.1's top is made this way: ``eco/groundsel_tsp/slot_release.tcl``
+on release 2.0's routed top, rebuilt from its commit in ``build/base``. It
+connects eleven spares of groups 26 and 18 beside the frame builder and the
+slot table, and routes 80 nets on met1 to met4 (run record *Slot release by
+a metal-only fix, and the serializer's lock flag*). Every register stays
+within 144.2 um of a whole group.
+
 Open items
 ----------
 
@@ -983,14 +1020,22 @@ The project's gate-level check (``make gate-ring-reset``) also runs that
 test on both partition netlists in the four-state simulator, and passes on
 this build.
 
-Two targets of the revision stay open in the project's pending list: the
-route stage's estimate of the clock's arrival at each depth of the top's tree
-comes out up to 0.168 ns early at ss against the first extraction, where the
-goal is 0.05 ns, and the clock distribution passes the clock tree check at
-the released placement only, not at two further ones. Neither touches the
-delivered layout, whose clock figures come from its own extraction
-(`Insertion and skew`_), but a later all-layer revision may need its clock
-pads set again.
+Four items stay open in the project's pending list:
+
+* The route stage's estimate of the clock's arrival at each depth of the
+  top's tree comes out up to 0.168 ns early at ss against the first
+  extraction, where the goal is 0.05 ns.
+* The clock distribution passes the clock tree check at the released
+  placement only, not at two further ones, and an all-layer build of
+  release 2.1's RTL missed it too.
+* The power that the design controls is 89.07 mW over the workload's
+  sustained traffic, against the project's own 65 mW.
+* The project's equivalence check of the patched top ends undecided, while
+  sign-off's ``equiv`` proves it equal to the synthesized RTL.
+
+The first two do not touch the delivered layout, whose clock figures come
+from its own extraction (`Insertion and skew`_), but a later all-layer
+revision may need its clock pads set again.
 
 Not checked
 ~~~~~~~~~~~
@@ -1000,8 +1045,8 @@ Not checked
   the kit's. Density was not checked.
 * The real layout of the serializer was not merged, so DRC and LVS with it are
   left to the chip. Its lanes are not timed or simulated as analog signals.
-* Equivalence was proved with ``scan_en`` at 0 only, both by sign-off and by
-  the project's check of the placed netlists (both levels EQUIVALENT), and
+* Equivalence was proved with ``scan_en`` at 0 only, by sign-off at both
+  levels and by the project's check of the partition's final netlist, and
   the ``scan_out`` ports were not compared. The scan path rests on the scan shift simulation.
 * The SRAMs were not timed at ss or ff with views of their own.
 * Dynamic drop and current density in the straps and at the supply pins were

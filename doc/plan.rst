@@ -834,7 +834,9 @@ sign-off power tables) is held to 65 mW by a project script. The
 serializer's own power is the link team's and is left out.
 
 For IR the macros are taken at fixed currents. The power of the logic comes
-from the workload run. Sign-off books 9.0 mW for each SRAM and 32.4 mW for the
+from the workload run's sustained traffic, between the ``traffic_start_ns``
+and ``traffic_end_ns`` figures that the testbench prints, and so does the
+power that the design controls. Sign-off books 9.0 mW for each SRAM and 32.4 mW for the
 serializer and puts each figure on every supply net of the macro, so its IR
 figures carry 18 mA of serializer current on ``vccd1`` and ``vssd1``. The
 project's summed check takes the split below.

@@ -18,7 +18,61 @@ release commit  sign-off run of   ``tsp_quadrant``    ``groundsel_tsp``
 1.5     ecbcc5a f62b758           PASS                PASS (metal-only
                                                       fix of 1.4's top)
 2.0     be98129 e1f963d           PASS                PASS
+2.1     \-      bfd09c2           PASS (release 2.0's PASS (metal-only
+                                  layout)             fix of 2.0's top)
 ======= ======= ================= =================== ===================
+
+Release 2.1
+-----------
+
+Release 2.1 mends two faults of release 2.0. A slot with records is freed
+at the edge at which the frame builder reads its last record, five edges
+earlier than before, so the limits of *Groundsel-TSP interface*, "Bunch
+counter and slots", hold as written. The serializer's views give
+``locked`` no timing arc, and sign-off's crossing check holds it to its
+synchronizer again. Sign-off's power and IR checks take the workload's
+sustained traffic.
+
+An all-layer build of the mended RTL missed the top's clock window and
+bound, so both levels keep release 2.0's layouts. ``make`` rebuilds them
+from be98129 in ``build/base``, and ``eco/groundsel_tsp/slot_release.tcl``
+makes the change on the routed top with eleven spare cells and 80 rerouted
+nets on li1 to met4. No cell, fill or tap moves, and met5 and via4 keep
+their shapes (run record *Slot release by a metal-only fix, and the
+serializer's lock flag*).
+
+Its figures come from one ``make -j4 signoff RECORD=1`` of commit bfd09c2
+from a clean clone with an empty build folder (75 minutes, the base's two
+levels included). The project's equivalence check and the summary were run
+again on the same build at ef82f5c, whose equivalence check names an
+undecided result; the commits after bfd09c2 change no layout input.
+
+- ``tsp_quadrant`` ends in SIGNOFF PASS with 27 checks, and its figures are
+  release 2.0's but for power, now over the sustained traffic.
+- ``groundsel_tsp`` ends in SIGNOFF PASS with 30 checks, ``frozen`` (base
+  layers, pins and outline against the base's DEF), ``equiv`` against the
+  netlist synthesized from the mended RTL, gate simulation with the new
+  bench runs, crossings with the ``locked`` synchronizer, electrical, slack,
+  IR, DRC and LVS among them.
+- ``signoff run --release`` of each level on the same build: see the README.
+- Every project check passes but three, each under a row of
+  ``signoff/pending``: the clock estimate's depth table, the power that the
+  design controls (89.07 mW over the sustained traffic, against 65 mW), and
+  the equivalence check of the patched top, which ends undecided.
+
+============================================ ========================= ==============================
+release 2.1 target                           release 2.0               release 2.1 (bfd09c2)
+============================================ ========================= ==============================
+both levels SIGNOFF PASS                     PASS                      PASS
+slot with ``n`` records freed at             C + 9 + n                 C + 4 + n
+backlog at ``CLOSE_DELAY`` 40, full slot     6 cycles                  11 cycles
+``LOST_COUNT``, one record every third       9                         0
+bunch at 61
+``locked`` crossing checked as synchronizer  no (arc in the views)     yes
+top setup / hold ff                          +0.616 / +0.090 ns        +0.609 / +0.090 ns
+power that the design controls               54.57 mW, whole run       89.07 mW, sustained traffic
+top IR, ``vssd1``                            18.1 mV, whole run        19.1 mV, sustained traffic
+============================================ ========================= ==============================
 
 Release 2.0
 -----------

@@ -36,7 +36,14 @@ a whole ``make signoff`` of b9d9ba1, with the scan enable check, from a clean
 clone. Run 34 is the gated partition's flow build, and runs 35a to 35e the
 gated top's trials a to e of the clock gating record (flow figures; 35a ran
 with release 2.0's route stage, 35e on a working tree with the partition RTL of
-5837389 and release 2.0's top RTL and clock settings).
+5837389 and release 2.0's top RTL and clock settings). Run 36 is the all-layer build of the
+mended frame builder on a working tree of 06f9326 with the place stage of the
+clock gating work, to its clock tree check, and 36b the same with release
+2.0's place stage, which stopped at placement (flow figures). Run 37 is the
+rebuild of release 2.0 from be98129 that release 2.1 starts from, runs 38a to
+38c the three metal-only fixes of the slot release record (figures of the
+fix stage's own timing), and run 39 the release run of 2.1, whose workload
+power is taken over the sustained traffic.
 Workload power is the power that the design controls
 on the workload (``make power-groups``: the top's standard cells, the SRAMs
 by their Liberty and four partitions), in mW, on the top's sign-off rows
@@ -144,6 +151,15 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 35c da9c2e1 groundsel_tsp final        \-        \-        \-      0         \-        \-      \-     `clock gating`_     \-
 35d 37c249e groundsel_tsp global route \-        \-        \-      2 edges   \-        \-      19922  `clock gating`_     \-
 35e \-      groundsel_tsp final        +0.047    0.000     +0.087  0         \-        338785  21336  `clock gating`_     \-
+36  \-      groundsel_tsp final        \-        \-        \-      0         \-        \-      \-     `slot release`_     \-
+36b \-      groundsel_tsp placement    \-        \-        \-      \-        \-        \-      \-     `slot release`_     \-
+37  be98129 tsp_quadrant  final        +0.401    0.000     +0.129  0         0         144640  12140  `slot release`_     \-
+37  be98129 groundsel_tsp final        \-        \-        \-      0         0         274738  21000  `slot release`_     \-
+38a \-      groundsel_tsp ECO          -2.031    \-        +0.116  0         0         274738  21000  `slot release`_     \-
+38b 468d13e groundsel_tsp ECO          +0.532    0.000     +0.116  0         0         274738  21000  `slot release`_     \-
+38c c19e076 groundsel_tsp ECO          +0.531    0.000     +0.116  0         0         274738  21000  `slot release`_     \-
+39  bfd09c2 tsp_quadrant  sign-off     +0.597    0.000     +0.129  0         0         144640  12140  `slot release`_     \-
+39  bfd09c2 groundsel_tsp sign-off     +0.609    0.000     +0.090  0         0         274738  21000  `slot release`_     89.07
 === ======= ============= ============ ========= ========= ======= ========= ========= ======= ====== =================== ========
 
 .. _first placement: 01_first_placement.rst
@@ -160,3 +176,4 @@ run commit  level         stage        setup WNS setup TNS hold ff overflow  DRC
 .. _close delay: 12_close_delay_eco.rst
 .. _release 2.0: 13_release_2_0.rst
 .. _clock gating: 14_clock_gating.rst
+.. _slot release: 15_slot_release.rst
