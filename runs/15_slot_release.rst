@@ -100,7 +100,11 @@ Base
 to the clock ECO stage are copied from there. The partition's sign-off
 figures came out those of release 2.0 (setup +0.597384 ns, hold +0.129408 ns,
 144,640 um2, 572,235 um of wire), and the top's clock tree check on the
-first extraction gave release 2.0's depth table to the picosecond.
+first extraction gave release 2.0's depth table to the picosecond. Two
+builds of the base, in the working build and in the release run's clean
+clone, wrote the same DEFs (``final.def`` sha256 beginning cdd488e69480abaa
+at the top and ae4ee0da049be93e in the partition), and the fix on them the
+same patched DEF (377154633e480aad).
 
 Fix
 ---
