@@ -20,8 +20,9 @@ Release 2.1, from the sign-off run of commit bfd09c2, is signed off at both
 levels. It keeps release 2.0's layouts and mends the slot release by a
 metal-only fix of the top, and the serializer's views give ``locked`` no
 timing arc (`Release 2.1`_). The partition's sign-off run ends in SIGNOFF
-PASS with 27 checks and the top's with 30. The hand-off views are those of
-this build. Both levels carry spare cells for metal-only fixes
+PASS with 27 checks and the top's with 30, and ``signoff run --release`` of
+each on the same build with 28 and 31. The hand-off views are those of this
+build. Both levels carry spare cells for metal-only fixes
 (`Spare cells and metal-only ECOs`_).
 
 Sources

@@ -18,7 +18,7 @@ release commit  sign-off run of   ``tsp_quadrant``    ``groundsel_tsp``
 1.5     ecbcc5a f62b758           PASS                PASS (metal-only
                                                       fix of 1.4's top)
 2.0     be98129 e1f963d           PASS                PASS
-2.1     \-      bfd09c2           PASS (release 2.0's PASS (metal-only
+2.1     8b39a39 bfd09c2           PASS (release 2.0's PASS (metal-only
                                   layout)             fix of 2.0's top)
 ======= ======= ================= =================== ===================
 
@@ -54,7 +54,9 @@ undecided result; the commits after bfd09c2 change no layout input.
   netlist synthesized from the mended RTL, gate simulation with the new
   bench runs, crossings with the ``locked`` synchronizer, electrical, slack,
   IR, DRC and LVS among them.
-- ``signoff run --release`` of each level on the same build: see the README.
+- ``signoff run --release`` of each level on the same build ends in
+  SIGNOFF PASS, with 28 checks at the partition and 31 at the top, ``record``
+  against the figures that the run wrote among them.
 - Every project check passes but three, each under a row of
   ``signoff/pending``: the clock estimate's depth table, the power that the
   design controls (89.07 mW over the sustained traffic, against 65 mW), and
