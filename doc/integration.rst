@@ -704,11 +704,13 @@ Ring domain:
    at the second ``ring_clk`` edge after release.
 #. Wait eight ``ring_clk`` cycles before sending the first packet.
 
-The two domains and the two levels may leave reset in any order. A ring
-access to a node whose core domain is in reset is not taken, and the host
-sends it again. A core reset alone keeps pedestals, taps, thresholds, staged
-coefficients and SRAM contents, and returns the control registers to their
-reset values.
+The two domains and the two levels may leave reset in any order. A ring access
+to a node whose core domain is in reset is not taken, nor one decided within
+the window after the release that *Groundsel-TSP interface*, "Packets", gives,
+which is longer when an access was in flight as the core reset was asserted.
+The host sends a refused access again. A core reset alone keeps pedestals,
+taps, thresholds, staged coefficients and SRAM contents, and returns the
+control registers to their reset values.
 
 Test controls
 ~~~~~~~~~~~~~

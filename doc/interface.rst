@@ -149,11 +149,17 @@ accepted. In normal operation it stays high, so one beat is taken every cycle.
 Partition processing
 --------------------
 
-The partition processes one hit at a time in a pipeline and sends at most one
-hit every four cycles while ``hit_ready`` stays high. Hits buffered while
-``hit_ready`` was low leave one every two cycles. Let ``s[n]`` (``n`` = 0 to
-15) be the samples of the hit, ``P`` the pedestal of its pixel, ``h[k]`` the
-active taps (``k`` = 0 to ``FILTER_TAPS - 1``) and ``T`` the active threshold.
+The partition processes one hit at a time in a pipeline of fixed length. Hits
+leave at least two cycles apart. While ``hit_ready`` has stayed high since the
+core reset, each hit is offered as soon as the pipeline delivers it, and hits
+leave at least four cycles apart, since the last beats of two hits are
+accepted at least four cycles apart. After ``hit_ready`` was low, the hits
+that the partition buffered leave one every two cycles while ``hit_ready``
+stays high, and the hits that follow them may leave less than four cycles
+apart until one is offered as soon as the pipeline delivers it. Let ``s[n]``
+(``n`` = 0 to 15) be the samples of the hit, ``P`` the pedestal of its pixel,
+``h[k]`` the active taps (``k`` = 0 to ``FILTER_TAPS - 1``) and ``T`` the
+active threshold.
 
 * Pedestal: ``x[n] = s[n] - P``, a signed 9-bit value. The pedestal is read
   once for each hit, when beat 0 is accepted, and used for all four beats.
@@ -430,13 +436,20 @@ puts the read data into the data field of a read, and sets ``done`` when the
 access was taken. Each change of the hop count or data field is matched by a
 change of the parity bit, so a packet that arrived with bad parity leaves with
 bad parity. A packet that is not taken keeps ``done`` low and its data field,
-and the host sends it again. A packet is not taken when the node is still
-busy with an earlier access, when the core domain of its level is in reset,
-when the parity fails, or when read data is not back in time. The node sees
-the core domain leave reset through a two-flop synchronizer on ``ring_clk``,
-after the core's own reset synchronizer, so a packet whose parity bit
-arrives within three core cycles and two ring cycles after ``rst_n`` rises
-may still be refused, and the host sends it again.
+and the host sends it again. A packet is not taken when the node is still busy
+with an earlier access, when the core domain of its level is in reset, when
+the parity fails, or when read data is not back in time. The node sees the
+core domain leave reset through a two-flop synchronizer on ``ring_clk``, after
+the core's own reset synchronizer. A write is decided at the ``ring_clk`` edge
+that takes in its parity bit, and a read at the edge that takes in the last
+bit of its address, 17 ring cycles earlier. An access decided up to three core
+cycles and one ring cycle after ``rst_n`` rises may be refused. When an access
+was in flight as the core reset was asserted, the node keeps its request
+through the reset, the core executes that access after the release, and the
+node refuses packets until the handshake has ended, so an access decided up to
+ten core cycles and four ring cycles after ``rst_n`` rises may be refused. At
+the rated clocks the two windows are about 137 ns and 525 ns. The host sends a
+refused packet again.
 
 A node starts a packet only at a rise of ``ring_in_frame`` that follows a
 cycle with the frame low, seen while the node is out of reset. It passes on
